@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, each time by reviewers who had only the statement of work
+and the plan. Every finding was worked through on a concrete case, and the plan was changed as the
+table says. The last column names the test or run that covers the finding; the testbench runs are
+described in ``tb/README.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A one-particle frame for an idle tile: after last is accepted, every feeder is empty and
+       every tile idle while the particle is still on the input stages or the bus, so the drain
+       starts early and the particle's writes are lost.
+     - serious
+     - The flush ends on counts (accepted against dropped plus delivered, with every tile idle).
+       ``idle`` covers pending lane writes. ``particle_ready`` stays low from last to the next
+       ``start``.
+     - run ``frames``: one-particle frames to every tile, the east-most included, the next frame
+       offered back to back.
+   * - R2
+     - The particle that carries last is out of range, or a frame is empty, so the end of frame is
+       dropped with it and ``done`` never comes.
+     - serious
+     - Last takes effect when its particle is dropped. An empty frame is one particle with charge 0
+       and last.
+     - run ``frames``: last on an out-of-range particle, an empty frame.
+   * - R3
+     - ``drain_ready`` low for tens of cycles mid-drain; beats in flight behind a short skid buffer
+       are lost, and their words are already zero.
+     - serious
+     - The sweep reads only against credits for an output FIFO as deep as the round trip.
+     - run ``drain``: long random stalls and a ready that toggles every cycle.
+   * - R4
+     - Two bins for one tile back to back: ``particle_ready`` falls a register and a return path
+       late, and the feeder overflows.
+     - serious
+     - The threshold counts the whole round trip and stays at or below 16 free entries.
+     - run ``backpressure``: back-to-back bins for the east-most tile and a bin of more than 128.
+   * - R5
+     - Configuration written, then ``core_rst_n`` pulses alone: the core returns to defaults and
+       nothing re-sends it; an AHB write during core reset completes with OKAY and is lost.
+     - serious
+     - The master copy stays in the fabric domain and is sent again whenever the core leaves
+       reset. Commands during core reset get ERROR. Held crossing data have no reset.
+     - handshake model; runs ``core_reset`` and ``handshake_reset``.
+   * - R6
+     - Frame 1's last access of bank 0 and frame 2's first access hit the same word and half; a
+       history aged by accesses adds frame 1's sum to the zeroed word.
+     - serious
+     - The history advances every cycle and each entry has a valid bit.
+     - lane model (its bad variant fails); run ``frames`` (boundary overlap case).
+   * - R7
+     - The SRAM Liberty's placeholder clock energies give about 8 mW a macro, so power and drop are
+       sized for the wrong load.
+     - serious
+     - Power and drop use a view without those tables plus 1.2 mW a macro; such figures are
+       estimates.
+     - not run yet: the top's power and drop checks.
+   * - M1
+     - A core reset while a feeder holds particles: registers behind a closed clock gate keep
+       their state.
+     - minor
+     - Every clock gate's enable is forced on in reset; the minimum reset length counts it.
+     - run ``core_reset`` (mid-traffic, random start state); four-state reset simulation (not
+       written yet).
+   * - M2
+     - ``core_rst_n`` falls just before an edge with a transfer on the particle port; the
+       registered ready is still high and the particle is lost.
+     - minor
+     - Handshake outputs are gated by the synchronizer's asynchronously asserted output.
+     - run ``core_reset``: reset asserted in each cycle of a transfer.
+   * - M3
+     - The clear after reset is taken to be the drain sweep (4,096 cycles) while
+       ``particle_ready`` rises after 128.
+     - minor
+     - A separate clear writes all 64 banks in parallel in 128 cycles.
+     - run ``clear``: first particle to tile 7 as soon as ready rises, from a random start state.
+   * - M4
+     - A feeder-to-tile bus reaching a particle port on the tile's west side fills the middle
+       channel.
+     - minor
+     - The particle port sits on the tile's pin edge beside the bank pins, next to the feeder
+       SRAM.
+     - the top's global-route congestion map (not run yet).
+   * - M5
+     - 4,500 um2 for 38,000 cells leaves less than a NAND2 for each non-flop cell.
+     - minor
+     - The tile outline is set again from the first synthesis.
+     - first synthesis, recorded in ``runs/``.
+   * - M6
+     - The SRAM's 50 ps hold against a tile register on a matched clock is about 25 ps short at
+       the fast corner on about 3,800 inputs.
+     - minor
+     - SRAM clock pins are targeted about 30 ps earlier than the tile's registers.
+     - not run yet: fast-corner hold after the top's clock tree.
+   * - M7
+     - A synchronous reset on every register adds about 5,700 cells a tile and a gate level in
+       the accumulate loop.
+     - minor
+     - Only control state is reset; datapath registers are qualified by valid bits.
+     - first synthesis cell count; placed timing of the loop.
+   * - M8
+     - Bins of 128 and 64 in one rotation fill feeder 0, so one particle per cycle holds only for
+       equal bins.
+     - minor
+     - The rate is specified for equal bins, and the behaviour with unequal bins is stated.
+     - run ``backpressure``: unequal bins, results and ``particle_ready`` checked.
+   * - A1
+     - Two rows of tall 1:2.5 tiles at 62% give a top of about 1.6:1 against 2:1.
+     - open
+     - Replaced in the second review (S5).
+     - see S5.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The bus is idle and another slave drives ``ahb_hready`` high. ``fabric_rst_n`` rises and
+       the synchronizer holds the slave in reset for two more edges. A NONSEQ write in the first
+       cycle completes its address phase unseen, and the idle slave then answers OKAY.
+     - serious
+     - Address phases are captured in registers without reset. A data phase that is pending
+       while the fabric side is in reset is held with ``ahb_hreadyout`` low and completed after
+       the reset ends.
+     - run ``fabric_reset``: access in the first cycle after ``fabric_rst_n`` rises with
+       ``ahb_hready`` driven by another slave.
+   * - S2
+     - ``start`` pulsed during the clear after reset is lost (or ready rises before ``start``),
+       and the frame hangs.
+     - serious
+     - A start during the clear is remembered. ``particle_ready`` rises only after both the
+       clear and a start. The earliest accepted start is stated in the specification.
+     - run ``clear``: start pulsed 20 cycles into the clear.
+   * - S3
+     - A fabric reset alone after a CONFIG write: the registers read reset values while the core
+       keeps the old configuration.
+     - serious
+     - A configuration transfer is also sent when the fabric side leaves reset. The core applies
+       a received configuration at the next accepted ``start``.
+     - handshake model; run ``fabric_reset``.
+   * - S4
+     - The rounding inside the spline recursion is undefined (fraction 0 gives 10923 one way and
+       10922 the other), so the RTL, the model and the node's software can disagree.
+     - serious
+     - Each weight is the exact cubic B-spline value rounded once to nearest, ties to even, with
+       expected weights given in the specification.
+     - every testbench run compares with the model; the front end's weight table.
+   * - S5
+     - Recomputed with the plan's figures, wide tiles in two rows give about 2.3:1 against 1.6:1,
+       with room for the keep-out along the north edge.
+     - serious
+     - Wide tiles (W:H = 2.25) in two mirrored rows, bank pins on the long edge facing the middle
+       channel, keep-out in a strip along the north edge.
+     - the top's floorplan check and the die figures in ``runs/``.

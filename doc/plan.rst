@@ -1,0 +1,327 @@
+Charge-spreading engine: specification
+======================================
+
+The charge-spreading engine spreads the charge of each particle onto a three-dimensional grid with
+fourth-order cardinal B-splines, as the first step of a particle-mesh Ewald solver on a
+molecular-dynamics node. It is built on ASAP7 for 1.47 GHz at the slow corner (SS, 0.63 V,
+100 C). Eight identical hard tiles (``cse_tile``, placed as ``u_tile0`` to ``u_tile7``) each own a
+16 x 16 x 8 region of 32-bit accumulators, of which 13 x 13 x 5 points are the tile's home and the
+rest is a halo of three points. The top (``cse_top``) holds the tiles, their 64 accumulator SRAMs,
+a particle feeder SRAM for each tile, the drain toward the FFT engine and an AHB-Lite control
+block. The ports and registers are listed in ``interface.rst``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``core_clk``
+     - 0.680 ns (1.4706 GHz)
+     - particle stream, tiles, SRAMs, drain, frame control
+   * - ``fabric_clk``
+     - 1.250 ns (800 MHz), asynchronous to ``core_clk``
+     - AHB-Lite slave and the fabric side of the configuration and status transfers
+
+The functional mode is ``func``. In the scan shift mode ``shift`` both clocks run at 5.0 ns from
+their ports and ``scan_en`` is 1. Setup uncertainty is 20 ps on ``core_clk`` and 38 ps on
+``fabric_clk``; hold uncertainty is 8 ps on both, in both modes. Cell and net delays are derated by
+5% early and late, and the SRAM by 10%, because it has only a typical view. Figures that rest on
+that view are estimates.
+
+Normal operation
+----------------
+
+Frames
+~~~~~~
+
+The engine works in frames. A frame begins with a ``start`` pulse, accepts particles until the
+transfer that carries ``last``, lets every particle in flight finish (the flush), drains the whole
+grid toward the FFT engine and ends with ``done`` high for one cycle. Draining zeroes the grid, so
+every frame starts from zero.
+
+The frame controller has five states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - what happens
+     - left when
+   * - CLEAR
+     - after a core reset, word *i* of all 64 banks is written with zero in cycle *i*
+     - 128 cycles have passed
+   * - IDLE
+     - nothing; ``particle_ready`` is low
+     - a start is seen
+   * - ACCUM
+     - particles are accepted and spread
+     - the transfer with last is accepted
+   * - FLUSH
+     - particles on the input stages, the bus, the feeders and the tiles finish
+     - the counts match (see below)
+   * - DRAIN
+     - the 4,096 beats of the grid leave on the drain port
+     - the beat with ``drain_last`` is accepted; ``done`` follows
+
+``start`` is sampled at every core clock edge once the core reset has ended. A cycle with ``start``
+high in IDLE or CLEAR is a start request; in ACCUM, FLUSH and DRAIN ``start`` is ignored. A start
+request made during CLEAR is remembered, and the frame begins when the clear ends, so
+``particle_ready`` rises only after both the clear and a start. The earliest start that is
+accepted is the one sampled at the third ``core_clk`` rising edge after ``core_rst_n`` rises.
+
+Particles
+~~~~~~~~~
+
+Particles arrive on a 72-bit valid/ready stream, binned by tile. A transfer takes place in a cycle
+in which ``particle_valid`` and ``particle_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - x, unsigned, 4 integer and 12 fraction bits, local to the tile
+   * - 31:16
+     - y, as x
+   * - 47:32
+     - z, as x
+   * - 63:48
+     - charge q, signed 16 bits
+   * - 66:64
+     - tile tag
+   * - 67
+     - last
+   * - 71:68
+     - reserved, ignored
+
+A particle is in range when the integer parts lie in the tile's home region: 0 to 12 for x and y,
+0 to 4 for z. A particle out of range, or tagged for a tile that the configuration disables, is
+dropped: it is not spread, and it is counted in DROPPED. Its last flag still ends the frame. Every
+frame must end with a transfer that has last set, so an empty frame is sent as one particle with
+charge 0 and last.
+
+The input register at the west edge checks the range and passes each particle onto a pipelined
+broadcast bus, which carries it east along the middle channel. Each tile's feeder takes the
+particles of its tag into a 128-entry FIFO held in one SRAM, and hands them to its tile, which
+takes one particle every 8 cycles. ``particle_ready`` is a register. It falls when any feeder's free
+entries are at or below the threshold derived under `Sizes and margins`_, and it is low from the
+cycle after the transfer with last until the next start.
+
+With bins of equal size (at most 128 particles) sent in tile rotation, a feeder peaks at 112
+entries and the input sustains one particle per cycle. With unequal bins a feeder can fill, and the
+input then runs at the rate of that tile, one particle every 8 cycles, until its feeder has room
+again. No particle is lost in either case.
+
+Spline weights
+~~~~~~~~~~~~~~
+
+Each coordinate gives a stencil base (its integer part, 0 to 12 or 0 to 4) and four weights for the
+grid points base + 0 to base + 3. Let *u* be the 12-bit fraction field (0 to 4095) and
+*v* = 4096 - *u* (1 to 4096). The weights are the exact cubic B-spline values, each rounded once to
+an unsigned 16-bit number with 16 fraction bits, to nearest with ties to even (RNE):
+
+.. math::
+
+   W_0 &= \mathrm{RNE}\left(\frac{v^3}{3 \cdot 2^{21}}\right) \\
+   W_1 &= \mathrm{RNE}\left(\frac{2^{38} - 3 \cdot 2^{13} u^2 + 3 u^3}{3 \cdot 2^{21}}\right) \\
+   W_2 &= \mathrm{RNE}\left(\frac{2^{38} - 3 \cdot 2^{13} v^2 + 3 v^3}{3 \cdot 2^{21}}\right) \\
+   W_3 &= \mathrm{RNE}\left(\frac{u^3}{3 \cdot 2^{21}}\right)
+
+With *f* = *u*/4096 these are (1-f)³/6, (4 - 6f² + 3f³)/6, (1 + 3f + 3f² - 3f³)/6 and f³/6 in units
+of 2⁻¹⁶, which is what the order-4 recursion gives when it is evaluated exactly. No intermediate
+value is rounded, and no weight reaches 1.0 (the largest is 43,691). The sum of the four weights is
+65,536 or 65,537. Expected weights:
+
+.. list-table::
+   :header-rows: 1
+
+   * - u
+     - W0
+     - W1
+     - W2
+     - W3
+   * - 0
+     - 10923
+     - 43691
+     - 10923
+     - 0
+   * - 2048
+     - 1365
+     - 31403
+     - 31403
+     - 1365
+
+Products and sums
+~~~~~~~~~~~~~~~~~
+
+For the point (base_x + dx, base_y + dy, base_z + dz) the tile forms
+
+* wxy = RNE16(Wx[dx] · Wy[dy]), the 32-bit product rounded to its upper 16 bits, to nearest with
+  ties to even,
+* w = RNE16(wxy · Wz[dz]),
+* the contribution w · q, an exact signed 32-bit product (w unsigned, q signed).
+
+Each accumulator adds its contributions modulo 2³². The grid is therefore bit-exact and does not
+depend on the order of particles or of points.
+
+Stencil schedule and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile spreads one particle in 8 cycles, 8 points a cycle. In cycle *c* (0 to 7) of a particle it
+covers dz = c div 2, dy = 2(c mod 2) and 2(c mod 2) + 1, and dx = 0 to 3.
+
+The accumulators of a tile are held in eight banks of 128 words of 64 bits. The grid point
+(X, Y, Z), with X and Y from 0 to 15 and Z from 0 to 7, lies in
+
+* bank (X mod 4) + 4 (Y mod 2),
+* word (X div 4) + 4 (Y div 2) + 32 (Z div 2),
+* half Z mod 2 (bits 31:0 for even Z, 63:32 for odd Z).
+
+The four x values and two y values of a cycle fall in eight distinct banks, so each bank gets
+exactly one point a cycle, and the rotator that maps points to banks is a rotation by x mod 4 and a
+swap by y mod 2.
+
+The sizing parameter ``POINTS`` (points a tile spreads each cycle) is 8. At 4 a particle takes 16
+cycles (dz = c div 4, dy = c mod 4) and the block reaches only one particle every two cycles, so
+the throughput target needs 8.
+
+Accumulate lanes
+~~~~~~~~~~~~~~~~
+
+Each bank has a lane in the tile that does a read-modify-write for each point. Its pipeline,
+counted from the read address register at the bank port (E0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - action
+   * - E0
+     - read enable, address and half registered at the port
+   * - E1
+     - the SRAM samples the read address
+   * - E2
+     - read data registered at the port; bypass match flags registered
+   * - E3
+     - half select, bypass select and 32-bit add into the sum register, which is the write-data
+       port register
+   * - E4
+     - the SRAM writes the sum, masked to its half
+
+The span from read address to write is 4 cycles, within the limit of 7. A read that the SRAM
+samples at the same edge as a write to that word returns the old word, so a read launched 1, 2 or 3
+cycles after an earlier access to the same word and half misses that access's sum. The lane keeps
+the sums of its last three accesses (the sum register and two delayed copies) with their address,
+half and a valid bit, and adds the youngest matching sum in place of the read data. A read of the
+same word and the other half needs no bypass, because the write mask keeps that half. The bypass
+select and the add form the one-cycle loop of the design.
+
+The bypass history advances every cycle, whether or not the lane has an access. An entry therefore
+never matches a read more than 3 cycles younger, and in particular never across the drain between
+two frames.
+
+Drain
+~~~~~
+
+The drain reads the grid in 4,096 beats of 128 bits. Beat *k* carries tile t = k div 512,
+word w = (k mod 512) div 4 and residue r = k mod 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 63:0
+     - bank r of tile t, word w
+   * - 127:64
+     - bank r + 4 of tile t, word w
+
+``drain_last`` is high on beat 4,095 only. A beat is transferred in a cycle in which
+``drain_valid`` and ``drain_ready`` are both high. Each word is written with zero, under a full
+mask, in the cycle after it is read.
+
+The read command travels east on a command pipeline, one stage per slot column. The slot that the
+command reaches reads its two banks, and the read data join a data pipeline at that column, so every
+beat takes the same number of cycles to the output FIFO at the east edge and beats of different
+tiles neither collide nor change order. Because a word is zeroed once it is read, the sweep issues a
+read only against a credit for a free FIFO entry, and the FIFO is as deep as the round trip from the
+credit to the FIFO write.
+
+Control block
+~~~~~~~~~~~~~
+
+The control block is an AHB-Lite slave on ``fabric_clk``. Its register map is in
+``interface.rst``. The master copy of the configuration (``tile_enable``) stays in the fabric
+domain and passes to the core by a four-phase request and acknowledge transfer. A transfer is sent
+
+* after every write of CONFIG,
+* after a write of COMMAND (it then carries the command),
+* when the fabric side leaves reset, so that both copies agree after a fabric reset alone,
+* whenever the fabric side sees the core leave reset.
+
+The core keeps a received configuration in a pending register and applies it at the next accepted
+start, so a frame never changes its configuration part way. A clear_counters command acts at once.
+Status comes back by a second four-phase transfer that the core repeats continuously; the fabric
+side keeps the latest snapshot in a shadow, and reads of status and counters return the shadow
+without wait states.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its port and released through a two-flop synchronizer in
+its own domain. The ASAP7 scan flop has no asynchronous reset, so control state (valid bits,
+pointers, counters, state machines, handshake flops) has a synchronous reset and datapath registers
+have none; they are qualified by valid bits. The core reset reaches the tiles through two more
+register stages. Every clock gate's enable is forced on while its domain is in reset, so that gated
+registers see the reset. ``particle_ready``, ``drain_valid`` and ``ahb_hreadyout`` are gated by the
+synchronizer's asynchronously asserted output, so no transfer is accepted in the cycle in which a
+reset asserts.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset ends the frame in progress and discards every particle in the block, on the input
+stages, the bus, the feeders and the tiles. The grid is then cleared (CLEAR), the counters read 0,
+and the frame controller waits in IDLE, or goes to ACCUM when a start was seen during the clear.
+The fabric side sees the reset through its synchronizer: while it lasts, status and counter reads
+return 0 and COMMAND writes get an ERROR response. When it ends, the fabric side sends the
+configuration again, so the core works with the master copy from its first frame.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A fabric reset returns the master copy to its reset value (all tiles enabled) and ends any transfer
+in progress on the fabric side. The core is not disturbed: a running frame goes on. When the reset
+ends, the fabric side sends the configuration again; the core applies it at its next start. An
+address phase that completes while the fabric side is in reset is captured, because the
+address-phase registers have no reset, and its data phase is held with ``ahb_hreadyout`` low until
+the reset ends and then completed normally. The data held for a transfer to the core is not
+cleared by the fabric reset, so a transfer that the core has begun to take is not corrupted.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 5.0 ns, which is four ``fabric_clk`` periods and more than
+seven ``core_clk`` periods. The length comes from the longest chain that a reset must clear:
+
+* its own two-flop synchronizer asserts at once and holds the domain for two more edges after the
+  port rises, so every synchronous reset in the domain sees at least two edges;
+* the two-stage pipeline to the tiles passes that pulse on unshortened;
+* clock gates are forced on during reset, so gated registers see the same edges;
+* the other domain must see the reset through its own two-flop synchronizer, which needs the level
+  to last at least two of its periods plus the synchronizer's setup window; two ``fabric_clk``
+  periods are 2.5 ns, and the factor of two covers the sampling uncertainty of the asynchronous
+  clocks.
+
+Scan
+----
+
+Every flop except the two flops of each reset synchronizer is a scan flop. The top has 36 chains:
+chains 0 to 31 are tile chains (tile t, chain c at index 4t + c), 32 to 34 hold the top's core-clock
+flops and 35 its fabric-clock flops. No chain mixes clocks, and no chain ends on a synchronizer's
+first stage. The test enable of every clock gate is ``scan_en``.
