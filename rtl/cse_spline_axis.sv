@@ -119,48 +119,67 @@ module cse_spline_axis (
   assign {square_level3[1], square_level3[0]} = compress_square(square_level2[0], square_level2[1], square_level2[2]);
   assign square_level3[2] = square_level2[3];
 
-  logic [23:0] square_rows [3];
+  // Register only the bits of the square rows that can be set. Row 2 is the
+  // diagonal, which is operand_d1 spread to the even bits.
+  logic [22:2] square_row0;
+  logic [22:7] square_row1;
   logic [12:0] operand_d1;
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 3; r++) begin
-      square_rows[r] <= square_level3[r];
+    square_row0 <= square_level3[0][22:2];
+    square_row1 <= square_level3[1][22:7];
+    operand_d1  <= operand;
+  end
+
+  logic [23:0] square_rows [3];
+
+  always_comb begin
+    square_rows[0] = {1'b0, square_row0, 2'b00};
+    square_rows[1] = {1'b0, square_row1, 7'h00};
+    square_rows[2] = '0;
+    for (int i = 0; i < 12; i++) begin
+      square_rows[2][2*i] = operand_d1[i];
     end
-    operand_d1 <= operand;
   end
 
   // Finish the square's carry-save form and add its lower half
   logic [23:0] square_level4 [2];
-  logic [12:0] square_low_total;
+  logic [12:2] square_low_total;
 
   assign {square_level4[1], square_level4[0]} = compress_square(square_rows[0], square_rows[1], square_rows[2]);
-  assign square_low_total = {1'b0, square_level4[0][11:0]} + {1'b0, square_level4[1][11:0]};
+  // Bits 1:0 of the two rows never carry, so the add starts at bit 2
+  assign square_low_total = {1'b0, square_level4[0][11:2]} + {1'b0, square_level4[1][11:2]};
 
-  logic [11:0] square_low;
+  logic [11:2] square_low;
   logic        square_carry;
-  logic [11:0] square_high_sum;
+  logic [10:0] square_high_sum;
   logic [11:0] square_high_carry;
   logic [12:0] operand_d2;
 
   always_ff @(posedge clk) begin
-    square_low        <= square_low_total[11:0];
+    square_low        <= square_low_total[11:2];
     square_carry      <= square_low_total[12];
-    square_high_sum   <= square_level4[0][23:12];
+    square_high_sum   <= square_level4[0][22:12];
     square_high_carry <= square_level4[1][23:12];
     operand_d2        <= operand_d1;
   end
 
-  // Add the square's upper half
+  // Add the square's upper half. Bit 1 of a square is always clear and bit 0
+  // equals bit 0 of the operand, so neither is registered with the square.
   logic [11:0] square_high;
-  logic [23:0] square;
+  logic [23:2] square;
   logic [12:0] operand_d3;
 
-  assign square_high = square_high_sum + square_high_carry + {11'h000, square_carry};
+  assign square_high = {1'b0, square_high_sum} + square_high_carry + {11'h000, square_carry};
 
   always_ff @(posedge clk) begin
     square     <= {square_high, square_low};
     operand_d3 <= operand_d2;
   end
+
+  logic [23:0] square_value;
+
+  assign square_value = {square, 1'b0, operand_d3[0]};
 
   // Cube partial products. Only t = 4096 sets operand bit 12, and then the
   // other bits and the 24-bit square are zero, so bit 36 alone gives 2^36.
@@ -168,7 +187,7 @@ module cse_spline_axis (
 
   always_comb begin
     for (int j = 0; j < 12; j++) begin
-      cube_level0[j] = {13'h0000, square & {24{operand_d3[j]}}} << j;
+      cube_level0[j] = {13'h0000, square_value & {24{operand_d3[j]}}} << j;
     end
     cube_level0[0][36] = operand_d3[12];
   end
@@ -192,15 +211,34 @@ module cse_spline_axis (
     assign {cube_level3[2*g+1], cube_level3[2*g]} = compress_cube(cube_level2[3*g], cube_level2[3*g+1], cube_level2[3*g+2]);
   end
 
-  logic [36:0] cube_rows [4];
-  logic [23:0] square_d1;
+  // Register only the bits of the cube rows that can be set. The bits left
+  // out stay clear for every t from 0 to 4096.
+  logic        cube_row0_top;
+  logic [31:0] cube_row0;
+  logic [29:5] cube_row1;
+  logic [34:9] cube_row2;
+  logic        cube_row3_top;
+  logic [33:10] cube_row3;
+  logic [23:2] square_d1;
+  logic        square_d1_odd;
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      cube_rows[r] <= cube_level3[r];
-    end
-    square_d1 <= square;
+    cube_row0_top <= cube_level3[0][36];
+    cube_row0     <= cube_level3[0][31:0];
+    cube_row1     <= cube_level3[1][29:5];
+    cube_row2     <= cube_level3[2][34:9];
+    cube_row3_top <= cube_level3[3][35];
+    cube_row3     <= cube_level3[3][33:10];
+    square_d1     <= square;
+    square_d1_odd <= operand_d3[0];
   end
+
+  logic [36:0] cube_rows [4];
+
+  assign cube_rows[0] = {cube_row0_top, 4'h0, cube_row0};
+  assign cube_rows[1] = {7'h00, cube_row1, 5'h00};
+  assign cube_rows[2] = {2'b00, cube_row2, 9'h000};
+  assign cube_rows[3] = {1'b0, cube_row3_top, 1'b0, cube_row3, 10'h000};
 
   // Outer numerator: t^3 + 3 * 2^20
   logic [36:0] outer_level1 [4];
@@ -220,25 +258,39 @@ module cse_spline_axis (
   logic [36:0] inner_level3 [2];
 
   assign {inner_level1[1], inner_level1[0]} = compress_cube(cube_rows[0], cube_rows[1], cube_rows[2]);
-  assign {inner_level1[3], inner_level1[2]} = compress_cube(cube_rows[3], {~square_d1, 13'h0000}, INNER_OFFSET);
+  assign {inner_level1[3], inner_level1[2]} = compress_cube(cube_rows[3], {~square_d1, 1'b1, ~square_d1_odd, 13'h0000}, INNER_OFFSET);
   assign {inner_level2[1], inner_level2[0]} = compress_cube(inner_level1[0], inner_level1[1], inner_level1[2]);
   assign inner_level2[2] = inner_level1[3];
   assign {inner_level3[1], inner_level3[0]} = compress_cube(inner_level2[0], inner_level2[1], inner_level2[2]);
 
+  // The low bits of the carry rows and the top outer carry bit are never set.
+  // Below bit 8 the inner carry row can set only bits 2, 4 and 6.
+  logic [36:0] outer_row0;
+  logic [35:8] outer_row1;
+  logic [36:0] inner_row0;
+  logic [36:8] inner_row1;
+  logic [2:0]  inner_row1_even;
+
+  always_ff @(posedge clk) begin
+    outer_row0      <= outer_level3[0];
+    outer_row1      <= outer_level3[1][35:8];
+    inner_row0      <= inner_level3[0];
+    inner_row1      <= inner_level3[1][36:8];
+    inner_row1_even <= {inner_level3[1][6], inner_level3[1][4], inner_level3[1][2]};
+  end
+
   logic [36:0] outer_rows [2];
   logic [36:0] inner_rows [2];
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      outer_rows[r] <= outer_level3[r];
-      inner_rows[r] <= inner_level3[r];
-    end
-  end
+  assign outer_rows[0] = outer_row0;
+  assign outer_rows[1] = {1'b0, outer_row1, 8'h00};
+  assign inner_rows[0] = inner_row0;
+  assign inner_rows[1] = {inner_row1, 1'b0, inner_row1_even[2], 1'b0, inner_row1_even[1], 1'b0, inner_row1_even[0], 2'b00};
 
   // Carry out of the 21 bits below the weight
   logic        outer_carry;
   logic [15:0] outer_high_sum;
-  logic [15:0] outer_high_carry;
+  logic [14:0] outer_high_carry;
   logic        inner_carry;
   logic [15:0] inner_high_sum;
   logic [15:0] inner_high_carry;
@@ -246,19 +298,23 @@ module cse_spline_axis (
   always_ff @(posedge clk) begin
     outer_carry      <= carry_out(outer_rows[0][20:0], outer_rows[1][20:0]);
     outer_high_sum   <= outer_rows[0][36:21];
-    outer_high_carry <= outer_rows[1][36:21];
+    outer_high_carry <= outer_rows[1][35:21];
     inner_carry      <= carry_out(inner_rows[0][20:0], inner_rows[1][20:0]);
     inner_high_sum   <= inner_rows[0][36:21];
     inner_high_carry <= inner_rows[1][36:21];
   end
 
-  // Add the upper 16 bits
+  // Add the upper 16 bits. The inner sum is split into two bytes over this
+  // stage and the next, which only delays it, to keep the full carry chain
+  // out of one cycle.
   logic [15:0] outer_scaled;
-  logic [15:0] inner_weight;
+  logic [8:0]  inner_low_sum;
+  logic [7:0]  inner_high_byte;
 
   always_ff @(posedge clk) begin
-    outer_scaled <= outer_high_sum + outer_high_carry + {15'h0000, outer_carry};
-    inner_weight <= inner_high_sum + inner_high_carry + {15'h0000, inner_carry};
+    outer_scaled    <= outer_high_sum + {1'b0, outer_high_carry} + {15'h0000, outer_carry};
+    inner_low_sum   <= {1'b0, inner_high_sum[7:0]} + {1'b0, inner_high_carry[7:0]} + {8'h00, inner_carry};
+    inner_high_byte <= inner_high_sum[15:8] + inner_high_carry[15:8];
   end
 
   // Divide the outer value by 3, upper byte first. No tie can occur: it would
@@ -268,7 +324,8 @@ module cse_spline_axis (
   // steps long.
   logic [1:0]  outer_residue3;
   logic [1:0]  outer_residue2;
-  logic [7:0]  outer_quotient_high;
+  logic [1:0]  outer_quotient_top;
+  logic [5:0]  outer_quotient_high;
   logic [1:0]  outer_remainder;
   logic [7:0]  outer_low_byte;
   logic [15:0] inner_weight_d1;
@@ -276,11 +333,15 @@ module cse_spline_axis (
   assign outer_residue3 = residue(2'b00, outer_scaled[15:12]);
   assign outer_residue2 = residue(outer_residue3, outer_scaled[11:8]);
 
+  // The quotient is at most 10923, so its two top bits stay clear
+  // and the outer weights are kept in 14 bits
+  assign outer_quotient_top = 2'(quotient_nibble(2'b00, outer_scaled[15:12]));
+
   always_ff @(posedge clk) begin
-    outer_quotient_high <= {quotient_nibble(2'b00, outer_scaled[15:12]), quotient_nibble(outer_residue3, outer_scaled[11:8])};
+    outer_quotient_high <= {outer_quotient_top, quotient_nibble(outer_residue3, outer_scaled[11:8])};
     outer_remainder     <= outer_residue2;
     outer_low_byte      <= outer_scaled[7:0];
-    inner_weight_d1     <= inner_weight;
+    inner_weight_d1     <= {inner_high_byte + {7'h00, inner_low_sum[8]}, inner_low_sum[7:0]};
   end
 
   logic [1:0] outer_residue1;
@@ -288,9 +349,9 @@ module cse_spline_axis (
   assign outer_residue1 = residue(outer_remainder, outer_low_byte[7:4]);
 
   // Hold the u results one cycle so that all four weights line up with v
-  logic [15:0] outer_weight;
+  logic [13:0] outer_weight;
   logic [15:0] inner_weight_d2;
-  logic [15:0] outer_weight_u;
+  logic [13:0] outer_weight_u;
   logic [15:0] inner_weight_u;
 
   always_ff @(posedge clk) begin
@@ -300,9 +361,9 @@ module cse_spline_axis (
     inner_weight_u  <= inner_weight_d2;
   end
 
-  assign weight0 = outer_weight;
+  assign weight0 = {2'b00, outer_weight};
   assign weight1 = inner_weight_u;
   assign weight2 = inner_weight_d2;
-  assign weight3 = outer_weight_u;
+  assign weight3 = {2'b00, outer_weight_u};
 
 endmodule
