@@ -46,14 +46,14 @@ First review
        late, and the feeder overflows.
      - serious
      - The threshold counts the whole round trip and stays at or below 16 free entries.
-     - run ``backpressure``: back-to-back bins for the east-most tile and a bin of more than 128.
+     - run ``bins``: back-to-back bins for the east-most tile and a bin of more than 128.
    * - R5
      - Configuration written, then ``core_rst_n`` pulses alone: the core returns to defaults and
        nothing re-sends it; an AHB write during core reset completes with OKAY and is lost.
      - serious
      - The master copy stays in the fabric domain and is sent again whenever the core leaves
        reset. Commands during core reset get ERROR. Held crossing data have no reset.
-     - handshake model; runs ``core_reset`` and ``handshake_reset``.
+     - handshake model; runs ``reset_core``, ``reset_fabric`` and ``reset_min``.
    * - R6
      - Frame 1's last access of bank 0 and frame 2's first access hit the same word and half; a
        history aged by accesses adds frame 1's sum to the zeroed word.
@@ -72,20 +72,20 @@ First review
        their state.
      - minor
      - Every clock gate's enable is forced on in reset; the minimum reset length counts it.
-     - run ``core_reset`` (mid-traffic, random start state); four-state reset simulation (not
-       written yet).
+     - run ``reset_traffic`` (mid-traffic, from a random start state in the simulator);
+       four-state reset simulation (not written yet).
    * - M2
      - ``core_rst_n`` falls just before an edge with a transfer on the particle port; the
        registered ready is still high and the particle is lost.
      - minor
      - Handshake outputs are gated by the synchronizer's asynchronously asserted output.
-     - run ``core_reset``: reset asserted in each cycle of a transfer.
+     - run ``reset_traffic``: reset asserted in each of 24 cycles of a particle stream.
    * - M3
      - The clear after reset is taken to be the drain sweep (4,096 cycles) while
        ``particle_ready`` rises after 128.
      - minor
      - A separate clear writes all 64 banks in parallel in 128 cycles.
-     - run ``clear``: first particle to tile 7 as soon as ready rises, from a random start state.
+     - run ``clear_start``: first particle to tile 7 as soon as ready rises, from a random start state.
    * - M4
      - A feeder-to-tile bus reaching a particle port on the tile's west side fills the middle
        channel.
@@ -115,7 +115,7 @@ First review
        equal bins.
      - minor
      - The rate is specified for equal bins, and the behaviour with unequal bins is stated.
-     - run ``backpressure``: unequal bins, results and ``particle_ready`` checked.
+     - run ``bins``: unequal bins, results and ``particle_ready`` checked.
    * - A1
      - Two rows of tall 1:2.5 tiles at 62% give a top of about 1.6:1 against 2:1.
      - open
@@ -142,7 +142,7 @@ Second review
      - Address phases are captured in registers without reset. A data phase that is pending
        while the fabric side is in reset is held with ``ahb_hreadyout`` low and completed after
        the reset ends.
-     - run ``fabric_reset``: access in the first cycle after ``fabric_rst_n`` rises with
+     - run ``reset_fabric``: access in the first cycle after ``fabric_rst_n`` rises with
        ``ahb_hready`` driven by another slave.
    * - S2
      - ``start`` pulsed during the clear after reset is lost (or ready rises before ``start``),
@@ -150,14 +150,14 @@ Second review
      - serious
      - A start during the clear is remembered. ``particle_ready`` rises only after both the
        clear and a start. The earliest accepted start is stated in the specification.
-     - run ``clear``: start pulsed 20 cycles into the clear.
+     - run ``clear_start``: start in the middle of the clear and at the first edge after reset.
    * - S3
      - A fabric reset alone after a CONFIG write: the registers read reset values while the core
        keeps the old configuration.
      - serious
      - A configuration transfer is also sent when the fabric side leaves reset. The core applies
        a received configuration at the next accepted ``start``.
-     - handshake model; run ``fabric_reset``.
+     - handshake model; run ``reset_fabric``.
    * - S4
      - The rounding inside the spline recursion is undefined (fraction 0 gives 10923 one way and
        10922 the other), so the RTL, the model and the node's software can disagree.

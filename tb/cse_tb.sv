@@ -1,0 +1,1820 @@
+// Charge-spreading engine testbench
+
+module cse_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cse_ref_pkg::*;
+
+  localparam real RESET_NS = 5.0;
+  localparam int S_IDLE = 0;
+  localparam int S_ACCUM = 1;
+  localparam int S_DRAIN = 2;
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CONFIG = 12'h004;
+  localparam logic [11:0] A_COMMAND = 12'h008;
+  localparam logic [11:0] A_STATUS = 12'h00C;
+  localparam logic [11:0] A_PARTICLES = 12'h010;
+  localparam logic [11:0] A_DROPPED = 12'h014;
+  localparam logic [11:0] A_FRAMES = 12'h018;
+  localparam int MAX_MESSAGES = 40;
+  localparam int AHB_MAX_WAITS = 40;
+
+  // design ports
+  logic         core_clk;
+  logic         fabric_clk;
+  logic         core_rst_n;
+  logic         fabric_rst_n;
+  logic         particle_valid;
+  logic         particle_ready;
+  logic [71:0]  particle_data;
+  logic         drain_valid;
+  logic         drain_ready;
+  logic [127:0] drain_data;
+  logic         drain_last;
+  logic         start;
+  logic         done;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hmastlock;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+
+  cse_top dut (
+    .core_clk       (core_clk),
+    .fabric_clk     (fabric_clk),
+    .core_rst_n     (core_rst_n),
+    .fabric_rst_n   (fabric_rst_n),
+    .particle_valid (particle_valid),
+    .particle_ready (particle_ready),
+    .particle_data  (particle_data),
+    .drain_valid    (drain_valid),
+    .drain_ready    (drain_ready),
+    .drain_data     (drain_data),
+    .drain_last     (drain_last),
+    .start          (start),
+    .done           (done),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hmastlock  (ahb_hmastlock),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  string       test_name;
+  int unsigned seed;
+  real         core_period_ns;
+  real         fabric_period_ns;
+  real         fabric_phase_ns;
+  real         watchdog_us;
+  logic [63:0] random_state;
+  int          error_count;
+  int          message_count;
+
+  // core side state
+  longint      core_cycle;
+  int          core_release_edges;
+  logic        core_checks;
+  int          frame_state;
+  logic        frame_open;
+  logic [7:0]  frame_enable;
+  int          beat_count;
+  logic [63:0] frame_digest;
+  logic [63:0] last_digest;
+  int          frames_seen;
+  longint      last_beat_cycle;
+  logic        done_previous;
+  logic        done_late_reported;
+  logic        drain_stalled;
+  logic [127:0] stalled_data;
+  logic        stalled_last;
+  int          drain_mode;
+  int          drain_run;
+  logic [71:0] particle_queue [$];
+  logic        particle_taken;
+  logic        particle_flush;
+  int          valid_gap_percent;
+  longint      accepted_total;
+  longint      first_accept_cycle;
+  longint      last_accept_cycle;
+  longint      ready_rise_cycle;
+  logic        ready_previous;
+
+  // configuration as the bench knows it
+  logic [7:0]  cfg_master;
+  logic [7:0]  core_cfg;
+  logic        core_cfg_known;
+
+  // fabric side state
+  longint      fabric_cycle;
+  int          fabric_release_edges;
+  logic        fabric_checks;
+
+  typedef struct packed {
+    logic        select;
+    logic        write;
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    logic [2:0]  burst;
+    logic [31:0] wdata;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  int           ahb_issued;
+  int           ahb_completed;
+  logic [31:0]  ahb_result_data [256];
+  logic         ahb_result_error [256];
+  int           ahb_result_waits [256];
+  logic         ahb_addr_active;
+  ahb_request_t ahb_addr_request;
+  int           ahb_addr_seq;
+  logic         ahb_data_active;
+  ahb_request_t ahb_data_request;
+  int           ahb_data_seq;
+  int           ahb_data_waits;
+  logic         ahb_data_started;
+  logic         ahb_error_first;
+  logic         ahb_data_ours;
+  int           ahb_other_percent;
+  int           ahb_max_waits_seen;
+
+  assign ahb_hready = ahb_data_ours ? ahb_hreadyout : 1'b1;
+
+  // ---------------------------------------------------------------- utilities
+
+  function automatic void fail(string message);
+    error_count++;
+    if (message_count < MAX_MESSAGES) begin
+      $display("ERROR [core %0d, %0t] %s", core_cycle, $realtime, message);
+    end else if (message_count == MAX_MESSAGES) begin
+      $display("ERROR further messages suppressed");
+    end
+    message_count++;
+  endfunction
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state >> 12);
+    random_state = random_state ^ (random_state << 25);
+    random_state = random_state ^ (random_state >> 27);
+    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic int popcount8(logic [7:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 8; i++) begin
+      count += int'(value[i]);
+    end
+    return count;
+  endfunction
+
+  function automatic logic [15:0] random_coordinate(int integer_limit);
+    int pick;
+    logic [11:0] fraction;
+    pick = random_range(0, 15);
+    case (pick)
+      0: fraction = 12'd0;
+      1: fraction = 12'd4095;
+      2: fraction = 12'd2048;
+      default: fraction = 12'(random32());
+    endcase
+    return {4'(random_range(0, integer_limit)), fraction};
+  endfunction
+
+  function automatic logic [15:0] random_charge();
+    int pick;
+    pick = random_range(0, 31);
+    case (pick)
+      0: return 16'h8000;
+      1: return 16'h7FFF;
+      2: return 16'h0000;
+      3: return 16'hFFFF;
+      default: return 16'(random32());
+    endcase
+  endfunction
+
+  function automatic logic [71:0] random_particle(int tile, logic last);
+    logic [71:0] word;
+    word = particle_word(random_coordinate(12), random_coordinate(12), random_coordinate(4),
+                         random_charge(), tile, last);
+    word[71:68] = 4'(random32());
+    return word;
+  endfunction
+
+  // Return a particle with one integer part just outside the home region.
+  function automatic logic [71:0] outside_particle(int tile, logic last);
+    logic [71:0] word;
+    int axis;
+    word = random_particle(tile, last);
+    axis = random_range(0, 2);
+    case (axis)
+      0: word[15:12] = chance(50) ? 4'd13 : 4'(random_range(13, 15));
+      1: word[31:28] = chance(50) ? 4'd13 : 4'(random_range(13, 15));
+      default: word[47:44] = chance(50) ? 4'd5 : 4'(random_range(5, 15));
+    endcase
+    return word;
+  endfunction
+
+  function automatic logic [71:0] placed_particle(int tile, int base_x, int base_y, int base_z,
+                                                  logic last);
+    logic [71:0] word;
+    word = random_particle(tile, last);
+    word[15:12] = 4'(base_x);
+    word[31:28] = 4'(base_y);
+    word[47:44] = 4'(base_z);
+    return word;
+  endfunction
+
+  // ---------------------------------------------------------------- clocks
+
+  // Start both clocks after the settings are read.
+  initial begin
+    core_clk = 1'b0;
+    #(0.01);
+    #(core_period_ns / 2.0);
+    forever begin
+      core_clk = ~core_clk;
+      #(core_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #(0.01);
+    #(fabric_phase_ns);
+    forever begin
+      fabric_clk = ~fabric_clk;
+      #(fabric_period_ns / 2.0);
+    end
+  end
+
+  // ---------------------------------------------------------------- core side monitor
+
+  always @(posedge core_clk) begin
+    logic [127:0] expected;
+    core_cycle = core_cycle + 1;
+
+    // handshake outputs in reset
+    if (core_checks && (!core_rst_n || core_release_edges < 2)) begin
+      if (particle_ready !== 1'b0 || drain_valid !== 1'b0) begin
+        fail($sformatf("particle_ready %b drain_valid %b while the core is in reset",
+                       particle_ready, drain_valid));
+      end
+    end
+    if (core_checks && particle_ready === 1'b1 && !frame_open) begin
+      fail("particle_ready high outside an open frame");
+    end
+    if (particle_ready === 1'b1 && !ready_previous) begin
+      ready_rise_cycle = core_cycle;
+    end
+    ready_previous = particle_ready === 1'b1;
+
+    // start
+    if (start && core_rst_n && core_release_edges >= 2 && frame_state == S_IDLE) begin
+      frame_state = S_ACCUM;
+      frame_open = 1'b1;
+      if (!core_cfg_known) begin
+        fail("bench: start while the core's tile_enable is not known");
+      end
+      frame_enable = core_cfg;
+    end
+
+    // particle transfer
+    if (core_rst_n && particle_valid && particle_ready === 1'b1) begin
+      void'(spread(particle_data, frame_enable));
+      particle_taken = 1'b1;
+      if (particle_queue.size() > 0) begin
+        void'(particle_queue.pop_front());
+      end
+      if (accepted_total == 0) begin
+        first_accept_cycle = core_cycle;
+      end
+      last_accept_cycle = core_cycle;
+      accepted_total++;
+      if (particle_data[67]) begin
+        frame_open = 1'b0;
+        frame_state = S_DRAIN;
+        beat_count = 0;
+        frame_digest = FNV_OFFSET;
+      end
+    end
+
+    // drain stability
+    if (core_checks && core_rst_n && drain_stalled) begin
+      if (drain_valid !== 1'b1 || drain_data !== stalled_data || drain_last !== stalled_last) begin
+        fail("drain beat changed or withdrawn while drain_ready was low");
+      end
+    end
+    drain_stalled = core_rst_n && drain_valid === 1'b1 && !drain_ready;
+    stalled_data = drain_data;
+    stalled_last = drain_last;
+
+    // drain beats
+    if (core_checks && core_rst_n && drain_valid === 1'b1) begin
+      if (frame_state != S_DRAIN || beat_count >= BEATS) begin
+        fail($sformatf("drain_valid high outside a drain (beat %0d)", beat_count));
+      end else if (drain_ready) begin
+        expected = take_beat(beat_count);
+        if (drain_data !== expected) begin
+          fail($sformatf("beat %0d (tile %0d word %0d residue %0d): expected %032h got %032h",
+                         beat_count, beat_count / 512, (beat_count % 512) / 4, beat_count % 4,
+                         expected, drain_data));
+        end
+        if (drain_last !== (beat_count == BEATS - 1)) begin
+          fail($sformatf("beat %0d: drain_last %b", beat_count, drain_last));
+        end
+        frame_digest = digest_beat(frame_digest, drain_data);
+        beat_count++;
+        last_beat_cycle = core_cycle;
+      end
+    end
+
+    // done
+    if (core_checks && core_rst_n && done === 1'b1) begin
+      if (done_previous) begin
+        fail("done high for more than one cycle");
+      end else if (frame_state != S_DRAIN || beat_count != BEATS) begin
+        fail($sformatf("done without a complete drain (%0d beats)", beat_count));
+      end else begin
+        frame_state = S_IDLE;
+        frames = frames + 1;
+        frames_seen++;
+        last_digest = frame_digest;
+        $display("[core %0d] frame %0d done, %0d beats, digest %016h, particles %0d dropped %0d",
+                 core_cycle, frames_seen, beat_count, frame_digest, particles, dropped);
+        if (!grid_is_zero()) begin
+          fail("bench: model grid not empty after a full drain");
+        end
+      end
+    end
+    if (core_checks && frame_state == S_DRAIN && beat_count == BEATS && !done_late_reported
+        && core_cycle - last_beat_cycle > 16) begin
+      fail("done missing 16 cycles after the last beat");
+      done_late_reported = 1'b1;
+    end
+    done_previous = core_rst_n && done === 1'b1;
+
+    if (core_rst_n) begin
+      if (core_release_edges < 1000000) begin
+        core_release_edges++;
+      end
+    end
+  end
+
+  // Clear the model when the core reset asserts: the clear after reset zeroes every bank.
+  always @(negedge core_rst_n) begin
+    reset_grid();
+    reset_counters();
+    frame_state = S_IDLE;
+    frame_open = 1'b0;
+    beat_count = 0;
+    done_late_reported = 1'b0;
+    drain_stalled = 1'b0;
+    core_release_edges = 0;
+    if (cfg_master == 8'hFF && (!core_cfg_known || core_cfg == 8'hFF)) begin
+      core_cfg = 8'hFF;
+      core_cfg_known = 1'b1;
+    end else begin
+      core_cfg_known = 1'b0;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    #(0.001);
+    if (core_checks && (particle_ready !== 1'b0 || drain_valid !== 1'b0)) begin
+      fail("particle_ready or drain_valid did not fall with core_rst_n");
+    end
+  end
+
+  // ---------------------------------------------------------------- core side drivers
+
+  always @(negedge core_clk) begin
+    logic [31:0] junk_high;
+    logic [31:0] junk_middle;
+    logic [31:0] junk_low;
+    junk_high = random32();
+    junk_middle = random32();
+    junk_low = random32();
+    if (particle_flush) begin
+      particle_valid = 1'b0;
+      particle_flush = 1'b0;
+    end else if (!particle_valid || particle_taken) begin
+      if (particle_queue.size() > 0 && !chance(valid_gap_percent)) begin
+        particle_valid = 1'b1;
+        particle_data = particle_queue[0];
+      end else begin
+        particle_valid = 1'b0;
+        particle_data = {junk_high[7:0], junk_middle, junk_low};
+      end
+    end
+    particle_taken = 1'b0;
+
+    case (drain_mode)
+      0: drain_ready = 1'b1;
+      1: begin
+        if (drain_run <= 0) begin
+          drain_ready = ~drain_ready;
+          drain_run = drain_ready ? random_range(1, 200) : random_range(10, 300);
+        end
+        drain_run--;
+      end
+      2: drain_ready = ~drain_ready;
+      default: drain_ready = chance(50);
+    endcase
+  end
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic flush_particles();
+    particle_queue.delete();
+    particle_flush = 1'b1;
+    @(negedge core_clk);
+  endtask
+
+  task automatic push_particles(logic [71:0] words [$]);
+    foreach (words[i]) begin
+      particle_queue.push_back(words[i]);
+    end
+  endtask
+
+  task automatic pulse_start();
+    @(negedge core_clk);
+    start = 1'b1;
+    @(negedge core_clk);
+    start = 1'b0;
+  endtask
+
+  // Wait for the end of the previous frame, then start the next one.
+  task automatic start_frame();
+    int guard;
+    guard = 0;
+    while (frame_state != S_IDLE) begin
+      @(negedge core_clk);
+      guard++;
+      if (guard > 40000) begin
+        fail("timeout waiting for the previous frame to end");
+        return;
+      end
+    end
+    core_wait(2);
+    pulse_start();
+  endtask
+
+  task automatic wait_frame_end(int limit);
+    int guard;
+    guard = 0;
+    while (frame_state != S_IDLE) begin
+      @(negedge core_clk);
+      guard++;
+      if (guard > limit) begin
+        fail($sformatf("frame did not end within %0d cycles (state %0d, beats %0d, queue %0d)",
+                       limit, frame_state, beat_count, particle_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(longint count, int limit);
+    int guard;
+    guard = 0;
+    while (accepted_total < count) begin
+      @(negedge core_clk);
+      guard++;
+      if (guard > limit) begin
+        fail($sformatf("only %0d of %0d particles accepted within %0d cycles",
+                       accepted_total, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_frame(logic [71:0] words [$], int limit);
+    start_frame();
+    push_particles(words);
+    wait_frame_end(limit);
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  // Move a reset edge off the clock edges by a few picoseconds, so that no reset edge races a
+  // clock edge in a zero-delay simulation.
+  function automatic logic near_edge(real first_edge, real period);
+    real offset;
+    offset = $realtime - first_edge;
+    offset = offset - period * $floor(offset / period);
+    return offset < 0.015 || offset > period - 0.015;
+  endfunction
+
+  task automatic avoid_edges();
+    while (near_edge(0.01 + core_period_ns / 2.0, core_period_ns)
+           || near_edge(0.01 + fabric_phase_ns, fabric_period_ns)) begin
+      #(0.01);
+    end
+  endtask
+
+  task automatic core_reset(real length_ns);
+    avoid_edges();
+    core_rst_n = 1'b0;
+    #(length_ns);
+    avoid_edges();
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(real length_ns);
+    avoid_edges();
+    fabric_rst_n = 1'b0;
+    #(length_ns);
+    avoid_edges();
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset(real length_ns, real fabric_delay_ns);
+    fork
+      core_reset(length_ns);
+      begin
+        #(fabric_delay_ns);
+        fabric_reset(length_ns);
+      end
+    join
+  endtask
+
+  // Place the caller a fraction of a core cycle after a core edge.
+  task automatic core_phase(real fraction);
+    @(posedge core_clk);
+    #(fraction * core_period_ns);
+  endtask
+
+  always @(negedge fabric_rst_n) begin
+    cfg_master = 8'hFF;
+    if (core_cfg != 8'hFF) begin
+      core_cfg_known = 1'b0;
+    end
+    fabric_release_edges = 0;
+  end
+
+  // ---------------------------------------------------------------- AHB master and interconnect
+
+  always @(posedge fabric_clk) begin
+    int slot;
+    fabric_cycle = fabric_cycle + 1;
+
+    if (fabric_checks && (!fabric_rst_n || fabric_release_edges < 2) && ahb_hreadyout !== 1'b0) begin
+      fail("ahb_hreadyout high while the fabric side is in reset");
+    end
+
+    // data phase
+    if (ahb_data_active) begin
+      slot = ahb_data_seq % 256;
+      if (!ahb_data_ours) begin
+        ahb_data_active = 1'b0;
+      end else if (ahb_hreadyout !== 1'b1) begin
+        if (ahb_hresp === 1'b1) begin
+          if (ahb_error_first) begin
+            fail("ERROR response longer than two cycles");
+          end
+          ahb_error_first = 1'b1;
+        end else if (ahb_error_first) begin
+          fail("ERROR response without its second cycle");
+          ahb_error_first = 1'b0;
+        end
+        if (fabric_rst_n && fabric_release_edges >= 2) begin
+          ahb_data_waits++;
+        end
+        if (ahb_data_waits > AHB_MAX_WAITS) begin
+          fail($sformatf("AHB transfer to %03h held for more than %0d wait states",
+                         ahb_data_request.address, AHB_MAX_WAITS));
+          ahb_data_waits = -1000000;
+        end
+      end else begin
+        if (ahb_hresp === 1'b1 && !ahb_error_first) begin
+          fail("ERROR response without its first cycle");
+        end
+        if (ahb_hresp !== 1'b1 && ahb_error_first) begin
+          fail("ERROR response without its second cycle");
+        end
+        ahb_result_data[slot] = ahb_hrdata;
+        ahb_result_error[slot] = ahb_hresp === 1'b1;
+        ahb_result_waits[slot] = ahb_data_waits;
+        if (ahb_data_waits > ahb_max_waits_seen) begin
+          ahb_max_waits_seen = ahb_data_waits;
+        end
+        if (ahb_data_request.write && ahb_hresp !== 1'b1 && ahb_data_request.size == 3'd2) begin
+          if (ahb_data_request.address[11:2] == A_CONFIG[11:2]) begin
+            cfg_master = ahb_data_request.wdata[7:0];
+            if (!core_cfg_known || core_cfg != cfg_master) begin
+              core_cfg_known = 1'b0;
+            end
+          end
+          if (ahb_data_request.address[11:2] == A_COMMAND[11:2] && ahb_data_request.wdata[0]) begin
+            reset_counters();
+          end
+        end
+        ahb_error_first = 1'b0;
+        ahb_data_active = 1'b0;
+        ahb_completed++;
+      end
+    end
+
+    // address phase
+    if (ahb_addr_active && ahb_hready === 1'b1) begin
+      ahb_data_active = 1'b1;
+      ahb_data_request = ahb_addr_request;
+      ahb_data_seq = ahb_addr_seq;
+      ahb_data_waits = 0;
+      ahb_data_started = 1'b1;
+      ahb_addr_active = 1'b0;
+    end
+
+    if (fabric_rst_n && fabric_release_edges < 1000000) begin
+      fabric_release_edges++;
+    end
+  end
+
+  always @(negedge fabric_clk) begin
+    logic [31:0] junk;
+    logic [31:0] other;
+    junk = random32();
+    other = random32();
+
+    // new address phase, never while the bus is in reset
+    if (!ahb_addr_active && fabric_rst_n) begin
+      if (chance(ahb_other_percent)) begin
+        ahb_addr_request = '{select: 1'b0, write: other[31], address: other[11:0],
+                             size: 3'd2, trans: 2'b10, burst: 3'd0, wdata: junk};
+        ahb_addr_seq = -1;
+        ahb_addr_active = 1'b1;
+      end else if (ahb_queue.size() > 0) begin
+        ahb_addr_request = ahb_queue.pop_front();
+        ahb_addr_seq = ahb_issued - ahb_queue.size() - 1;
+        ahb_addr_active = 1'b1;
+      end
+    end
+
+    if (ahb_addr_active) begin
+      ahb_hsel = ahb_addr_request.select;
+      ahb_haddr = ahb_addr_request.address;
+      ahb_htrans = ahb_addr_request.trans;
+      ahb_hwrite = ahb_addr_request.write;
+      ahb_hsize = ahb_addr_request.size;
+      ahb_hburst = ahb_addr_request.burst;
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = junk[11:0];
+      ahb_hwrite = junk[12];
+      ahb_hsize = junk[15:13];
+      ahb_hburst = junk[18:16];
+    end
+    ahb_hprot = junk[22:19];
+    ahb_hmastlock = junk[23];
+
+    if (ahb_data_started) begin
+      ahb_hwdata = ahb_data_request.wdata;
+      ahb_data_started = 1'b0;
+    end else if (!ahb_data_active || !ahb_data_request.write) begin
+      ahb_hwdata = other;
+    end
+    ahb_data_ours = ahb_data_active && ahb_data_request.select;
+  end
+
+  task automatic fabric_wait(int cycles);
+    repeat (cycles) @(negedge fabric_clk);
+  endtask
+
+  task automatic ahb_push(logic write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
+                          logic [1:0] trans, logic [2:0] burst, output int seq);
+    ahb_request_t request;
+    request = '{select: 1'b1, write: write, address: address, size: size, trans: trans,
+                burst: burst, wdata: wdata};
+    seq = ahb_issued;
+    ahb_issued++;
+    ahb_queue.push_back(request);
+  endtask
+
+  task automatic ahb_wait(int seq);
+    int guard;
+    guard = 0;
+    while (ahb_completed <= seq) begin
+      @(negedge fabric_clk);
+      guard++;
+      if (guard > 4000) begin
+        fail($sformatf("AHB transfer %0d never completed", seq));
+        ahb_completed = seq + 1;
+      end
+    end
+  endtask
+
+  task automatic ahb_access(logic write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
+                            output logic [31:0] rdata, output logic error);
+    int seq;
+    ahb_push(write, address, wdata, size, 2'b10, 3'(random32()), seq);
+    ahb_wait(seq);
+    rdata = ahb_result_data[seq % 256];
+    error = ahb_result_error[seq % 256];
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] rdata);
+    logic error;
+    ahb_access(1'b0, address, 32'h0, 3'd2, rdata, error);
+    if (error) begin
+      fail($sformatf("read of %03h got ERROR", address));
+    end
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic error;
+    ahb_access(1'b1, address, wdata, 3'd2, rdata, error);
+    if (error) begin
+      fail($sformatf("write of %08h to %03h got ERROR", wdata, address));
+    end
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] rdata;
+    ahb_read(address, rdata);
+    if (rdata !== expected) begin
+      fail($sformatf("%s: read %03h expected %08h got %08h", what, address, expected, rdata));
+    end
+  endtask
+
+  task automatic expect_error(logic write, logic [11:0] address, logic [2:0] size, string what);
+    logic [31:0] rdata;
+    logic error;
+    ahb_access(write, address, random32(), size, rdata, error);
+    if (!error) begin
+      fail($sformatf("%s: %s of %03h with hsize %0d expected ERROR", what,
+                     write ? "write" : "read", address, size));
+    end
+  endtask
+
+  // Wait until the fabric sees the core running and no configuration transfer is open or
+  // scheduled, then for the status snapshot to catch up.
+  task automatic settle();
+    logic [31:0] status;
+    int guard;
+    fabric_wait(16);
+    guard = 0;
+    do begin
+      ahb_read(A_STATUS, status);
+      guard++;
+    end while (status[0] && guard < 400);
+    if (status[0]) begin
+      fail("STATUS.core_in_reset stays high");
+    end
+    fabric_wait(4);
+    guard = 0;
+    do begin
+      ahb_read(A_STATUS, status);
+      guard++;
+    end while (status[1] && guard < 100);
+    if (status[1]) begin
+      fail("STATUS.config_pending stays high");
+    end
+    core_cfg = cfg_master;
+    core_cfg_known = 1'b1;
+    fabric_wait(48);
+  endtask
+
+  task automatic check_counters(string what);
+    fabric_wait(48);
+    expect_read(A_PARTICLES, particles, {what, ": PARTICLES"});
+    expect_read(A_DROPPED, dropped, {what, ": DROPPED"});
+    expect_read(A_FRAMES, frames, {what, ": FRAMES"});
+  endtask
+
+  task automatic write_config(logic [7:0] mask);
+    ahb_write(A_CONFIG, {24'h0, mask});
+    fabric_wait(4);
+  endtask
+
+  // ---------------------------------------------------------------- stimulus helpers
+
+  function automatic void random_frame(ref logic [71:0] words [$], input int count,
+                                       input int outside_percent, input logic with_last);
+    for (int i = 0; i < count; i++) begin
+      if (chance(outside_percent)) begin
+        words.push_back(outside_particle(random_range(0, 7), 1'b0));
+      end else begin
+        words.push_back(random_particle(random_range(0, 7), 1'b0));
+      end
+    end
+    if (with_last && words.size() > 0) begin
+      words[words.size() - 1][67] = 1'b1;
+    end
+  endfunction
+
+  function automatic void one_per_tile(ref logic [71:0] words [$]);
+    for (int t = 0; t < TILES; t++) begin
+      words.push_back(random_particle(t, 1'b0));
+    end
+  endfunction
+
+  // Start a frame, offer one particle to each tile, and check the counters and drops that the
+  // core's tile_enable gives. The frame stays open.
+  task automatic probe_tile_enable(string what);
+    logic [71:0] words [$];
+    longint target;
+    start_frame();
+    one_per_tile(words);
+    target = accepted_total + longint'(TILES);
+    push_particles(words);
+    wait_accepted(target, 600);
+    check_counters(what);
+  endtask
+
+  task automatic finish_frame(int extra);
+    logic [71:0] words [$];
+    random_frame(words, extra, 0, 1'b1);
+    push_particles(words);
+    wait_frame_end(12000);
+  endtask
+
+  // ---------------------------------------------------------------- runs
+
+  task automatic test_workload();
+    logic [71:0] words [$];
+    logic [63:0] file_digest;
+    logic        have_digest;
+    int          handle;
+    string       line;
+    logic [71:0] word;
+    logic [63:0] value;
+    real         ratio;
+    longint      span;
+
+    have_digest = 1'b0;
+    file_digest = '0;
+    handle = $fopen("tests/cases/workload.hex", "r");
+    if (handle == 0) begin
+      fail("cannot open tests/cases/workload.hex");
+      return;
+    end
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if (line.len() < 2) begin
+        continue;
+      end
+      if (line.substr(0, 1) == "//") begin
+        if ($sscanf(line, "// digest %h", value) == 1) begin
+          file_digest = value;
+          have_digest = 1'b1;
+        end
+      end else if ($sscanf(line, "%h", word) == 1) begin
+        words.push_back(word);
+      end
+    end
+    $fclose(handle);
+    $display("workload: %0d particles, model digest %016h", words.size(), file_digest);
+    if (words.size() != 2048 || !have_digest) begin
+      fail("workload file incomplete");
+      return;
+    end
+
+    settle();
+    accepted_total = 0;
+    run_frame(words, 20000);
+    span = last_accept_cycle - first_accept_cycle + 1;
+    ratio = real'(accepted_total) / real'(span);
+    $display("workload: %0d particles accepted in %0d cycles", accepted_total, span);
+    $display("FIGURE particles_per_cycle %0.6f", ratio);
+    if (accepted_total != span) begin
+      fail($sformatf("workload rate %0.6f particles per cycle, below 1.0", ratio));
+    end
+    if (last_digest !== file_digest) begin
+      fail($sformatf("drained digest %016h differs from the file's %016h", last_digest,
+                     file_digest));
+    end
+    check_counters("workload");
+  endtask
+
+  task automatic test_frames();
+    logic [71:0] words [$];
+    logic [71:0] next [$];
+
+    settle();
+
+    // one-particle frames to each tile, the next frame offered right after last
+    $display("frames: one-particle frames to each tile");
+    for (int t = 0; t < TILES; t++) begin
+      if (t == 3 || t == 7) begin
+        words.push_back(placed_particle(t, 12, 12, 4, 1'b1));
+      end else begin
+        words.push_back(random_particle(t, 1'b1));
+      end
+    end
+    push_particles(words);
+    for (int t = 0; t < TILES; t++) begin
+      start_frame();
+      wait_frame_end(6000);
+    end
+    words.delete();
+
+    // last on an out-of-range particle, then an empty frame
+    $display("frames: last on an out-of-range particle");
+    random_frame(words, 5, 0, 1'b0);
+    words.push_back(outside_particle(7, 1'b1));
+    run_frame(words, 6000);
+    words.delete();
+    $display("frames: empty frame");
+    words.push_back(particle_word(16'h1000, 16'h2000, 16'h1000, 16'h0000, 3, 1'b1));
+    run_frame(words, 6000);
+    words.delete();
+
+    // Frame boundary on one word and half: frame 1 ends on bank 0 word 41 half 1, frame 2
+    // starts there.
+    $display("frames: frame boundary on bank 0 word 41 half 1");
+    for (int t = 0; t < TILES; t += 7) begin
+      words.push_back(placed_particle(t, 2, 2, 0, 1'b1));
+      next.push_back(placed_particle(t, 2, 4, 3, 1'b0));
+      next.push_back(placed_particle(t, 2, 4, 3, 1'b1));
+      push_particles(words);
+      push_particles(next);
+      start_frame();
+      start_frame();
+      wait_frame_end(6000);
+      words.delete();
+      next.delete();
+    end
+
+    // start pulses in ACCUM and DRAIN are ignored
+    $display("frames: start during a frame");
+    start_frame();
+    random_frame(words, 40, 0, 1'b0);
+    push_particles(words);
+    core_wait(20);
+    pulse_start();
+    words.delete();
+    words.push_back(random_particle(5, 1'b1));
+    push_particles(words);
+    while (frame_state != S_DRAIN) begin
+      @(negedge core_clk);
+    end
+    core_wait(600);
+    pulse_start();
+    wait_frame_end(6000);
+    core_wait(100);
+    words.delete();
+
+    check_counters("frames");
+  endtask
+
+  task automatic test_drain();
+    logic [71:0] words [$];
+
+    settle();
+    $display("drain: drain_ready low for long random stretches");
+    drain_mode = 1;
+    random_frame(words, 200, 0, 1'b1);
+    run_frame(words, 60000);
+    words.delete();
+
+    $display("drain: drain_ready toggling every cycle");
+    drain_mode = 2;
+    random_frame(words, 200, 0, 1'b1);
+    run_frame(words, 20000);
+    words.delete();
+
+    $display("drain: drain_ready random");
+    drain_mode = 3;
+    random_frame(words, 50, 0, 1'b1);
+    run_frame(words, 20000);
+    drain_mode = 0;
+    check_counters("drain");
+  endtask
+
+  task automatic test_bins();
+    logic [71:0] words [$];
+    longint      mark;
+    longint      mark_cycle;
+    real         rate;
+    int          counts [8];
+    int          largest;
+    longint      first_cycle;
+
+    settle();
+
+    // back-to-back bins for the east-most tile, then a bin of 300
+    $display("bins: two bins of 128 for tile 7, then 300 for tile 3");
+    for (int i = 0; i < 256; i++) begin
+      words.push_back(random_particle(7, 1'b0));
+    end
+    for (int i = 0; i < 300; i++) begin
+      words.push_back(random_particle(3, 1'b0));
+    end
+    for (int i = 0; i < 20; i++) begin
+      words.push_back(random_particle(0, i == 19));
+    end
+    mark = accepted_total;
+    start_frame();
+    push_particles(words);
+    wait_accepted(mark + 256 + 172, 20000);
+    mark_cycle = last_accept_cycle;
+    wait_accepted(mark + 256 + 300, 20000);
+    rate = real'(128) / real'(last_accept_cycle - mark_cycle);
+    $display("bins: tile 3 bin ran at %0.4f particles per cycle once its feeder filled", rate);
+    if (rate < 0.9 / 8.0) begin
+      fail($sformatf("input rate %0.4f with one full feeder, below the tile's rate", rate));
+    end
+    wait_frame_end(20000);
+    words.delete();
+
+    // unequal bins in tile rotation
+    $display("bins: bins of 128 and 64 in rotation, two rounds");
+    for (int t = 0; t < TILES; t++) begin
+      counts[t] = 0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < TILES; t++) begin
+        for (int i = 0; i < (t % 2 == 0 ? 128 : 64); i++) begin
+          words.push_back(random_particle(t, 1'b0));
+          counts[t]++;
+        end
+      end
+    end
+    words[words.size() - 1][67] = 1'b1;
+    largest = 0;
+    for (int t = 0; t < TILES; t++) begin
+      largest = counts[t] > largest ? counts[t] : largest;
+    end
+    mark = accepted_total;
+    start_frame();
+    push_particles(words);
+    wait_accepted(mark + 1, 20000);
+    first_cycle = last_accept_cycle;
+    wait_accepted(mark + longint'(words.size()), 20000);
+    rate = real'(words.size()) / real'(last_accept_cycle - first_cycle + 1);
+    $display("bins: %0d particles in %0d cycles, %0.4f particles per cycle", words.size(),
+             last_accept_cycle - first_cycle + 1, rate);
+    if (last_accept_cycle - first_cycle + 1 > longint'(10 * largest + 256)) begin
+      fail("unequal bins: input slower than the busiest tile allows");
+    end
+    wait_frame_end(20000);
+    check_counters("bins");
+  endtask
+
+  // The particle waiting at the port must be taken at the edge where particle_ready rises, and
+  // that edge must come after the 128 cycles of the clear.
+  task automatic check_first_accept(longint release_cycle, string what);
+    if (ready_rise_cycle == 0 || first_accept_cycle != ready_rise_cycle) begin
+      fail($sformatf("%s: first particle accepted at cycle %0d, particle_ready rose at %0d", what,
+                     first_accept_cycle, ready_rise_cycle));
+    end
+    if (ready_rise_cycle - release_cycle < 128) begin
+      fail($sformatf("%s: particle_ready rose %0d cycles after the reset, before the clear ended",
+                     what, ready_rise_cycle - release_cycle));
+    end
+    $display("%s: particle_ready rose %0d cycles after the reset ended", what,
+             ready_rise_cycle - release_cycle);
+  endtask
+
+  task automatic test_clear_start();
+    logic [71:0] words [$];
+    longint      release_cycle;
+
+    // first particle to tile 7 offered before ready rises, start at the first edge after the
+    // core reset synchronizer releases
+    $display("clear_start: start at the first edge after reset, particle to tile 7 waiting");
+    words.push_back(placed_particle(7, 12, 12, 4, 1'b0));
+    random_frame(words, 30, 0, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_reset(RESET_NS);
+    release_cycle = core_cycle;
+    ready_rise_cycle = 0;
+    accepted_total = 0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    start = 1'b1;
+    @(negedge core_clk);
+    start = 1'b0;
+    wait_frame_end(10000);
+    check_first_accept(release_cycle, "start right after reset");
+
+    // start in the middle of the clear
+    $display("clear_start: start during the clear after a core reset");
+    words.push_back(placed_particle(7, 12, 0, 4, 1'b0));
+    random_frame(words, 20, 0, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_phase(0.37);
+    core_reset(RESET_NS);
+    release_cycle = core_cycle;
+    ready_rise_cycle = 0;
+    accepted_total = 0;
+    core_wait(40);
+    pulse_start();
+    wait_frame_end(10000);
+    check_first_accept(release_cycle, "start during the clear");
+
+    // a start held for three cycles in IDLE makes one frame
+    $display("clear_start: start held for three cycles");
+    core_wait(4);
+    @(negedge core_clk);
+    start = 1'b1;
+    core_wait(3);
+    start = 1'b0;
+    random_frame(words, 10, 0, 1'b1);
+    push_particles(words);
+    wait_frame_end(10000);
+    core_wait(200);
+    words.delete();
+    settle();
+    check_counters("clear_start");
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] rdata;
+    logic [71:0] words [$];
+    int          seq [4];
+    logic        error;
+
+    settle();
+
+    // register map
+    $display("ahb: register map");
+    expect_read(A_ID, ID_VALUE, "ID");
+    expect_read(A_ID | 12'h3, ID_VALUE, "ID, haddr[1:0] ignored");
+    expect_read(A_CONFIG, 32'hFF, "CONFIG after reset");
+    expect_read(A_COMMAND, 32'h0, "COMMAND");
+    expect_read(A_STATUS, 32'h0, "STATUS while idle");
+    expect_read(A_PARTICLES, 32'h0, "PARTICLES after reset");
+    ahb_write(A_ID, 32'h1234_5678);
+    expect_read(A_ID, ID_VALUE, "ID after a write");
+    ahb_write(A_STATUS, 32'hFFFF_FFFF);
+    ahb_write(A_PARTICLES, 32'hFFFF_FFFF);
+    ahb_write(A_DROPPED, 32'hFFFF_FFFF);
+    ahb_write(A_FRAMES, 32'hFFFF_FFFF);
+    check_counters("read-only writes");
+    ahb_write(A_CONFIG, 32'hA5A5_A55A);
+    expect_read(A_CONFIG, 32'h5A, "CONFIG reserved bits");
+    ahb_write(A_CONFIG | 12'h2, 32'h0000_00C3);
+    expect_read(A_CONFIG, 32'hC3, "CONFIG, haddr[1:0] ignored");
+    foreach (seq[i]) begin
+      seq[i] = 0;
+    end
+    for (int address = 'h01C; address < 'h400; address += 'h0E4) begin
+      ahb_write(12'(address), 32'hFFFF_FFFF);
+      expect_read(12'(address), 32'h0, "unmapped address");
+    end
+    ahb_write(12'hFFC, 32'hFFFF_FFFF);
+    expect_read(12'hFFC, 32'h0, "unmapped address");
+    expect_read(A_CONFIG, 32'hC3, "CONFIG after unmapped writes");
+
+    // transfers to another slave are ignored
+    ahb_other_percent = 30;
+    for (int i = 0; i < 20; i++) begin
+      expect_read(A_CONFIG, 32'hC3, "CONFIG with other slaves' transfers");
+    end
+    ahb_other_percent = 0;
+
+    // sizes other than a word
+    $display("ahb: ERROR responses");
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error(1'b0, A_ID, 3'(size), "size");
+        expect_error(1'b1, A_CONFIG, 3'(size), "size");
+        expect_error(1'b0, 12'h100, 3'(size), "size, unmapped");
+        expect_error(1'b1, 12'h100, 3'(size), "size, unmapped");
+      end
+    end
+    expect_read(A_CONFIG, 32'hC3, "CONFIG after ERROR writes");
+
+    // pipelined transfers: a burst of reads and a write right after a write
+    $display("ahb: pipelined transfers and held writes");
+    write_config(8'hFF);
+    settle();
+    ahb_push(1'b0, A_PARTICLES, 32'h0, 3'd2, 2'b10, 3'd1, seq[0]);
+    ahb_push(1'b0, A_DROPPED, 32'h0, 3'd2, 2'b11, 3'd1, seq[1]);
+    ahb_push(1'b0, A_FRAMES, 32'h0, 3'd2, 2'b11, 3'd1, seq[2]);
+    ahb_push(1'b0, A_ID, 32'h0, 3'd2, 2'b11, 3'd1, seq[3]);
+    ahb_wait(seq[3]);
+    if (ahb_result_data[seq[3] % 256] !== ID_VALUE || ahb_result_data[seq[0] % 256] !== 32'h0) begin
+      fail("burst of reads");
+    end
+    ahb_push(1'b1, A_CONFIG, 32'h0000_000F, 3'd2, 2'b10, 3'd0, seq[0]);
+    ahb_push(1'b1, A_CONFIG, 32'h0000_00F0, 3'd2, 2'b10, 3'd0, seq[1]);
+    ahb_push(1'b0, A_CONFIG, 32'h0, 3'd2, 2'b10, 3'd0, seq[2]);
+    ahb_wait(seq[2]);
+    $display("ahb: second CONFIG write waited %0d cycles", ahb_result_waits[seq[1] % 256]);
+    if (ahb_result_data[seq[2] % 256] !== 32'hF0) begin
+      fail($sformatf("CONFIG after two writes: %08h", ahb_result_data[seq[2] % 256]));
+    end
+    fabric_wait(3);
+    ahb_push(1'b1, A_CONFIG, 32'h0000_00FF, 3'd2, 2'b10, 3'd0, seq[0]);
+    fabric_wait(3);
+    ahb_push(1'b1, A_COMMAND, 32'h0000_0000, 3'd2, 2'b10, 3'd0, seq[1]);
+    ahb_wait(seq[1]);
+    $display("ahb: COMMAND write behind CONFIG waited %0d cycles", ahb_result_waits[seq[1] % 256]);
+    settle();
+
+    // STATUS in a frame, counters and clear_counters
+    $display("ahb: STATUS and counters in a frame");
+    start_frame();
+    core_wait(10);
+    fabric_wait(48);
+    expect_read(A_STATUS, 32'h18, "STATUS in an open frame");
+    random_frame(words, 30, 20, 1'b0);
+    push_particles(words);
+    wait_accepted(30, 2000);
+    check_counters("open frame");
+    words.delete();
+    words.push_back(outside_particle(2, 1'b1));
+    push_particles(words);
+    wait_frame_end(6000);
+    check_counters("after a frame");
+    expect_read(A_STATUS, 32'h0, "STATUS after a frame");
+    ahb_write(A_COMMAND, 32'hFFFF_FFFE);
+    check_counters("COMMAND without clear_counters");
+    ahb_write(A_COMMAND, 32'h0000_0001);
+    check_counters("after clear_counters");
+    ahb_access(1'b1, A_COMMAND, 32'h1, 3'd1, rdata, error);
+    if (!error) begin
+      fail("COMMAND with hsize 1 expected ERROR");
+    end
+  endtask
+
+  task automatic test_config();
+    logic [71:0] words [$];
+
+    settle();
+
+    // disabled tiles, last on a disabled tile
+    $display("config: tile_enable 5a");
+    write_config(8'h5A);
+    settle();
+    for (int t = 0; t < TILES; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        words.push_back(random_particle(t, 1'b0));
+      end
+    end
+    words.push_back(random_particle(0, 1'b1));
+    run_frame(words, 6000);
+    check_counters("tile_enable 5a");
+    words.delete();
+
+    // a write during a frame applies from the next start
+    $display("config: CONFIG written during a frame");
+    start_frame();
+    random_frame(words, 40, 0, 1'b0);
+    push_particles(words);
+    words.delete();
+    write_config(8'hA5);
+    settle();
+    random_frame(words, 40, 0, 1'b1);
+    push_particles(words);
+    words.delete();
+    wait_frame_end(6000);
+    random_frame(words, 40, 0, 1'b1);
+    run_frame(words, 6000);
+    words.delete();
+
+    // every tile disabled
+    $display("config: tile_enable 00");
+    write_config(8'h00);
+    settle();
+    random_frame(words, 40, 10, 1'b1);
+    run_frame(words, 6000);
+    check_counters("tile_enable 00");
+    words.delete();
+    write_config(8'hFF);
+    settle();
+    expect_read(A_CONFIG, 32'hFF, "CONFIG");
+  endtask
+
+  task automatic test_reset_core();
+    logic [71:0] words [$];
+    logic [31:0] rdata;
+    logic        error;
+    logic        seen_okay;
+    logic        seen_zero;
+    int          seq [2];
+    logic [7:0]  mask;
+
+    settle();
+
+    // configuration, then the core reset alone
+    $display("reset_core: CONFIG 3c, then a core reset alone");
+    write_config(8'h3C);
+    settle();
+    core_phase(0.61);
+    core_reset(RESET_NS);
+    settle();
+    probe_tile_enable("tile_enable 3c after a core reset");
+    finish_frame(20);
+
+    // accesses during a long core reset and right after it
+    $display("reset_core: accesses during and after a core reset");
+    fork
+      core_reset(80.0);
+      begin
+        fabric_wait(8);
+        expect_read(A_STATUS, 32'h1, "STATUS during a core reset");
+        expect_read(A_PARTICLES, 32'h0, "PARTICLES during a core reset");
+        expect_read(A_FRAMES, 32'h0, "FRAMES during a core reset");
+        expect_error(1'b1, A_COMMAND, 3'd2, "COMMAND during a core reset");
+        ahb_write(A_CONFIG, 32'h0F);
+        expect_read(A_CONFIG, 32'h0F, "CONFIG written during a core reset");
+      end
+    join
+    seen_okay = 1'b0;
+    seen_zero = 1'b0;
+    for (int i = 0; i < 24; i++) begin
+      ahb_access(1'b1, A_COMMAND, 32'h0, 3'd2, rdata, error);
+      if (seen_okay && error) begin
+        fail("COMMAND ERROR after an OKAY once the core left reset");
+      end
+      seen_okay |= !error;
+      ahb_read(A_STATUS, rdata);
+      if (seen_zero && rdata[0]) begin
+        fail("STATUS.core_in_reset rose again");
+      end
+      seen_zero |= !rdata[0];
+    end
+    if (!seen_okay || !seen_zero) begin
+      fail("the fabric did not see the core leave reset");
+    end
+    settle();
+    probe_tile_enable("CONFIG written during a core reset");
+    finish_frame(10);
+
+    // a CONFIG write held behind a transfer when the core reset asserts
+    $display("reset_core: held CONFIG write and a core reset");
+    write_config(8'h81);
+    fabric_wait(1);
+    ahb_push(1'b1, A_CONFIG, 32'h7E, 3'd2, 2'b10, 3'd0, seq[0]);
+    while (!(ahb_data_active && ahb_data_seq == seq[0]) && ahb_completed <= seq[0]) begin
+      @(negedge fabric_clk);
+    end
+    fabric_wait(1);
+    $display("reset_core: held write in its data phase: %0d", ahb_completed <= seq[0]);
+    core_reset(RESET_NS);
+    ahb_wait(seq[0]);
+    settle();
+    probe_tile_enable("held CONFIG write across a core reset");
+
+    // a core reset in each cycle of the configuration handshake
+    $display("reset_core: core reset in each cycle of the configuration handshake");
+    for (int step = 0; step < 32; step++) begin
+      mask = 8'(random32()) & ~(8'h1 << (step % 8));
+      ahb_write(A_CONFIG, {24'h0, mask});
+      #(0.1 + step * fabric_period_ns / 2.0);
+      core_reset(RESET_NS);
+      settle();
+      probe_tile_enable($sformatf("core reset at step %0d", step));
+    end
+    finish_frame(20);
+    write_config(8'hFF);
+    settle();
+    check_counters("reset_core");
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [71:0] words [$];
+    int          seq [2];
+    logic [7:0]  mask;
+
+    settle();
+
+    // configuration, then the fabric reset alone
+    $display("reset_fabric: CONFIG 0f, then a fabric reset alone");
+    write_config(8'h0F);
+    settle();
+    @(posedge fabric_clk);
+    #(0.3);
+    fabric_reset(RESET_NS);
+    expect_read(A_ID, ID_VALUE, "ID right after the fabric reset");
+    expect_read(A_CONFIG, 32'hFF, "CONFIG after a fabric reset");
+    settle();
+    random_frame(words, 80, 0, 1'b1);
+    run_frame(words, 8000);
+    words.delete();
+    check_counters("fabric reset alone");
+
+    // a fabric reset in mid-traffic, with accesses queued for the first cycle after it
+    $display("reset_fabric: fabric reset during a frame");
+    start_frame();
+    random_frame(words, 300, 5, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_wait(100);
+    @(posedge fabric_clk);
+    #(0.1);
+    fork
+      fabric_reset(RESET_NS);
+      begin
+        ahb_push(1'b0, A_ID, 32'h0, 3'd2, 2'b10, 3'd0, seq[0]);
+        ahb_push(1'b1, A_CONFIG, 32'hE7, 3'd2, 2'b10, 3'd0, seq[1]);
+      end
+    join
+    ahb_wait(seq[1]);
+    if (ahb_result_data[seq[0] % 256] !== ID_VALUE) begin
+      fail("ID read in the first cycle after the fabric reset");
+    end
+    expect_read(A_CONFIG, 32'hE7, "CONFIG written in the first cycle after the fabric reset");
+    wait_frame_end(12000);
+    settle();
+    check_counters("fabric reset in a frame");
+    probe_tile_enable("CONFIG e7 after a fabric reset");
+    finish_frame(5);
+
+    // a CONFIG write held behind a transfer when the fabric reset asserts
+    $display("reset_fabric: held CONFIG write and a fabric reset");
+    write_config(8'h24);
+    fabric_wait(1);
+    ahb_push(1'b1, A_CONFIG, 32'hDB, 3'd2, 2'b10, 3'd0, seq[0]);
+    while (!(ahb_data_active && ahb_data_seq == seq[0]) && ahb_completed <= seq[0]) begin
+      @(negedge fabric_clk);
+    end
+    fabric_wait(1);
+    if (ahb_completed > seq[0]) begin
+      $display("reset_fabric: note: second write was not held");
+    end
+    fabric_reset(RESET_NS);
+    ahb_wait(seq[0]);
+    expect_read(A_CONFIG, 32'hDB, "CONFIG after a held write across a fabric reset");
+    settle();
+    probe_tile_enable("held CONFIG write across a fabric reset");
+    core_reset(RESET_NS);
+
+    // a fabric reset in each cycle of the configuration handshake; a core reset ends each
+    // step's frame
+    $display("reset_fabric: fabric reset in each cycle of the configuration handshake");
+    for (int step = 0; step < 32; step++) begin
+      settle();
+      mask = 8'(random32()) & ~(8'h1 << (step % 8));
+      ahb_write(A_CONFIG, {24'h0, mask});
+      #(0.1 + step * fabric_period_ns / 2.0);
+      fabric_reset(RESET_NS);
+      settle();
+      probe_tile_enable($sformatf("fabric reset at step %0d", step));
+      if (step != 31) begin
+        core_phase(0.2);
+        core_reset(RESET_NS);
+      end
+    end
+    finish_frame(20);
+    check_counters("reset_fabric");
+  endtask
+
+  task automatic test_reset_traffic();
+    logic [71:0] words [$];
+    real         phases [3];
+    longint      mark;
+
+    phases[0] = 0.95;
+    phases[1] = 0.5;
+    phases[2] = 0.1;
+    settle();
+
+    // reset with feeders holding particles
+    $display("reset_traffic: core reset in mid-traffic");
+    drain_mode = 3;
+    start_frame();
+    random_frame(words, 400, 5, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_wait(random_range(150, 300));
+    core_phase(0.8);
+    core_reset(RESET_NS);
+    flush_particles();
+    random_frame(words, 100, 5, 1'b1);
+    run_frame(words, 20000);
+    words.delete();
+
+    // a core reset in each cycle of a stream of transfers
+    $display("reset_traffic: core reset in each cycle of a particle stream");
+    drain_mode = 0;
+    for (int step = 0; step < 24; step++) begin
+      settle();
+      check_counters($sformatf("after the reset of step %0d", step));
+      start_frame();
+      random_frame(words, 48, 0, 1'b0);
+      push_particles(words);
+      words.delete();
+      mark = accepted_total;
+      wait_accepted(mark + 1, 1000);
+      repeat (step) @(posedge core_clk);
+      #(phases[step % 3] * core_period_ns);
+      core_reset(RESET_NS);
+    end
+    flush_particles();
+    settle();
+    check_counters("after the last stream reset");
+    random_frame(words, 64, 0, 1'b1);
+    run_frame(words, 8000);
+    words.delete();
+
+    // a core reset in the flush and in the drain
+    $display("reset_traffic: core reset in the flush");
+    random_frame(words, 64, 0, 1'b1);
+    start_frame();
+    push_particles(words);
+    words.delete();
+    while (frame_state != S_DRAIN) begin
+      @(negedge core_clk);
+    end
+    core_phase(0.9);
+    core_reset(RESET_NS);
+    random_frame(words, 64, 0, 1'b1);
+    run_frame(words, 8000);
+    words.delete();
+
+    $display("reset_traffic: core reset in the drain");
+    drain_mode = 2;
+    random_frame(words, 64, 0, 1'b1);
+    start_frame();
+    push_particles(words);
+    words.delete();
+    while (frame_state != S_DRAIN || beat_count < 1500) begin
+      @(negedge core_clk);
+    end
+    core_phase(0.95);
+    core_reset(RESET_NS);
+    flush_particles();
+    random_frame(words, 64, 0, 1'b1);
+    run_frame(words, 12000);
+    words.delete();
+    drain_mode = 0;
+    settle();
+    check_counters("reset_traffic");
+  endtask
+
+  task automatic test_reset_min();
+    logic [71:0] words [$];
+
+    settle();
+    $display("reset_min: both resets together, 5.0 ns");
+    write_config(8'h77);
+    settle();
+    start_frame();
+    random_frame(words, 200, 0, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_wait(60);
+    core_phase(0.45);
+    both_reset(RESET_NS, 0.0);
+    flush_particles();
+    expect_read(A_CONFIG, 32'hFF, "CONFIG after both resets");
+    settle();
+    random_frame(words, 100, 0, 1'b1);
+    run_frame(words, 8000);
+    words.delete();
+    check_counters("both resets together");
+
+    $display("reset_min: both resets overlapping, fabric 2.3 ns later");
+    write_config(8'hEE);
+    settle();
+    start_frame();
+    random_frame(words, 200, 0, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_wait(90);
+    both_reset(RESET_NS, 2.3);
+    flush_particles();
+    settle();
+    random_frame(words, 100, 0, 1'b1);
+    run_frame(words, 8000);
+    words.delete();
+    check_counters("both resets overlapping");
+
+    $display("reset_min: core reset alone, 5.0 ns");
+    write_config(8'hBD);
+    settle();
+    start_frame();
+    random_frame(words, 200, 0, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_wait(70);
+    core_phase(0.05);
+    core_reset(RESET_NS);
+    flush_particles();
+    expect_read(A_CONFIG, 32'hBD, "CONFIG after a core reset");
+    settle();
+    random_frame(words, 100, 0, 1'b1);
+    run_frame(words, 8000);
+    words.delete();
+    check_counters("core reset alone");
+
+    $display("reset_min: fabric reset alone, 5.0 ns, in a frame");
+    start_frame();
+    random_frame(words, 200, 0, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_wait(50);
+    fabric_reset(RESET_NS);
+    wait_frame_end(8000);
+    expect_read(A_CONFIG, 32'hFF, "CONFIG after a fabric reset");
+    settle();
+    random_frame(words, 100, 0, 1'b1);
+    run_frame(words, 8000);
+    check_counters("fabric reset alone");
+  endtask
+
+  task automatic test_random();
+    logic [71:0] words [$];
+    int          frames_to_run;
+
+    settle();
+    frames_to_run = 4;
+    for (int i = 0; i < frames_to_run; i++) begin
+      drain_mode = random_range(0, 3);
+      valid_gap_percent = random_range(0, 3) * 10;
+      ahb_other_percent = random_range(0, 2) * 10;
+      write_config(i == 0 ? 8'hFF : 8'(random32()));
+      settle();
+      $display("random: frame %0d, tile_enable %02h, drain mode %0d, gaps %0d%%", i, cfg_master,
+               drain_mode, valid_gap_percent);
+      random_frame(words, random_range(50, 400), 5, 1'b1);
+      run_frame(words, 40000);
+      words.delete();
+      check_counters($sformatf("random frame %0d", i));
+    end
+    valid_gap_percent = 0;
+    ahb_other_percent = 0;
+    drain_mode = 0;
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    // settings
+    test_name = "workload";
+    seed = 1;
+    core_period_ns = 0.680;
+    fabric_period_ns = 1.250;
+    watchdog_us = 150.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(random32());
+    fabric_phase_ns = real'(random_range(50, 1150)) * fabric_period_ns / 1200.0;
+
+    // state
+    error_count = 0;
+    message_count = 0;
+    core_cycle = 0;
+    fabric_cycle = 0;
+    core_release_edges = 0;
+    fabric_release_edges = 0;
+    core_checks = 1'b0;
+    fabric_checks = 1'b0;
+    frame_state = S_IDLE;
+    frame_open = 1'b0;
+    frame_enable = 8'hFF;
+    beat_count = 0;
+    frame_digest = FNV_OFFSET;
+    last_digest = '0;
+    frames_seen = 0;
+    last_beat_cycle = 0;
+    done_previous = 1'b0;
+    done_late_reported = 1'b0;
+    drain_stalled = 1'b0;
+    stalled_data = '0;
+    stalled_last = 1'b0;
+    drain_mode = 0;
+    drain_run = 0;
+    particle_queue.delete();
+    particle_taken = 1'b0;
+    particle_flush = 1'b0;
+    valid_gap_percent = 0;
+    accepted_total = 0;
+    first_accept_cycle = 0;
+    last_accept_cycle = 0;
+    ready_rise_cycle = 0;
+    ready_previous = 1'b0;
+    cfg_master = 8'hFF;
+    core_cfg = 8'hFF;
+    core_cfg_known = 1'b1;
+    ahb_queue.delete();
+    ahb_issued = 0;
+    ahb_completed = 0;
+    ahb_addr_active = 1'b0;
+    ahb_addr_request = '0;
+    ahb_addr_seq = 0;
+    ahb_data_active = 1'b0;
+    ahb_data_request = '0;
+    ahb_data_seq = 0;
+    ahb_data_waits = 0;
+    ahb_data_started = 1'b0;
+    ahb_error_first = 1'b0;
+    ahb_data_ours = 1'b0;
+    ahb_other_percent = 0;
+    ahb_max_waits_seen = 0;
+    reset_grid();
+    reset_counters();
+
+    // inputs
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    particle_valid = 1'b0;
+    particle_data = '0;
+    drain_ready = 1'b1;
+    start = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = '0;
+    ahb_hprot = '0;
+    ahb_hmastlock = 1'b0;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    $display("cse_tb: test %s, seed %0d, core %0.3f ns, fabric %0.3f ns, fabric phase %0.3f ns",
+             test_name, seed, core_period_ns, fabric_period_ns, fabric_phase_ns);
+
+    // power-up reset of both domains at the minimum length
+    #(0.2);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #(0.001);
+    core_checks = 1'b1;
+    fabric_checks = 1'b1;
+    #(RESET_NS - 0.001);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+
+    case (test_name)
+      "workload":      test_workload();
+      "frames":        test_frames();
+      "drain":         test_drain();
+      "bins":          test_bins();
+      "clear_start":   test_clear_start();
+      "ahb":           test_ahb();
+      "config":        test_config();
+      "reset_core":    test_reset_core();
+      "reset_fabric":  test_reset_fabric();
+      "reset_traffic": test_reset_traffic();
+      "reset_min":     test_reset_min();
+      "random":        test_random();
+      default:         fail({"unknown test ", test_name});
+    endcase
+
+    core_wait(20);
+    if (particle_queue.size() != 0) begin
+      fail($sformatf("%0d particles never accepted", particle_queue.size()));
+    end
+    $display("cse_tb: %s finished at %0t after %0d core cycles, %0d frames, %0d errors",
+             test_name, $realtime, core_cycle, frames_seen, error_count);
+    $finish;
+  end
+
+  initial begin
+    #(0.01);
+    #(1000.0 * watchdog_us);
+    fail($sformatf("watchdog: %0.1f us of simulated time", watchdog_us));
+    $finish;
+  end
+
+  final begin
+    if (error_count != 0) begin
+      $error("%0d checks failed", error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+  end
+
+endmodule
