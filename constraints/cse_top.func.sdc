@@ -1,0 +1,119 @@
+# Top constraints, functional mode
+
+# Clocks
+set core_period 680
+set fabric_period 1250
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -setup 38 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its arcs get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Clock-domain crossings
+# Every path between the clocks ends in a two-flop synchronizer or in a register that loads a
+# hold register while it is stable under an open request. Bound each path to one period of the
+# receiving clock, so that a request can never overtake its data.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] $fabric_period
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] $core_period
+
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# Resets
+# Each port reset asserts asynchronously into its reset synchronizer and through it into the
+# gated handshake outputs. Bound that to one period of its own clock, so that no transfer is
+# accepted in the cycle the reset asserts.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] $fabric_period
+
+# The release is timed at the synchronizer's second stage, so the port itself has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports fabric_rst_n]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# Particle stream
+set particle_inputs [get_ports {particle_valid particle_data[*]}]
+set_input_delay {*}$core_outside -max 340 $particle_inputs
+set_input_delay {*}$core_outside -min 0 $particle_inputs
+set_output_delay {*}$core_outside -max 340 [get_ports particle_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports particle_ready]
+
+# Drain stream
+set drain_outputs [get_ports {drain_valid drain_data[*] drain_last}]
+set_input_delay {*}$core_outside -max 300 [get_ports drain_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports drain_ready]
+set_output_delay {*}$core_outside -max 300 $drain_outputs
+set_output_delay {*}$core_outside -min 0 $drain_outputs
+
+# Frame control
+set_input_delay {*}$core_outside -max 270 [get_ports start]
+set_input_delay {*}$core_outside -min 0 [get_ports start]
+set_output_delay {*}$core_outside -max 270 [get_ports done]
+set_output_delay {*}$core_outside -min 0 [get_ports done]
+
+# AHB-Lite slave
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric_outside -max 625 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 625 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# Scan
+# Chains 0 to 34 are on the core clock and chain 35 on the fabric clock. The enable reaches both
+# domains. Each budget is a quarter of its clock's period.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set core_scan_budget [expr {0.25 * $core_period}]
+set fabric_scan_budget [expr {0.25 * $fabric_period}]
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[35]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[35]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[35]}]
+
+# The enable is held low in operation and changes only between shift and capture, which run at the
+# shift period of 5.0 ns, so it gets two cycles in functional mode, as inside the tiles, whose views
+# take it so. Hold keeps its check at the launching edge.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
+
+# The enable is timed in each domain against that domain's own delay. Seen from the other clock
+# it is bound like a crossing, but to the two cycles of the receiving clock that the multicycle
+# gives it, because one cycle less the other clock's port budget is shorter than a tile's own
+# setup on the enable.
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk] [expr {2 * $core_period}]
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk] [expr {2 * $fabric_period}]
