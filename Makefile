@@ -1,0 +1,194 @@
+# Charge-spreading engine flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+
+include tools/tools.mk
+
+# Platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# LVT first: the first library gives the units and the base flavour.
+VT_FLAVOURS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIB_SLOW := $(call corner_libs,SS)
+LIB_FAST := $(call corner_libs,FF)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+
+export PLATFORM_DIR LIB_SLOW LIB_FAST TECH_LEF CELL_LEFS THREADS
+
+# Levels
+#
+# A level L sets these variables, each written NAME_L:
+#   RTL            synthesis sources
+#   PARAMETERS     parameter overrides at synthesis, as NAME=VALUE
+#   BLACKBOXES     modules that synthesis leaves as instances
+#   MACRO_LEFS     LEF of macros and hardened blocks
+#   MACRO_LIBS     their Liberty at the slow corner, MACRO_LIBS_FAST at the fast one
+#   SDC            constraints that every stage reads
+#   STAGES         stages after synth, in order; stage S runs flow/L/S.tcl, or else
+#                  flow/common/S.tcl, and saves build/L/S.odb and build/L/S.def
+#   INPUTS_S       further files that stage S reads besides its script and flow/common/stage_*.tcl
+#   NEEDS          files of other levels that synthesis waits for, such as hand-off views
+#   SETTINGS       NAME=VALUE pairs that every stage's scripts read from the environment;
+#                  SETTINGS_S holds those of stage S alone
+#   SESSIONS_S     runs stage S once for each word, as SESSION=word (one run by default)
+# A stage reruns when the content of any of its inputs changes, the earlier stage's database
+# and the level's settings included.
+
+# The tile's own modules; the shared wrappers serve both levels.
+TILE_MODULES := cse_tile cse_front cse_spline_axis cse_mul16 cse_rotator cse_lane
+TILE_RTL := $(patsubst %,rtl/%.sv,$(TILE_MODULES))
+
+# Hard tile
+RTL_cse_tile        := $(TILE_RTL) rtl/cse_clock_gate.sv
+PARAMETERS_cse_tile := POINTS=8
+BLACKBOXES_cse_tile :=
+MACRO_LEFS_cse_tile :=
+MACRO_LIBS_cse_tile :=
+MACRO_LIBS_FAST_cse_tile :=
+SDC_cse_tile        := constraints/cse_tile.func.sdc
+STAGES_cse_tile     := floorplan pdn scan place cts route finish views
+INPUTS_scan_cse_tile  := flow/common/scan_swap.tcl
+INPUTS_place_cse_tile := flow/cse_tile/slices.tcl flow/common/scan_stitch.tcl flow/common/slice_report.tcl
+TILE_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl \
+  flow/common/slice_report.tcl
+INPUTS_cts_cse_tile   := $(TILE_TIMING_SCRIPTS)
+INPUTS_route_cse_tile := $(TILE_TIMING_SCRIPTS)
+INPUTS_finish_cse_tile := flow/common/gds_merge.py flow/common/picture.tcl
+INPUTS_views_cse_tile := constraints/cse_tile.views.sdc
+NEEDS_cse_tile      :=
+SETTINGS_cse_tile   :=
+SETTINGS_place_cse_tile := SCAN_CHAINS=core_clk:4 SCAN_PORT_BASE=0
+# The router runs on 8 threads, every other stage on the 4 of tools.mk.
+SETTINGS_route_cse_tile := ROUTE_THREADS=8
+SETTINGS_views_cse_tile := VIEWS_SDC=constraints/cse_tile.views.sdc
+SESSIONS_views_cse_tile := slow fast
+
+# Top, with the tile as a macro
+TILE_VIEWS := $(BUILD)/cse_tile/views
+# The tile's own RTL gives only its ports; its Liberty view takes the place of the body.
+RTL_cse_top         := $(filter-out $(TILE_RTL),$(wildcard rtl/*.sv)) rtl/cse_tile.sv
+PARAMETERS_cse_top  :=
+BLACKBOXES_cse_top  := cse_tile
+MACRO_LEFS_cse_top  := $(SRAM_LEF) $(TILE_VIEWS)/cse_tile.lef
+MACRO_LIBS_cse_top  := $(SRAM_LIB) $(TILE_VIEWS)/cse_tile.slow.lib
+MACRO_LIBS_FAST_cse_top := $(SRAM_LIB) $(TILE_VIEWS)/cse_tile.fast.lib
+SDC_cse_top         := constraints/cse_top.func.sdc
+STAGES_cse_top      := floorplan pdn scan place
+INPUTS_scan_cse_top := flow/common/scan_swap.tcl
+INPUTS_place_cse_top := flow/common/scan_stitch.tcl
+# The tile's views stage writes the LEF, the slow and the fast Liberty together.
+NEEDS_cse_top       := $(TILE_VIEWS)/cse_tile.lef
+SETTINGS_cse_top    := TILE_LEF=$(TILE_VIEWS)/cse_tile.lef
+SETTINGS_place_cse_top := SCAN_CHAINS="core_clk:3 fabric_clk:1" SCAN_PORT_BASE=32
+
+LEVELS := cse_tile cse_top
+
+# Stamps
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when that changes, so make
+# reruns a stage for a change of content, never for a newer date alone.
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+stage_common := $(wildcard flow/common/stage_*.tcl)
+session_log = $(if $(filter $(1),$(2)),$(1),$(1).$(2)).log
+stage_pairs = $(filter-out %:,$(join $(addsuffix :,synth $(STAGES_$(1))),$(STAGES_$(1))))
+product = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(if $(filter views,$(2)),views/$(1).lef,$(2).odb))
+
+# Environment of a level's stages
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) \
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+  MACRO_LIBS_FAST="$(MACRO_LIBS_FAST_$(1))" $(SETTINGS_$(1))
+
+# $(1) level
+define synth_rules
+$(BUILD)/$(1)/synth.sha256: $(NEEDS_$(1)) FORCE
+	@$$(call stamp,$$@,tools/synth.tcl tools/tools.mk $(RTL_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)),$(PARAMETERS_$(1)) $(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha256
+	@echo "$(1): synth"
+	@mkdir -p $(BUILD)/$(1)/reports
+	@$(call level_env,$(1)) SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_RTL="$(RTL_$(1))" \
+	  SYNTH_SDC=$(SDC_$(1)) SYNTH_PARAMETERS="$(PARAMETERS_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	  SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(1))" $$(call run_synth,$(BUILD)/$(1)/synth.log) || \
+	  { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+endef
+
+# $(1) level, $(2) stage, $(3) earlier stage
+define stage_rules
+$(BUILD)/$(1)/$(2).sha256: $(call product,$(1),$(3)) FORCE
+	@$$(call stamp,$$@,$(call stage_script,$(1),$(2)) $(stage_common) $(INPUTS_$(2)_$(1)) tools/tools.mk tools/pnr_hooks.tcl $(SDC_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(call product,$(1),$(3)),$(SETTINGS_$(1)) $(SETTINGS_$(2)_$(1)) $(SESSIONS_$(2)_$(1)))
+
+$(call product,$(1),$(2)): $(BUILD)/$(1)/$(2).sha256
+	@echo "$(1): $(2)"
+	@mkdir -p $(BUILD)/$(1)/reports
+	@$(foreach session,$(or $(SESSIONS_$(2)_$(1)),$(2)), \
+	  $(call level_env,$(1)) $(SETTINGS_$(2)_$(1)) STAGE=$(2) IN_STAGE=$(3) SESSION=$(session) \
+	    $$(call run_pnr,$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/$(call session_log,$(2),$(session))) || \
+	    { tail -20 $(BUILD)/$(1)/$(call session_log,$(2),$(session)); exit 1; };)
+
+$(1)-$(2): $(call product,$(1),$(2))
+endef
+
+$(foreach level,$(LEVELS), \
+  $(eval $(call synth_rules,$(level))) \
+  $(foreach pair,$(call stage_pairs,$(level)), \
+    $(eval $(call stage_rules,$(level),$(word 2,$(subst :, ,$(pair))),$(word 1,$(subst :, ,$(pair)))))))
+
+# Pictures
+# $(1) level; the picture runs flow/L/picture.tcl, or else flow/common/picture.tcl
+define picture_rules
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(call stage_script,$(1),picture)
+	@echo "$(1): picture"
+	@$(call level_env,$(1)) PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE_PNG=$$@ \
+	  $$(call run_picture,$(call stage_script,$(1),picture),$(BUILD)/$(1)/picture.log)
+
+$(1)-picture: $(BUILD)/$(1)/place.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# Targets
+.PHONY: all tile top ci ci-flow clean FORCE $(foreach level,$(LEVELS),$(level)-synth $(level)-picture $(addprefix $(level)-,$(STAGES_$(level))))
+FORCE:
+
+all: tile top
+
+tile: $(foreach stage,synth $(STAGES_cse_tile),$(call product,cse_tile,$(stage))) $(BUILD)/cse_tile/place.png
+
+top: $(foreach stage,synth $(STAGES_cse_top),$(call product,cse_top,$(stage))) $(BUILD)/cse_top/place.png
+
+# CI runs every level at full size through its last stage and keeps a summary.
+ci: ci-flow
+
+ci-flow: tile top
+	@mkdir -p $(BUILD)/ci
+	@for level in $(LEVELS); do \
+	  echo "== $$level"; cat $(BUILD)/$$level/reports/*.summary.rpt 2>/dev/null || true; \
+	done | tee $(BUILD)/ci/flow.rpt
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) ci)
+
+# Model checking of the lane pipeline and the clock-crossing handshakes (outside CI)
+.PHONY: model
+model:
+	bash model/murphi/run.sh

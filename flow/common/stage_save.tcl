@@ -1,0 +1,4 @@
+# Stage end
+
+write_def $build/$stage.def
+write_db $build/$stage.odb

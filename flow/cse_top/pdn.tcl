@@ -1,0 +1,98 @@
+# Top power grid
+
+source flow/common/stage_open.tcl
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Give M8 and M9 the resistance of the extraction rules, which the platform leaves at zero
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Estimate the load
+# The tile and top figures are estimates until the workload's power is known; the SRAM figure is the specification's.
+set supply_v 0.70
+set budget_v [expr {0.02 * $supply_v}]
+set tile_mw 30.0
+set sram_mw 1.2
+set top_cells_mw 20.0
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_w [expr {[$die dx] / double($dbu)}]
+set die_h [expr {[$die dy] / double($dbu)}]
+set load_a [expr {(8 * $tile_mw + 72 * $sram_mw + $top_cells_mw) / 1000.0 / $supply_v}]
+set current_density [expr {$load_a / ($die_w * $die_h)}]
+
+# Size the mesh
+# The M9 straps are the block's supply pins. Each net's M8 strap carries its band between two M9 straps, and each M7
+# strap its band between two M8 straps, so a strap of sheet resistance r, width w and pitch p, fed every q, drops
+# J p (r / w) q^2 / 8 in its middle. Sheet resistances (ohm a square): M7 0.40, M8 0.34, M9 0.36.
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 43.2
+set m7_drop [expr {$current_density * $m7_pitch * (0.40 / $m7_width) * $m8_pitch ** 2 / 8}]
+set m8_drop [expr {$current_density * $m8_pitch * (0.34 / $m8_width) * $m9_pitch ** 2 / 8}]
+puts [format "pdn: %.0f mA over %.0f x %.0f um, estimated mesh drop %.1f mV (M7 %.1f, M8 %.1f) of %.1f mV" \
+  [expr {1000 * $load_a}] $die_w $die_h [expr {1000 * ($m7_drop + $m8_drop)}] [expr {1000 * $m7_drop}] \
+  [expr {1000 * $m8_drop}] [expr {1000 * $budget_v}]]
+if {$m7_drop + $m8_drop > 0.5 * $budget_v} {
+  error "pdn: the mesh takes over half of the top's IR budget"
+}
+
+# Center one pair of M8 straps on the middle channel, whose short M7 pieces between the SRAM rows have no other feed
+set south_top 0
+set north_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set middle_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+set m8_spacing 2.0
+set m8_offset [expr {fmod($middle_y - $m8_width - $m8_spacing / 2, $m8_pitch)}]
+
+# Core grid: rails on M1 and M2 under the M7, M8 and M9 mesh
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset 10.8
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Space the cuts wider than the via rules do, or the generated arrays break the cut spacing rules: V6 wants 45 nm
+# between cuts (a pitch of 78 nm, also in the stacks down to the rails) and V8 a pitch of 114 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: the core grid's M7 straps cross the tiles' M6 supply pins
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells cse_tile -grid_over_boundary
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their supply pins are M4 stripes across the full width, so two pairs of M7 straps over each macro reach them
+# by stacked vias and join the core grid's M8. The halo keeps the core grid's M7 out of the west pin channel.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -grid_over_boundary \
+  -halo {3.0 0.0 0.0 0.0}
+add_pdn_stripe -grid sram -layer M7 -width $m7_width -pitch 4.18 -offset 0.8
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
+
+pdngen
+
+# Check that every shape of both nets is joined
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+source flow/common/stage_save.tcl
