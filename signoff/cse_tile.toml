@@ -1,0 +1,68 @@
+# Charge-spreading tile: implementation settings
+include = "signoff/cse_tile.limits.toml"
+design = "designs/cse_tile.json"
+
+[files]
+synth = "build/cse_tile/synth.v"
+def = "build/cse_tile/final.def"
+gds = "build/cse_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cse_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cse_tile.shift.sdc"]
+
+# The tile is tested where it stands, so the top's bench needs the register file's model.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# The tile's share of the top's paths, derived in constraints/cse_tile.func.sdc
+[[timing.port]]
+name = ["bank_rd_en*", "bank_rd_addr*", "bank_wr_*"]
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["bank_rd_data*"]
+modes = ["func"]
+input_ns = [0.160, 0.410]
+
+[[timing.port]]
+name = ["particle_valid", "particle_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["particle_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = ["idle"]
+modes = ["func"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
