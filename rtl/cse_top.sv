@@ -1,8 +1,6 @@
 // Charge-spreading engine top
 
-module cse_top #(
-  parameter int POINTS = 8
-) (
+module cse_top (
   input  logic         core_clk,
   input  logic         fabric_clk,
   input  logic         core_rst_n,
@@ -303,9 +301,7 @@ module cse_top #(
   end
 
   // Tiles
-  cse_tile #(
-    .POINTS (POINTS)
-  ) u_tile0 (
+  cse_tile u_tile0 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_rst_n[0]),
     .particle_valid (feeder_valid[0]),
@@ -324,9 +320,7 @@ module cse_top #(
     .bank_wr_half   (tile_wr_half[0])
   );
 
-  cse_tile #(
-    .POINTS (POINTS)
-  ) u_tile1 (
+  cse_tile u_tile1 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_rst_n[1]),
     .particle_valid (feeder_valid[1]),
@@ -345,9 +339,7 @@ module cse_top #(
     .bank_wr_half   (tile_wr_half[1])
   );
 
-  cse_tile #(
-    .POINTS (POINTS)
-  ) u_tile2 (
+  cse_tile u_tile2 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_rst_n[2]),
     .particle_valid (feeder_valid[2]),
@@ -366,9 +358,7 @@ module cse_top #(
     .bank_wr_half   (tile_wr_half[2])
   );
 
-  cse_tile #(
-    .POINTS (POINTS)
-  ) u_tile3 (
+  cse_tile u_tile3 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_rst_n[3]),
     .particle_valid (feeder_valid[3]),
@@ -387,9 +377,7 @@ module cse_top #(
     .bank_wr_half   (tile_wr_half[3])
   );
 
-  cse_tile #(
-    .POINTS (POINTS)
-  ) u_tile4 (
+  cse_tile u_tile4 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_rst_n[4]),
     .particle_valid (feeder_valid[4]),
@@ -408,9 +396,7 @@ module cse_top #(
     .bank_wr_half   (tile_wr_half[4])
   );
 
-  cse_tile #(
-    .POINTS (POINTS)
-  ) u_tile5 (
+  cse_tile u_tile5 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_rst_n[5]),
     .particle_valid (feeder_valid[5]),
@@ -429,9 +415,7 @@ module cse_top #(
     .bank_wr_half   (tile_wr_half[5])
   );
 
-  cse_tile #(
-    .POINTS (POINTS)
-  ) u_tile6 (
+  cse_tile u_tile6 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_rst_n[6]),
     .particle_valid (feeder_valid[6]),
@@ -450,9 +434,7 @@ module cse_top #(
     .bank_wr_half   (tile_wr_half[6])
   );
 
-  cse_tile #(
-    .POINTS (POINTS)
-  ) u_tile7 (
+  cse_tile u_tile7 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_rst_n[7]),
     .particle_valid (feeder_valid[7]),
