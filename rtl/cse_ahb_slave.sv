@@ -53,6 +53,7 @@ module cse_ahb_slave (
   logic        command_access;
   logic        command_error;
   logic        write_held;
+  logic        shadow_live;
   logic [2:0]  flags_seen;
   logic [31:0] particles_seen;
   logic [31:0] dropped_seen;
@@ -131,10 +132,13 @@ module cse_ahb_slave (
   end
 
   // Mask the status shadow while the core is in reset
-  assign flags_seen = status_valid ? status_flags : 3'd0;
-  assign particles_seen = status_valid ? status_particles : 32'd0;
-  assign dropped_seen = status_valid ? status_dropped : 32'd0;
-  assign frames_seen = status_valid ? status_frames : 32'd0;
+  // The live view of the core reset masks it too, because the valid bit clears one cycle after
+  // that view falls and STATUS bit 0 would otherwise show the reset beside a stale snapshot.
+  assign shadow_live = status_valid & core_alive;
+  assign flags_seen = shadow_live ? status_flags : 3'd0;
+  assign particles_seen = shadow_live ? status_particles : 32'd0;
+  assign dropped_seen = shadow_live ? status_dropped : 32'd0;
+  assign frames_seen = shadow_live ? status_frames : 32'd0;
 
   // Select the read data
   always_comb begin
