@@ -161,6 +161,9 @@ module cse_tb;
   logic         ahb_data_ours;
   int           ahb_other_percent;
   int           ahb_max_waits_seen;
+  real          ahb_result_time [256];
+  real          joint_period_ns;
+  real          core_reset_time;
 
   assign ahb_hready = ahb_data_ours ? ahb_hreadyout : 1'b1;
 
@@ -412,6 +415,10 @@ module cse_tb;
   end
 
   always @(negedge core_rst_n) begin
+    core_reset_time = $realtime;
+  end
+
+  always @(negedge core_rst_n) begin
     #(0.001);
     if (core_checks && (particle_ready !== 1'b0 || drain_valid !== 1'b0)) begin
       fail("particle_ready or drain_valid did not fall with core_rst_n");
@@ -629,6 +636,7 @@ module cse_tb;
         ahb_result_data[slot] = ahb_hrdata;
         ahb_result_error[slot] = ahb_hresp === 1'b1;
         ahb_result_waits[slot] = ahb_data_waits;
+        ahb_result_time[slot] = $realtime;
         if (ahb_data_waits > ahb_max_waits_seen) begin
           ahb_max_waits_seen = ahb_data_waits;
         end
@@ -864,6 +872,170 @@ module cse_tb;
     wait_frame_end(12000);
   endtask
 
+  // Start a probe in the open frame: tile t gets 2^t particles of charge 0, so DROPPED grows by
+  // 255 - tile_enable and names every disabled tile, while the grid stays the same for any
+  // tile_enable. The model then takes the tile_enable that DROPPED shows.
+  task automatic probe_enable_exact(string what, output logic [7:0] seen);
+    logic [71:0] words [$];
+    logic [71:0] word;
+    logic [31:0] dropped_before;
+    logic [31:0] rdata;
+    logic [31:0] difference;
+    longint      target;
+    for (int t = TILES - 1; t >= 0; t--) begin
+      for (int i = 0; i < (1 << t); i++) begin
+        word = random_particle(t, 1'b0);
+        word[63:48] = 16'h0000;
+        words.push_back(word);
+      end
+    end
+    dropped_before = dropped;
+    target = accepted_total + longint'(words.size());
+    push_particles(words);
+    wait_accepted(target, 4000);
+    fabric_wait(48);
+    ahb_read(A_DROPPED, rdata);
+    difference = rdata - dropped_before;
+    if (difference > 32'd255) begin
+      fail($sformatf("%s: DROPPED grew by %0d for 255 probe particles", what, difference));
+      seen = 8'hxx;
+      return;
+    end
+    seen = ~difference[7:0];
+    dropped = rdata;
+    frame_enable = seen;
+    $display("%s: the core applied tile_enable %02h", what, seen);
+  endtask
+
+  // Wait for a given offset within the joint period of both clocks, so that everything that
+  // follows repeats exactly from one call to the next.
+  task automatic align_joint(real offset_ns);
+    real now;
+    real phase;
+    real delay;
+    if (joint_period_ns == 0.0) begin
+      return;
+    end
+    now = $realtime - 0.01;
+    phase = now - joint_period_ns * $floor(now / joint_period_ns);
+    delay = offset_ns - phase;
+    if (delay < 0.001) begin
+      delay = delay + joint_period_ns;
+    end
+    #(delay);
+  endtask
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  // Read STATUS and PARTICLES back to back and check every value as it completes, while the
+  // caller resets. No particle may be accepted meanwhile. Kind 0 is the power-up (PARTICLES
+  // must read 0), 1 a core reset or both resets (old_count until the fabric side has seen the
+  // reset, then 0 only) and 2 a fabric reset alone (0 or old_count).
+  task automatic poll_counters(int pairs, int kind, logic [31:0] old_count, string what);
+    int          pending_seq [$];
+    logic [11:0] pending_address [$];
+    int          issued;
+    int          checked;
+    int          seq;
+    logic [11:0] address;
+    logic [31:0] value;
+    real         start_time;
+    real         done_time;
+    logic        old_gone;
+    logic        seen_in_reset;
+    logic        seen_out_after;
+    int          slot;
+
+    start_time = $realtime;
+    old_gone = kind == 0;
+    seen_in_reset = 1'b0;
+    seen_out_after = 1'b0;
+    issued = 0;
+    checked = 0;
+    while (checked < 2 * pairs) begin
+      while (issued < 2 * pairs && issued - checked < 3) begin
+        address = issued % 2 == 0 ? A_STATUS : A_PARTICLES;
+        ahb_push(1'b0, address, 32'h0, 3'd2, 2'b10, 3'd0, seq);
+        pending_seq.push_back(seq);
+        pending_address.push_back(address);
+        issued++;
+      end
+      seq = pending_seq.pop_front();
+      address = pending_address.pop_front();
+      ahb_wait(seq);
+      checked++;
+      slot = seq % 256;
+      value = ahb_result_data[slot];
+      done_time = ahb_result_time[slot];
+      if (ahb_result_error[slot]) begin
+        fail($sformatf("%s: read of %03h got ERROR", what, address));
+        continue;
+      end
+      if ($isunknown(value)) begin
+        fail($sformatf("%s: read of %03h returned %08h", what, address, value));
+        continue;
+      end
+
+      // The fabric side sees a core reset within 3 cycles, clears the shadow one edge later,
+      // and the read value is taken one cycle before completion.
+      if (kind == 1 && core_reset_time > start_time
+          && done_time > core_reset_time + 6.0 * fabric_period_ns) begin
+        old_gone = 1'b1;
+      end
+
+      if (address == A_STATUS) begin
+        if (value[0] && value[4:2] != 3'b000) begin
+          fail({$sformatf("%s: STATUS %08h shows core_in_reset with snapshot bits set", what,
+                          value),
+                $sformatf(" (read done %0.3f ns after core_rst_n fell)",
+                          done_time - core_reset_time)});
+        end
+        if (value[0] && kind != 2) begin
+          if (seen_out_after) begin
+            fail($sformatf("%s: STATUS.core_in_reset rose again (%08h)", what, value));
+          end
+          seen_in_reset = 1'b1;
+          old_gone = 1'b1;
+        end
+        if (!value[0] && seen_in_reset) begin
+          seen_out_after = 1'b1;
+        end
+      end else if (kind == 2) begin
+        if (value != 32'h0 && value != old_count) begin
+          fail($sformatf("%s: PARTICLES read %08h, expected 0 or %08h", what, value,
+                         old_count));
+        end
+      end else begin
+        if (value != 32'h0 && (old_gone || value != old_count)) begin
+          fail($sformatf("%s: PARTICLES read %08h at %0t, expected %s", what, value, done_time,
+                         old_gone ? "0" : $sformatf("0 or %08h", old_count)));
+        end
+        if (kind == 1 && value == 32'h0 && core_reset_time > start_time) begin
+          old_gone = 1'b1;
+        end
+      end
+    end
+    if (kind != 2 && !seen_in_reset) begin
+      $display("%s: note: no STATUS read showed core_in_reset", what);
+    end
+  endtask
+
+  // Return a particle whose fraction fields keep all four weights of every axis nonzero.
+  function automatic logic [71:0] bypass_particle(int tile, int base_x, int base_y, int base_z);
+    logic [15:0] charge;
+    charge = 16'(random_range(256, 32767));
+    if (chance(50)) begin
+      charge = -charge;
+    end
+    return particle_word({4'(base_x), 12'(random_range(256, 3839))},
+                         {4'(base_y), 12'(random_range(256, 3839))},
+                         {4'(base_z), 12'(random_range(256, 3839))}, charge, tile, 1'b0);
+  endfunction
+
   // ---------------------------------------------------------------- runs
 
   task automatic test_workload();
@@ -971,6 +1143,74 @@ module cse_tb;
       words.delete();
       next.delete();
     end
+
+    // Frame 2 starts at the edge at which done rises, on every tile, with frame 1's last and
+    // frame 2's first bank 0 point on word 41 half 1 (point 4, 4, 3).
+    $display("frames: next frame started with done, word 41 half 1 of bank 0 on every tile");
+    for (int t = 0; t < TILES; t++) begin
+      words.push_back(particle_word({4'd2, 12'(random_range(1024, 3839))},
+                                    {4'd2, 12'(random_range(1024, 3839))},
+                                    {4'd0, 12'(random_range(2048, 4095))},
+                                    16'(random_range(4096, 32767)), t, t == TILES - 1));
+      next.push_back(particle_word({4'd2, 12'(random_range(1024, 3839))},
+                                   {4'd4, 12'(random_range(0, 2048))},
+                                   {4'd3, 12'(random_range(0, 2048))},
+                                   16'(-random_range(4096, 32767)), t, t == TILES - 1));
+    end
+    start_frame();
+    push_particles(words);
+    while (frame_state != S_DRAIN) begin
+      @(negedge core_clk);
+    end
+    push_particles(next);
+    core_wait(200);
+    start = 1'b1;
+    while (frame_state != S_ACCUM) begin
+      @(negedge core_clk);
+    end
+    start = 1'b0;
+    wait_frame_end(6000);
+    words.delete();
+    next.delete();
+
+    // Pairs of particles for one tile whose bases differ by (0, 2, 3), (0, 0, 3) and (0, 2, 2)
+    // meet on one word and half 1, 2 and 3 cycles apart when the tile takes them 8 cycles
+    // apart. First with gaps of 8 to 12 cycles at the port on idle tiles (dropped particles fill
+    // the gaps), then as a backlog that the tile takes every 8 cycles.
+    $display("frames: back-to-back particles for one tile, bypass at distance 1 to 3");
+    begin
+      int offset_y [4];
+      int offset_z [4];
+      int base_x;
+      int base_y;
+      int pick;
+      offset_y = '{2, 0, 2, 0};
+      offset_z = '{3, 3, 2, 2};
+      for (int i = 0; i < 15; i++) begin
+        pick = i / 5;
+        base_x = random_range(0, 12);
+        base_y = random_range(0, 10);
+        words.push_back(bypass_particle(i % TILES, base_x, base_y, i % 2));
+        for (int gap = 1; gap < 8 + i % 5; gap++) begin
+          words.push_back(outside_particle(random_range(0, 7), 1'b0));
+        end
+        words.push_back(bypass_particle(i % TILES, base_x, base_y + offset_y[pick],
+                                        i % 2 + offset_z[pick]));
+      end
+      for (int t = 0; t < TILES; t++) begin
+        for (int i = 0; i < 7; i++) begin
+          pick = i / 2;
+          base_x = random_range(0, 12);
+          base_y = random_range(0, 10);
+          words.push_back(bypass_particle(t, base_x, base_y, i % 2));
+          words.push_back(bypass_particle(t, base_x, base_y + offset_y[pick],
+                                          i % 2 + offset_z[pick]));
+        end
+      end
+    end
+    words[words.size() - 1][67] = 1'b1;
+    run_frame(words, 8000);
+    words.delete();
 
     // start pulses in ACCUM and DRAIN are ignored
     $display("frames: start during a frame");
@@ -1244,6 +1484,52 @@ module cse_tb;
     $display("ahb: COMMAND write behind CONFIG waited %0d cycles", ahb_result_waits[seq[1] % 256]);
     settle();
 
+    // three CONFIG writes back to back, the third held behind the second's transfer
+    $display("ahb: three CONFIG writes back to back, 8 times");
+    begin
+      logic [7:0] values [3];
+      logic [7:0] seen;
+      int         longest;
+      longest = 0;
+      for (int rep = 0; rep < 8; rep++) begin
+        for (int i = 0; i < 3; i++) begin
+          values[i] = 8'(random32());
+        end
+        fabric_wait(rep % 3);
+        #(0.17 * rep);
+        for (int i = 0; i < 3; i++) begin
+          ahb_push(1'b1, A_CONFIG, {24'h0, values[i]}, 3'd2, 2'b10, 3'd0, seq[i]);
+        end
+        ahb_wait(seq[2]);
+        for (int i = 0; i < 3; i++) begin
+          if (ahb_result_error[seq[i] % 256]) begin
+            fail($sformatf("CONFIG write %0d of 3 got ERROR", i + 1));
+          end
+          if (ahb_result_waits[seq[i] % 256] > 14) begin
+            fail($sformatf("CONFIG write %0d of 3: %0d wait states, more than 15 cycles in all",
+                           i + 1, ahb_result_waits[seq[i] % 256]));
+          end
+        end
+        if (ahb_result_waits[seq[2] % 256] > longest) begin
+          longest = ahb_result_waits[seq[2] % 256];
+        end
+        $display("ahb: writes %02h %02h %02h waited %0d, %0d and %0d cycles", values[0], values[1],
+                 values[2], ahb_result_waits[seq[0] % 256], ahb_result_waits[seq[1] % 256],
+                 ahb_result_waits[seq[2] % 256]);
+        expect_read(A_CONFIG, {24'h0, values[2]}, "CONFIG after three writes");
+        settle();
+        start_frame();
+        probe_enable_exact($sformatf("three writes, step %0d", rep), seen);
+        if (seen !== values[2]) begin
+          fail($sformatf("three writes: core applied %02h, last write was %02h", seen, values[2]));
+        end
+        finish_frame(4);
+      end
+      $display("ahb: the third write waited at most %0d cycles", longest);
+    end
+    write_config(8'hFF);
+    settle();
+
     // STATUS in a frame, counters and clear_counters
     $display("ahb: STATUS and counters in a frame");
     start_frame();
@@ -1252,7 +1538,7 @@ module cse_tb;
     expect_read(A_STATUS, 32'h18, "STATUS in an open frame");
     random_frame(words, 30, 20, 1'b0);
     push_particles(words);
-    wait_accepted(30, 2000);
+    wait_accepted(accepted_total + 30, 2000);
     check_counters("open frame");
     words.delete();
     words.push_back(outside_particle(2, 1'b1));
@@ -1326,6 +1612,10 @@ module cse_tb;
     logic        seen_zero;
     int          seq [2];
     logic [7:0]  mask;
+
+    // status and counters from the first fabric cycle after power-up
+    $display("reset_core: STATUS and PARTICLES read back to back from the power-up reset");
+    poll_counters(64, 0, 32'h0, "power-up reads");
 
     settle();
 
@@ -1403,6 +1693,65 @@ module cse_tb;
     write_config(8'hFF);
     settle();
     check_counters("reset_core");
+
+    // back-to-back reads across a core reset alone, with counters nonzero before it
+    $display("reset_core: STATUS and PARTICLES read back to back across a core reset");
+    for (int step = 0; step < 4; step++) begin
+      logic [31:0] old_count;
+      start_frame();
+      random_frame(words, 20 + 7 * step, 10, 1'b0);
+      push_particles(words);
+      words.delete();
+      wait_accepted(accepted_total + longint'(20 + 7 * step), 2000);
+      check_counters($sformatf("before the core reset of read step %0d", step));
+      old_count = particles;
+      fork
+        poll_counters(40, 1, old_count, $sformatf("reads across core reset %0d", step));
+        begin
+          fabric_wait(6 + step);
+          core_phase(0.1 + 0.27 * step);
+          core_reset(RESET_NS);
+        end
+      join
+      settle();
+      check_counters($sformatf("after read step %0d", step));
+    end
+
+    // A clear_counters write and a minimum core reset that starts 0 to 8 fabric cycles after
+    // the write completes, which takes in the core's action on the clear 3.6 to 4.2 cycles
+    // after it. The particles sent after the reset must all be counted.
+    $display("reset_core: clear_counters followed by a core reset, 17 offsets");
+    for (int step = 0; step < 17; step++) begin
+      longint mark;
+      if (frame_state == S_IDLE) begin
+        start_frame();
+      end
+      random_frame(words, 80, 5, 1'b0);
+      push_particles(words);
+      words.delete();
+      mark = accepted_total;
+      wait_accepted(mark + 20, 2000);
+      ahb_push(1'b1, A_COMMAND, 32'h1, 3'd2, 2'b10, 3'd0, seq[0]);
+      while (ahb_completed <= seq[0]) begin
+        #(0.005);
+      end
+      if (ahb_result_error[seq[0] % 256]) begin
+        fail($sformatf("clear step %0d: COMMAND got ERROR", step));
+      end
+      wait_until(ahb_result_time[seq[0] % 256] + real'(step) * fabric_period_ns / 2.0);
+      core_reset(RESET_NS);
+      flush_particles();
+      core_wait(3);
+      pulse_start();
+      random_frame(words, 10 + step, 5, 1'b0);
+      mark = accepted_total;
+      push_particles(words);
+      words.delete();
+      wait_accepted(mark + longint'(10 + step), 2000);
+      check_counters($sformatf("clear and core reset at offset %0d", step));
+    end
+    finish_frame(10);
+    check_counters("clear and core reset");
   endtask
 
   task automatic test_reset_fabric();
@@ -1491,6 +1840,59 @@ module cse_tb;
     end
     finish_frame(20);
     check_counters("reset_fabric");
+
+    // Both resets, the fabric side released first with a CONFIG write in its first cycle, the
+    // core 1 to 2 fabric cycles later. The first frame may apply ff or the written value, and
+    // after config_pending clears the core must hold the written value.
+    $display("reset_fabric: both resets, fabric released first, CONFIG in its first cycle");
+    for (int step = 0; step < 9; step++) begin
+      logic [7:0] seen;
+      real        delay;
+      mask = 8'(random32()) & ~(8'h1 << (step % 8));
+      delay = fabric_period_ns * (1.0 + 0.125 * real'(step));
+      core_phase(real'(random_range(0, 99)) / 100.0);
+      avoid_edges();
+      core_rst_n = 1'b0;
+      fabric_rst_n = 1'b0;
+      ahb_push(1'b1, A_CONFIG, {24'h0, mask}, 3'd2, 2'b10, 3'd0, seq[0]);
+      #(RESET_NS);
+      avoid_edges();
+      fabric_rst_n = 1'b1;
+      #(delay);
+      avoid_edges();
+      core_rst_n = 1'b1;
+      flush_particles();
+
+      // first frame, started in the clear once the write has completed
+      ahb_wait(seq[0]);
+      core_cfg = cfg_master;
+      core_cfg_known = 1'b1;
+      pulse_start();
+      probe_enable_exact($sformatf("first frame, core %0.3f ns after the fabric", delay), seen);
+      if (ahb_result_error[seq[0] % 256]) begin
+        fail($sformatf("fabric first, step %0d: CONFIG write got ERROR", step));
+      end
+      if (seen !== 8'hFF && seen !== mask) begin
+        fail($sformatf("fabric first, step %0d: first frame applied %02h, expected ff or %02h",
+                       step, seen, mask));
+      end
+      finish_frame(8);
+
+      // second frame after the transfers have settled
+      settle();
+      expect_read(A_CONFIG, {24'h0, mask}, "CONFIG written in the first fabric cycle");
+      start_frame();
+      probe_enable_exact($sformatf("second frame, step %0d", step), seen);
+      if (seen !== mask) begin
+        fail($sformatf("fabric first, step %0d: core ended at %02h, written %02h", step, seen,
+                       mask));
+      end
+      check_counters($sformatf("fabric first, step %0d", step));
+    end
+    finish_frame(8);
+    write_config(8'hFF);
+    settle();
+    check_counters("fabric released first");
   endtask
 
   task automatic test_reset_traffic();
@@ -1645,6 +2047,52 @@ module cse_tb;
     random_frame(words, 100, 0, 1'b1);
     run_frame(words, 8000);
     check_counters("fabric reset alone");
+    words.delete();
+
+    // Resets of exactly 5.0 ns that start in each cycle of a status transfer. Both resets
+    // together put the status transfer into a known phase on the joint period of the two
+    // clocks, and the reset under test then starts 0.6 ns later at each step.
+    $display("reset_min: resets at each cycle of a status transfer, 3 kinds x 27 steps");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 27; step++) begin
+        real        reference;
+        logic [31:0] old_count;
+        string      what;
+        what = $sformatf("%s reset at status step %0d",
+                         kind == 0 ? "core" : (kind == 1 ? "fabric" : "both"), step);
+        align_joint(0.3);
+        reference = $realtime;
+        both_reset(RESET_NS, 0.0);
+        flush_particles();
+        core_wait(3);
+        pulse_start();
+        random_frame(words, 5, 0, 1'b0);
+        push_particles(words);
+        words.delete();
+        wait_until(reference + 200.0);
+        old_count = particles;
+        if (old_count != 32'd5) begin
+          fail($sformatf("%s: %0d particles accepted before the reset, expected 5", what,
+                         old_count));
+        end
+        fork
+          poll_counters(24, kind == 1 ? 2 : 1, old_count, what);
+          begin
+            wait_until(reference + 230.0 + 0.6 * real'(step));
+            case (kind)
+              0: core_reset(RESET_NS);
+              1: fabric_reset(RESET_NS);
+              default: both_reset(RESET_NS, 0.0);
+            endcase
+          end
+        join
+        settle();
+        check_counters(what);
+      end
+    end
+    random_frame(words, 100, 0, 1'b1);
+    run_frame(words, 8000);
+    check_counters("status transfer steps");
   endtask
 
   task automatic test_random();
@@ -1740,6 +2188,16 @@ module cse_tb;
     ahb_data_ours = 1'b0;
     ahb_other_percent = 0;
     ahb_max_waits_seen = 0;
+    core_reset_time = -1.0e9;
+    joint_period_ns = 0.0;
+    for (int n = 1; n <= 4000; n++) begin
+      real ratio;
+      ratio = real'(n) * core_period_ns / fabric_period_ns;
+      if (ratio - $floor(ratio + 0.5) < 0.0005 && ratio - $floor(ratio + 0.5) > -0.0005) begin
+        joint_period_ns = real'(n) * core_period_ns;
+        break;
+      end
+    end
     reset_grid();
     reset_counters();
 
