@@ -53,7 +53,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # by up to 66 ps after placement.
 set_layout_estimate -figures {aim 0.95}
 
-synthesize
+synthesize -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 
 # Report cells, flavours and timing

@@ -16,3 +16,6 @@ run_pnr = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR_TOOL) -threads $(THREADS) -no_spla
 # A picture of a DEF, drawn by OpenROAD without a display
 # $(call run_picture,SCRIPT,LOG)
 run_picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Equivalence check
+include tools/equiv.mk
