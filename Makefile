@@ -23,13 +23,14 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 LIB_SLOW := $(call corner_libs,SS)
 LIB_FAST := $(call corner_libs,FF)
+LIB_TYPICAL := $(call corner_libs,TT)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 
-export PLATFORM_DIR LIB_SLOW LIB_FAST TECH_LEF CELL_LEFS THREADS
+export PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEFS THREADS
 
 # Levels
 #
@@ -77,7 +78,7 @@ SETTINGS_place_cse_tile := SCAN_CHAINS=core_clk:4 SCAN_PORT_BASE=0
 # The router runs on 8 threads, every other stage on the 4 of tools.mk.
 SETTINGS_route_cse_tile := ROUTE_THREADS=8
 SETTINGS_views_cse_tile := VIEWS_SDC=constraints/cse_tile.views.sdc
-SESSIONS_views_cse_tile := slow fast
+SESSIONS_views_cse_tile := slow typical fast
 
 # Top, with the tile as a macro
 TILE_VIEWS := $(BUILD)/cse_tile/views
@@ -177,8 +178,6 @@ tile: $(foreach stage,synth $(STAGES_cse_tile),$(call product,cse_tile,$(stage))
 top: $(foreach stage,synth $(STAGES_cse_top),$(call product,cse_top,$(stage))) $(BUILD)/cse_top/place.png
 
 # CI runs every level at full size through its last stage and keeps a summary.
-ci: ci-flow
-
 ci-flow: tile top
 	@mkdir -p $(BUILD)/ci
 	@for level in $(LEVELS); do \
@@ -192,3 +191,32 @@ clean:
 .PHONY: model
 model:
 	bash model/murphi/run.sh
+
+# Checks for CI
+
+# Netlist of each level that the equivalence check proves
+EQUIV_STAGE_cse_tile := place
+EQUIV_STAGE_cse_top  := place
+EQUIV_DIR := $(realpath $(BUILD))/equiv
+
+.PHONY: equiv-cse_tile equiv-cse_top check-floorplan-cse_tile check-floorplan-cse_top
+
+# $(1) level
+define ci_check_rules
+equiv-$(1): $(BUILD)/$(1)/synth.v $(call product,$(1),$(EQUIV_STAGE_$(1)))
+	@echo "$(1): equivalence of $(EQUIV_STAGE_$(1)).odb with the RTL"
+	@$$(call run_equiv,$(1),$(BUILD)/$(1)/$(EQUIV_STAGE_$(1)).odb,$(EQUIV_DIR))
+
+# CHECK_DEF names another layout, such as a bad case from tests/cases.
+check-floorplan-$(1):
+	@mkdir -p $(BUILD)/ci
+	@$(call level_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$(BUILD)/$(1)/place.def) \
+	  $$(call run_pnr,flow/$(1)/check_floorplan.tcl,$(BUILD)/ci/check_floorplan-$(1).log) && status=0 || status=$$$$?; \
+	  grep '^check:' $(BUILD)/ci/check_floorplan-$(1).log; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_check_rules,$(level))))
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@BUILD=$(BUILD) bash flow/ci_steps.sh

@@ -105,15 +105,17 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[35]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[35]}]
 
-# The enable is held low in operation and changes only between shift and capture, which run at the
-# shift period of 5.0 ns, so it gets two cycles in functional mode, as inside the tiles, whose views
-# take it so. Hold keeps its check at the launching edge.
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-set_multicycle_path -hold 1 -from [get_ports scan_en]
-
-# The enable is timed in each domain against that domain's own delay. Seen from the other clock
-# it is bound like a crossing, but to the two cycles of the receiving clock that the multicycle
-# gives it, because one cycle less the other clock's port budget is shorter than a tile's own
-# setup on the enable.
-set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk] [expr {2 * $core_period}]
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk] [expr {2 * $fabric_period}]
+# Hold the scan enable low
+# The functional mode is defined with scan_en = 0 and the shift mode with scan_en = 1, so the
+# enable is a constant in each sign-off mode and no path starts from it. The layout flow sets
+# flow_scan_free and leaves the enable free instead, so that the shift paths between chain
+# neighbours get hold repair; it then gives the enable's own paths two cycles.
+if {[info exists ::flow_scan_free]} {
+  # Paths from the enable are constant in both sign-off modes, so the flow bounds them loosely.
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk] [expr {2 * $core_period}]
+  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk] [expr {2 * $fabric_period}]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}

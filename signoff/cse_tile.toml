@@ -29,27 +29,27 @@ reason = "scan chains are stitched after placement"
 # The tile's share of the top's paths, derived in constraints/cse_tile.func.sdc
 [[timing.port]]
 name = ["bank_rd_en*", "bank_rd_addr*", "bank_wr_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = ["bank_rd_data*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.160, 0.410]
 
 [[timing.port]]
 name = ["particle_valid", "particle_data*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["particle_ready"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.390]
 
 [[timing.port]]
 name = ["idle"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.340]
 
 [[timing.port]]
@@ -61,6 +61,21 @@ input_ns = [0.0, 0.370]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 1.400]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 1.400]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = ["*"]

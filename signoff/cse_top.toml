@@ -25,7 +25,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "cse_tile"
 lef = "build/cse_tile/views/cse_tile.lef"
 gds = "build/cse_tile/final.gds"
-lib = { slow = "build/cse_tile/views/cse_tile.slow.lib", fast = "build/cse_tile/views/cse_tile.fast.lib" }
+lib = { slow = "build/cse_tile/views/cse_tile.slow.lib", typical = "build/cse_tile/views/cse_tile.typical.lib", fast = "build/cse_tile/views/cse_tile.fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -201,9 +201,9 @@ foreach iterm [$scan_enable getITerms] {
   lappend sinks [list $iterm $x $y]
 }
 set tree_master [$db findMaster BUFx4_ASAP7_75t_L]
-set level 0
+set tree_level 0
 while {[llength $sinks] > 32} {
-  set sinks [buffer_level $block $tree_master $scan_enable $sinks $level]
-  puts "scan_en level $level: [llength $sinks] buffers"
-  incr level
+  set sinks [buffer_level $block $tree_master $scan_enable $sinks $tree_level]
+  puts "scan_en level $tree_level: [llength $sinks] buffers"
+  incr tree_level
 }

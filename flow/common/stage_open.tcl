@@ -24,7 +24,10 @@ if {$::env(IN_STAGE) eq "synth"} {
 source $::env(PNR_HOOKS)
 
 # Read constraints and wire values
+log_begin $reports/$stage.sdc.log
+set ::flow_scan_free 1
 read_sdc $::env(SDC)
+log_end
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Bar cells that no stage may add

@@ -31,3 +31,4 @@ if {[info exists clock_summary]} {
 }
 close $summary
 puts [exec cat $reports/$stage.summary.rpt]
+source flow/common/stage_checks.tcl

@@ -21,16 +21,18 @@ clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -root_buf BUFx24_ASAP7
 # Time the ports against the tree
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
+set ::flow_scan_free 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 source flow/common/clock_report.tcl
 
 # Repair setup at the slow corner and hold at the fast one
 # The slices stay locked, so repairs leave their registers in place. Hold gets a margin of
-# 10 ps, because the tile's hold reads 4 to 6 ps worse when the top is timed flat.
+# 12 ps: the tile's hold reads 4 to 6 ps worse when the top is timed flat, and sign-off's own
+# extraction read the fast corner's hold 2 ps below the flow's figure.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts.check.rpt
 estimate_parasitics -placement

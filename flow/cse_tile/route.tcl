@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/common/stage_open.tcl
 source flow/common/fast_scene.tcl
+set ::flow_scan_free 1
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_wire_rc -clock -layer M5
@@ -21,7 +22,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route.incremental_congestion.rpt
 estimate_parasitics -global_routing

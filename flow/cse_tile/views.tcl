@@ -11,6 +11,8 @@ file mkdir $views
 # takes the slow clock-to-output at the fast corner too.
 if {$corner eq "slow"} {
   set libs [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)]
+} elseif {$corner eq "typical"} {
+  set libs $::env(LIB_TYPICAL)
 } else {
   set libs [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]
 }

@@ -8,10 +8,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Give M8 and M9 the resistance of the extraction rules, which the platform leaves at zero
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # Estimate the load
 # The tile and top figures are estimates until the workload's power is known; the SRAM figure is the specification's.
 set supply_v 0.70

@@ -17,5 +17,5 @@ gui::set_display_controls "Blockages/*" visible true
 # Name the area: a picture of the whole scene without it is not written offscreen
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 2400 \
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}] \
   [file normalize $::env(PICTURE_PNG)]

@@ -129,5 +129,11 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/place.c
 set summary [open $reports/place.summary.rpt w]
 puts $summary [format "setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $setup_wns $setup_tns $hold_wns]
 close $summary
+# Connect the supplies of the cells that repair added
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+source flow/common/stage_checks.tcl
 
 source flow/common/stage_save.tcl

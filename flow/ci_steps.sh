@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# CI steps
+
+build=${BUILD:-build}
+log_dir=$build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+# Run one step with its log, and print its result and time
+step() {
+  local name=$1
+  shift
+  local log=$log_dir/$name.log
+  local start=$SECONDS
+  echo "$name: running" >&2
+  if "$@" > "$log" 2>&1; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-26s %s  %4d s  %s\n' "$name" "$result" $((SECONDS - start)) "$(tail -1 "$log")"
+}
+
+# Testbench and lock
+step signoff-cse_top-bench signoff run signoff/cse_top.toml --only lock,design,bench --out "$build/ci/signoff-cse_top-bench"
+step signoff-cse_tile-bench signoff run signoff/cse_tile.toml --only lock,design,bench --out "$build/ci/signoff-cse_tile-bench"
+
+# Mutants
+mutants_start=$SECONDS
+step signoff-cse_top-mutants signoff run signoff/cse_top.toml --only mutants --out "$build/ci/signoff-cse_top-mutants"
+step signoff-cse_tile-mutants signoff run signoff/cse_tile.toml --only mutants --out "$build/ci/signoff-cse_tile-mutants"
+if ((SECONDS - mutants_start > 1200)); then
+  echo "note: mutants took $((SECONDS - mutants_start)) s, over 20 minutes"
+fi
+
+# Flow at full size
+step flow make ci-flow
+
+# Equivalence of the last netlists
+step equiv make equiv-cse_tile equiv-cse_top
+
+# Early sign-off on the placed layouts
+step early-cse_tile signoff run signoff/cse_tile.toml --early "$build/cse_tile/place.def" --out "$build/ci/early-cse_tile"
+step early-cse_top signoff run signoff/cse_top.toml --early "$build/cse_top/place.def" --out "$build/ci/early-cse_top"
+
+# Floorplan and scan targets
+step floorplan-cse_tile make check-floorplan-cse_tile
+step floorplan-cse_top make check-floorplan-cse_top
+
+echo "$passed passed, $failed failed"
+((failed == 0))
