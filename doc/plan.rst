@@ -260,7 +260,7 @@ The control block is an AHB-Lite slave on ``fabric_clk``. Its register map is in
 domain and passes to the core by a four-phase request and acknowledge transfer. A transfer is sent
 
 * after every write of CONFIG,
-* after a write of COMMAND (it then carries the command),
+* after a write of COMMAND with clear_counters set (it then carries the command),
 * when the fabric side leaves reset, so that both copies agree after a fabric reset alone,
 * whenever the fabric side sees the core leave reset.
 
@@ -268,7 +268,7 @@ The core keeps a received configuration in a pending register and applies it at 
 start, so a frame never changes its configuration part way. A clear_counters command acts at once.
 Status comes back by a second four-phase transfer that the core repeats continuously; the fabric
 side keeps the latest snapshot in a shadow, and reads of status and counters return the shadow
-without wait states.
+without waiting for the core, with the one wait state that every read takes.
 
 Resets
 ------
@@ -288,9 +288,10 @@ Core reset alone
 A core reset ends the frame in progress and discards every particle in the block, on the input
 stages, the bus, the feeders and the tiles. The grid is then cleared (CLEAR), the counters read 0,
 and the frame controller waits in IDLE, or goes to ACCUM when a start was seen during the clear.
-The fabric side sees the reset through its synchronizer: while it lasts, status and counter reads
-return 0 and COMMAND writes get an ERROR response. When it ends, the fabric side sends the
-configuration again, so the core works with the master copy from its first frame.
+The fabric side sees the reset through its synchronizer: while it lasts, and until the first status
+snapshot after it, status and counter reads return 0, and while it lasts COMMAND writes get an
+ERROR response. When it ends, the fabric side sends the configuration again, so the core works
+with the master copy from its first frame.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -318,6 +319,124 @@ seven ``core_clk`` periods. The length comes from the longest chain that a reset
   periods are 2.5 ns, and the factor of two covers the sampling uncertainty of the asynchronous
   clocks.
 
+Clock crossings
+---------------
+
+Two four-phase transfers cross between ``fabric_clk`` and ``core_clk``. In each, the sender loads
+a hold register, which has no reset, before it raises its request and keeps it stable while the
+request is high. The receiver's acknowledge follows its synchronized request. Request and
+acknowledge cross through two-flop synchronizers. The hold register crosses as a bus without a
+synchronizer, because the receiver copies it only on the rising edge of its synchronized request.
+Each side sees the other's reset through a two-flop synchronizer of the other side's synchronized
+reset, and its own reset clears that synchronizer.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric side runs the configuration transfer in four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - what happens
+     - left when
+   * - IDLE
+     - req is low
+     - a transfer is scheduled, the fabric side sees the core out of reset and the synchronized
+       ack is 0 (to LOAD)
+   * - LOAD
+     - the hold register is loaded with {tile_enable, clear_counters}, one cycle before req rises
+     - after one cycle, to REQUEST with req set, or back to IDLE if the fabric side now sees the
+       core in reset
+   * - REQUEST
+     - req is high and the hold register is stable
+     - the synchronized ack is 1, or the fabric side sees the core in reset (an abort, which
+       schedules the transfer again), and req is cleared (to RELEASE)
+   * - RELEASE
+     - req is low
+     - the synchronized ack is 0 (to IDLE)
+
+A transfer is open while the state is not IDLE, and STATUS bit 1 (config_pending) is 1 while a
+transfer is scheduled or open. A transfer is scheduled by a CONFIG write, by a COMMAND write with
+clear_counters set, at the end of a fabric reset, when the fabric side sees the core leave reset,
+and by an abort. A clear that is written while an earlier one is still scheduled merges with it
+into one clear.
+
+The core side sets its ack to its synchronized req and acts when the synchronized req is 1 and
+its ack is still 0. It then copies tile_enable into its received configuration and, when
+clear_counters is set, clears the three counters in the next cycle. A core reset clears its ack
+and its synchronizer.
+
+Three rules refine the plain four-phase transfer, so that a reset never repeats or loses a
+command:
+
+* An aborted transfer is sent again without its clear_counters. The core reset has already
+  cleared the counters, and sending the clear again would clear twice for one write.
+* A clear that is scheduled but not yet loaded is dropped when the fabric side sees the core in
+  reset, for the same reason.
+* A transfer starts only while the fabric side sees the core out of reset. The acknowledge
+  synchronizer then has valid samples, and req stays low for as long as the core is in reset.
+
+Status transfer
+~~~~~~~~~~~~~~~
+
+The core starts a snapshot when its req is 0, its synchronized ack is 0 and it sees the fabric
+side out of reset. It loads the hold register with STATUS bits 2 to 4 and the three counters, sets
+req, and clears req when the synchronized ack is 1. The fabric side copies the hold register into
+its shadow on the rising edge of its synchronized req. The shadow has a valid bit. A fabric reset
+clears it, and so does every cycle in which the fabric side sees the core in reset, and the next
+snapshot sets it. Until then STATUS bits 2 to 4 and the counters read 0. The transfer repeats
+without pause, so a counter read lags the core by up to about 28 ns.
+
+STATUS bit 0 is the fabric side's live view of the core reset. It reads 1 for the first two
+fabric cycles after a fabric reset, because the fabric reset clears that synchronizer, and a
+COMMAND write in those cycles gets an ERROR response.
+
+Reset timing
+~~~~~~~~~~~~
+
+Aborts and fabric resets are safe only because each reset lasts at least 5.0 ns
+(`Minimum reset length`_). When a core reset asserts, the fabric side drops req within 3.75 ns,
+and the core leaves reset no earlier than 5.68 ns after the assertion, so it never samples a req
+from before its reset. A fabric reset lasts longer than the core takes to answer a req (at most
+about 3.3 ns), so the acknowledge has settled before the fabric side leaves reset and samples it.
+
+Bounded waits
+~~~~~~~~~~~~~
+
+A configuration transfer is open for at most 13 fabric cycles: 1 in LOAD, up to 6 in REQUEST
+and up to 6 in RELEASE. The bound allows one lost cycle at each synchronizer crossing, and
+without those the transfer takes 9 cycles. A CONFIG or COMMAND write that arrives while a
+transfer is open is held, and its data phase lasts at most 15 cycles (14 wait states). Reads are
+never held.
+
+The hold registers cross without a synchronizer, so their paths need a bound. The configuration
+hold register must reach the core within about 1.35 ns, and the status hold register the shadow
+within about 2.5 ns. The constraints bound every path between the two clocks to one period of the
+receiving clock, which is inside both.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Both transfers and the lane pipeline were model-checked before their RTL was settled
+(``make model``, described in ``model/murphi/README.rst``). The handshake model found four faults
+in the first draft of the rules, and each fix stands in the rules above:
+
+* a transfer started while the fabric side still saw the core in reset could be aborted and
+  reloaded while the core was already sampling it, so a transfer starts only while the core is
+  seen out of reset;
+* a clear that the core had acted on just before its reset was sent again after it, so a clear is
+  dropped once the core is seen in reset;
+* the first status read after the core left reset could return the power-up shadow or the counts
+  from before the reset, so the shadow has a valid bit;
+* a held CONFIG write could wait for two transfers in a row, so a held write is completed in the
+  idle cycle between two transfers before the next one starts.
+
+The model also shows that the reset length has less than one cycle of margin in the fabric
+domain. A core reset must last until the fabric side has taken three edges after the core's
+first edge in reset, and 5.0 ns gives 3.46 fabric periods, so 5.0 ns is a floor, not a target.
+
 Scan
 ----
 
@@ -325,3 +444,77 @@ Every flop except the two flops of each reset synchronizer is a scan flop. The t
 chains 0 to 31 are tile chains (tile t, chain c at index 4t + c), 32 to 34 hold the top's core-clock
 flops and 35 its fabric-clock flops. No chain mixes clocks, and no chain ends on a synchronizer's
 first stage. The test enable of every clock gate is ``scan_en``.
+
+Sizes and margins
+-----------------
+
+Planned size
+~~~~~~~~~~~~
+
+The statement of work estimates about 38,000 cells a tile and 28,000 for the top's own logic.
+Synthesis with ``POINTS`` = 8 gives 33,805 cells a tile (8,261 registers, 5,116 um2) and 18,728
+for the top's own logic, of which the drain's pipelines and FIFO are about 10,500. At ``POINTS`` =
+4 the tile has 25,429 cells, 26% fewer. The planned size is therefore corrected to about 34,000
+cells a tile and 19,000 for the top, about 290,000 in all, and about 310,000 placed once scan,
+repair and the clock tree are in. The design is neither padded nor cut to reach the estimate.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's first synthesis gave 5,492 um2 of cells, which at 68% needs 8,076 um2 of core. The
+core is 135.972 x 59.400 um (220 rows), and the tile with its ring is 137.052 x 60.480 um, 2.27:1.
+That ratio was chosen between the tile's own target of about 2.5:1 and the top's 2:1. Every
+signal pin is on the north edge on M5, in nine groups of 11.36 um: the particle port with the
+clock, reset, ``idle`` and scan in group 0, and bank b in group 1 + b, each above its SRAM.
+
+Top outline
+~~~~~~~~~~~
+
+Each slot is a tile, a channel of at most 12 um for the bank wrappers and feeder logic, and a row
+of nine SRAMs (the feeder, then banks 0 to 7) at a pitch of 11.36 um with a 3 um pin channel west
+of each. The south row stands upright and the north row is its mirror image, so both SRAM rows
+face the middle channel, which carries the particle bus and the drain pipelines. Four slots at a
+pitch of 138.24 um fix the width at 551.772 um, and 62% utilization then sets the height at
+260.820 um, which leaves a strip of 24.3 um along the north edge for the keep-out and one of
+12.96 um along the south edge for the AHB-Lite block. The aspect is 2.12:1, a miss of 6% against
+2:1, which would need about 58.6% utilization at this width.
+
+Feeder threshold
+~~~~~~~~~~~~~~~~
+
+A particle accepted at edge 0 for the east-most column is written into its feeder and sets the
+registered almost-full flag at edge 5. The flag passes three return stages and reaches the
+ready register at edge 9, so up to nine more particles can still arrive. ``particle_ready`` falls
+when a feeder has 9 free entries or fewer, which is below the limit of 16.
+
+Drain FIFO
+~~~~~~~~~~
+
+A read takes 8 cycles from issue to the FIFO write, one more to move into the output register
+and one more to be seen through the registered copies. The credit then travels three return
+stages back west, so the next read on that credit issues 13 cycles after the first. The output
+FIFO has 13 entries. With ``drain_ready`` high the 4,096 beats take 4,096 cycles.
+
+Flush
+~~~~~
+
+Each delivery to a tile passes two registers before the column's return stages, and that tile's
+``idle`` passes one, so a delivery is counted together with the tile's ``idle`` from the cycle in
+which it is already low. The flush ends when the count of particles on the bus and in the
+feeders is zero, the bus head is empty and every tile has shown ``idle``.
+
+Clock and hold targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's tree has an insertion delay of about 214 ps at the slow corner and 137 ps at the fast
+corner, with about 11 ps of skew. The top's tree will clock each slot's SRAM pins about 30 ps
+before the tile's registers, taken from the tile's timing view, because the SRAM's 50 ps hold
+would otherwise need a delay cell on each of about 3,800 SRAM inputs at the fast corner.
+
+IR drop
+~~~~~~~
+
+The static drop of 3% per rail is shared as 1% in the tile and 2% at the top, with 1.2 mW for
+each SRAM as an estimate. The top's mesh of M7, M8 and M9 was sized by hand for 495 mA, which
+gives about 5.3 mV of drop in the mesh against a budget of about 13 mV at 0.63 V. These figures
+are estimates and no drop analysis has been run yet.

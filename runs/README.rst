@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one build of a level through the stage named, on the commit given (``+`` marks a
+run on that commit's tree with uncommitted flow changes that the next commit holds). Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at
+the fast corner once the clock tree is built and at the slow corner with ideal clocks before it.
+Figures at placement use estimated wires; figures after routing use extracted parasitics. Every
+figure that involves the SRAM rests on its typical-only view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - tile-A
+     - cse_tile
+     - 7366f27+
+     - cts
+     - -28.3
+     - -7909
+     - +10.0
+     - not run
+     - not run
+     - 6681 (83%)
+   * - tile-B
+     - cse_tile
+     - 7366f27+
+     - route
+     - +13.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6526 (81%)
+   * - tile-1
+     - cse_tile
+     - 7366f27+
+     - route
+     - +3.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6169 (76%)
+   * - tile-2
+     - cse_tile
+     - 7366f27+
+     - route
+     - +17.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5949 (74%)
+   * - tile-3
+     - cse_tile
+     - 7366f27+
+     - finish (GDS)
+     - +11.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5983 (74%)
+   * - top-1
+     - cse_top
+     - 7366f27+
+     - place
+     - +37.7
+     - 0
+     - -9.2 (ideal clocks)
+     - 0 (trial route)
+     - not run
+     - 2669 of cells, 62.0% with macros
+
+The records below explain the runs that decided something.
+
+* ``tile_scan_enable.rst``: the scan enable's paths after the tile's clock tree (tile-A, tile-B).
+* ``tile_clock_tree.rst``: clock buffer flavour and port buffers (tile-1 to tile-3).
+* ``top_placement.rst``: wire estimates, write-mask fanout and the reset gates (top-1).
