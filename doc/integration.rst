@@ -90,6 +90,13 @@ open during reset, and the two clock-crossing transfers, which rely on it (``pla
 crossings). A shorter reset is not supported. Both clocks must run during their reset, because
 every reset inside the block is synchronous.
 
+The AHB-Lite slave captures address phases in registers without reset, so that an access in the
+first cycle after a fabric reset is not lost. These registers load only while ``ahb_hready`` is
+high, so your interconnect must drive ``ahb_hready`` high for at least one ``fabric_clk`` edge
+while ``fabric_rst_n`` is low at power-up, as a default slave does. If ``ahb_hready`` came only
+from this slave's own ``ahb_hreadyout``, which is low during reset, the slave could complete a
+data phase that no master issued after power-up.
+
 After ``core_rst_n`` rises, the first ``start`` that counts is the one sampled at the third
 ``core_clk`` edge, and the block clears its grid for 128 cycles before it takes particles.
 
