@@ -71,6 +71,16 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 5983 (74%)
+   * - tile-4
+     - cse_tile
+     - a5e3e26
+     - views (GDS)
+     - +17.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6021 (75%)
    * - top-1
      - cse_top
      - 7366f27+
@@ -82,8 +92,22 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - not run
      - 2669 of cells, 62.0% with macros
 
+   * - top-2
+     - cse_top
+     - a5e3e26
+     - place
+     - +33.3
+     - 0
+     - -7.2 (ideal clocks)
+     - not run
+     - not run
+     - 62.0% with macros
+
 The records below explain the runs that decided something.
 
 * ``tile_scan_enable.rst``: the scan enable's paths after the tile's clock tree (tile-A, tile-B).
 * ``tile_clock_tree.rst``: clock buffer flavour and port buffers (tile-1 to tile-3).
 * ``top_placement.rst``: wire estimates, write-mask fanout and the reset gates (top-1).
+
+tile-4 and top-2 are the clean build that CI makes: scan_en is held by case analysis in the
+sign-off modes, the tile's views include the typical corner, and the stage checks run.
