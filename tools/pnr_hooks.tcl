@@ -4,3 +4,8 @@
 proc report_path_causes {file {count 200}} {
   report_failing_paths -format tsv -max_count $count -file $file
 }
+
+# Count opens and unconnected pins in the routed wires
+proc count_wiring_faults {} {
+  check_wiring
+}

@@ -19,3 +19,6 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash 
 
 # Equivalence check
 include tools/equiv.mk
+
+# Simulation of netlists and RTL
+-include tools/sim.mk
