@@ -27,8 +27,13 @@ LIB_TYPICAL := $(call corner_libs,TT)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_KIT_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LEF := $(BUILD)/views/fakeregfile_128x64.lef
 SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+SRAM_POWER_LIB := $(BUILD)/views/fakeregfile_128x64.power.lib
+SRAM_TREE_LIB := $(BUILD)/views/fakeregfile_128x64.tree.lib
+# The top clocks every SRAM this much ahead of the registers that it faces.
+SRAM_ADVANCE_NS := 0.030
 
 export PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEFS THREADS
 
@@ -66,7 +71,7 @@ SDC_cse_tile        := constraints/cse_tile.func.sdc
 STAGES_cse_tile     := floorplan pdn scan place cts route finish views
 INPUTS_scan_cse_tile  := flow/common/scan_swap.tcl
 INPUTS_place_cse_tile := flow/cse_tile/slices.tcl flow/common/scan_stitch.tcl flow/common/slice_report.tcl
-TILE_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl \
+TILE_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl \
   flow/common/slice_report.tcl
 INPUTS_cts_cse_tile   := $(TILE_TIMING_SCRIPTS)
 INPUTS_route_cse_tile := $(TILE_TIMING_SCRIPTS)
@@ -90,13 +95,23 @@ MACRO_LEFS_cse_top  := $(SRAM_LEF) $(TILE_VIEWS)/cse_tile.lef
 MACRO_LIBS_cse_top  := $(SRAM_LIB) $(TILE_VIEWS)/cse_tile.slow.lib
 MACRO_LIBS_FAST_cse_top := $(SRAM_LIB) $(TILE_VIEWS)/cse_tile.fast.lib
 SDC_cse_top         := constraints/cse_top.func.sdc
-STAGES_cse_top      := floorplan pdn scan place
+STAGES_cse_top      := floorplan pdn scan place cts route finish views
 INPUTS_scan_cse_top := flow/common/scan_swap.tcl
 INPUTS_place_cse_top := flow/common/scan_stitch.tcl
+TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl
+INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(SRAM_TREE_LIB)
+INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS)
+INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
 # The tile's views stage writes the LEF, the slow and the fast Liberty together.
 NEEDS_cse_top       := $(TILE_VIEWS)/cse_tile.lef
 SETTINGS_cse_top    := TILE_LEF=$(TILE_VIEWS)/cse_tile.lef
 SETTINGS_place_cse_top := SCAN_CHAINS="core_clk:3 fabric_clk:1" SCAN_PORT_BASE=32
+SETTINGS_cts_cse_top := MACRO_LIBS="$(SRAM_TREE_LIB) $(TILE_VIEWS)/cse_tile.slow.lib" \
+  MACRO_LIBS_FAST="$(SRAM_TREE_LIB) $(TILE_VIEWS)/cse_tile.fast.lib"
+SETTINGS_route_cse_top := ROUTE_THREADS=8
+# The platform's register file has no layout, so its cells stay empty in the GDS.
+SETTINGS_finish_cse_top := MACRO_GDS=$(BUILD)/cse_tile/final.gds EMPTY_CELLS=fakeregfile_128x64
+SESSIONS_views_cse_top := slow fast
 
 LEVELS := cse_tile cse_top
 
@@ -148,6 +163,10 @@ $(call product,$(1),$(2)): $(BUILD)/$(1)/$(2).sha256
 
 $(1)-$(2): $(call product,$(1),$(2))
 endef
+
+# The top's stages read the SRAM's abstract, and its tree stage the SRAM's tree view.
+$(BUILD)/cse_top/floorplan.sha256: $(SRAM_LEF)
+$(BUILD)/cse_top/cts.sha256: $(SRAM_TREE_LIB)
 
 $(foreach level,$(LEVELS), \
   $(eval $(call synth_rules,$(level))) \
@@ -216,6 +235,34 @@ check-floorplan-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_check_rules,$(level))))
+
+# SRAM abstract whose supply stripes keep the M4 spacing to its pins (see flow/common/sram_view.py)
+$(SRAM_LEF): $(SRAM_KIT_LEF) flow/common/sram_view.py
+	@mkdir -p $(dir $@)
+	@python3 flow/common/sram_view.py abstract $(SRAM_KIT_LEF) $@
+
+# SRAM view for power analysis, without the platform's placeholder energies
+$(SRAM_POWER_LIB): $(SRAM_LIB) flow/common/sram_view.py
+	@mkdir -p $(dir $@)
+	@python3 flow/common/sram_view.py power $(SRAM_LIB) $@
+
+# SRAM view for the top's clock tree, whose clock pins carry the advance as insertion delay
+$(BUILD)/views/sram_advance.sha256: FORCE
+	@$(call stamp,$@,,$(SRAM_ADVANCE_NS))
+
+$(SRAM_TREE_LIB): $(SRAM_LIB) flow/common/sram_view.py $(BUILD)/views/sram_advance.sha256
+	@mkdir -p $(dir $@)
+	@python3 flow/common/sram_view.py tree $(SRAM_ADVANCE_NS) $(SRAM_LIB) $@
+
+# Whole sign-off: every level from its sources to GDS, the sign-off command on the tile and then the top, and the
+# project's own checks. Each step runs even when an earlier one fails, and the last line counts them.
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD)/signoff_steps
+	@BUILD=$(BUILD) bash flow/signoff_steps.sh
+
+# Own checks that sign-off does not make, one make include each
+include $(wildcard checks/*.mk)
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -24,9 +24,16 @@ step() {
   printf '%-26s %s  %4d s  %s\n' "$name" "$result" $((SECONDS - start)) "$(tail -1 "$log")"
 }
 
-# Testbench and lock
-step signoff-cse_top-bench signoff run signoff/cse_top.toml --only lock,design,bench --out "$build/ci/signoff-cse_top-bench"
-step signoff-cse_tile-bench signoff run signoff/cse_tile.toml --only lock,design,bench --out "$build/ci/signoff-cse_tile-bench"
+# Start the flow at full size beside the testbench checks
+# The layout runs on its own threads while the bench, coverage and mutant checks build and run
+# their simulations, and its result is collected further down.
+flow_start=$SECONDS
+make ci-flow > "$log_dir/flow_run.log" 2>&1 &
+flow_pid=$!
+
+# Testbench, coverage and lock
+step signoff-cse_top-bench signoff run signoff/cse_top.toml --only lock,design,bench,coverage --out "$build/ci/signoff-cse_top-bench"
+step signoff-cse_tile-bench signoff run signoff/cse_tile.toml --only lock,design,bench,coverage --out "$build/ci/signoff-cse_tile-bench"
 
 # Mutants
 mutants_start=$SECONDS
@@ -36,8 +43,15 @@ if ((SECONDS - mutants_start > 1200)); then
   echo "note: mutants took $((SECONDS - mutants_start)) s, over 20 minutes"
 fi
 
-# Flow at full size
-step flow make ci-flow
+# Flow at full size, through detailed routing of every level
+wait_flow() {
+  local status=0
+  wait $flow_pid || status=$?
+  cat "$log_dir/flow_run.log"
+  echo "flow ended after $((SECONDS - flow_start)) s with status $status"
+  return $status
+}
+step flow wait_flow
 
 # Equivalence of the last netlists
 step equiv make equiv-cse_tile equiv-cse_top

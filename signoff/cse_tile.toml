@@ -26,6 +26,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# The top drops every particle whose z integer part exceeds 4, so the tile never uses the top bit.
+[[allow]]
+what = "unread_input"
+names = ["particle_data[47]"]
+reason = "z integer parts above 4 are out of range and dropped at the top, so the tile's logic needs only bits 46 to 44"
+
 # The tile's share of the top's paths, derived in constraints/cse_tile.func.sdc
 [[timing.port]]
 name = ["bank_rd_en*", "bank_rd_addr*", "bank_wr_*"]

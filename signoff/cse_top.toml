@@ -16,10 +16,16 @@ sdc = ["constraints/cse_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cse_top.shift.sdc"]
 
-# The platform's model of the register file has other pins than its LEF.
+# The platform's model of the register file has other pins than its LEF. Its Liberty carries placeholder
+# energies, so the view given here is built without them (flow/common/sram_power_view.py), and each macro counts
+# with the specification's estimate under [power] instead.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib = "build/views/fakeregfile_128x64.power.lib"
+# The platform's abstract puts its M4 supply stripes 24 nm from 79 signal pins, so no wire can
+# reach those pins within the M4 rules; this copy starts the stripes at the macro's obstruction.
+lef = "build/views/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "cse_tile"
@@ -41,5 +47,5 @@ reason = "port resets, asserted asynchronously and released by a two-flop synchr
 
 [[allow]]
 what = "unread_input"
-names = ["particle_data[71]", "particle_data[70]", "particle_data[69]", "particle_data[68]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_htrans[0]"]
-reason = "reserved particle bits and AHB-Lite signals that a slave of single word registers does not need"
+names = ["particle_data[71]", "particle_data[70]", "particle_data[69]", "particle_data[68]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_htrans[0]", "ahb_hwdata[31]", "ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]", "ahb_hwdata[26]", "ahb_hwdata[25]", "ahb_hwdata[24]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]", "ahb_hwdata[16]", "ahb_hwdata[15]", "ahb_hwdata[14]", "ahb_hwdata[13]", "ahb_hwdata[12]", "ahb_hwdata[11]", "ahb_hwdata[10]", "ahb_hwdata[9]", "ahb_hwdata[8]"]
+reason = "reserved particle bits, AHB-Lite signals that a slave of single word registers does not need, and write data above bit 7, where no register has a writable field"

@@ -1,28 +1,6 @@
 # Clock tree report
 
-# Measure clock latencies
-# The latency of a pin is taken midway between its early and late arrival, so that the derates
-# do not count as skew. Clock gates are reported apart, since they sit high in the tree.
-proc pin_latency {pin clock scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return ""
-  }
-  expr {($early + $late) / 2.0}
-}
-
-proc clock_latencies {clock scene} {
-  set latencies {}
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    set latency [pin_latency $pin $clock $scene]
-    if {$latency ne ""} {
-      lappend latencies [list [get_full_name $pin] $latency]
-    }
-  }
-  return $latencies
-}
+source flow/common/clock_latency.tcl
 
 # Report insertion delay and skew at each corner
 set report [open $reports/$stage.clock.rpt w]
@@ -45,6 +23,16 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     puts $report "  latest   [lindex $latest 0]"
     puts $line
     lappend clock_summary $line
+
+    # Macros' clock pins beside the registers
+    set macro_latencies [lsort -real -index 1 [clock_latencies $clock $scene macros]]
+    if {[llength $macro_latencies]} {
+      set line [format "%s %s: %d macro clock pins at %.1f to %.1f ps" $clock $scene [llength $macro_latencies] \
+        [lindex $macro_latencies 0 1] [lindex $macro_latencies end 1]]
+      puts $report $line
+      puts $line
+      lappend clock_summary $line
+    }
   }
 }
 

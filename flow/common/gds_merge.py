@@ -1,6 +1,7 @@
 # GDS merge of a routed DEF
 #
-# Run as: klayout -zz -rd in_def=DEF -rd out_gds=GDS -rd tech_file=LYT -rd lef_files="LEF ..." -rd cell_files="GDS ..." -r gds_merge.py
+# Run as: klayout -zz -rd in_def=DEF -rd out_gds=GDS -rd tech_file=LYT -rd lef_files="LEF ..." -rd cell_files="GDS ..."
+#   -rd empty_cells="NAME ..." -r gds_merge.py
 
 import sys
 
@@ -36,7 +37,12 @@ for path in cell_files.split():
     names = {cell.name for cell in library.each_cell()}
     found |= names & abstracts
     layout.read(path, cell_options)
-missing = sorted(abstracts - found)
+# A macro without a layout of its own, such as the platform's register file, is left empty
+empty = set(empty_cells.split()) if "empty_cells" in globals() else set()
+for name in sorted((abstracts - found) & empty):
+    layout.cell(name).clear()
+    print(f"gds merge: {name} has no layout and is left empty")
+missing = sorted(abstracts - found - empty)
 if missing:
     print(f"gds merge: no layout for {len(missing)} cells, such as {missing[:5]}")
     sys.exit(1)

@@ -16,9 +16,25 @@ if {[file exists $sdc_log]} {
 }
 
 # Fail on unconstrained endpoints and unclocked registers
+# An input port that drives nothing is listed as an endpoint once port delays refer to a register's clock pin;
+# such ports are the unread inputs that the sign-off configuration lists, and they are left out here.
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $reports/$stage.check_setup.rpt
-if {[file size $reports/$stage.check_setup.rpt] > 0} {
+set unread_inputs 0
+set setup_faults 0
+foreach line [split [string trim [exec cat $reports/$stage.check_setup.rpt]] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} continue
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+    incr unread_inputs
+    continue
+  }
+  incr setup_faults
+}
+if {$setup_faults} {
   lappend check_faults "unconstrained endpoints or unclocked registers (see $reports/$stage.check_setup.rpt)"
+} elseif {$unread_inputs} {
+  puts "stage check: $unread_inputs unread input ports left out of the unconstrained endpoints"
 }
 
 # Fail on cells without a supply connection

@@ -44,7 +44,7 @@ detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
 detailed_route -check_only -output_drc $reports/route.drc_check.rpt
 set violations [regexp -all {violation type} [exec cat $reports/route.drc_check.rpt]]
 puts "router violations: $violations"
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 if {$violations || $wiring_faults} {
   error "$violations router violations and $wiring_faults wiring faults after detailed routing"
 }

@@ -234,6 +234,34 @@ foreach net [$block getNets] {
 judge keepout_wires [expr {[llength $wires] == 0}] \
   [expr {[llength $wires] ? "[llength $wires] supply shapes below M6, such as [lindex $wires 0]" : "no supply shapes below M6"}]
 
+# Signal wires, once the layout is routed
+set routed_nets 0
+set signal_wires {}
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  incr routed_nets
+  $shape_iterator begin [$net getWire]
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layer [$via getBottomLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 5 && [overlaps [$shape getBox]]} {
+      lappend signal_wires "[$net getName] on [$layer getName]"
+    }
+  }
+}
+if {$routed_nets} {
+  judge keepout_signal_wires [expr {[llength $signal_wires] == 0}] \
+    [expr {[llength $signal_wires] ? "[llength $signal_wires] signal shapes below M6, such as [lindex $signal_wires 0]" : "no signal wire below M6 among $routed_nets routed nets"}]
+} else {
+  puts "check: the layout has no signal wires, so the keep-out's signal routing is not checked"
+}
+
 # Pin sides and layers
 proc side {bterm} {
   global die_w die_h

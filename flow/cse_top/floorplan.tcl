@@ -117,10 +117,14 @@ dict for {tile inst} $tiles {
 }
 
 # Place each slot's SRAMs facing the middle channel, 3 um west of each pin group
+# Each SRAM's west edge is snapped to half an M5 pitch off the M5 tracks, so that a track runs over the middle of
+# its pins, which are 24 nm squares at the very edge. Off that phase every pin was reached by a patch beside the
+# macro's M4 obstruction, and the first detailed route left about 280 spacing violations at each such SRAM.
 dict for {slot row} $srams {
   set column [expr {$slot % 4}]
   dict for {position inst} $row {
     set x [expr {$column * $slot_pitch + $position * $pin_group + $sram_pin_channel}]
+    set x [expr {round(($x - 0.024) / 0.048) * 0.048 + 0.024}]
     if {$slot < 4} {
       place_macro -macro_name [$inst getName] -location [list $x $y_north_sram] -orientation MX -exact
     } else {

@@ -1,0 +1,74 @@
+# Top routing
+
+set ::clock_tree_built 1
+source flow/common/stage_open.tcl
+source flow/common/fast_scene.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Give the grid's layers their resistance
+# The platform leaves M8 and M9 without one, which stops the supply analysis; the values are those of the
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Route globally
+# The route must end without overflow: an overflow stops the stage here, with the congested places in the report.
+set_thread_count $::env(ROUTE_THREADS)
+global_route -congestion_report_file $reports/route.congestion.rpt -verbose
+
+# Repair on global routes
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  puts [format "global route, %s: setup wns %.1f ps, hold wns %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+# Setup is repaired once more behind hold, whose buffers on shared input nets can take setup slack.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+repair_timing -setup
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/route.incremental_congestion.rpt
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  puts [format "global route after repair, %s: setup wns %.1f ps, hold wns %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+
+# Check antennas
+# The platform's technology LEF states no antenna rules, so the check is expected to be clean.
+set antennas [check_antennas -report_file $reports/route.antenna.rpt]
+if {$antennas > 0} {
+  error "$antennas antenna violations after global routing"
+}
+
+# Keep the globally routed database, from which detailed routing can start again
+write_db $build/route.global.odb
+
+# Route in detail
+detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -check_only -output_drc $reports/route.drc_check.rpt
+set violations [regexp -all {violation type} [exec cat $reports/route.drc_check.rpt]]
+puts "router violations: $violations"
+set wiring_faults [count_wiring_faults]
+if {$violations || $wiring_faults} {
+  error "$violations router violations and $wiring_faults wiring faults after detailed routing"
+}
+
+# Save before extraction
+# A copy outlives a failure of the stage's checks below, which makes the stage's own database go, so that an ECO
+# can start from it.
+source flow/common/stage_save.tcl
+file copy -force $build/route.odb $build/route.kept.odb
+
+# Time the extracted top
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/common/clock_report.tcl
+source flow/common/timing_summary.tcl
+set summary [open $reports/route.summary.rpt a]
+puts $summary "router violations $violations, wiring faults $wiring_faults"
+close $summary
