@@ -219,8 +219,19 @@ foreach tile [dict keys $tiles] {
 set scan_enable_x [expr {1.5 * $slot_pitch + $pin_group / 2}]
 set_io_pin_constraint -pin_names [get_ports scan_en] -region bottom:[expr {$scan_enable_x - 1.0}]-[expr {$scan_enable_x + 1.0}]
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-  -exclude top:[expr {$keepout_x1 - 1.0}]-[expr {$keepout_x2 + 1.0}]
+# Keep the north and south pins off the grid's M7 straps (offset 2.7 um, pitch 10.8 um in pdn.tcl): where a strap
+# crosses the outermost rail, its stack of vias down to M2 has an M5 pad at the die's edge, which a pin on M5 there
+# would short. The first route of the top left 29 such shorts.
+set strap_offset 2.7
+set strap_pitch 10.8
+set strap_clearance 0.8
+set pin_excludes [list -exclude top:[expr {$keepout_x1 - 1.0}]-[expr {$keepout_x2 + 1.0}]]
+for {set strap_x $strap_offset} {$strap_x < $die_w} {set strap_x [expr {$strap_x + $strap_pitch}]} {
+  foreach edge {top bottom} {
+    lappend pin_excludes -exclude $edge:[expr {$strap_x - $strap_clearance}]-[expr {$strap_x + $strap_clearance}]
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$pin_excludes
 
 # Report the outline
 set summary [open $reports/floorplan.summary.rpt w]

@@ -52,6 +52,10 @@ write_db $build/route.global.odb
 # Route in detail
 detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
 detailed_route -check_only -output_drc $reports/route.drc_check.rpt
+
+# Keep the routed database before judging it
+# A copy outlives a failure of the stage, which makes the stage's own database go, so that an ECO can start from it.
+write_db $build/route.kept.odb
 set violations [regexp -all {violation type} [exec cat $reports/route.drc_check.rpt]]
 puts "router violations: $violations"
 set wiring_faults [count_wiring_faults]
@@ -60,10 +64,7 @@ if {$violations || $wiring_faults} {
 }
 
 # Save before extraction
-# A copy outlives a failure of the stage's checks below, which makes the stage's own database go, so that an ECO
-# can start from it.
 source flow/common/stage_save.tcl
-file copy -force $build/route.odb $build/route.kept.odb
 
 # Time the extracted top
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing

@@ -1,0 +1,274 @@
+# Clock tree check of one level
+
+set level   $::env(CLOCK_LEVEL)
+set layout  $::env(CLOCK_LAYOUT)
+set reports $::env(CLOCK_DIR)
+set stage   $level
+set skew_percent $::env(CLOCK_SKEW_PERCENT)
+set skew_limit_ps $::env(CLOCK_SKEW_PS)
+file mkdir $reports
+file delete $reports/$level.result
+puts "clock tree: $level from $layout"
+
+# Read both corners and the layout
+foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $layout
+source flow/common/fast_scene.tcl
+
+# Read the functional constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+# A layout that is not routed throughout is timed on wires estimated from its placement, and its
+# result says so.
+set open 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&
+      [$net getWire] eq "NULL"} {
+    incr open
+  }
+}
+if {$open == 0} {
+  set parasitics extracted
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+} else {
+  set parasitics "estimated from placement, $open nets without wires"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  estimate_parasitics -placement
+}
+puts "clock tree: parasitics $parasitics"
+
+# Report insertion delay and skew by the flow's own clock report
+source flow/common/clock_report.tcl
+
+# Measure a group of clock pins
+proc spread {pins clock scene} {
+  set values {}
+  foreach pin $pins {
+    set latency [pin_latency $pin $clock $scene]
+    if {$latency eq ""} {
+      error "[get_full_name $pin] has no arrival of $clock at the $scene corner"
+    }
+    lappend values $latency
+  }
+  set sorted [lsort -real $values]
+  list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end] $values
+}
+
+proc figures {name values} {
+  lassign $values low mean high
+  format "%-28s %5d pins, %6.1f %6.1f %6.1f ps, skew %5.1f ps" $name [llength [lindex $values 3]] $low $mean $high \
+    [expr {$high - $low}]
+}
+
+# Read a clock tree path table of the tile's model at a slew
+proc tree_path {file type slew} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set table {timing_type\s*:\s*TYPE\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}
+  if {![regexp [string map [list TYPE $type] $table] $text -> template values]} {
+    error "$file has no $type table"
+  }
+  set header {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}
+  if {![regexp [string map [list TEMPLATE $template] $header] $text -> index]} {
+    error "$file has no template $template"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+    error "$file: the $type table does not match its template"
+  }
+
+  # Interpolate, or extrapolate from the last two points
+  set at 0
+  while {$at < [llength $index] - 2 && $slew > [lindex $index $at+1]} {
+    incr at
+  }
+  lassign [lrange $index $at $at+1] x0 x1
+  lassign [lrange $values $at $at+1] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc rise_slew {pin scene} {
+  with_output_to_variable text { report_slews -scenes $scene -digits 3 $pin }
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+    error "no rising slew at [get_full_name $pin] at the $scene corner"
+  }
+  return $slew
+}
+
+# Find a pin of an instance by name, since instance names hold brackets
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_name $pin] eq $name} {
+      return $pin
+    }
+  }
+  error "[get_full_name $cell] has no pin $name"
+}
+
+proc clocked_by {pin clock} {
+  expr {$clock in [lmap found [get_property $pin clocks] { get_name $found }]}
+}
+
+# Find the slot of a bank SRAM by its name
+proc bank_slot {pin} {
+  if {[regexp {^g_slot\\?\[(\d+)\\?\]\.g_bank\\?\[\d+\\?\]\.} [get_full_name $pin] -> slot]} {
+    return $slot
+  }
+  return -1
+}
+
+# Confirm that a bank's write address comes from the tile of its slot
+proc check_slot {tile clock_pin} {
+  set bank [get_property $clock_pin instance]
+  foreach pin [get_fanin -to [cell_pin $bank {waddr_in[0]}] -startpoints_only] {
+    if {[string match "$tile/*" [get_full_name $pin]]} {
+      return
+    }
+  }
+  error "the write address of [get_full_name $bank] does not come from $tile"
+}
+
+# Sort the clock pins
+set macros {}
+set sram_pins {}
+set tile_pins {}
+# The SRAM's Liberty does not mark it as a macro, so it is known by name.
+foreach cell [get_cells *] {
+  if {![get_property $cell is_macro] && [get_property $cell ref_name] ni {cse_tile fakeregfile_128x64}} {
+    continue
+  }
+  lappend macros [get_full_name $cell]
+  if {[get_property $cell ref_name] eq "fakeregfile_128x64"} {
+    lappend sram_pins [cell_pin $cell rclk] [cell_pin $cell wclk]
+  } elseif {[get_property $cell ref_name] eq "cse_tile"} {
+    lappend tile_pins [cell_pin $cell core_clk]
+  }
+}
+
+# Find the registers on port paths
+# A register counts when a constrained path runs from an input port to it or from it to an
+# output port in this mode, so ports held by case analysis add none.
+set port_registers {}
+foreach {direction ports} [list -from [all_inputs] -to [all_outputs]] {
+  foreach end [find_timing_paths $direction $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end [expr {$direction eq "-from" ? "endpoint" : "startpoint"}]]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_property $pin instance]] 1
+    }
+  }
+}
+
+set result [open $reports/$level.result.new w]
+puts $result "parasitics $parasitics"
+set faults {}
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+  set period [get_property [get_clocks $clock] period]
+  set bound [expr {min($skew_percent / 100.0 * $period, $skew_limit_ps)}]
+
+  # Split the clock's registers into flops and macros
+  set flops {}
+  set on_ports {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_full_name $cell] in $macros || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    lappend flops $pin
+    if {[dict exists $port_registers [get_full_name $cell]]} {
+      lappend on_ports $pin
+    }
+  }
+  if {![llength $flops]} {
+    lappend faults "$clock has no registers"
+    continue
+  }
+  set clock_srams [lmap pin $sram_pins { expr {[clocked_by $pin $clock] ? $pin : [continue]} }]
+  set clock_tiles [lmap pin $tile_pins { expr {[clocked_by $pin $clock] ? $pin : [continue]} }]
+
+  foreach scene {slow fast} {
+    set heading [format "%s %s, period %.0f ps, port register bound %.1f ps" $clock $scene $period $bound]
+    puts $heading
+    puts $result "heading $heading"
+    set registers [spread $flops $clock $scene]
+    puts $result "line [figures registers $registers]"
+    set mean [lindex $registers 1]
+
+    # Hold registers on port paths near the mean arrival
+    if {[llength $on_ports]} {
+      set port_values [spread $on_ports $clock $scene]
+      set worst 0.0
+      set worst_pin ""
+      foreach pin $on_ports value [lindex $port_values 3] {
+        if {abs($value - $mean) > abs($worst)} {
+          set worst [expr {$value - $mean}]
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      puts $result "line [figures {registers on port paths} $port_values]"
+      puts $result [format "line %-28s %+.1f ps from the mean at %s" {  farthest} $worst $worst_pin]
+      if {abs($worst) > $bound} {
+        lappend faults [format "%s %s: register %s is %+.1f ps from the mean arrival, beyond %.1f ps" \
+          $clock $scene $worst_pin $worst $bound]
+      }
+      puts $result [format "figure port_skew %s %s %.1f %.1f" $clock $scene $worst $bound]
+    }
+
+    # Report the SRAM and tile clock pins
+    if {[llength $clock_srams]} {
+      puts $result "line [figures {SRAM clock pins} [spread $clock_srams $clock $scene]]"
+    }
+    if {[llength $clock_tiles]} {
+      puts $result "line [figures {tile clock pins} [spread $clock_tiles $clock $scene]]"
+    }
+
+    # Compare each slot's banks with its tile's registers
+    # A tile's registers are reached at its clock pin's arrival plus the insertion delay of its
+    # timing model, earliest and latest, at the slew at that pin.
+    foreach pin $clock_tiles {
+      set tile [get_full_name [get_property $pin instance]]
+      if {![regexp {^u_tile(\d+)$} $tile -> slot]} {
+        error "tile instance $tile does not name its slot"
+      }
+      set model $::env(CLOCK_TILE_MODEL_$scene)
+      set arrival [pin_latency $pin $clock $scene]
+      set slew [rise_slew $pin $scene]
+      set earliest [expr {$arrival + [tree_path $model min_clock_tree_path $slew]}]
+      set latest [expr {$arrival + [tree_path $model max_clock_tree_path $slew]}]
+      set banks [lmap sram $clock_srams { expr {[bank_slot $sram] == $slot ? $sram : [continue]} }]
+      if {[llength $banks] != 16} {
+        error "slot $slot has [llength $banks] bank SRAM clock pins, not 16"
+      }
+      check_slot $tile [lindex $banks 0]
+      lassign [spread $banks $clock $scene] bank_low bank_mean bank_high
+      set tile_mean [expr {($earliest + $latest) / 2.0}]
+      puts $result [format "line slot %d: tile pin %.1f, its registers %.1f to %.1f, bank SRAMs %.1f to %.1f ps, banks lead by %.1f ps (latest to earliest) and %.1f ps (mean to mean)" \
+        $slot $arrival $earliest $latest $bank_low $bank_high [expr {$earliest - $bank_high}] [expr {$tile_mean - $bank_mean}]]
+      puts $result [format "figure slot_lead %s %s %d %.1f %.1f" $clock $scene $slot [expr {$earliest - $bank_high}] \
+        [expr {$tile_mean - $bank_mean}]]
+      if {$bank_high >= $earliest} {
+        lappend faults [format "%s %s: a bank SRAM of slot %d is clocked at %.1f ps, not ahead of its tile's earliest register at %.1f ps" \
+          $clock $scene $slot $bank_high $earliest]
+      }
+    }
+  }
+}
+
+# Record the verdict
+foreach fault $faults {
+  puts $result "fault $fault"
+}
+puts $result [expr {[llength $faults] ? "verdict FAIL" : "verdict PASS"}]
+close $result
+file rename -force $reports/$level.result.new $reports/$level.result
+foreach line [split [string trim [exec cat $reports/$level.result]] \n] {
+  puts "clock tree: [regsub {^(line|heading) } $line {}]"
+}
