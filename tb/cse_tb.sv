@@ -122,6 +122,7 @@ module cse_tb;
   longint      last_accept_cycle;
   longint      ready_rise_cycle;
   logic        ready_previous;
+  real         transfer_time [int];
 
   // configuration as the bench knows it
   logic [7:0]  cfg_master;
@@ -160,12 +161,16 @@ module cse_tb;
   logic         ahb_error_first;
   logic         ahb_data_ours;
   int           ahb_other_percent;
+  int           ahb_other_waits_min;
+  int           ahb_other_waits_max;
+  int           ahb_other_waits;
+  logic         ahb_other_stall;
   int           ahb_max_waits_seen;
   real          ahb_result_time [256];
   real          joint_period_ns;
   real          core_reset_time;
 
-  assign ahb_hready = ahb_data_ours ? ahb_hreadyout : 1'b1;
+  assign ahb_hready = ahb_data_ours ? ahb_hreadyout : !ahb_other_stall;
 
   // ---------------------------------------------------------------- utilities
 
@@ -317,6 +322,7 @@ module cse_tb;
     // particle transfer
     if (core_rst_n && particle_valid && particle_ready === 1'b1) begin
       void'(spread(particle_data, frame_enable));
+      transfer_time[int'(particles)] = $realtime;
       particle_taken = 1'b1;
       if (particle_queue.size() > 0) begin
         void'(particle_queue.pop_front());
@@ -400,6 +406,7 @@ module cse_tb;
   always @(negedge core_rst_n) begin
     reset_grid();
     reset_counters();
+    transfer_time.delete();
     frame_state = S_IDLE;
     frame_open = 1'b0;
     beat_count = 0;
@@ -607,7 +614,11 @@ module cse_tb;
     if (ahb_data_active) begin
       slot = ahb_data_seq % 256;
       if (!ahb_data_ours) begin
-        ahb_data_active = 1'b0;
+        if (ahb_hready === 1'b1) begin
+          ahb_data_active = 1'b0;
+        end else begin
+          ahb_other_waits--;
+        end
       end else if (ahb_hreadyout !== 1'b1) begin
         if (ahb_hresp === 1'b1) begin
           if (ahb_error_first) begin
@@ -649,6 +660,7 @@ module cse_tb;
           end
           if (ahb_data_request.address[11:2] == A_COMMAND[11:2] && ahb_data_request.wdata[0]) begin
             reset_counters();
+            transfer_time.delete();
           end
         end
         ahb_error_first = 1'b0;
@@ -665,6 +677,9 @@ module cse_tb;
       ahb_data_waits = 0;
       ahb_data_started = 1'b1;
       ahb_addr_active = 1'b0;
+      if (!ahb_addr_request.select && ahb_other_waits_max > 0) begin
+        ahb_other_waits = random_range(ahb_other_waits_min, ahb_other_waits_max);
+      end
     end
 
     if (fabric_rst_n && fabric_release_edges < 1000000) begin
@@ -717,6 +732,7 @@ module cse_tb;
       ahb_hwdata = other;
     end
     ahb_data_ours = ahb_data_active && ahb_data_request.select;
+    ahb_other_stall = ahb_data_active && !ahb_data_request.select && ahb_other_waits > 0;
   end
 
   task automatic fabric_wait(int cycles);
@@ -1024,6 +1040,72 @@ module cse_tb;
     end
   endtask
 
+  // Read PARTICLES back to back until the given number of particles has been accepted, and
+  // check the age of every count at the edge that completes its read. A count is loaded into
+  // the snapshot at a core edge after its transfer, crosses the two-flop synchronizer, is copied
+  // into the shadow on the synchronized request and is then taken in the read's wait state, so
+  // it is at least one core and four fabric periods old. The first transfer that the count
+  // leaves out may be at most the specification's 28 ns old.
+  task automatic watch_particle_count(longint target, string what);
+    int     pending_seq [$];
+    int     seq;
+    int     slot;
+    int     reads;
+    int     count;
+    real    done_time;
+    real    min_age;
+    real    max_lag;
+    real    age;
+    real    youngest;
+    real    oldest_missing;
+
+    min_age = core_period_ns + 4.0 * fabric_period_ns;
+    max_lag = 28.0;
+    youngest = 1.0e9;
+    oldest_missing = 0.0;
+    reads = 0;
+    while (accepted_total < target || pending_seq.size() > 0) begin
+      while (accepted_total < target && pending_seq.size() < 2) begin
+        ahb_push(1'b0, A_PARTICLES, 32'h0, 3'd2, 2'b10, 3'd0, seq);
+        pending_seq.push_back(seq);
+      end
+      seq = pending_seq.pop_front();
+      ahb_wait(seq);
+      slot = seq % 256;
+      done_time = ahb_result_time[slot];
+      if (ahb_result_error[slot] || $isunknown(ahb_result_data[slot])) begin
+        fail($sformatf("%s: PARTICLES read returned %08h, error %b", what, ahb_result_data[slot],
+                       ahb_result_error[slot]));
+        continue;
+      end
+      count = int'(ahb_result_data[slot]);
+      reads++;
+      if (count > 0) begin
+        if (!transfer_time.exists(count)) begin
+          fail($sformatf("%s: PARTICLES read %0d, not a count that the port has reached", what,
+                         count));
+          continue;
+        end
+        age = done_time - transfer_time[count];
+        youngest = age < youngest ? age : youngest;
+        if (age < min_age) begin
+          fail($sformatf("%s: PARTICLES read %0d %0.3f ns after that transfer, before %0.3f ns",
+                         what, count, age, min_age));
+        end
+      end
+      if (transfer_time.exists(count + 1) && transfer_time[count + 1] < done_time) begin
+        age = done_time - transfer_time[count + 1];
+        oldest_missing = age > oldest_missing ? age : oldest_missing;
+        if (age > max_lag) begin
+          fail($sformatf("%s: PARTICLES read %0d misses a transfer %0.3f ns old", what, count,
+                         age));
+        end
+      end
+    end
+    $display("%s: %0d PARTICLES reads, youngest count %0.3f ns, oldest missed transfer %0.3f ns",
+             what, reads, youngest, oldest_missing);
+  endtask
+
   // Return a particle whose fraction fields keep all four weights of every axis nonzero.
   function automatic logic [71:0] bypass_particle(int tile, int base_x, int base_y, int base_z);
     logic [15:0] charge;
@@ -1080,7 +1162,10 @@ module cse_tb;
 
     settle();
     accepted_total = 0;
-    run_frame(words, 20000);
+    start_frame();
+    push_particles(words);
+    watch_particle_count(longint'(words.size()), "workload");
+    wait_frame_end(20000);
     span = last_accept_cycle - first_accept_cycle + 1;
     ratio = real'(accepted_total) / real'(span);
     $display("workload: %0d particles accepted in %0d cycles", accepted_total, span);
@@ -1437,11 +1522,16 @@ module cse_tb;
     expect_read(12'hFFC, 32'h0, "unmapped address");
     expect_read(A_CONFIG, 32'hC3, "CONFIG after unmapped writes");
 
-    // transfers to another slave are ignored
+    // transfers to another slave are ignored, also while it holds ahb_hready low
     ahb_other_percent = 30;
     for (int i = 0; i < 20; i++) begin
       expect_read(A_CONFIG, 32'hC3, "CONFIG with other slaves' transfers");
     end
+    ahb_other_waits_max = 3;
+    for (int i = 0; i < 20; i++) begin
+      expect_read(A_CONFIG, 32'hC3, "CONFIG with another slave's wait states");
+    end
+    ahb_other_waits_max = 0;
     ahb_other_percent = 0;
 
     // sizes other than a word
@@ -1689,6 +1779,27 @@ module cse_tb;
       settle();
       probe_tile_enable($sformatf("core reset at step %0d", step));
     end
+
+    // A core reset that asserts in the last cycle of a CONFIG write, so that the fabric side
+    // sees it in the cycle in which it loads the transfer. The written value must still reach
+    // the core after the reset.
+    $display("reset_core: core reset in the last cycle of a CONFIG write, 8 steps");
+    for (int step = 0; step < 8; step++) begin
+      settle();
+      mask = 8'(random32()) & ~(8'h1 << step);
+      ahb_push(1'b1, A_CONFIG, {24'h0, mask}, 3'd2, 2'b10, 3'd0, seq[0]);
+      while (!(ahb_data_active && ahb_data_seq == seq[0])) begin
+        @(negedge fabric_clk);
+      end
+      #(fabric_period_ns * (0.6 + 0.1 * real'(step)));
+      core_reset(RESET_NS);
+      ahb_wait(seq[0]);
+      if (ahb_result_error[seq[0] % 256]) begin
+        fail($sformatf("core reset in a CONFIG write, step %0d: the write got ERROR", step));
+      end
+      settle();
+      probe_tile_enable($sformatf("core reset in a CONFIG write, step %0d", step));
+    end
     finish_frame(20);
     write_config(8'hFF);
     settle();
@@ -1802,6 +1913,25 @@ module cse_tb;
     check_counters("fabric reset in a frame");
     probe_tile_enable("CONFIG e7 after a fabric reset");
     finish_frame(5);
+
+    // A fabric reset that asserts in each of the four cycles of another slave's transfers, three
+    // of which are wait states. No data phase of this slave is open, so it must come out idle.
+    $display("reset_fabric: fabric reset during another slave's wait states, 4 steps");
+    for (int step = 0; step < 4; step++) begin
+      ahb_other_percent = 100;
+      ahb_other_waits_min = 3;
+      ahb_other_waits_max = 3;
+      fabric_wait(8 + step);
+      #(0.2);
+      fabric_reset(RESET_NS);
+      ahb_other_percent = 0;
+      ahb_other_waits_min = 0;
+      ahb_other_waits_max = 0;
+      expect_read(A_ID, ID_VALUE, $sformatf("ID after a fabric reset in wait states, step %0d",
+                                            step));
+      expect_read(A_CONFIG, 32'hFF, "CONFIG after a fabric reset in wait states");
+    end
+    settle();
 
     // a CONFIG write held behind a transfer when the fabric reset asserts
     $display("reset_fabric: held CONFIG write and a fabric reset");
@@ -2187,6 +2317,10 @@ module cse_tb;
     ahb_error_first = 1'b0;
     ahb_data_ours = 1'b0;
     ahb_other_percent = 0;
+    ahb_other_waits_min = 0;
+    ahb_other_waits_max = 0;
+    ahb_other_waits = 0;
+    ahb_other_stall = 1'b0;
     ahb_max_waits_seen = 0;
     core_reset_time = -1.0e9;
     joint_period_ns = 0.0;
