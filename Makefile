@@ -95,12 +95,13 @@ MACRO_LEFS_cse_top  := $(SRAM_LEF) $(TILE_VIEWS)/cse_tile.lef
 MACRO_LIBS_cse_top  := $(SRAM_LIB) $(TILE_VIEWS)/cse_tile.slow.lib
 MACRO_LIBS_FAST_cse_top := $(SRAM_LIB) $(TILE_VIEWS)/cse_tile.fast.lib
 SDC_cse_top         := constraints/cse_top.func.sdc
-STAGES_cse_top      := floorplan pdn scan place cts route finish views
+STAGES_cse_top      := floorplan pdn scan place cts route eco finish views
 INPUTS_scan_cse_top := flow/common/scan_swap.tcl
 INPUTS_place_cse_top := flow/common/scan_stitch.tcl
 TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl
 INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(SRAM_TREE_LIB)
 INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS)
+INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS)
 INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
 # The tile's views stage writes the LEF, the slow and the fast Liberty together.
 NEEDS_cse_top       := $(TILE_VIEWS)/cse_tile.lef
@@ -109,6 +110,7 @@ SETTINGS_place_cse_top := SCAN_CHAINS="core_clk:3 fabric_clk:1" SCAN_PORT_BASE=3
 SETTINGS_cts_cse_top := MACRO_LIBS="$(SRAM_TREE_LIB) $(TILE_VIEWS)/cse_tile.slow.lib" \
   MACRO_LIBS_FAST="$(SRAM_TREE_LIB) $(TILE_VIEWS)/cse_tile.fast.lib"
 SETTINGS_route_cse_top := ROUTE_THREADS=8
+SETTINGS_eco_cse_top := ROUTE_THREADS=8
 # The platform's register file has no layout, so its cells stay empty in the GDS.
 SETTINGS_finish_cse_top := MACRO_GDS=$(BUILD)/cse_tile/final.gds EMPTY_CELLS=fakeregfile_128x64
 SESSIONS_views_cse_top := slow fast
@@ -194,7 +196,8 @@ all: tile top
 
 tile: $(foreach stage,synth $(STAGES_cse_tile),$(call product,cse_tile,$(stage))) $(BUILD)/cse_tile/place.png
 
-top: $(foreach stage,synth $(STAGES_cse_top),$(call product,cse_top,$(stage))) $(BUILD)/cse_top/place.png
+top: $(foreach stage,synth $(STAGES_cse_top),$(call product,cse_top,$(stage))) $(BUILD)/cse_top/place.png \
+  $(SRAM_POWER_LIB)
 
 # CI runs every level at full size through its last stage and keeps a summary.
 ci-flow: tile top

@@ -506,10 +506,28 @@ feeders is zero, the bus head is empty and every tile has shown ``idle``.
 Clock and hold targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's tree has an insertion delay of about 214 ps at the slow corner and 137 ps at the fast
-corner, with about 11 ps of skew. The top's tree will clock each slot's SRAM pins about 30 ps
-before the tile's registers, taken from the tile's timing view, because the SRAM's 50 ps hold
-would otherwise need a delay cell on each of about 3,800 SRAM inputs at the fast corner.
+The tile's tree has an insertion delay of about 230 ps at the slow corner and 147 ps at the fast
+corner, with about 11 ps of skew. The top's tree takes each tile clock pin with the insertion
+delay of the tile's timing view, so the top's own registers are balanced against the tiles'
+registers, about 410 ps from the clock port at the slow corner. It clocks every SRAM about 30 ps
+ahead of those registers, because the SRAM's 50 ps hold would otherwise need a delay cell on each
+of about 3,800 SRAM inputs at the fast corner. The tree builder is given that advance as an
+insertion delay of the SRAM's clock pins, in a copy of the SRAM's timing view that only the tree
+stage reads. The routed top has its SRAMs 15 to 31 ps ahead of the registers' mean at the slow
+corner and 14 to 25 ps at the fast corner.
+
+The tile's views read hold at its input pins up to 10 ps better than the tile's netlist and
+parasitics do, so the top's routing repairs hold at the tile pins with 12 ps of extra margin,
+and its ECO puts a delay cell in front of each of the 32 tile scan inputs.
+
+Register file abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's abstract of the register file puts its M4 supply stripes, 96 nm wide, 24 nm from
+79 of its signal pins, while M4 wants 72 nm beside metal wider than 25 nm. No wire can reach those
+pins within the rules, so the flow and the sign-off read a copy of the abstract whose stripes
+start at 0.1 um, where the macro's own M4 obstruction starts. The register file has no layout,
+so the GDS is the same with either abstract, and its cells in the GDS are empty.
 
 IR drop
 ~~~~~~~

@@ -102,12 +102,106 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - not run
      - not run
      - 62.0% with macros
+   * - tile-5
+     - cse_tile
+     - fbe7bfd
+     - views (GDS), sign-off
+     - +19.0 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 5992 (74.5%)
+   * - top-3
+     - cse_top
+     - 1d2e175+
+     - cts
+     - +0.3
+     - 0
+     - -60.8
+     - not run
+     - not run
+     - not read (top_clock_tree.rst)
+   * - top-4
+     - cse_top
+     - 1d2e175+
+     - cts
+     - -0.3
+     - -0.6
+     - +10.1
+     - not run
+     - not run
+     - not read (top_clock_tree.rst)
+   * - top-5
+     - cse_top
+     - 1d2e175+
+     - cts
+     - +0.6
+     - 0
+     - +10.2
+     - not run
+     - not run
+     - not read (top_clock_tree.rst)
+   * - top-6
+     - cse_top
+     - 1d2e175+
+     - route (stopped)
+     - +2.0 (global route)
+     - 0
+     - +10.1 (global route)
+     - 0
+     - 8,640
+     - not read (top_routing.rst)
+   * - top-7
+     - cse_top
+     - 1d2e175+
+     - route (stopped)
+     - -110.8 (global route)
+     - not read
+     - +10.0 (global route)
+     - 0
+     - 3,700 to 5,200
+     - not read (top_routing.rst)
+   * - top-8
+     - cse_top
+     - fbe7bfd
+     - route
+     - not extracted
+     - not read
+     - not extracted
+     - 0
+     - 29
+     - not read (top_routing.rst)
+   * - top-9
+     - cse_top
+     - c5b732f
+     - views (GDS)
+     - +35.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 91,934 (64%)
+   * - top-10
+     - cse_top
+     - c5b732f+
+     - eco
+     - +35.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 91,934 and 32 delay cells
 
 The records below explain the runs that decided something.
 
 * ``tile_scan_enable.rst``: the scan enable's paths after the tile's clock tree (tile-A, tile-B).
 * ``tile_clock_tree.rst``: clock buffer flavour and port buffers (tile-1 to tile-3).
 * ``top_placement.rst``: wire estimates, write-mask fanout and the reset gates (top-1).
+* ``top_clock_tree.rst``: clocking the SRAMs ahead of the registers (top-3 to top-5).
+* ``top_routing.rst``: SRAM pin access, pins under the grid's via stacks and hold at the tile
+  pins (top-6 to top-10).
+* ``signoff_first.rst``: the first whole sign-off runs of both levels.
 
 tile-4 and top-2 are the clean build that CI makes: scan_en is held by case analysis in the
 sign-off modes, the tile's views include the typical corner, and the stage checks run.

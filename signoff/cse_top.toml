@@ -45,6 +45,25 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "port resets, asserted asynchronously and released by a two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_cfg_receive.ack", "u_ctrl.u_cfg_send.req", "u_ctrl.u_status_receive.ack", "u_ctrl.u_status_send.req"]
+modes = ["func"]
+reason = "request and acknowledge of the configuration and status transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_fabric_reset_sync.stage2"]
+modes = ["func"]
+reason = "each domain sees the other's synchronized reset through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_cfg_send.hold", "u_ctrl.u_status_send.hold"]
+to = ["u_ctrl.u_cfg_receive.clear_counters", "u_ctrl.u_cfg_receive.tile_enable", "u_ctrl.u_status_receive.dropped", "u_ctrl.u_status_receive.frames", "u_ctrl.u_status_receive.particles", "u_ctrl.u_status_receive.status"]
+modes = ["func"]
+reason = "hold registers that are stable while their request is open; the receiver loads them on the synchronized request"
+
 [[allow]]
 what = "unread_input"
 names = ["particle_data[71]", "particle_data[70]", "particle_data[69]", "particle_data[68]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_htrans[0]", "ahb_hwdata[31]", "ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]", "ahb_hwdata[26]", "ahb_hwdata[25]", "ahb_hwdata[24]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]", "ahb_hwdata[16]", "ahb_hwdata[15]", "ahb_hwdata[14]", "ahb_hwdata[13]", "ahb_hwdata[12]", "ahb_hwdata[11]", "ahb_hwdata[10]", "ahb_hwdata[9]", "ahb_hwdata[8]"]

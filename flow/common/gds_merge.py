@@ -21,6 +21,38 @@ layout.read(in_def, options)
 top = layout.top_cell()
 print(f"gds merge: read {in_def}, top cell {top.name}")
 
+# Place the blocks onto their outlines
+# The reader places a row cell by its LEF outline, but a macro of class BLOCK (a hardened block or the register
+# file) by its origin alone, so a mirrored or turned block stands off its place by its own size. Each such instance
+# is moved so that its outline, the LEF's SIZE, starts at the location that the DEF gives.
+sizes = {}
+blocks = set()
+for path in lef_files.split():
+    with open(path) as lef:
+        name = None
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif words[:2] == ["CLASS", "BLOCK"] and name:
+                blocks.add(name)
+moved = 0
+for instance in list(top.each_inst()):
+    cell = instance.cell
+    if cell.name not in blocks or cell.name not in sizes:
+        continue
+    width, height = sizes[cell.name]
+    placement = instance.dcplx_trans
+    turn = pya.DCplxTrans(1.0, placement.angle, placement.is_mirror(), 0.0, 0.0)
+    outline = pya.DBox(0, 0, width, height).transformed(turn)
+    if outline.left or outline.bottom:
+        instance.dcplx_trans = pya.DCplxTrans(1.0, placement.angle, placement.is_mirror(),
+                                              placement.disp.x - outline.left, placement.disp.y - outline.bottom)
+        moved += 1
+print(f"gds merge: moved {moved} turned or mirrored blocks onto their outlines")
+
 # Replace each cell's abstract by its layout from the library GDS
 # Cells stay instances, and a cell of the LEF files that no GDS file holds stops the merge.
 macros = set()
@@ -51,5 +83,8 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.delete()
-layout.write(out_gds)
+# Write without a time stamp, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_gds, save_options)
 print(f"gds merge: wrote {out_gds} with {len(found)} library cells")

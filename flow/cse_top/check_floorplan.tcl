@@ -90,8 +90,9 @@ dict for {slot row} $srams {
       lappend bad "[$inst getName] [$inst getOrient]"
     }
     set x [um [[$inst getBBox] xMin]]
+    # The floorplan snaps each SRAM to within half an M5 pitch of its place on the pin group.
     set expect [expr {$tile_x([expr {$slot % 4}],[expr {$slot < 4}]) + $position * $pin_group + $sram_pin_channel}]
-    if {abs($x - $expect) > 0.001} {
+    if {abs($x - $expect) > 0.0241} {
       lappend bad "[$inst getName] at x $x, not $expect"
     }
   }

@@ -24,7 +24,10 @@ foreach scene {slow fast} {
   puts [format "global route, %s: setup wns %.1f ps, hold wns %.1f ps" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-# Setup is repaired once more behind hold, whose buffers on shared input nets can take setup slack.
+# Setup is repaired once more behind hold, whose buffers on shared input nets can take setup slack. Hold at a tile's
+# pins reads up to 10 ps worse when the top is timed flat with the tiles' netlists than through their timing views
+# (-2.0 ps flat against +8.3 ps through the views on the first routed top), so the repair asks 12 ps more there.
+set_clock_uncertainty -hold [expr {8 + 12}] [get_pins u_tile*/core_clk]
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -38,6 +41,9 @@ foreach scene {slow fast} {
   puts [format "global route after repair, %s: setup wns %.1f ps, hold wns %.1f ps" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
+
+# Give the tile pins the sign-off uncertainty again
+set_clock_uncertainty -hold 8 [get_pins u_tile*/core_clk]
 
 # Check antennas
 # The platform's technology LEF states no antenna rules, so the check is expected to be clean.

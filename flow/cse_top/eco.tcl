@@ -1,0 +1,62 @@
+# Top ECO on the routed layout
+
+set ::clock_tree_built 1
+source flow/common/stage_open.tcl
+source flow/common/fast_scene.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_thread_count $::env(ROUTE_THREADS)
+set block [ord::get_db_block]
+
+# Hold every cell in place
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+
+# Delay each tile scan input
+# Flat timing with the tiles' netlists reads hold from a scan input port into a tile's first scan flop about 10 ps
+# worse than the tile's view does: -1.9 ps at u_tile0/scan_in[1] against +8.5 ps through the view. A delay cell in
+# front of each of the 32 tile scan inputs gives them that margin. The scan inputs have a quarter of the period at
+# the port and far more inside the tile, so setup does not notice.
+global_route -start_incremental
+set touched {}
+foreach pin [get_pins u_tile*/scan_in*] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  lappend touched $net
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name scan_hold -net_name scan_hold_net
+}
+puts "eco: [llength $touched] tile scan inputs delayed"
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Route the changed nets again
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -check_only -output_drc $reports/eco.drc_check.rpt
+set violations [regexp -all {violation type} [exec cat $reports/eco.drc_check.rpt]]
+set wiring_faults [count_wiring_faults]
+puts "router violations: $violations, wiring faults: $wiring_faults"
+if {$violations || $wiring_faults} {
+  error "$violations router violations and $wiring_faults wiring faults after the ECO"
+}
+source flow/common/stage_save.tcl
+
+# Time the extracted top
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/common/clock_report.tcl
+source flow/common/timing_summary.tcl
+set summary [open $reports/eco.summary.rpt a]
+puts $summary "router violations $violations, wiring faults $wiring_faults"
+close $summary

@@ -1,0 +1,14 @@
+name,figure,value
+cse_tile,bench_particles_per_cycle,1
+cse_tile,cell_area_um2,5992.16
+cse_tile,core_area_um2,8076.74
+cse_tile,die_area_um2,8288.9
+cse_tile,excepted_endpoints,0
+cse_tile,exceptions,2
+cse_tile,hold_slack_ns,0.010293
+cse_tile,period_ns,0.68
+cse_tile,power_mw,10.8623
+cse_tile,setup_slack_ns,0.019021
+cse_tile,synth_cells,33805
+cse_tile,timed_endpoints,33844
+cse_tile,wire_length_um,159362
