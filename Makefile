@@ -217,8 +217,8 @@ model:
 # Checks for CI
 
 # Netlist of each level that the equivalence check proves
-EQUIV_STAGE_cse_tile := place
-EQUIV_STAGE_cse_top  := place
+EQUIV_STAGE_cse_tile := finish
+EQUIV_STAGE_cse_top  := finish
 EQUIV_DIR := $(realpath $(BUILD))/equiv
 
 .PHONY: equiv-cse_tile equiv-cse_top check-floorplan-cse_tile check-floorplan-cse_top

@@ -8,8 +8,8 @@ it as a macro in a quadrant of the node chip and connect its particle, drain, fr
 AHB-Lite and scan ports, two clocks, two resets and its supply. The ports and registers are
 specified in ``interface.rst``, and the function in ``plan.rst``.
 
-The block is not signed off. The tile is routed to GDS and the top is placed, so the top's
-routed views do not exist yet (see `What is not finished`_).
+Both levels are routed to GDS with their hand-off views. The tile passes the whole sign-off, and
+the top's state is in the README's table and in ``signoff/pending`` (see `What is not finished`_).
 
 Hand-off views
 --------------
@@ -41,24 +41,33 @@ and DEF as ``build/LEVEL/STAGE.odb`` and ``build/LEVEL/STAGE.def``, and its summ
        ``constraints/cse_tile.*.sdc``
      - written, by mode
    * - routed netlists
-     - ``build/cse_tile/views/cse_tile.v``
-     - tile built; top not in the flow yet
+     - ``build/cse_tile/views/cse_tile.v``, ``build/cse_top/views/cse_top.v``
+     - built, without fillers
    * - parasitics (SPEF)
-     - ``build/cse_tile/views/cse_tile.CORNER.spef``
-     - tile built; top not in the flow yet
+     - ``build/cse_tile/views/cse_tile.CORNER.spef``, ``build/cse_top/views/cse_top.CORNER.spef``
+     - built, each corner in a session of its own (the top at slow and fast)
+   * - constraints as read (SDC)
+     - ``build/cse_tile/views/cse_tile.sdc``, ``build/cse_top/views/cse_top.sdc``
+     - written by the timer after the clock tree, so port delays refer to a register clock pin
    * - GDS of the tile and the top
-     - ``build/cse_tile/final.gds``
-     - tile built; top not in the flow yet
+     - ``build/cse_tile/final.gds``, ``build/cse_top/final.gds``
+     - built; the register file has no layout, so its 72 cells in the top's GDS are empty
    * - top abstract (LEF)
-     -
-     - not in the flow yet
+     - ``build/cse_top/views/cse_top.lef``
+     - built from the routed top, with every routing layer blocked over its outline
 
 The top reads the tile as a macro through its LEF and Liberty, so the top's synthesis waits for
-the tile's views. The SRAM has only a typical Liberty view, so every
-figure that depends on it is an estimate too.
+the tile's views. The SRAM has only a typical Liberty view, so every figure that depends on it is
+an estimate.
 
-The constraint files read the port clock reference from the sign-off installation. A stand-alone
-SDC for the chip's constraints has still to be written out with the other views.
+The constraint files read the port clock reference from the sign-off installation. The SDC
+views written by the timer stand alone.
+
+The platform's abstract of the register file breaks the M4 spacing rules by itself (its supply
+stripes lie 24 nm from 79 of its pins), so the flow and the sign-off read a copy of it whose
+stripes start at the macro's own M4 obstruction (``build/views/fakeregfile_128x64.lef``, made by
+``flow/common/sram_view.py``). Use the same copy, or a real abstract of the memory, when you place
+the block.
 
 Clocks and resets
 -----------------
@@ -188,9 +197,11 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
 The tile's grid may drop 1% and the top's 2%. Each SRAM is assumed to draw 1.2 mW, which is an
 estimate, and so is every drop figure that rests on it. The SRAM Liberty carries placeholder clock
 energies (about 8 mW a macro at this clock), so power and drop are analyzed with a view without
-those tables, with the 1.2 mW added to each macro. The top's mesh is sized for an estimated 30 mW
-a tile and 20 mW of top cells until the workload's power is known. No power or drop figure has
-been measured yet.
+those tables, with the 1.2 mW added to each macro. The top's mesh was sized for an estimated 30 mW
+a tile and 20 mW of top cells. On the workload the tile draws 10.86 mW and the whole block about
+200 mW with the SRAMs at 1.2 mW each, so every power and drop figure is an estimate. The sign-off
+feeds each level's supplies over its top straps (M6 in the tile, M9 at the top), so the drop that
+you add for your own bumps comes on top of the figures in the README.
 
 Scan
 ----
@@ -222,9 +233,6 @@ until both levels are routed.
 What is not finished
 --------------------
 
-* Clock tree, routing, extraction and GDS of the top, and so its routed netlist, SPEF, GDS and
-  LEF.
-* A stand-alone hand-off SDC.
-* Sign-off at either level, including timing at both corners, DRC, LVS and the power and
-  IR-drop checks.
-* The top's aspect, which misses 2:1 and is recorded with its figure.
+``signoff/pending`` lists every item that is still open, with its figure. The top's aspect misses
+2:1 and is recorded with its figure. Three mutants of the tile's lane clock gate survive, because
+they only keep the gate on and no port shows that.

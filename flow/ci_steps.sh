@@ -64,5 +64,12 @@ step early-cse_top signoff run signoff/cse_top.toml --early "$build/cse_top/plac
 step floorplan-cse_tile make check-floorplan-cse_tile
 step floorplan-cse_top make check-floorplan-cse_top
 
+# Own checks on the last netlists and layouts
+step scan-shift make check-scan-shift
+step four-state make check-four-state
+step flat-timing make check-flat-timing
+step slvt-share make check-slvt
+step clock-tree make check-clock-tree
+
 echo "$passed passed, $failed failed"
 ((failed == 0))

@@ -30,6 +30,34 @@ foreach pin [get_pins u_tile*/scan_in*] {
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name scan_hold -net_name scan_hold_net
 }
 puts "eco: [llength $touched] tile scan inputs delayed"
+
+# Buffer every port that meets logic
+# Each signal port gets a buffer of its own next to it, so that the outside drive and load see one cell and the
+# block's logic sees the buffer. Repair had left 27 ports, most of the bus slave's inputs, straight on gates.
+set dbu [$block getDefUnits]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fabric_clk}} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[llength $iterms] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  }
+  lappend touched $net
+  incr port_buffers
+}
+puts "eco: $port_buffers ports buffered"
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED

@@ -65,6 +65,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset 10.8
+
+# Add an M9 strap at each end of the die
+# The input logic and the clock tree's root sit at the west end of the middle channel, 10 um from the first M9 strap,
+# and the first routed top dropped 2.92% of VDD there (20.5 mV at x = 0.6 um, against 2%), all of it in 544 cells
+# west of x = 8 um. The drain's output stage sits at the east end, 22 um from the last one.
+set edge_offset 0.8
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch [expr {$die_w - 2 * $edge_offset - $m9_width}] \
+  -offset $edge_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 

@@ -1,0 +1,87 @@
+First whole sign-off runs
+=========================
+
+The tile
+--------
+
+The first whole run of ``signoff run signoff/cse_tile.toml`` (commit 1d2e175 with the flow changes
+of fbe7bfd) failed one check of its own, ``structure``, on an unread input::
+
+    FAIL  structure    5 of 6 items passed, 61 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": particle_data[47]
+
+Bit 47 is the top bit of the z integer part, and the tile's word address holds z up to 7 in three
+bits, because the top drops every particle whose z integer part exceeds 4. The input is now listed
+with that reason. The second run passed every check but the record of its figures, which did not
+exist yet, and left five rows of ``signoff/pending`` with nothing under them (coverage, power, IR
+drop, DRC and LVS), which were removed. The run with ``--record`` (tile-5) then gave::
+
+    SIGNOFF PASS cse_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+and a plain run on commit fb54dd7 gave ``SIGNOFF PASS cse_tile: 27 passed``, with the record within
+its bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-5
+   * - setup slack, func, SS
+     - +19.0 ps
+   * - hold slack, func, FF
+     - +10.3 ps
+   * - lines and branches covered
+     - 100% and 100%
+   * - mutants caught
+     - 96.7% (all), 95.0% (control)
+   * - power of the workload
+     - 10.86 mW (2.01 mW of it clock)
+   * - static IR drop
+     - 0.58% (4.1 mV), against 1%
+   * - DRC markers judged
+     - 0 (15,902 in rules that stock blocks break too, not judged)
+   * - clock insertion, SS
+     - 229.4 ps, 11.1 ps of skew
+
+The top
+-------
+
+The first whole run of the top (commit fb54dd7, with the ECO of the tile scan inputs) was stopped
+after its ``lvs`` check, which found the four north tiles 60.48 um and the north SRAMs 33.6 um too
+low in the GDS::
+
+    fail gds/cells: 8 cells differ between the GDS and the database: u_tile0 (cse_tile) is not at its place in the GDS, ...
+
+The GDS reader places row cells by their LEF outline but macros of class BLOCK by their origin, so
+a mirrored block stood off its place by its height. The merge now moves each mirrored or turned
+block onto its outline. The same run also failed ``crossings``, because the top's crossings had no
+schemes, and they were listed.
+
+The second whole run (with ``--record``) passed 23 checks. Routing, DRC, LVS and power passed too
+but failed on the rows of ``signoff/pending`` that still stood for them, which were removed. Two
+checks failed on the layout::
+
+    fail port_buffers: 27 ports meet logic with no buffer or pad between: ahb_haddr[10], ahb_haddr[11], ahb_haddr[2], ahb_haddr[3], ahb_haddr[4] and 22 more
+    fail drop/VDD: 2.9236 % (at most 2), 20.5 mV at hold22971 (0.621, 121.77)
+
+All 544 cells over 2% of drop lie west of x = 8 um at the west end of the middle channel, where the
+input logic and the clock tree's root sit, 10 um from the first M9 strap. The ECO now buffers every
+signal port that meets logic, and the grid gets an M9 strap at each end of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second whole run of the top
+   * - setup slack, SS
+     - +38.5 ps
+   * - hold slack, FF
+     - +9.3 ps
+   * - power of the workload
+     - 200.3 mW, each tile at the 10.86 mW of its own run and each SRAM at 1.2 mW (estimates)
+   * - static IR drop, VDD
+     - 2.92% (20.5 mV), against 2%
+   * - lines and branches covered
+     - 99.4% and 98.3%
+   * - DRC markers judged
+     - 0, on 303 of 1,512 windows (270,629 in rules that stock blocks break too, not judged)
