@@ -197,7 +197,8 @@ class Tracer:
                 bits = module.bits(pins[pin]) if pin in pins else []
                 return bits[0] if len(bits) == 1 else None
 
-            if cell.startswith("BUF"):
+            # Buffers and the delay cells (HB) that hold repair and the ECO put in
+            if cell.startswith("BUF") or cell.startswith("HB"):
                 arc(pin_bit("A"), pin_bit("Y"), 0, 0, None)
             elif cell.startswith("INV"):
                 arc(pin_bit("A"), pin_bit("Y"), 0, 1, None)
