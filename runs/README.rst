@@ -192,6 +192,36 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - 0
      - 0
      - 91,934 and 32 delay cells
+   * - top-10
+     - cse_top
+     - fb54dd7
+     - sign-off (whole)
+     - +38.5 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (router), 0 judged DRC markers
+     - 91,934 (64%)
+   * - top-11
+     - cse_top
+     - 53af401
+     - sign-off (whole), OPEN
+     - +18.9 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0 (router), 0 judged DRC markers
+     - 5,397 of cells, 64.0%
+   * - top-12
+     - cse_top
+     - 53af401+
+     - route (stopped)
+     - +2.1 at route of top-11, not read
+     - not read
+     - not read
+     - 0
+     - 1
+     - not read
 
 The records below explain the runs that decided something.
 
@@ -203,5 +233,6 @@ The records below explain the runs that decided something.
   pins (top-6 to top-10).
 * ``signoff_first.rst``: the first whole sign-off runs of both levels.
 
-tile-4 and top-2 are the clean build that CI makes: scan_en is held by case analysis in the
+top-11 is the layout that a build of commit 53af401 or later makes, and the one that the README
+quotes. tile-4 and top-2 were the clean build that CI made before the top was routed: scan_en is held by case analysis in the
 sign-off modes, the tile's views include the typical corner, and the stage checks run.

@@ -85,3 +85,38 @@ signal port that meets logic, and the grid gets an M9 strap at each end of the d
      - 99.4% and 98.3%
    * - DRC markers judged
      - 0, on 303 of 1,512 windows (270,629 in rules that stock blocks break too, not judged)
+
+The third whole run of the top (top-11, commit 53af401, with ``--record``) passed every check but
+one::
+
+    SIGNOFF OPEN cse_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    fail drop/VDD: 3.608 % (at most 2), 20.5 mV at clkbuf_0_core_clk (0.918, 121.23)
+
+The ports are buffered now (``electrical`` passes with 13 of 13 items), but the drop rose from
+2.92% to 3.61%. The grid of that run reports 14 VDD and 15 VSS pin shapes on M9: the added strap
+at the west end carries VSS, and the worst point is now the clock tree's root buffer, which the
+tree stage placed at x = 0.9 um beside the clock port. A pair of VDD and VSS straps at each end
+(top-12) routed with one router violation left, and there was no time to mend it by ECO and run
+the sign-off again, so the grid of top-11 stands and the drop stays open in ``signoff/pending``.
+The next attempt should give the west end of the middle channel a VDD strap over the clock root,
+or move the root buffer east of the first M9 strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-11
+   * - setup slack, SS (func; shift)
+     - +18.9 ps; +3.35 ns
+   * - hold slack, FF
+     - +10.0 ps
+   * - clock insertion, SS, and skew
+     - 422 ps, 38 ps (port registers 27 ps from the mean)
+   * - power of the workload
+     - 200.5 mW, 174.4 mW of it in the tiles and SRAMs (estimates)
+   * - static IR drop, VDD
+     - 3.61% (25.3 mV), against 2%
+   * - DRC markers judged
+     - 0
+   * - placed cells, all levels
+     - 337,643 (8 x 36,573 in the tiles and 45,059 at the top)
