@@ -29,8 +29,14 @@ step() {
 step build make tile top "$build/views/fakeregfile_128x64.power.lib"
 
 # Sign-off, the tile whole and then the top
-step signoff-cse_tile signoff run signoff/cse_tile.toml
-step signoff-cse_top signoff run signoff/cse_top.toml
+# An open run exits 0, so a level counts as passed only on the verdict SIGNOFF PASS.
+signed_off() {
+  local level=$1
+  signoff run "signoff/$level.toml" | tee "$log_dir/$level.verdict"
+  grep -q '^SIGNOFF PASS' "$log_dir/$level.verdict"
+}
+step signoff-cse_tile signed_off cse_tile
+step signoff-cse_top signed_off cse_top
 
 # Own checks
 step floorplan-cse_tile make check-floorplan-cse_tile
