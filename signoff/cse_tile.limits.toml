@@ -24,3 +24,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline at 68% of the first synthesis's cell area, set at RTL freeze (137.052 x 60.480 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8300

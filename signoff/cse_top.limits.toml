@@ -82,3 +82,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_particles_per_cycle"
 min = 1.0
+
+# outline at 62% of the cells, tiles and SRAMs, set at RTL freeze (551.772 x 260.820 um)
+[[goal]]
+figure = "die_area_um2"
+max = 144000
