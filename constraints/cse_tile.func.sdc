@@ -66,12 +66,14 @@ set_input_delay {*}$outside -max 370 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 
 # Hold the scan enable low
-# The functional mode is defined with scan_en = 0 and the shift mode with scan_en = 1, so the
-# enable is a constant in each sign-off mode and no path starts from it. The layout flow sets
-# flow_scan_free and leaves the enable free instead, so that the shift paths between chain
-# neighbours get hold repair; it then gives the enable's own paths two cycles.
+# The functional mode is defined with scan_en = 0, so the enable is a constant there and no path
+# starts from it. It switches only in test, with both clocks at the shift period, and the shift
+# mode times its paths into every scan flop and clock gate against its port budget. The layout
+# flow sets flow_scan_free and leaves the enable free in this mode too, so that the shift paths
+# between chain neighbours get hold repair; it then gives the enable's own paths two cycles, which
+# the shift mode's timing at 5.0 ns covers.
 if {[info exists ::flow_scan_free]} {
-  # Paths from the enable are constant in both sign-off modes, so the flow bounds them loosely.
+  # Paths from the enable are constant in the functional sign-off mode, so the flow bounds them loosely.
   set_multicycle_path -setup 2 -from [get_ports scan_en]
   set_multicycle_path -hold 1 -from [get_ports scan_en]
 } else {

@@ -5,10 +5,6 @@ create_clock -name core_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Shift mode holds scan_en high, so every scan flop loads its chain neighbour and every clock
-# gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -24,7 +20,8 @@ set_load 4 [all_outputs]
 # Port budgets
 # The functional ports keep their functional budgets, which rest on wires and the SRAM rather
 # than on the period. The scan ports get the top's port budget of 25% of the period (1250)
-# plus 150 of top wire.
+# plus 150 of top wire. scan_en is timed here too, so that the switch into and out of shift is
+# checked: it gets the top's 1250 plus 500 for the top's buffer tree across the die.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -49,6 +46,8 @@ set_input_delay {*}$outside -max 300 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # Scan
+set_input_delay {*}$outside -max 1750 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 1400 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 1400 [get_ports {scan_out[*]}]

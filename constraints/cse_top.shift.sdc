@@ -9,10 +9,6 @@ set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -setup 38 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 
-# Shift mode holds scan_en high, so every scan flop loads its chain neighbour and every clock
-# gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -84,7 +80,8 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan
 # Chains 0 to 34 are on the core clock and chain 35 on the fabric clock. Each budget is a
-# quarter of the shift period. The enable is held by case analysis.
+# quarter of the shift period. The enable is timed against both clocks, so that the switch into
+# and out of shift is checked at every scan flop and clock gate.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -95,6 +92,10 @@ set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 set core_scan_budget [expr {0.25 * $core_period}]
 set fabric_scan_budget [expr {0.25 * $fabric_period}]
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
