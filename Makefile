@@ -267,6 +267,9 @@ signoff:
 # Own checks that sign-off does not make, one make include each
 include $(wildcard checks/*.mk)
 
+# Hand-off folder, manifest and the checks of the tile's model and slices
+include flow/handoff/handoff.mk
+
 ci:
 	@mkdir -p $(BUILD)/ci
 	@BUILD=$(BUILD) bash flow/ci_steps.sh
