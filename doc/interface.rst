@@ -36,25 +36,25 @@ the next rising edge. Minimum external delays are 0 ps. Every input is driven by
      - in
      -
      - 0.680 ns period
-     - must run while ``core_rst_n`` is low
+     - must run while either reset is low
    * - ``fabric_clk``
      - 1
      - in
      -
      - 1.250 ns period
-     - must run while ``fabric_rst_n`` is low
+     - must run while either reset is low
    * - ``core_rst_n``
      - 1
      - in
      - asynchronous
      -
-     - active low, at least 5.0 ns
+     - active low, at least 5 periods of the slower clock, 6.25 ns at the nominal periods
    * - ``fabric_rst_n``
      - 1
      - in
      - asynchronous
      -
-     - active low, at least 5.0 ns
+     - active low, at least 5 periods of the slower clock, 6.25 ns at the nominal periods
    * - ``particle_valid``
      - 1
      - in
@@ -168,9 +168,14 @@ Resets
 Each reset is asserted asynchronously at its port. You may release it at any time, because its
 synchronizer lets the domain leave reset at the second rising edge of the domain's clock after
 the port rises (or the third, depending on where the rise falls against the clock). Below, this
-edge is where a side "leaves reset". Hold each reset low for at least 5.0 ns with its clock
-running. The two resets are independent, and you can assert either one alone or both together in
-any order.
+edge is where a side "leaves reset". The two resets are independent, and you can assert either
+one alone or both together in any order.
+
+Hold each reset low for at least five periods of the slower of the two clocks, with both clocks
+running, because the other side must see the reset through a synchronizer of its own before the
+reset ends. At the nominal periods the minimum is 6.25 ns, which is five ``fabric_clk`` periods
+and 9.2 ``core_clk`` periods. It grows with a slower clock (10 ns with ``fabric_clk`` at 2.0 ns)
+and is 25 ns in the shift mode. The specification derives it under Minimum reset length.
 
 A core reset ends the frame in progress. Every particle in the block is discarded, and beats of a
 drain that have not been transferred are lost, so the receiver of the drain must discard a
@@ -569,6 +574,28 @@ follow the mapping in ``plan.rst`` (Stencil schedule and banks). For one access 
 
 The tile relies on two properties of the bank. A read sampled at the same edge as a write to the
 same word returns the old word, and a write changes only the half that ``bank_wr_half`` names.
+
+``bank_rd_addr``, ``bank_wr_addr``, ``bank_wr_data`` and ``bank_wr_half`` come from lane
+registers whose clock the tile gates off when no point is in flight, so they hold while a bank is
+idle. In a cycle with ``bank_rd_en[b]`` and ``bank_wr_en[b]`` both low, the four pins of bank *b*
+keep the values of the cycle before, except in the cycles below. In those they can change, and
+their values mean nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - cycle
+     - cause
+   * - the cycle before ``bank_rd_en[b]`` rises
+     - the lane clock starts one cycle ahead of the first read
+   * - the first three cycles after the last cycle with ``bank_wr_en[b]`` high
+     - the lane clock runs on until the bypass history is empty
+   * - every cycle with ``core_rst_n`` low, and the first two cycles after it rises
+     - the clock gates are forced on in reset
+
+The SRAM ignores these pins while its enables are low, so the rule does not change the function.
+A lane clock gate that stays on breaks it, and only the tile's ports show that.
 
 Where requests meet
 -------------------

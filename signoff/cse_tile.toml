@@ -27,6 +27,12 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # The top drops every particle whose z integer part exceeds 4, so the tile never uses the top bit.
+# The bank pins are tile ports but not top ports, so a bench of the tile alone checks them.
+[[extra_bench]]
+top = "cse_tile_tb"
+files = ["tb/cse_ref_pkg.sv", "tb/cse_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[allow]]
 what = "unread_input"
 names = ["particle_data[47]"]
@@ -77,6 +83,12 @@ input_ns = [0.0, 1.400]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 1.400]
+
+# the top's 25% of the shift period and its scan_en tree across the die
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 1.750]
 
 [[timing.port]]
 name = ["core_rst_n"]

@@ -6,7 +6,9 @@ module cse_tb;
 
   import cse_ref_pkg::*;
 
-  localparam real RESET_NS = 5.0;
+  localparam int RESET_PERIODS = 5;
+  localparam real SLOW_CORE_NS = 1.5;
+  localparam real SLOW_FABRIC_NS = 2.0;
   localparam int S_IDLE = 0;
   localparam int S_ACCUM = 1;
   localparam int S_DRAIN = 2;
@@ -89,6 +91,7 @@ module cse_tb;
   real         core_period_ns;
   real         fabric_period_ns;
   real         fabric_phase_ns;
+  real         reset_percent;
   real         watchdog_us;
   logic [63:0] random_state;
   int          error_count;
@@ -169,6 +172,8 @@ module cse_tb;
   real          ahb_result_time [256];
   real          joint_period_ns;
   real          core_reset_time;
+  real          core_rise_time;
+  real          fabric_rise_time;
 
   assign ahb_hready = ahb_data_ours ? ahb_hreadyout : !ahb_other_stall;
 
@@ -274,6 +279,9 @@ module cse_tb;
     #(core_period_ns / 2.0);
     forever begin
       core_clk = ~core_clk;
+      if (core_clk) begin
+        core_rise_time = $realtime;
+      end
       #(core_period_ns / 2.0);
     end
   end
@@ -284,6 +292,9 @@ module cse_tb;
     #(fabric_phase_ns);
     forever begin
       fabric_clk = ~fabric_clk;
+      if (fabric_clk) begin
+        fabric_rise_time = $realtime;
+      end
       #(fabric_period_ns / 2.0);
     end
   end
@@ -546,18 +557,35 @@ module cse_tb;
 
   // Move a reset edge off the clock edges by a few picoseconds, so that no reset edge races a
   // clock edge in a zero-delay simulation.
-  function automatic logic near_edge(real first_edge, real period);
+  function automatic logic near_edge(real last_rise, real period);
     real offset;
-    offset = $realtime - first_edge;
-    offset = offset - period * $floor(offset / period);
+    offset = $realtime - last_rise;
     return offset < 0.015 || offset > period - 0.015;
   endfunction
 
   task automatic avoid_edges();
-    while (near_edge(0.01 + core_period_ns / 2.0, core_period_ns)
-           || near_edge(0.01 + fabric_phase_ns, fabric_period_ns)) begin
+    while (near_edge(core_rise_time, core_period_ns)
+           || near_edge(fabric_rise_time, fabric_period_ns)) begin
       #(0.01);
     end
+  endtask
+
+  // Return the minimum reset length at the present clock periods, scaled by +reset_percent.
+  function automatic real reset_ns();
+    real slower;
+    slower = core_period_ns > fabric_period_ns ? core_period_ns : fabric_period_ns;
+    return real'(RESET_PERIODS) * slower * reset_percent / 100.0;
+  endfunction
+
+  // Change the clock periods. Each clock takes the new period from its next edge, and the
+  // joint period no longer holds.
+  task automatic set_periods(real core_ns, real fabric_ns);
+    @(negedge core_clk);
+    core_period_ns = core_ns;
+    fabric_period_ns = fabric_ns;
+    joint_period_ns = 0.0;
+    core_wait(4);
+    fabric_wait(4);
   endtask
 
   task automatic core_reset(real length_ns);
@@ -1439,7 +1467,7 @@ module cse_tb;
     random_frame(words, 30, 0, 1'b1);
     push_particles(words);
     words.delete();
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
     release_cycle = core_cycle;
     ready_rise_cycle = 0;
     accepted_total = 0;
@@ -1459,7 +1487,7 @@ module cse_tb;
     push_particles(words);
     words.delete();
     core_phase(0.37);
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
     release_cycle = core_cycle;
     ready_rise_cycle = 0;
     accepted_total = 0;
@@ -1714,7 +1742,7 @@ module cse_tb;
     write_config(8'h3C);
     settle();
     core_phase(0.61);
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
     settle();
     probe_tile_enable("tile_enable 3c after a core reset");
     finish_frame(20);
@@ -1764,7 +1792,7 @@ module cse_tb;
     end
     fabric_wait(1);
     $display("reset_core: held write in its data phase: %0d", ahb_completed <= seq[0]);
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
     ahb_wait(seq[0]);
     settle();
     probe_tile_enable("held CONFIG write across a core reset");
@@ -1775,7 +1803,7 @@ module cse_tb;
       mask = 8'(random32()) & ~(8'h1 << (step % 8));
       ahb_write(A_CONFIG, {24'h0, mask});
       #(0.1 + step * fabric_period_ns / 2.0);
-      core_reset(RESET_NS);
+      core_reset(reset_ns());
       settle();
       probe_tile_enable($sformatf("core reset at step %0d", step));
     end
@@ -1792,7 +1820,7 @@ module cse_tb;
         @(negedge fabric_clk);
       end
       #(fabric_period_ns * (0.6 + 0.1 * real'(step)));
-      core_reset(RESET_NS);
+      core_reset(reset_ns());
       ahb_wait(seq[0]);
       if (ahb_result_error[seq[0] % 256]) begin
         fail($sformatf("core reset in a CONFIG write, step %0d: the write got ERROR", step));
@@ -1821,7 +1849,7 @@ module cse_tb;
         begin
           fabric_wait(6 + step);
           core_phase(0.1 + 0.27 * step);
-          core_reset(RESET_NS);
+          core_reset(reset_ns());
         end
       join
       settle();
@@ -1850,7 +1878,7 @@ module cse_tb;
         fail($sformatf("clear step %0d: COMMAND got ERROR", step));
       end
       wait_until(ahb_result_time[seq[0] % 256] + real'(step) * fabric_period_ns / 2.0);
-      core_reset(RESET_NS);
+      core_reset(reset_ns());
       flush_particles();
       core_wait(3);
       pulse_start();
@@ -1878,7 +1906,7 @@ module cse_tb;
     settle();
     @(posedge fabric_clk);
     #(0.3);
-    fabric_reset(RESET_NS);
+    fabric_reset(reset_ns());
     expect_read(A_ID, ID_VALUE, "ID right after the fabric reset");
     expect_read(A_CONFIG, 32'hFF, "CONFIG after a fabric reset");
     settle();
@@ -1897,7 +1925,7 @@ module cse_tb;
     @(posedge fabric_clk);
     #(0.1);
     fork
-      fabric_reset(RESET_NS);
+      fabric_reset(reset_ns());
       begin
         ahb_push(1'b0, A_ID, 32'h0, 3'd2, 2'b10, 3'd0, seq[0]);
         ahb_push(1'b1, A_CONFIG, 32'hE7, 3'd2, 2'b10, 3'd0, seq[1]);
@@ -1923,7 +1951,7 @@ module cse_tb;
       ahb_other_waits_max = 3;
       fabric_wait(8 + step);
       #(0.2);
-      fabric_reset(RESET_NS);
+      fabric_reset(reset_ns());
       ahb_other_percent = 0;
       ahb_other_waits_min = 0;
       ahb_other_waits_max = 0;
@@ -1945,12 +1973,12 @@ module cse_tb;
     if (ahb_completed > seq[0]) begin
       $display("reset_fabric: note: second write was not held");
     end
-    fabric_reset(RESET_NS);
+    fabric_reset(reset_ns());
     ahb_wait(seq[0]);
     expect_read(A_CONFIG, 32'hDB, "CONFIG after a held write across a fabric reset");
     settle();
     probe_tile_enable("held CONFIG write across a fabric reset");
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
 
     // a fabric reset in each cycle of the configuration handshake; a core reset ends each
     // step's frame
@@ -1960,12 +1988,12 @@ module cse_tb;
       mask = 8'(random32()) & ~(8'h1 << (step % 8));
       ahb_write(A_CONFIG, {24'h0, mask});
       #(0.1 + step * fabric_period_ns / 2.0);
-      fabric_reset(RESET_NS);
+      fabric_reset(reset_ns());
       settle();
       probe_tile_enable($sformatf("fabric reset at step %0d", step));
       if (step != 31) begin
         core_phase(0.2);
-        core_reset(RESET_NS);
+        core_reset(reset_ns());
       end
     end
     finish_frame(20);
@@ -1985,7 +2013,7 @@ module cse_tb;
       core_rst_n = 1'b0;
       fabric_rst_n = 1'b0;
       ahb_push(1'b1, A_CONFIG, {24'h0, mask}, 3'd2, 2'b10, 3'd0, seq[0]);
-      #(RESET_NS);
+      #(reset_ns());
       avoid_edges();
       fabric_rst_n = 1'b1;
       #(delay);
@@ -2044,7 +2072,7 @@ module cse_tb;
     words.delete();
     core_wait(random_range(150, 300));
     core_phase(0.8);
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
     flush_particles();
     random_frame(words, 100, 5, 1'b1);
     run_frame(words, 20000);
@@ -2064,7 +2092,7 @@ module cse_tb;
       wait_accepted(mark + 1, 1000);
       repeat (step) @(posedge core_clk);
       #(phases[step % 3] * core_period_ns);
-      core_reset(RESET_NS);
+      core_reset(reset_ns());
     end
     flush_particles();
     settle();
@@ -2083,7 +2111,7 @@ module cse_tb;
       @(negedge core_clk);
     end
     core_phase(0.9);
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
     random_frame(words, 64, 0, 1'b1);
     run_frame(words, 8000);
     words.delete();
@@ -2098,7 +2126,7 @@ module cse_tb;
       @(negedge core_clk);
     end
     core_phase(0.95);
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
     flush_particles();
     random_frame(words, 64, 0, 1'b1);
     run_frame(words, 12000);
@@ -2108,11 +2136,47 @@ module cse_tb;
     check_counters("reset_traffic");
   endtask
 
+  // Reset in a frame that is taking particles, shortly after a CONFIG write, so that the reset
+  // meets the configuration transfer at a random point. A checked frame follows, and its probe
+  // shows the tile_enable that the core received.
+  task automatic reset_in_traffic(int kind, string what);
+    logic [71:0] words [$];
+    logic [7:0]  mask;
+    int          seq;
+    start_frame();
+    random_frame(words, 160, 5, 1'b1);
+    push_particles(words);
+    words.delete();
+    core_wait(random_range(30, 90));
+    mask = 8'(random32());
+    ahb_push(1'b1, A_CONFIG, {24'h0, mask}, 3'd2, 2'b10, 3'd0, seq);
+    ahb_wait(seq);
+    fabric_wait(random_range(0, 6));
+    #(real'(random_range(0, 99)) * fabric_period_ns / 100.0);
+    case (kind)
+      0: core_reset(reset_ns());
+      1: fabric_reset(reset_ns());
+      default: both_reset(reset_ns(), 0.0);
+    endcase
+    if (kind == 1) begin
+      wait_frame_end(16000);
+    end else begin
+      flush_particles();
+    end
+    expect_read(A_CONFIG, kind == 0 ? {24'h0, mask} : 32'hFF, {what, ": CONFIG"});
+    settle();
+    probe_tile_enable(what);
+    finish_frame(10);
+    check_counters(what);
+  endtask
+
   task automatic test_reset_min();
     logic [71:0] words [$];
+    real         run_core_ns;
+    real         run_fabric_ns;
 
     settle();
-    $display("reset_min: both resets together, 5.0 ns");
+    $display("reset_min: both resets together, %0.3f ns", reset_ns());
     write_config(8'h77);
     settle();
     start_frame();
@@ -2121,7 +2185,7 @@ module cse_tb;
     words.delete();
     core_wait(60);
     core_phase(0.45);
-    both_reset(RESET_NS, 0.0);
+    both_reset(reset_ns(), 0.0);
     flush_particles();
     expect_read(A_CONFIG, 32'hFF, "CONFIG after both resets");
     settle();
@@ -2138,7 +2202,7 @@ module cse_tb;
     push_particles(words);
     words.delete();
     core_wait(90);
-    both_reset(RESET_NS, 2.3);
+    both_reset(reset_ns(), 2.3);
     flush_particles();
     settle();
     random_frame(words, 100, 0, 1'b1);
@@ -2146,7 +2210,7 @@ module cse_tb;
     words.delete();
     check_counters("both resets overlapping");
 
-    $display("reset_min: core reset alone, 5.0 ns");
+    $display("reset_min: core reset alone, %0.3f ns", reset_ns());
     write_config(8'hBD);
     settle();
     start_frame();
@@ -2155,7 +2219,7 @@ module cse_tb;
     words.delete();
     core_wait(70);
     core_phase(0.05);
-    core_reset(RESET_NS);
+    core_reset(reset_ns());
     flush_particles();
     expect_read(A_CONFIG, 32'hBD, "CONFIG after a core reset");
     settle();
@@ -2164,13 +2228,13 @@ module cse_tb;
     words.delete();
     check_counters("core reset alone");
 
-    $display("reset_min: fabric reset alone, 5.0 ns, in a frame");
+    $display("reset_min: fabric reset alone, %0.3f ns, in a frame", reset_ns());
     start_frame();
     random_frame(words, 200, 0, 1'b1);
     push_particles(words);
     words.delete();
     core_wait(50);
-    fabric_reset(RESET_NS);
+    fabric_reset(reset_ns());
     wait_frame_end(8000);
     expect_read(A_CONFIG, 32'hFF, "CONFIG after a fabric reset");
     settle();
@@ -2179,7 +2243,7 @@ module cse_tb;
     check_counters("fabric reset alone");
     words.delete();
 
-    // Resets of exactly 5.0 ns that start in each cycle of a status transfer. Both resets
+    // Resets of exactly the minimum that start in each cycle of a status transfer. Both resets
     // together put the status transfer into a known phase on the joint period of the two
     // clocks, and the reset under test then starts 0.6 ns later at each step.
     $display("reset_min: resets at each cycle of a status transfer, 3 kinds x 27 steps");
@@ -2192,7 +2256,7 @@ module cse_tb;
                          kind == 0 ? "core" : (kind == 1 ? "fabric" : "both"), step);
         align_joint(0.3);
         reference = $realtime;
-        both_reset(RESET_NS, 0.0);
+        both_reset(reset_ns(), 0.0);
         flush_particles();
         core_wait(3);
         pulse_start();
@@ -2210,9 +2274,9 @@ module cse_tb;
           begin
             wait_until(reference + 230.0 + 0.6 * real'(step));
             case (kind)
-              0: core_reset(RESET_NS);
-              1: fabric_reset(RESET_NS);
-              default: both_reset(RESET_NS, 0.0);
+              0: core_reset(reset_ns());
+              1: fabric_reset(reset_ns());
+              default: both_reset(reset_ns(), 0.0);
             endcase
           end
         join
@@ -2223,6 +2287,26 @@ module cse_tb;
     random_frame(words, 100, 0, 1'b1);
     run_frame(words, 8000);
     check_counters("status transfer steps");
+
+    // Slower clocks, one at a time and both, each with the three kinds of reset at the minimum
+    // for those periods
+    run_core_ns = core_period_ns;
+    run_fabric_ns = fabric_period_ns;
+    for (int setting = 0; setting < 3; setting++) begin
+      set_periods(setting == 0 ? run_core_ns : SLOW_CORE_NS,
+                  setting == 1 ? run_fabric_ns : SLOW_FABRIC_NS);
+      $display("reset_min: core %0.3f ns, fabric %0.3f ns, resets of %0.3f ns in mid-traffic",
+               core_period_ns, fabric_period_ns, reset_ns());
+      settle();
+      for (int kind = 0; kind < 3; kind++) begin
+        reset_in_traffic(kind, $sformatf("%s reset at core %0.3f ns, fabric %0.3f ns",
+                                         kind == 0 ? "core" : (kind == 1 ? "fabric" : "both"),
+                                         core_period_ns, fabric_period_ns));
+      end
+    end
+    set_periods(run_core_ns, run_fabric_ns);
+    settle();
+    check_counters("after the slower clocks");
   endtask
 
   task automatic test_random();
@@ -2257,11 +2341,13 @@ module cse_tb;
     seed = 1;
     core_period_ns = 0.680;
     fabric_period_ns = 1.250;
-    watchdog_us = 150.0;
+    reset_percent = 100.0;
+    watchdog_us = 250.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("reset_percent=%f", reset_percent));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random32());
@@ -2323,6 +2409,8 @@ module cse_tb;
     ahb_other_stall = 1'b0;
     ahb_max_waits_seen = 0;
     core_reset_time = -1.0e9;
+    core_rise_time = 0.0;
+    fabric_rise_time = 0.0;
     joint_period_ns = 0.0;
     for (int n = 1; n <= 4000; n++) begin
       real ratio;
@@ -2356,6 +2444,7 @@ module cse_tb;
 
     $display("cse_tb: test %s, seed %0d, core %0.3f ns, fabric %0.3f ns, fabric phase %0.3f ns",
              test_name, seed, core_period_ns, fabric_period_ns, fabric_phase_ns);
+    $display("cse_tb: resets of %0.3f ns, %0.0f%% of the minimum", reset_ns(), reset_percent);
 
     // power-up reset of both domains at the minimum length
     #(0.2);
@@ -2364,7 +2453,7 @@ module cse_tb;
     #(0.001);
     core_checks = 1'b1;
     fabric_checks = 1'b1;
-    #(RESET_NS - 0.001);
+    #(reset_ns() - 0.001);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
 

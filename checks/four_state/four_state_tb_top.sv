@@ -5,7 +5,7 @@
 module four_state_tb_top;
 
   localparam realtime RESET_ASSERT = 0.1;
-  localparam realtime RESET_LENGTH = 5.0;
+  localparam realtime RESET_LENGTH = 6.25;
   localparam int CYCLES_AFTER_RESET = 300;
 
   logic         core_clk = 1'b0;

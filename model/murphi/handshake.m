@@ -7,8 +7,8 @@
 -- limits the clocks to one or two core edges per fabric edge, for the wait
 -- bound. Every reset lasts until the other domain has taken RESET_OTHER
 -- edges after the first edge of its own domain in reset. The specification's
--- 5.0 ns gives at least 3 fabric edges after a core reset's first edge and 5
--- core edges after a fabric reset's first edge.
+-- minimum of five periods of the slower clock (6.25 ns) gives at least 4 fabric
+-- edges after a core reset's first edge and 7 core edges after a fabric reset's.
 const
   FIX_START: true;
   FIX_CLEAR: true;
