@@ -17,13 +17,13 @@ name = "shift"
 sdc = ["constraints/cse_top.shift.sdc"]
 
 # The platform's model of the register file has other pins than its LEF. Its Liberty carries placeholder
-# energies, so the view given here is built without them (flow/common/sram_power_view.py), and each macro counts
+# energies, so the view given here is built without them (flow/common/sram_view.py), and each macro counts
 # with the specification's estimate under [power] instead.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 lib = "build/views/fakeregfile_128x64.power.lib"
-# The platform's abstract puts its M4 supply stripes 24 nm from 79 signal pins, so no wire can
+# The platform's abstract puts its M4 supply stripes 24 nm from 78 signal pins, so no wire can
 # reach those pins within the M4 rules; this copy starts the stripes at the macro's obstruction.
 lef = "build/views/fakeregfile_128x64.lef"
 

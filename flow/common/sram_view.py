@@ -14,7 +14,7 @@
 #
 # abstract: a copy of the register file's LEF whose supply stripes start where its M4
 # obstruction starts. In the platform's abstract the M4 stripes, 96 nm wide, reach to 48 nm from
-# the west edge and so lie 24 nm from 79 of the signal pins there, against the 72 nm that M4
+# the west edge and so lie 24 nm from 78 of the signal pins there, against the 72 nm that M4
 # wants beside wide metal. Every wire that lands on such a pin then breaks that rule, and the
 # first routes of the top left about 4,000 such violations. The macro has no layout, so the GDS
 # is not affected.
