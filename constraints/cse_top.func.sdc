@@ -50,24 +50,30 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
+# The layout flow times the core clock's ports 25 ps tighter. The budgets count from the register nearest the mean
+# clock arrival, which the sign-off picks at each corner alone and the flow over both corners at once, and on
+# top-14 and top-15 the sign-off's choice lay up to 60 ps later than the input registers, with 5% variation
+# on the paths that the two do not share, so that inputs that the flow read as met missed by up to 32 ps.
+set port_margin [expr {[info exists ::flow_scan_free] ? 25 : 0}]
+
 # Particle stream
 set particle_inputs [get_ports {particle_valid particle_data[*]}]
-set_input_delay {*}$core_outside -max 340 $particle_inputs
+set_input_delay {*}$core_outside -max [expr {340 + $port_margin}] $particle_inputs
 set_input_delay {*}$core_outside -min 0 $particle_inputs
-set_output_delay {*}$core_outside -max 340 [get_ports particle_ready]
+set_output_delay {*}$core_outside -max [expr {340 + $port_margin}] [get_ports particle_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports particle_ready]
 
 # Drain stream
 set drain_outputs [get_ports {drain_valid drain_data[*] drain_last}]
-set_input_delay {*}$core_outside -max 300 [get_ports drain_ready]
+set_input_delay {*}$core_outside -max [expr {300 + $port_margin}] [get_ports drain_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports drain_ready]
-set_output_delay {*}$core_outside -max 300 $drain_outputs
+set_output_delay {*}$core_outside -max [expr {300 + $port_margin}] $drain_outputs
 set_output_delay {*}$core_outside -min 0 $drain_outputs
 
 # Frame control
-set_input_delay {*}$core_outside -max 270 [get_ports start]
+set_input_delay {*}$core_outside -max [expr {270 + $port_margin}] [get_ports start]
 set_input_delay {*}$core_outside -min 0 [get_ports start]
-set_output_delay {*}$core_outside -max 270 [get_ports done]
+set_output_delay {*}$core_outside -max [expr {270 + $port_margin}] [get_ports done]
 set_output_delay {*}$core_outside -min 0 [get_ports done]
 
 # AHB-Lite slave

@@ -70,6 +70,13 @@ step four-state make check-four-state
 step flat-timing make check-flat-timing
 step slvt-share make check-slvt
 step clock-tree make check-clock-tree
+step sram-pin-reach make check-sram-pin-reach
+
+# The own checks on their bad inputs, each of which must fail
+step sram-pin-reach-cases make sram-pin-reach-cases
+step slice-moved-case make slice-moved-case
+step handoff-sdc-case make handoff-sdc-case
+step tile-liberty-case make tile-liberty-case
 
 echo "$passed passed, $failed failed"
 ((failed == 0))

@@ -29,10 +29,11 @@ step() {
 step build make tile top "$build/views/fakeregfile_128x64.power.lib"
 
 # Sign-off, the tile whole and then the top
-# An open run exits 0, so a level counts as passed only on the verdict SIGNOFF PASS.
+# An open run exits 0, so a level counts as passed only on the verdict SIGNOFF PASS. SIGNOFF_ARGS
+# passes more options, such as --record.
 signed_off() {
   local level=$1
-  signoff run "signoff/$level.toml" | tee "$log_dir/$level.verdict"
+  signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-} | tee "$log_dir/$level.verdict"
   grep -q '^SIGNOFF PASS' "$log_dir/$level.verdict"
 }
 step signoff-cse_tile signed_off cse_tile
@@ -46,6 +47,8 @@ step four-state make check-four-state
 step flat-timing make check-flat-timing
 step slvt-share make check-slvt
 step clock-tree make check-clock-tree
+step sram-pin-reach make check-sram-pin-reach
+step tile-liberty make check-tile-liberty
 
 echo "$passed passed, $failed failed" | tee -a "$log_dir/summary.txt"
 ((failed == 0))

@@ -9,12 +9,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Estimate the load
-# The tile and top figures are estimates until the workload's power is known; the SRAM figure is the specification's.
+# The tile and top figures are the sign-off's power of the workload (tile-5, top-11), and the SRAM figure is the
+# specification's estimate. The budget is 2% of the 0.70 V at which the sign-off analyses the drop, 14.0 mV.
 set supply_v 0.70
 set budget_v [expr {0.02 * $supply_v}]
-set tile_mw 30.0
+set tile_mw 10.9
 set sram_mw 1.2
-set top_cells_mw 20.0
+set top_cells_mw 26.1
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -26,15 +27,15 @@ set current_density [expr {$load_a / ($die_w * $die_h)}]
 # Size the mesh
 # The M9 straps are the block's supply pins. Each net's M8 strap carries its band between two M9 straps, and each M7
 # strap its band between two M8 straps, so a strap of sheet resistance r, width w and pitch p, fed every q, drops
-# J p (r / w) q^2 / 8 in its middle. Sheet resistances (ohm a square): M7 0.40, M8 0.34, M9 0.36.
+# J p (r / w) q^2 / 8 in its middle, with the sign-off analysis's 0.401 ohm a square on M7 to M9.
 set m7_width 0.544
 set m7_pitch 10.8
 set m8_width 1.6
 set m8_pitch 21.6
 set m9_width 1.6
 set m9_pitch 43.2
-set m7_drop [expr {$current_density * $m7_pitch * (0.40 / $m7_width) * $m8_pitch ** 2 / 8}]
-set m8_drop [expr {$current_density * $m8_pitch * (0.34 / $m8_width) * $m9_pitch ** 2 / 8}]
+set m7_drop [expr {$current_density * $m7_pitch * (0.401 / $m7_width) * $m8_pitch ** 2 / 8}]
+set m8_drop [expr {$current_density * $m8_pitch * (0.401 / $m8_width) * $m9_pitch ** 2 / 8}]
 puts [format "pdn: %.0f mA over %.0f x %.0f um, estimated mesh drop %.1f mV (M7 %.1f, M8 %.1f) of %.1f mV" \
   [expr {1000 * $load_a}] $die_w $die_h [expr {1000 * ($m7_drop + $m8_drop)}] [expr {1000 * $m7_drop}] \
   [expr {1000 * $m8_drop}] [expr {1000 * $budget_v}]]
@@ -63,16 +64,27 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.7
+
+# Add a VDD strap on M7 over the input stage
+# The input registers sit at the west end of the middle channel, against the port pins, 5 to 7 um from the nearest
+# VDD straps on M7 (the SRAM grid's at 5.9 um, the core grid's at 8.1 um). With both nets on M9 at that end they
+# still dropped 14.9 mV, 6.3 mV of it along the rails and 6.8 mV in the stacks down to them (runs/top_ir_drop.rst).
+# A VDD strap at 4.05 um, between the VSS strap at 2.7 um and the SRAM grid's, halves their distance to VDD and adds
+# a stack at every rail there. It keeps clear of the pins' first 2 um.
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset 4.05 -nets VDD -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset 10.8
 
-# Add an M9 strap at each end of the die
-# The input logic and the clock tree's root sit at the west end of the middle channel, 10 um from the first M9 strap,
-# and the first routed top dropped 2.92% of VDD there (20.5 mV at x = 0.6 um, against 2%), all of it in 544 cells
-# west of x = 8 um. The drain's output stage sits at the east end, 22 um from the last one.
-set edge_offset 0.8
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch [expr {$die_w - 2 * $edge_offset - $m9_width}] \
-  -offset $edge_offset
+# Give each end of the die both nets on M9
+# The mesh's first strap at the west end is VSS and its last at the east end VDD. The first routed top dropped
+# 25.3 mV of VDD at the west end of the middle channel, 31 um from the first VDD strap, and 12.4 mV of that was
+# along the M8 straps between them (runs/top_ir_drop.rst). A VDD strap at the west edge and a VSS strap beside
+# the last VDD strap at the east edge put both nets within 11 um of every cell.
+set edge_centre 0.8
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $edge_centre -nets VDD \
+  -number_of_straps 1
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \
+  -offset [expr {$die_w - $edge_centre - 2 * $m9_width - 1.6}] -nets VSS -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 

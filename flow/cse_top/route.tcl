@@ -57,6 +57,12 @@ write_db $build/route.global.odb
 
 # Route in detail
 detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair on the extracted routes
+# Extraction reads the port paths from drain_ready about 8 ps worse than the global routes, and their hold buffers
+# leave repair there no room, so the last setup misses are repaired on the routed wires, keeping hold.
+repair_routed_timing -setup_margin 3 -hold_margin 3 \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -route_args {-droute_end_iter 64}
 detailed_route -check_only -output_drc $reports/route.drc_check.rpt
 
 # Keep the routed database before judging it
