@@ -32,8 +32,10 @@ SRAM_LEF := $(BUILD)/views/fakeregfile_128x64.lef
 SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 SRAM_POWER_LIB := $(BUILD)/views/fakeregfile_128x64.power.lib
 SRAM_TREE_LIB := $(BUILD)/views/fakeregfile_128x64.tree.lib
-# The top clocks every SRAM this much ahead of the registers that it faces.
-SRAM_ADVANCE_NS := 0.030
+# The top clocks every SRAM this much ahead of the registers that it faces. With 30 ps, a bank SRAM of one slot
+# came 6.7 ps after its tile's earliest register at the fast corner (top-17). At 35 ps the SRAMs' read data still
+# reach the tile no sooner than its budget's 160 ps after the clock (constraints/cse_tile.func.sdc).
+SRAM_ADVANCE_NS := 0.035
 
 export PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEFS THREADS
 

@@ -16,7 +16,7 @@ set dbu [$block getDefUnits]
 # Build the trees
 # Every macro clock pin counts with the insertion delay of its view. A tile's view gives that of its registers, so
 # the top's registers are balanced against the tiles' registers, not against the tile pins. The SRAM's view for this
-# stage gives its clock pins 30 ps, so the SRAMs are clocked that much ahead of the registers that they face, and
+# stage gives its clock pins 35 ps, so the SRAMs are clocked that much ahead of the registers that they face, and
 # their 50 ps hold time costs fewer delay cells at the fast corner.
 set tree_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx$size _ASAP7_75t_SL }]
 clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
