@@ -172,3 +172,67 @@ Second review
      - Wide tiles (W:H = 2.25) in two mirrored rows, bank pins on the long edge facing the middle
        channel, keep-out in a strip along the north edge.
      - the top's floorplan check and the die figures in ``runs/``.
+
+Closure pass
+------------
+
+A reading of the project at its first whole sign-off found the following. Each was fixed at its
+cause, or stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 32 30
+
+   * - id
+     - case
+     - fix
+     - run or test
+   * - C1
+     - The top's static drop of VDD is 3.61% against 2% at the clock root, x = 0.9 um. The
+       mesh's west end has only VSS on M9, and half of the 25.3 mV lies in 30 um of M8.
+     - A VDD strap on M9 at the west edge and a VSS strap at the east end, and a VDD strap on
+       M7 over the input stage. The budget is 14.0 mV at the sign-off's 0.70 V.
+     - ``runs/top_ir_drop.rst``: three attempts, VDD 1.58% and VSS 1.74% on top-16;
+       ``runs/ir_split.py``
+   * - C2
+     - The top's clock is the builder's tree from the port, with an SLVT root in the die's
+       edge rows at the drop's hot spot.
+     - A trunk along the middle channel with a tap for each column was built and measured; it
+       cost 100 ps of insertion and failed 157 port paths at the sign-off, so it was dropped.
+       The builder's tree stays, its root moved by script into the channel under a VDD strap,
+       and the SRAM advance went from 30 to 35 ps.
+     - ``runs/top_clock_trunk.rst`` (top-13, top-14, top-17, top-19); ``make check-clock-tree``
+   * - C3
+     - ``scan_en`` is held by case analysis in both modes, so the switch into and out of shift
+       is timed nowhere.
+     - The shift mode times it against its 25% budget at both levels. The flow's two-cycle bound
+       in the functional mode rests on that timing.
+     - sign-off slack in the shift mode: +2.73 ns (tile), +2.78 ns (top) from ``scan_en``
+   * - C4
+     - The flow and the sign-off read a copy of the SRAM abstract whose stripes start at 0.1 um,
+       so a band beside 78 pins is open to the router.
+     - Obstructing the band left 1,788 router violations, so it stays open and is measured.
+     - ``make check-sram-pin-reach`` (fails on ``tests/cases/sram_pin_reach_bad.def``); pending
+       row ``sram_abstract``
+   * - C5
+     - Mutants that keep the lane clock gate on survive, and their stated reason (no port shows
+       it) is wrong: the tile's bank pins change while their enables are low.
+     - The rule for the bank pins while their enables are low is specified, and a tile bench
+       checks it.
+     - ``tb/cse_tile_tb.sv``: the tile's mutants 30 of 30 and 20 of 20; one survivor at the top
+       stays listed
+   * - C6
+     - The tile's 2.27:1 outline is not listed as a miss, and the top's placed cells are not
+       accounted for.
+     - Pending row ``tile_aspect``; the trade-off is stated in the plan.
+     - ``runs/top_cell_breakdown.rst``
+   * - C7
+     - Records that no run backs: clean-clone claims, a retyped drop figure, FF hold figures not
+       marked as estimates, a plan that says no drop analysis ran, two runs named top-10.
+     - Each corrected.
+     - ``runs/README.rst``
+   * - C8
+     - The 5.0 ns reset minimum has less than one fabric cycle of margin and fails with a slower
+       clock.
+     - Five periods of the slower clock (6.25 ns at the nominal periods).
+     - run ``reset_min`` with each clock slowed; ``make check-four-state``

@@ -307,17 +307,55 @@ cleared by the fabric reset, so a transfer that the core has begun to take is no
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 5.0 ns, which is four ``fabric_clk`` periods and more than
-seven ``core_clk`` periods. The length comes from the longest chain that a reset must clear:
+Each reset must be held low for at least five periods of the slower clock, with both clocks
+running:
 
-* its own two-flop synchronizer asserts at once and holds the domain for two more edges after the
-  port rises, so every synchronous reset in the domain sees at least two edges;
-* the two-stage pipeline to the tiles passes that pulse on unshortened;
-* clock gates are forced on during reset, so gated registers see the same edges;
-* the other domain must see the reset through its own two-flop synchronizer, which needs the level
-  to last at least two of its periods plus the synchronizer's setup window; two ``fabric_clk``
-  periods are 2.5 ns, and the factor of two covers the sampling uncertainty of the asynchronous
-  clocks.
+.. math::
+
+   t_\mathrm{reset} \ge 5 \max(T_\mathrm{core}, T_\mathrm{fabric})
+
+At the nominal periods this is 6.25 ns, which is five ``fabric_clk`` periods and 9.2 ``core_clk``
+periods, and in the shift mode it is 25 ns. The rule comes from the chain that each reset must
+clear, counted from its assertion at the port:
+
+* The domain's own two-flop synchronizer asserts at once, and the domain takes its first edge in
+  reset within one of its own periods. The synchronous resets act from that edge.
+* The clock gates are forced on in reset, so the gated registers take the same edges.
+* The two register stages to the tiles and the tile's own stage delay the pulse by three edges
+  and pass it on at full length. They add nothing to the minimum, because the synchronizer holds
+  the domain for two more edges after the port rises, so every stage has at least two edges in
+  reset however short the pulse is.
+* The other domain sees the synchronized reset through a two-flop synchronizer of its own, and
+  its handshake logic acts on that view. The fabric side aborts an open configuration transfer
+  and drops a scheduled clear, and the core side stops its status snapshots. The handshake model
+  shows that both transfers stay correct when the reset lasts until the other domain has taken
+  three edges after the first edge in reset, and that two edges are not enough.
+
+A reset therefore needs one period of its own clock and three of the other, and at least two of
+its own. Neither need exceeds four periods of the slower clock at any ratio of the periods. The
+rule adds a fifth, which covers a first sample that falls in the setup window of the other side's
+synchronizer and is lost, because the model counts edges and has no setup window. A length fixed
+in nanoseconds holds only at the periods it was worked out for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - periods (core, fabric)
+     - core reset needs
+     - fabric reset needs
+     - rule
+   * - 0.680 ns, 1.250 ns
+     - 4.43 ns
+     - 3.29 ns
+     - 6.25 ns
+   * - 0.680 ns, 2.0 ns
+     - 6.68 ns
+     - 4.04 ns
+     - 10.0 ns
+   * - 1.5 ns, 1.250 ns
+     - 5.25 ns
+     - 5.75 ns
+     - 7.5 ns
 
 Clock crossings
 ---------------
@@ -396,11 +434,14 @@ COMMAND write in those cycles gets an ERROR response.
 Reset timing
 ~~~~~~~~~~~~
 
-Aborts and fabric resets are safe only because each reset lasts at least 5.0 ns
-(`Minimum reset length`_). When a core reset asserts, the fabric side drops req within 3.75 ns,
-and the core leaves reset no earlier than 5.68 ns after the assertion, so it never samples a req
-from before its reset. A fabric reset lasts longer than the core takes to answer a req (at most
-about 3.3 ns), so the acknowledge has settled before the fabric side leaves reset and samples it.
+Aborts and fabric resets are safe only because each reset lasts at least its minimum
+(`Minimum reset length`_). When a core reset asserts, the fabric side drops req within three
+fabric periods (3.75 ns at the nominal periods). The core leaves reset no earlier than one core
+period after the port rises (6.93 ns after the assertion at the nominal periods), and the reset
+alone outlasts three fabric periods at any periods, so the core never samples a req from before
+its reset. A fabric reset lasts longer than the core takes to answer a req, which is one fabric
+period and three core periods (3.29 ns at the nominal periods), so the acknowledge has settled
+before the fabric side leaves reset and samples it.
 
 Bounded waits
 ~~~~~~~~~~~~~
@@ -433,9 +474,10 @@ in the first draft of the rules, and each fix stands in the rules above:
 * a held CONFIG write could wait for two transfers in a row, so a held write is completed in the
   idle cycle between two transfers before the next one starts.
 
-The model also shows that the reset length has less than one cycle of margin in the fabric
-domain. A core reset must last until the fabric side has taken three edges after the core's
-first edge in reset, and 5.0 ns gives 3.46 fabric periods, so 5.0 ns is a floor, not a target.
+The model also shows that a core reset must last until the fabric side has taken three edges
+after the core's first edge in reset, and two edges are not enough. A fixed 5.0 ns gave 3.46
+fabric periods, less than one cycle of margin, and failed with a slower clock, so the minimum is
+given in periods of the slower clock (`Minimum reset length`_).
 
 Scan
 ----
@@ -457,15 +499,21 @@ for the top's own logic, of which the drain's pipelines and FIFO are about 10,50
 4 the tile has 25,429 cells, 26% fewer. The planned size is therefore corrected to about 34,000
 cells a tile and 19,000 for the top, about 290,000 in all, and about 310,000 placed once scan,
 repair and the clock tree are in. The design is neither padded nor cut to reach the estimate.
+The routed design places 337,643 cells, 36,573 a tile and 45,059 at the top, where repair buffers
+above all the SRAM inputs (``runs/top_cell_breakdown.rst``).
 
 Tile outline
 ~~~~~~~~~~~~
 
 The tile's first synthesis gave 5,492 um2 of cells, which at 68% needs 8,076 um2 of core. The
 core is 135.972 x 59.400 um (220 rows), and the tile with its ring is 137.052 x 60.480 um, 2.27:1.
-That ratio was chosen between the tile's own target of about 2.5:1 and the top's 2:1. Every
-signal pin is on the north edge on M5, in nine groups of 11.36 um: the particle port with the
-clock, reset, ``idle`` and scan in group 0, and bank b in group 1 + b, each above its SRAM.
+The statement of work asks for a tile of about 1:2.5, taller than wide, and a top of about 2:1,
+and the two cannot both be met. Two rows of tall tiles at 62% give a top of about 1.6:1. Wide
+tiles in two mirrored rows put every bank pin on the long edge, facing its SRAM across the slot
+channel, and give a top of 2.12:1 (`Top outline`_), so the tile is wide and misses its own
+aspect. Every signal pin is on the north edge on M5, in nine groups of 11.36 um: the particle
+port with the clock, reset, ``idle`` and scan in group 0, and bank b in group 1 + b, each above
+its SRAM.
 
 Top outline
 ~~~~~~~~~~~
@@ -509,12 +557,13 @@ Clock and hold targets
 The tile's tree has an insertion delay of about 230 ps at the slow corner and 147 ps at the fast
 corner, with about 11 ps of skew. The top's tree takes each tile clock pin with the insertion
 delay of the tile's timing view, so the top's own registers are balanced against the tiles'
-registers, about 410 ps from the clock port at the slow corner. It clocks every SRAM about 30 ps
+registers, about 420 ps from the clock port at the slow corner. It clocks every SRAM about 35 ps
 ahead of those registers, because the SRAM's 50 ps hold would otherwise need a delay cell on each
 of about 3,800 SRAM inputs at the fast corner. The tree builder is given that advance as an
 insertion delay of the SRAM's clock pins, in a copy of the SRAM's timing view that only the tree
-stage reads. The routed top has its SRAMs 15 to 31 ps ahead of the registers' mean at the slow
-corner and 14 to 25 ps at the fast corner.
+stage reads. An advance of 30 ps left one slot's SRAMs 6.7 ps after the earliest register of its
+tile at the fast corner, and 35 ps is the most that keeps the tile's read-data hold budget
+(data no sooner than 160 ps after the clock).
 
 The tile's views read hold at its input pins up to 10 ps better than the tile's netlist and
 parasitics do, so the top's routing repairs hold at the tile pins with 12 ps of extra margin,
@@ -533,6 +582,13 @@ IR drop
 ~~~~~~~
 
 The static drop of 3% per rail is shared as 1% in the tile and 2% at the top, with 1.2 mW for
-each SRAM as an estimate. The top's mesh of M7, M8 and M9 was sized by hand for 495 mA, which
-gives about 5.3 mV of drop in the mesh against a budget of about 13 mV at 0.63 V. These figures
-are estimates and no drop analysis has been run yet.
+each SRAM as an estimate. The sign-off analyses power and drop at the typical corner, so at its
+0.70 V the budgets are 7.0 mV in the tile, 14.0 mV at the top and 21.0 mV in all. The top's drop
+is measured from its M9 pins and the tile's from its M6 pins, so their sum is the drop from the
+top's M9 pins to any cell. The top's mesh of M7, M8 and M9 was sized by hand for 495 mA (30 mW a
+tile and 20 mW of top cells), which gives about 5.3 mV of drop in the mesh.
+
+The sign-off's drop analysis has run on the workload's power at both levels. The tile drops
+0.58% (4.1 mV, run tile-5). The top drops 3.61% of VDD (25.3 mV, run top-11) at the clock root at
+the west end of the middle channel, about 31 um from the nearest VDD strap on M9, so the top's
+drop is open. These figures are estimates, because they rest on the SRAM's assumed power.

@@ -6,7 +6,8 @@ run on that commit's tree with uncommitted flow changes that the next commit hol
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at
 the fast corner once the clock tree is built and at the slow corner with ideal clocks before it.
 Figures at placement use estimated wires; figures after routing use extracted parasitics. Every
-figure that involves the SRAM rests on its typical-only view and is an estimate.
+figure that involves the SRAM rests on its typical-only view and is an estimate, and so is every
+hold figure of the top at the fast corner, which the table marks.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,7 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - cts
      - +0.3
      - 0
-     - -60.8
+     - -60.8 (estimate)
      - not run
      - not run
      - not read (top_clock_tree.rst)
@@ -128,7 +129,7 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - cts
      - -0.3
      - -0.6
-     - +10.1
+     - +10.1 (estimate)
      - not run
      - not run
      - not read (top_clock_tree.rst)
@@ -138,7 +139,7 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - cts
      - +0.6
      - 0
-     - +10.2
+     - +10.2 (estimate)
      - not run
      - not run
      - not read (top_clock_tree.rst)
@@ -148,7 +149,7 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - route (stopped)
      - +2.0 (global route)
      - 0
-     - +10.1 (global route)
+     - +10.1 (global route, estimate)
      - 0
      - 8,640
      - not read (top_routing.rst)
@@ -158,7 +159,7 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - route (stopped)
      - -110.8 (global route)
      - not read
-     - +10.0 (global route)
+     - +10.0 (global route, estimate)
      - 0
      - 3,700 to 5,200
      - not read (top_routing.rst)
@@ -178,37 +179,27 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - views (GDS)
      - +35.3
      - 0
-     - +9.3
+     - +9.3 (estimate)
      - 0
      - 0
      - 91,934 (64%)
    * - top-10
      - cse_top
-     - c5b732f+
-     - eco
-     - +35.3
+     - c5b732f+, signed off as fb54dd7
+     - eco; sign-off (whole)
+     - +35.3; +38.5 (sign-off)
      - 0
-     - +9.6
-     - 0
-     - 0
-     - 91,934 and 32 delay cells
-   * - top-10
-     - cse_top
-     - fb54dd7
-     - sign-off (whole)
-     - +38.5 (sign-off)
-     - 0
-     - +9.3 (sign-off)
+     - +9.6; +9.3 (sign-off), estimates
      - 0
      - 0 (router), 0 judged DRC markers
-     - 91,934 (64%)
+     - 91,934 and 32 delay cells
    * - top-11
      - cse_top
      - 53af401
      - sign-off (whole), OPEN
      - +18.9 (sign-off)
      - 0
-     - +10.0 (sign-off)
+     - +10.0 (sign-off, estimate)
      - 0
      - 0 (router), 0 judged DRC markers
      - 5,397 of cells, 64.0%
@@ -222,6 +213,86 @@ figure that involves the SRAM rests on its typical-only view and is an estimate.
      - 0
      - 1
      - not read
+   * - top-13
+     - cse_top
+     - efa6dd3
+     - views (GDS), from a clean build folder
+     - +2.1
+     - 0
+     - +7.9 (estimate)
+     - 0
+     - 0
+     - 92,109 (64%), 45,059 cells (``top_cell_breakdown.rst``)
+   * - tile-6
+     - cse_tile
+     - efa6dd3
+     - views (GDS), from a clean build folder
+     - +19.0 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 5,992 of cells; the same layout as tile-5
+   * - top-14
+     - cse_top
+     - 7203924+
+     - views (GDS); trunk placed by script
+     - -31.9 (sign-off, port paths)
+     - -2,636
+     - not read
+     - 0
+     - 0
+     - 91,898 (64%)
+   * - top-15
+     - cse_top
+     - 7203924+
+     - views (GDS); builder's tree, root moved
+     - -20.9 (sign-off, port paths)
+     - -626
+     - not read
+     - 0
+     - 0
+     - not read
+   * - top-16
+     - cse_top
+     - 7203924+
+     - views (GDS); VDD on M7 over the input stage
+     - +3.7 (flow, route)
+     - 0
+     - +9.4 (flow, estimate)
+     - 0
+     - 0
+     - not read
+   * - top-17
+     - cse_top
+     - 7203924+
+     - views (GDS); ports 25 ps tighter in the flow
+     - +11.7 (sign-off)
+     - 0
+     - +9.5 (sign-off, estimate)
+     - 0
+     - 0
+     - not read
+   * - top-18
+     - cse_top
+     - ffe4cfa+
+     - views (GDS); SRAM advance 40 ps
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - top-19
+     - cse_top
+     - ffe4cfa+
+     - views (GDS); SRAM advance 35 ps
+     - +40.7 (sign-off)
+     - 0
+     - +10.8 (sign-off, estimate)
+     - 0
+     - 0
+     - not read
 
 The records below explain the runs that decided something.
 
@@ -231,8 +302,59 @@ The records below explain the runs that decided something.
 * ``top_clock_tree.rst``: clocking the SRAMs ahead of the registers (top-3 to top-5).
 * ``top_routing.rst``: SRAM pin access, pins under the grid's via stacks and hold at the tile
   pins (top-6 to top-10).
-* ``signoff_first.rst``: the first whole sign-off runs of both levels.
+* ``signoff_first.rst``: the first whole sign-off runs of both levels (the second whole run of the
+  top is top-10's sign-off).
+* ``top_cell_breakdown.rst``: the top's placed cells against synthesis (top-13).
+* ``top_ir_drop.rst``: the split of the top's static drop and the three attempts on the grid
+  (top-13, top-14, top-16).
+* ``top_clock_trunk.rst``: the trunk along the middle channel, measured and dropped, and the
+  clock root off the edge (top-13, top-14, top-17, top-19).
+* ``tile_liberty_check.rst``: the tile's timing model against flat timing (tile-6).
+
+Runs top-14 to top-19 were each built in a folder of their own, from the tree of the commit named
+with the changes that the next commits hold; the figures marked (sign-off) come from
+``signoff run --only slack`` on that layout, the others from the flow's reports.
+
+top-10 appears once. Its flow run reached the ECO on the tree of c5b732f with the changes that
+commit fb54dd7 holds, and the second whole sign-off run judged that layout on fb54dd7, after the
+GDS merge was mended.
 
 top-11 is the layout that a build of commit 53af401 or later makes, and the one that the README
-quotes. tile-4 and top-2 were the clean build that CI made before the top was routed: scan_en is held by case analysis in the
-sign-off modes, the tile's views include the typical corner, and the stage checks run.
+quotes. top-13 is such a build, made from an empty build folder on commit efa6dd3, whose layout
+flow, constraints and RTL are those of 53af401, and it places the same 45,059 cells as top-11. Its
+figures are the flow's own, from the route and ECO reports. Its clock report after routing has
+``core_clk`` at the top's 4,472 registers 405.0 ps after the port at SS (387.8 to 413.9 ps) and
+272.4 ps at FF (259.1 to 280.7 ps), and ``fabric_clk`` at its 193 registers 75.8 ps at SS and
+48.4 ps at FF.
+
+tile-4 and top-2 were the clean build that CI made before the top was routed: scan_en is held by
+case analysis in the sign-off modes, the tile's views include the typical corner, and the stage
+checks run.
+
+Clean-clone runs
+----------------
+
+Each of these runs started from a fresh clone of the commit named. No log of them is kept in the
+repository, so each result stands as the commit in the last column recorded it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - command
+     - result
+     - recorded in
+   * - d603388
+     - ``make ci``
+     - 15 steps passed, 0 failed
+     - the README, in commit 7e55faf
+   * - 9c702ef
+     - not recorded
+     - the top's routed netlist and GDS bit for bit the same as those of top-11
+     - the README, in commit 7e55faf
+   * - 9c702ef
+     - ``make signoff``
+     - ``SIGNOFF PASS cse_tile``, ``SIGNOFF OPEN cse_top`` with only the IR drop open, every own
+       check passed. Its summary counted the open top as passed, because an open run exits 0,
+       which commit d34818c mends.
+     - the message of commit d34818c

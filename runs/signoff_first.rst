@@ -76,7 +76,7 @@ signal port that meets logic, and the grid gets an M9 strap at each end of the d
    * - setup slack, SS
      - +38.5 ps
    * - hold slack, FF
-     - +9.3 ps
+     - +9.3 ps (estimate, SRAM typical view only)
    * - power of the workload
      - 200.3 mW, each tile at the 10.86 mW of its own run and each SRAM at 1.2 mW (estimates)
    * - static IR drop, VDD
@@ -109,7 +109,7 @@ or move the root buffer east of the first M9 strap.
    * - setup slack, SS (func; shift)
      - +18.9 ps; +3.35 ns
    * - hold slack, FF
-     - +10.0 ps
+     - +10.0 ps (estimate, SRAM typical view only)
    * - clock insertion, SS, and skew
      - 422 ps, 38 ps (port registers 27 ps from the mean)
    * - power of the workload

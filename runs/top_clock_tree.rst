@@ -66,6 +66,9 @@ these arcs, and every later stage and the sign-off read the platform's timing.
      - +0.6
      - +10.2
 
+The fast-corner hold figures are estimates, because the SRAM's paths are timed with its typical
+view alone.
+
 The top's insertion delay is large (about 485 ps at the slow corner), because the tiles' own 230 ps
 come on top of the 250 ps that the tree needs to reach the eight tile pins across 552 um. With
 5% derates that costs port paths about 45 ps, which shows at global routing.

@@ -1,5 +1,5 @@
 Top routing: SRAM pins, pin stacks and hold at the tile pins
-===========================================================
+============================================================
 
 Runs top-6 to top-10, on the routing stage of the top (``flow/cse_top/route.tcl``). Each later
 run differs from the one before by the fix named in its section, and the commits that hold the
@@ -92,3 +92,6 @@ than the specification's 8 ps, and gives them the 8 ps back before it reports.
      - +35.3
      - +9.3
      - -2.0
+
+Every fast-corner hold figure here is an estimate, because the SRAM's paths are timed with its
+typical view alone.
