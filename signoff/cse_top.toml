@@ -42,26 +42,26 @@ reason = "scan chains are stitched after placement"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "port resets, asserted asynchronously and released by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctrl.u_cfg_receive.ack", "u_ctrl.u_cfg_send.req", "u_ctrl.u_status_receive.ack", "u_ctrl.u_status_send.req"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request and acknowledge of the configuration and status transfers, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_fabric_reset_sync.stage2"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each domain sees the other's synchronized reset through a reset synchronizer of its own"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_cfg_send.hold", "u_ctrl.u_status_send.hold"]
 to = ["u_ctrl.u_cfg_receive.clear_counters", "u_ctrl.u_cfg_receive.tile_enable", "u_ctrl.u_status_receive.dropped", "u_ctrl.u_status_receive.frames", "u_ctrl.u_status_receive.particles", "u_ctrl.u_status_receive.status"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "hold registers that are stable while their request is open; the receiver loads them on the synchronized request"
 
 [[allow]]
