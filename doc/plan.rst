@@ -585,10 +585,13 @@ The static drop of 3% per rail is shared as 1% in the tile and 2% at the top, wi
 each SRAM as an estimate. The sign-off analyses power and drop at the typical corner, so at its
 0.70 V the budgets are 7.0 mV in the tile, 14.0 mV at the top and 21.0 mV in all. The top's drop
 is measured from its M9 pins and the tile's from its M6 pins, so their sum is the drop from the
-top's M9 pins to any cell. The top's mesh of M7, M8 and M9 was sized by hand for 495 mA (30 mW a
-tile and 20 mW of top cells), which gives about 5.3 mV of drop in the mesh.
+top's M9 pins to any cell. The top's mesh of M7, M8 and M9 is sized for the workload's power
+(10.9 mW a tile and 26 mW of top cells), and both nets have an M9 strap within 11 um of each end
+of the die, where the input stage and the drain's output stage sit. A VDD strap on M7 over the
+input stage brings its registers within about 3 um of VDD.
 
 The sign-off's drop analysis has run on the workload's power at both levels. The tile drops
-0.58% (4.1 mV, run tile-5). The top drops 3.61% of VDD (25.3 mV, run top-11) at the clock root at
-the west end of the middle channel, about 31 um from the nearest VDD strap on M9, so the top's
-drop is open. These figures are estimates, because they rest on the SRAM's assumed power.
+0.58% (4.1 mV, run tile-8). The top drops 1.39% of VDD (9.8 mV) and 1.48% of VSS (10.3 mV, run
+top-21), at the tiles' supply pins. The grid took three attempts from 3.61% (top-13), which
+``runs/top_ir_drop.rst`` records. These figures are estimates, because they rest on the SRAM's
+assumed power.

@@ -7,9 +7,10 @@ The sign-off's power analysis runs at 0.70 V (its typical corner), so the top's 
 sources. Each attempt below was judged with ``signoff run signoff/cse_top.toml --only ir`` in
 a folder of its own, on the routed top named.
 
-Note that the analysis gives the eight tiles no current at the top (``u_tile*`` at 0 W in its
-instance list), although the power check counts them. The 2% is therefore measured on the top's
-own cells and the SRAMs alone; the tiles' own 1% is measured in the tile from its M6 pins.
+Note that a run of the ``ir`` check alone gives the eight tiles no current (``u_tile*`` at 0 W in
+its instance list), because the tile's power comes from the tile's own recorded sign-off, which
+only a whole run reads. The attempts below are therefore measured on the top's own cells and the
+SRAMs. The whole sign-off run at the end counts each tile with its 10.86 mW.
 
 How the split is made
 ---------------------
@@ -33,13 +34,37 @@ Top-13 is the layout of top-11, built again. The sign-off line::
 
 VSS dropped 1.37% (9.6 mV). The worst cells of VDD:
 
-=============================  =======  =====  ======  ====  =====  ========================
-cell (x, y in um)              drop mV  rails  stacks  M7    M8     current within 10 um, mA
-=============================  =======  =====  ======  ====  =====  ========================
-clkbuf_0_core_clk (0.9, 121.2)  25.26   8.22   3.70    0.95  12.38  1.29
-hold23129 (6.0, 121.2)          18.08   1.04   3.70    0.95  12.38  1.80
-clkbuf_leaf_35 (14.4, 120.7)    15.86   5.65   1.40    0.41   8.39  1.28
-=============================  =======  =====  ======  ====  =====  ========================
+.. list-table::
+   :header-rows: 1
+
+   * - cell (x, y in um)
+     - drop mV
+     - rails
+     - stacks
+     - M7
+     - M8
+     - current within 10 um, mA
+   * - clkbuf_0_core_clk (0.9, 121.2)
+     - 25.26
+     - 8.22
+     - 3.70
+     - 0.95
+     - 12.38
+     - 1.29
+   * - hold23129 (6.0, 121.2)
+     - 18.08
+     - 1.04
+     - 3.70
+     - 0.95
+     - 12.38
+     - 1.80
+   * - clkbuf_leaf_35 (14.4, 120.7)
+     - 15.86
+     - 5.65
+     - 1.40
+     - 0.41
+     - 8.39
+     - 1.28
 
 Half of the drop is in M8. The mesh's M9 straps at the west end are VSS at 0.8 um and 10.8 um
 (the extra strap meant for each end put its VSS at the west edge and its VDD in the middle of the
@@ -59,15 +84,44 @@ into the channel at 18 um, under a VDD strap on M7 (``runs/top_clock_trunk.rst``
 
 VSS dropped 1.56% (10.9 mV).
 
-=============================  =======  =====  ======  ====  =====  ========================
-cell (x, y in um)              drop mV  rails  stacks  M7    M8     current within 10 um, mA
-=============================  =======  =====  ======  ====  =====  ========================
-u_input.bus_data[26] (0.8,      14.90   6.29   6.82    1.71   0.08  1.45
-127.7)
-rebuffer32358 (0.4, 121.2)      11.35   3.52   6.11    1.64   0.08  1.32
-rebuffer15965 (4.7, 124.5)      10.65   1.31   7.62    1.64   0.08  1.89
-clkbuf_leaf_28 (209.5, 128.8)   10.20   5.47   2.72    1.91   0.10  0.90
-=============================  =======  =====  ======  ====  =====  ========================
+.. list-table::
+   :header-rows: 1
+
+   * - cell (x, y in um)
+     - drop mV
+     - rails
+     - stacks
+     - M7
+     - M8
+     - current within 10 um, mA
+   * - u_input.bus_data[26] (0.8, 127.7)
+     - 14.90
+     - 6.29
+     - 6.82
+     - 1.71
+     - 0.08
+     - 1.45
+   * - rebuffer32358 (0.4, 121.2)
+     - 11.35
+     - 3.52
+     - 6.11
+     - 1.64
+     - 0.08
+     - 1.32
+   * - rebuffer15965 (4.7, 124.5)
+     - 10.65
+     - 1.31
+     - 7.62
+     - 1.64
+     - 0.08
+     - 1.89
+   * - clkbuf_leaf_28 (209.5, 128.8)
+     - 10.20
+     - 5.47
+     - 2.72
+     - 1.91
+     - 0.10
+     - 0.90
 
 M8 no longer counts. What is left is at the input stage, whose registers sit against the port
 pins at the west end of the channel, 5 to 7 um from the nearest VDD straps on M7 (the SRAM grid's
@@ -85,15 +139,37 @@ items::
     drop/VDD: 1.5769 % (at most 2), 11 mV at _28761_ (220.752, 120.69)
     drop/VSS: 1.7369 % (at most 2), 12.2 mV at clkbuf_8_1__f_core_clk (106.164, 86.4)
 
-=============================  =======  =====  ======  ====  =====  ========================
-cell (x, y in um)              drop mV  rails  stacks  M7    M8     current within 10 um, mA
-=============================  =======  =====  ======  ====  =====  ========================
-VDD: _28761_ (220.8, 120.7)     11.04   6.23   3.60    0.57   0.63  0.76
-VDD: clkbuf_leaf_104 (175.4,    10.05   3.34   1.11    1.39   4.20  0.75
-120.7)
-VSS: clkbuf_8_1__f (106.2,      12.16  10.15   1.44    0.39   0.18  0.13
-86.4)
-=============================  =======  =====  ======  ====  =====  ========================
+.. list-table::
+   :header-rows: 1
+
+   * - cell (x, y in um)
+     - drop mV
+     - rails
+     - stacks
+     - M7
+     - M8
+     - current within 10 um, mA
+   * - VDD: _28761_ (220.8, 120.7)
+     - 11.04
+     - 6.23
+     - 3.60
+     - 0.57
+     - 0.63
+     - 0.76
+   * - VDD: clkbuf_leaf_104 (175.4, 120.7)
+     - 10.05
+     - 3.34
+     - 1.11
+     - 1.39
+     - 4.20
+     - 0.75
+   * - VSS: clkbuf_8_1__f (106.2, 86.4)
+     - 12.16
+     - 10.15
+     - 1.44
+     - 0.39
+     - 0.18
+     - 0.13
 
 Both rails now meet the top's 14.0 mV: VDD 11.0 mV and VSS 12.2 mV, with 2.8 and 1.8 mV left.
 The worst points have moved from the west edge into the channel and the slot channels, where
@@ -120,3 +196,12 @@ global routing) would allow.
      - top-16
      - 1.58% (11.0 mV), channel
      - 1.74% (12.2 mV), slot channel
+
+The whole sign-off of the clean clone of commit 2bd8fb6 (top-20, the layout of top-19), with the
+tiles' current, reads::
+
+    drop/VDD 1.3941 % (at most 2), 9.76 mV at u_tile4 (68.526, 41.397)
+    drop/VSS 1.4756 % (at most 2), 10.3 mV at u_tile6 (345.006, 41.013)
+
+The worst points are now the tiles' supply pins, where the tiles' current leaves the top's grid,
+and the top's own cells lie below them.

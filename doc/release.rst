@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+Version 1.0 of the charge-spreading engine is commit 44bdd36, tagged ``v1.0``. Both levels pass
+the whole sign-off from a clean checkout of it: ``SIGNOFF PASS cse_tile`` and ``SIGNOFF PASS
+cse_top``, with every project check passing (``make signoff``, runs tile-8 and top-21). The run,
+its figures and the excerpts of its reports are in the run records "Release 1.0: the whole
+sign-off from a clean checkout" and "Release 1.0: excerpts of the sign-off reports".
+
+``signoff run --release`` gives ``SIGNOFF PASS cse_tile``. The top's release run is given in the
+run record.
+
+Hand-off views
+--------------
+
+You build them from a checkout of ``v1.0`` with ``make signoff`` (or ``make tile top``) and then
+``make handoff``, which writes ``build/handoff/`` and its manifest. The checksums below are
+copied from the manifest of the release run. The top's slow and fast SPEF are the same file,
+because the platform has one set of extraction rules. ``doc/integration.rst`` describes each
+view and how to use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - sha256
+   * - ``cse_tile/cse_tile.fast.lib``
+     - ``842825492547855892e325e11e9c2a6f284a6527a0b0ae505a4f92793d8eb1b9``
+   * - ``cse_tile/cse_tile.fast.spef``
+     - ``3fc8462affc18f7b95fbdc393f5a89cc104131e45afc1efae2c50c0fbcdc6ead``
+   * - ``cse_tile/cse_tile.func.sdc``
+     - ``476b872bcfd079d004c01935397ebb61b0db95d41be6cb216e20bb468d575374``
+   * - ``cse_tile/cse_tile.gds``
+     - ``405d5b5387af3933d2f35d9f715649b7159c45c6c57b9519b0713ab50c9050a7``
+   * - ``cse_tile/cse_tile.lef``
+     - ``3d73efb527b0904ba2937a04928abb13e8605204aea30cae7c65fc371d71d1ab``
+   * - ``cse_tile/cse_tile.shift.sdc``
+     - ``a2fcbb3bb791b56d7ed633075f837174fd9287558178722e26e04af3f2838434``
+   * - ``cse_tile/cse_tile.slow.lib``
+     - ``76c0cda522157e5b54d88d31297ebb2ea82fbd91cf4d0647ef46ba887548fe80``
+   * - ``cse_tile/cse_tile.slow.spef``
+     - ``d9d058c4ef678a6b092c0034f43a626e5131d690876f03ba11c638968c78214c``
+   * - ``cse_tile/cse_tile.supply.v``
+     - ``c55abc44f40fb804a08ddf1751a6cfbf92196447d384e4820c3eef64406c5361``
+   * - ``cse_tile/cse_tile.typical.lib``
+     - ``d489db80552123bd479cf027fb8b6cbc4cfc204fd19197aac4be898285089ae5``
+   * - ``cse_tile/cse_tile.typical.spef``
+     - ``1ff472ade956516b912a3be034b9873cab377ab4e79ea0f313b5f3ca4facb6a9``
+   * - ``cse_tile/cse_tile.v``
+     - ``dc3871b22fdee8bdfbe447018c24f649508e816ec22ede7ce50d68952fe56c35``
+   * - ``cse_tile/slices/final.slices.rpt``
+     - ``0ef440374ff523ae889fb7f7c878793abebb02d3d4ebf01f6bb54774a455f65b``
+   * - ``cse_tile/slices/slice_report.tcl``
+     - ``f82677f4af17d4f105a28363076d63fab0c093f90cd1d853e966cc11743a0fa4``
+   * - ``cse_tile/slices/slices.tcl``
+     - ``1c12ae579834e7d8a56a96a3f58f2200fcfb1ea7e9b5d5c328442c35fafdc9a2``
+   * - ``cse_tile/slices/slices.tsv``
+     - ``4e67bbf637760b77f28770c8df3315880bd257c2219f9adf64a3b10f2d2a7ea7``
+   * - ``cse_top/cse_top.fast.spef``
+     - ``e790814e24458fde5902fc54ebc11fc39cd3d1ce660b12cc3373918f48380285``
+   * - ``cse_top/cse_top.func.sdc``
+     - ``84c54337918f569ddefa6d1c4b03a4b15f376ea76f741882f1f8280c98fee47f``
+   * - ``cse_top/cse_top.gds``
+     - ``cd7da0cee1158dfc5ff058759037b25a0ec3d7791ddd65322458905d09cb8a36``
+   * - ``cse_top/cse_top.lef``
+     - ``2d87c39320251e49d7c308530e6ce6d452a3934e55455003091138194481ad55``
+   * - ``cse_top/cse_top.shift.sdc``
+     - ``57d07e5ac8c803843d000f8086aca70f77e14abe42f58bfcb2b053d4d0243eca``
+   * - ``cse_top/cse_top.slow.spef``
+     - ``e790814e24458fde5902fc54ebc11fc39cd3d1ce660b12cc3373918f48380285``
+   * - ``cse_top/cse_top.supply.v``
+     - ``5efb967ef61fd45f6037ea2fd12fe2335206fb1c566f1b949a66e82d4ab594cb``
+   * - ``cse_top/cse_top.v``
+     - ``88d99c3d4f52c974408ed812b7eed181ab0c03c1a1558130890550dba00d0b3e``
+
+Open items
+----------
+
+These stand in ``signoff/pending`` with their figures. None of them is a sign-off item.
+
+* The top's aspect is 2.12:1 against about 2:1, and the tile's 2.27:1 against about 1:2.5. Four
+  137 um tiles fix the top's width and 62% its height, and wide tiles put the bank pins on the
+  long edge.
+* One mutant survives at the top (29 of 30 caught): a lane valid bit inverted in a tile's lane
+  clock gate enable keeps the gate on, which shows only at the tile's bank pins. The tile's bench
+  catches the tile's two such mutants (30 of 30 and 20 of 20), but a release counts no extra
+  bench, so the tile's release figures are 96.7% and 95%.
+* The flow and the sign-off read a copy of the SRAM's abstract whose supply stripes start at
+  0.1 um; the routed M4 at the 5,616 pins beside them ends at the pins' edge.
+* The top's abstract obstructs the monitor's keep-out with the rest of its outline; the
+  integration notes tell how to cut it.
+* The top's clock is the tree builder's below a root placed by script. A trunk placed by script
+  was measured and dropped, and the tree's SLVT cells were not tried in LVT.
