@@ -1,21 +1,21 @@
 Release 1.0
 ===========
 
-Version 1.0 of the charge-spreading engine is commit 44bdd36, tagged ``v1.0``. Both levels pass
-the whole sign-off from a clean checkout of it: ``SIGNOFF PASS cse_tile`` and ``SIGNOFF PASS
-cse_top``, with every project check passing (``make signoff``, runs tile-8 and top-21). The run,
-its figures and the excerpts of its reports are in the run records "Release 1.0: the whole
-sign-off from a clean checkout" and "Release 1.0: excerpts of the sign-off reports".
-
-``signoff run --release`` gives ``SIGNOFF PASS cse_tile``. The top's release run is given in the
-run record.
+Version 1.0 of the charge-spreading engine is commit fa86dbd, tagged ``v1.0``. It holds the
+design of commit 44bdd36 and the figures that the whole sign-off of a clean checkout of 44bdd36
+recorded. Both levels pass: ``SIGNOFF PASS cse_tile`` and ``SIGNOFF PASS cse_top``, with every
+project check passing (``make signoff``, runs tile-8 and top-21), and on a checkout of fa86dbd
+with the same build ``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27 passed) and
+``SIGNOFF PASS cse_top`` (29 passed), and ``make ci`` passes (20 steps, 0 failed). The runs, their
+figures and the excerpts of the reports are in the run records "Release 1.0: the whole sign-off
+from a clean checkout" and "Release 1.0: excerpts of the sign-off reports".
 
 Hand-off views
 --------------
 
 You build them from a checkout of ``v1.0`` with ``make signoff`` (or ``make tile top``) and then
 ``make handoff``, which writes ``build/handoff/`` and its manifest. The checksums below are
-copied from the manifest of the release run. The top's slow and fast SPEF are the same file,
+copied from the manifest of the release run, written at fa86dbd. The top's slow and fast SPEF are the same file,
 because the platform has one set of extraction rules. ``doc/integration.rst`` describes each
 view and how to use it.
 

@@ -414,3 +414,7 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile``, ``SIGNOFF PASS cse_top``, 12 passed, 0 failed; hand-off of 24
        files; release run of the tile PASS
      - ``release_1_0.rst``
+   * - fa86dbd
+     - ``make ci``; ``signoff run --release`` and ``make handoff`` on the build of 44bdd36
+     - 20 steps passed, 0 failed; ``SIGNOFF PASS cse_tile``, ``SIGNOFF PASS cse_top``; 24 files
+     - ``release_1_0.rst``

@@ -1,17 +1,17 @@
 Release 1.0: the whole sign-off from a clean checkout
 =====================================================
 
-Runs tile-8 and top-21, from a fresh clone of commit 44bdd36 (tag ``v1.0``) with an empty build
-folder, on 15 cores. Commands, in order::
+Runs tile-8 and top-21, from a fresh clone of commit 44bdd36 with an empty build folder, on 15
+cores. Commands, in order::
 
     make signoff SIGNOFF_ARGS=--record
     make handoff
     signoff run signoff/cse_tile.toml --release --out ...
     signoff run signoff/cse_top.toml --release --out ...
 
-``make ci`` ran on a fresh clone of commit 2bd8fb6, which holds the same flow, constraints and
-RTL (the later commits change the sign-off configuration's crossings and documents only): 20
-steps passed, 0 failed, in about 17 minutes.
+``make ci`` ran on fresh clones of commit 2bd8fb6 and of commit fa86dbd (tag ``v1.0``), which
+hold the same flow, constraints and RTL as 44bdd36: 20 steps passed, 0 failed, in about 17
+minutes each.
 
 Verdicts
 --------
@@ -34,8 +34,20 @@ Verdicts
 The lock check is not applicable in a clone that has no locked limits beside it; in the project's
 own tree ``signoff run --only lock`` passes at both levels. ``record`` wrote the figures to
 ``runs/signoff.csv``, which the next commit holds. ``make handoff`` wrote 24 files and the
-manifest, at commit 44bdd36 with no stage stale. ``signoff run --release``:
-``SIGNOFF PASS cse_tile: 27 passed``; the top's line is below.
+manifest, at commit 44bdd36 with no stage stale.
+
+The release runs compare the figures with ``runs/signoff.csv``. On 44bdd36, which still held the
+figures of top-11, the tile's passed and the top's failed only ``record``::
+
+    fail setup_slack_ns: 0.040721, recorded as 0.018853 (within 0.0136)
+    SIGNOFF FAIL cse_top (not signed off): 28 passed; failed: record
+
+Commit fa86dbd holds the recorded figures and changes no input of the flow, so the same build
+was judged again on a checkout of it, which is tagged ``v1.0``. ``make handoff`` there wrote the
+same 24 files (the same checksums) with the manifest at fa86dbd::
+
+    SIGNOFF PASS cse_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cse_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Figures
 -------
