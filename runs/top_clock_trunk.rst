@@ -118,5 +118,23 @@ later than the input registers, so that paths the flow read as met missed at the
 the margin the sign-off's setup at SS is +11.7 ps and hold at FF +9.5 ps (an estimate, as the
 SRAM has a typical view only) on top-17.
 
+The trunk again, with the port margin (top-22)
+----------------------------------------------
+
+After the release, the trunk of top-14 was built once more on the flow of commit 29a7245, with
+the 25 ps port margin, the repair on extracted routes and the 35 ps SRAM advance, in a build
+folder of its own, and judged with ``signoff run --only slack,clocks``::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: setup_slack_ns=0.00331 hold_slack_ns=0.009685
+
+``make check-clock-tree`` passes on it too. The routed trunk reaches the top's registers at 491.1
+to 530.8 ps at SS (mean 511.5 ps, skew 39.7 ps) and 310.0 to 353.7 ps at FF (skew 43.7 ps): the
+branches that the script balanced within 8 ps at the tree stage moved apart in routing. So the
+trunk now passes the sign-off's timing, with +3.3 ps of setup against the kept tree's +40.7 ps.
+It was not taken into the release, because a whole clean sign-off of it was not run; the next
+step is to balance the branches on routed parasitics.
+
 Open: the top's clock is still the builder's tree below the root, and its SLVT cells were not
 tried in LVT with it.
