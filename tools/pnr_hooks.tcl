@@ -9,3 +9,14 @@ proc report_path_causes {file {count 200}} {
 proc count_wiring_faults {} {
   check_wiring
 }
+
+# Align the routing tracks to the rows
+proc align_routing_tracks {} {
+  align_tracks
+}
+
+# Repair setup and hold on the extracted routes, routing each round again
+proc repair_on_routes {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -route_args {-droute_end_iter 64}
+}
