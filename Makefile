@@ -31,6 +31,7 @@ SRAM_KIT_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LEF := $(BUILD)/views/fakeregfile_128x64.lef
 SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 SRAM_POWER_LIB := $(BUILD)/views/fakeregfile_128x64.power.lib
+SRAM_MACRO_LIB := $(BUILD)/views/fakeregfile_128x64.macro.lib
 SRAM_TREE_LIB := $(BUILD)/views/fakeregfile_128x64.tree.lib
 # The top clocks every SRAM this much ahead of the registers that it faces. With 30 ps, a bank SRAM of one slot
 # came 6.7 ps after its tile's earliest register at the fast corner (top-17). At 35 ps the SRAMs' read data still
@@ -94,15 +95,16 @@ RTL_cse_top         := $(filter-out $(TILE_RTL),$(wildcard rtl/*.sv)) rtl/cse_ti
 PARAMETERS_cse_top  :=
 BLACKBOXES_cse_top  := cse_tile
 MACRO_LEFS_cse_top  := $(SRAM_LEF) $(TILE_VIEWS)/cse_tile.lef
-MACRO_LIBS_cse_top  := $(SRAM_LIB) $(TILE_VIEWS)/cse_tile.slow.lib
-MACRO_LIBS_FAST_cse_top := $(SRAM_LIB) $(TILE_VIEWS)/cse_tile.fast.lib
+MACRO_LIBS_cse_top  := $(SRAM_MACRO_LIB) $(TILE_VIEWS)/cse_tile.slow.lib
+MACRO_LIBS_FAST_cse_top := $(SRAM_MACRO_LIB) $(TILE_VIEWS)/cse_tile.fast.lib
 SDC_cse_top         := constraints/cse_top.func.sdc
 STAGES_cse_top      := floorplan pdn scan place cts route eco finish views
 INPUTS_scan_cse_top := flow/common/scan_swap.tcl
 INPUTS_place_cse_top := flow/common/scan_stitch.tcl
 TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl
-INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(SRAM_TREE_LIB)
-INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS)
+TOP_CLOCK_SCRIPTS := flow/cse_top/clock_branches.tcl flow/common/tile_model.tcl
+INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS) $(SRAM_TREE_LIB)
+INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS)
 INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS)
 INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
 # The tile's views stage writes the LEF, the slow and the fast Liberty together.
@@ -168,7 +170,8 @@ $(call product,$(1),$(2)): $(BUILD)/$(1)/$(2).sha256
 $(1)-$(2): $(call product,$(1),$(2))
 endef
 
-# The top's stages read the SRAM's abstract, and its tree stage the SRAM's tree view.
+# The top's stages read the SRAM's macro view and abstract, and its tree stage the SRAM's tree view.
+$(BUILD)/cse_top/synth.sha256: $(SRAM_MACRO_LIB)
 $(BUILD)/cse_top/floorplan.sha256: $(SRAM_LEF)
 $(BUILD)/cse_top/cts.sha256: $(SRAM_TREE_LIB)
 
@@ -251,13 +254,18 @@ $(SRAM_POWER_LIB): $(SRAM_LIB) flow/common/sram_view.py
 	@mkdir -p $(dir $@)
 	@python3 flow/common/sram_view.py power $(SRAM_LIB) $@
 
+# SRAM view for the layout's timing, which marks the cell as a macro
+$(SRAM_MACRO_LIB): $(SRAM_LIB) flow/common/sram_view.py
+	@mkdir -p $(dir $@)
+	@python3 flow/common/sram_view.py macro $(SRAM_LIB) $@
+
 # SRAM view for the top's clock tree, whose clock pins carry the advance as insertion delay
 $(BUILD)/views/sram_advance.sha256: FORCE
 	@$(call stamp,$@,,$(SRAM_ADVANCE_NS))
 
-$(SRAM_TREE_LIB): $(SRAM_LIB) flow/common/sram_view.py $(BUILD)/views/sram_advance.sha256
+$(SRAM_TREE_LIB): $(SRAM_MACRO_LIB) flow/common/sram_view.py $(BUILD)/views/sram_advance.sha256
 	@mkdir -p $(dir $@)
-	@python3 flow/common/sram_view.py tree $(SRAM_ADVANCE_NS) $(SRAM_LIB) $@
+	@python3 flow/common/sram_view.py tree $(SRAM_ADVANCE_NS) $(SRAM_MACRO_LIB) $@
 
 # Whole sign-off: every level from its sources to GDS, the sign-off command on the tile and then the top, and the
 # project's own checks. Each step runs even when an earlier one fails, and the last line counts them.

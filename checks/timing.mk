@@ -50,8 +50,8 @@ FLAT_CORNERS := slow fast
 FLAT_TILE_NETLIST ?= $(TILE_VIEWS)/cse_tile.v
 FLAT_TILE_SPEF_slow ?= $(TILE_VIEWS)/cse_tile.slow.spef
 FLAT_TILE_SPEF_fast ?= $(TILE_VIEWS)/cse_tile.fast.spef
-FLAT_LIBS_slow := $(LIB_SLOW) $(SRAM_LIB)
-FLAT_LIBS_fast := $(LIB_FAST) $(SRAM_LIB)
+FLAT_LIBS_slow := $(LIB_SLOW) $(SRAM_MACRO_LIB)
+FLAT_LIBS_fast := $(LIB_FAST) $(SRAM_MACRO_LIB)
 
 # $(1) view (flat or model), $(2) mode, $(3) corner
 flat_session = echo "check-flat-timing: $(1) view, $(2) mode, $(3) corner"; \

@@ -51,9 +51,10 @@ set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
 # The layout flow times the core clock's ports 25 ps tighter. The budgets count from the register nearest the mean
-# clock arrival, which the sign-off picks at each corner alone and the flow over both corners at once, and on
-# top-14 and top-15 the sign-off's choice lay up to 60 ps later than the input registers, with 5% variation
-# on the paths that the two do not share, so that inputs that the flow read as met missed by up to 32 ps.
+# clock arrival, which the sign-off picks at each corner alone on extracted wires and the flow once for both corners,
+# from the timing at the start of each stage, and on top-14 and top-15 inputs that the flow read as met missed by up
+# to 32 ps at the sign-off. On top-24 the flow's choice was an SRAM clock pin, which the SRAM's macro view now keeps
+# out of the choice.
 set port_margin [expr {[info exists ::flow_scan_free] ? 25 : 0}]
 
 # Particle stream
@@ -64,11 +65,16 @@ set_output_delay {*}$core_outside -max [expr {340 + $port_margin}] [get_ports pa
 set_output_delay {*}$core_outside -min 0 [get_ports particle_ready]
 
 # Drain stream
+# The layout flow also asks 40 ps more hold at the drain's outputs. Flat timing counts their hold from the register
+# nearest the mean of all registers, which lies in a tile, shares only the trunk with the drain's output registers
+# and comes about 17 ps after the top's registers at the fast corner, so it read drain_data[39] at -0.7 ps where the
+# flow read +32.3 ps (top-24).
+set drain_hold_margin [expr {[info exists ::flow_scan_free] ? 40 : 0}]
 set drain_outputs [get_ports {drain_valid drain_data[*] drain_last}]
 set_input_delay {*}$core_outside -max [expr {300 + $port_margin}] [get_ports drain_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports drain_ready]
 set_output_delay {*}$core_outside -max [expr {300 + $port_margin}] $drain_outputs
-set_output_delay {*}$core_outside -min 0 $drain_outputs
+set_output_delay {*}$core_outside -min [expr {-$drain_hold_margin}] $drain_outputs
 
 # Frame control
 set_input_delay {*}$core_outside -max [expr {270 + $port_margin}] [get_ports start]

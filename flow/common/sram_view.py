@@ -6,11 +6,17 @@
 # 1.47 GHz), and the specification's estimate of 1.2 mW a macro is added to each instance in
 # their place, so the copy carries no power of its own.
 #
-# tree: a copy that gives each clock pin an insertion delay (min and max clock tree path) of
-# ADVANCE ns, so that the tree builder brings the SRAM's clock that much ahead of the registers.
-# Timing analysis does not use these arcs.
+# macro: a copy that marks the cell as a macro. The platform's Liberty does not, so the layout
+# tool counts the SRAMs' clock pins among the registers when it looks for the register nearest the
+# mean clock arrival, from which the port budgets count, and on the trunk of top-23 it took an
+# SRAM 36 ps ahead of the registers where the sign-off, which knows the macro from its abstract,
+# took a register.
 #
-# Timing arcs are left as they are in both.
+# tree: a copy of the macro view that gives each clock pin an insertion delay (min and max clock
+# tree path) of ADVANCE ns, so that the tree builder brings the SRAM's clock that much ahead of
+# the registers. Timing analysis does not use these arcs.
+#
+# Timing arcs are left as they are in all three.
 #
 # abstract: a copy of the register file's LEF whose supply stripes start where its M4
 # obstruction starts. In the platform's abstract the M4 stripes, 96 nm wide, reach to 48 nm from
@@ -20,6 +26,7 @@
 # is not affected.
 #
 # Usage: sram_view.py power IN.lib OUT.lib
+#        sram_view.py macro IN.lib OUT.lib
 #        sram_view.py tree ADVANCE IN.lib OUT.lib
 #        sram_view.py abstract IN.lef OUT.lef
 
@@ -65,6 +72,14 @@ def power_view(text):
     if leakages != 1:
         raise SystemExit(f"sram view: expected one cell_leakage_power, found {leakages}")
     return text, f"removed {tables} energy tables and the leakage", "energy tables removed and leakage set to zero"
+
+
+def macro_view(text):
+    # Mark the cell as a macro
+    text, cells = re.subn(r"(\bcell\s*\(\s*fakeregfile_128x64\s*\)\s*\{)", r"\1\n    is_macro_cell : true ;", text)
+    if cells != 1:
+        raise SystemExit(f"sram view: expected one cell fakeregfile_128x64, found {cells}")
+    return text, "marked the cell as a macro", "marked as a macro cell"
 
 
 def tree_view(text, advance):
@@ -136,13 +151,18 @@ def main():
         source, target = sys.argv[2:]
         make = power_view
         extra = ()
+    elif len(sys.argv) == 4 and sys.argv[1] == "macro":
+        source, target = sys.argv[2:]
+        make = macro_view
+        extra = ()
     elif len(sys.argv) == 5 and sys.argv[1] == "tree":
         advance = float(sys.argv[2])
         source, target = sys.argv[3:]
         make = tree_view
         extra = (advance,)
     else:
-        raise SystemExit("usage: sram_view.py power IN.lib OUT.lib | tree ADVANCE IN.lib OUT.lib | abstract IN.lef OUT.lef")
+        raise SystemExit("usage: sram_view.py power IN.lib OUT.lib | macro IN.lib OUT.lib | tree ADVANCE IN.lib OUT.lib | "
+                         "abstract IN.lef OUT.lef")
     with open(source) as handle:
         text = handle.read()
     text, done, note = make(text, *extra)

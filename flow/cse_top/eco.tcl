@@ -76,8 +76,7 @@ detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
 # Repair the last setup misses on the extracted routes
 # The port buffer on drain_ready lies on the port's paths to the 128 drain_data registers, which the route stage
 # left 0.8 ps from failing, and took 14 ps from them on top-14.
-repair_routed_timing -setup_margin 3 -hold_margin 3 \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -route_args {-droute_end_iter 64}
+repair_on_routes 3 3
 detailed_route -check_only -output_drc $reports/eco.drc_check.rpt
 set violations [regexp -all {violation type} [exec cat $reports/eco.drc_check.rpt]]
 set wiring_faults [count_wiring_faults]

@@ -102,7 +102,7 @@ puts [format "floorplan: south strip %.2f um, north strip %.2f um, slot pitch %.
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 # Place the tiles: north row MX with the pins down, south row R0 with the pins up
 dict for {tile inst} $tiles {

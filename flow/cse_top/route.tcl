@@ -58,11 +58,58 @@ write_db $build/route.global.odb
 # Route in detail
 detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
 
+# Even out the clock branches on the extracted routes
+# The branches that the tree stage balanced on estimated wires move apart once routed: the drain's long tree came out
+# 13 ps earlier than the columns' (top-22). Flat timing counts port budgets from the mean of all registers, most of
+# them in the tiles, so the tiles are balanced with the top's branches. Each round delays the early branches and
+# routes the changed nets again; a last round keeps every tile's registers 10 ps behind its bank SRAMs.
+source flow/cse_top/clock_branches.tcl
+set block [ord::get_db_block]
+set branches [clock_branches $block]
+proc route_clock_edits {block touched prefix} {
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::reports/route.balance_congestion.rpt
+  detailed_route -output_drc $::reports/route.balance_drc.rpt -droute_end_iter 64 -verbose 1
+}
+for {set round 0} {$round < 2} {incr round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  global_route -start_incremental
+  set touched [balance_round $block $branches {registers tile} clock_routed_delay_$round $round 12.0]
+  if {![llength $touched]} {
+    global_route -end_incremental
+    break
+  }
+  route_clock_edits $block $touched clock_routed_delay_$round
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+global_route -start_incremental
+set touched [lead_round $block $branches clock_lead_delay 10.0]
+if {[llength $touched]} {
+  route_clock_edits $block $touched clock_lead_delay
+} else {
+  global_route -end_incremental
+}
+
 # Repair on the extracted routes
 # Extraction reads the port paths from drain_ready about 8 ps worse than the global routes, and their hold buffers
 # leave repair there no room, so the last setup misses are repaired on the routed wires, keeping hold.
-repair_routed_timing -setup_margin 3 -hold_margin 3 \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -route_args {-droute_end_iter 64}
+repair_on_routes 3 3
 detailed_route -check_only -output_drc $reports/route.drc_check.rpt
 
 # Keep the routed database before judging it
