@@ -25,7 +25,8 @@ comma := ,
 
 # $(call run_equiv,LEVEL,DATABASE,FOLDER)
 # The checker refuses paths through links and inputs in its working folder, so it runs in the
-# real folder with the inputs one folder below, and the synthesis stages are copied there.
+# real folder with the inputs one folder below, and the synthesis stages are copied there. The
+# macros' views are given by their real paths, since the SRAM's lies in the build folder.
 define run_equiv
 	rm -rf $(3)/$(1) && mkdir -p $(3)/$(1)
 	LIB_SLOW="$(LIB_SLOW)" MACRO_LIBS="$(MACRO_LIBS_$(1))" EQUIV_DB=$(2) EQUIV_NETLIST=$(3)/$(1)/net.v \
@@ -37,7 +38,7 @@ define run_equiv
 	sed -e "s|@LEVEL@|$(1)|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_$(1))|" \
 	  -e "s|@CLOCKS@|$(call quote_list,$(EQUIV_CLOCKS_$(1)))|" -e "s|@RESET@|$(EQUIV_RESET_$(1))|" \
 	  -e "s|@RESET_CYCLES@|$(EQUIV_RESET_CYCLES_$(1))|" -e "s|@CONTROL@|$(EQUIV_CONTROL_$(1))|" \
-	  -e "s|@LIBS@|$(call quote_list,$(LIB_SLOW) $(filter-out %/cse_tile.slow.lib,$(MACRO_LIBS_$(1))))|" \
+	  -e "s|@LIBS@|$(call quote_list,$(LIB_SLOW) $(realpath $(filter-out %/cse_tile.slow.lib,$(MACRO_LIBS_$(1)))))|" \
 	  tools/equiv_job.yaml > $(3)/$(1).yaml
 	cd $(3) && { $(EQUIV_TOOL) --config $(1).yaml > $(1).log 2>&1 && status=0 || status=$$?; }; \
 	  grep -h 'Verdict' $(1).log | tail -1; echo "$(1): equivalence exit $$status"; exit $$status
