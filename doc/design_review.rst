@@ -197,11 +197,15 @@ cause, or stands in ``signoff/pending`` with its figure.
    * - C2
      - The top's clock is the builder's tree from the port, with an SLVT root in the die's
        edge rows at the drop's hot spot.
-     - A trunk along the middle channel with a tap for each column was built and measured; it
-       cost 100 ps of insertion and failed 157 port paths at the sign-off, so it was dropped.
-       The builder's tree stays, its root moved by script into the channel under a VDD strap,
-       and the SRAM advance went from 30 to 35 ps.
-     - ``runs/top_clock_trunk.rst`` (top-13, top-14, top-17, top-19); ``make check-clock-tree``
+     - A trunk along the middle channel, placed by script under the channel's VDD straps on M7,
+       with a tap for each column and a driver for each column's tiles. Its branches are
+       balanced on the routed wires, the tiles' registers with the top's, and each tile is kept
+       10 ps behind its bank SRAMs. The SRAM's macro view keeps the SRAMs out of the port
+       budgets' reference, the flow asks 40 ps more hold at the drain's outputs, and the SRAM
+       advance went from 30 to 35 ps. It costs about 106 ps of insertion and 29 ps of setup
+       margin against the builder's tree.
+     - ``runs/top_clock_trunk.rst`` (top-13, top-14, top-17, top-19, top-22 to top-28);
+       ``make check-clock-tree``; ``make check-flat-timing``
    * - C3
      - ``scan_en`` is held by case analysis in both modes, so the switch into and out of shift
        is timed nowhere.

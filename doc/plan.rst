@@ -499,8 +499,10 @@ for the top's own logic, of which the drain's pipelines and FIFO are about 10,50
 4 the tile has 25,429 cells, 26% fewer. The planned size is therefore corrected to about 34,000
 cells a tile and 19,000 for the top, about 290,000 in all, and about 310,000 placed once scan,
 repair and the clock tree are in. The design is neither padded nor cut to reach the estimate.
-The routed design places 337,643 cells, 36,573 a tile and 45,059 at the top, where repair buffers
-above all the SRAM inputs (``runs/top_cell_breakdown.rst``).
+The routed design places 338,521 cells, 36,573 a tile and 45,937 at the top (run top-29). At the
+top most of the difference from synthesis is repair and hold buffers, above all at the SRAM
+inputs (``runs/top_cell_breakdown.rst``, on the layout of top-13), and the layout with the clock
+trunk took about 3,900 more hold buffers at global routing than that of release 1.0.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -555,25 +557,51 @@ Clock and hold targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's tree has an insertion delay of about 230 ps at the slow corner and 147 ps at the fast
-corner, with about 11 ps of skew. The top's tree takes each tile clock pin with the insertion
-delay of the tile's timing view, so the top's own registers are balanced against the tiles'
-registers, about 420 ps from the clock port at the slow corner. It clocks every SRAM about 35 ps
-ahead of those registers, because the SRAM's 50 ps hold would otherwise need a delay cell on each
-of about 3,800 SRAM inputs at the fast corner. The tree builder is given that advance as an
-insertion delay of the SRAM's clock pins, in a copy of the SRAM's timing view that only the tree
-stage reads. An advance of 30 ps left one slot's SRAMs 6.7 ps after the earliest register of its
-tile at the fast corner, and 35 ps is the most that keeps the tile's read-data hold budget
-(data no sooner than 160 ps after the clock).
+corner, with about 11 ps of skew.
+
+The top's core clock runs on a trunk along the middle channel. A root 18 um from the port drives
+a repeater and a centre at the middle of the die, which drives a west and an east driver and the
+drain's clock gate. Each of those drives the taps of its two slot columns and a driver for each
+column's two tiles. Every trunk cell is an SLVT BUFx24, placed by script in the channel under a
+VDD strap on M7 that crosses it, and each tap sits at the same length of trunk from the root. The
+tree builder builds LVT trees only below the clock gates and the taps, which serve the SRAMs and
+the top's registers of their column. The tiles have drivers of their own because a tile's tree
+takes about 215 ps behind its clock pin, and on a tap's tree the builder landed the tiles'
+registers 20 to 50 ps after the top's.
+
+The branches are balanced by delay cells ahead of the taps, the drain's gate and the tile
+drivers: at the tree stage on estimated wires, and again in the route stage on the extracted
+routes, where the branches had moved apart by up to 40 ps. A tile counts as its clock pin plus
+the middle of its model's insertion delay, so the tiles' registers meet the top's, about 520 ps
+from the clock port at the slow corner. A delay cell takes about 17 ps, so a branch is balanced
+to within 12 ps of the latest.
+
+The tree clocks every SRAM about 35 ps ahead of the top's registers, because the SRAM's 50 ps
+hold would otherwise need a delay cell on each of about 3,800 SRAM inputs at the fast corner. The
+tree builder is given that advance as an insertion delay of the SRAM's clock pins, in a copy of
+the SRAM's timing view that only the tree stage reads. An advance of 30 ps left one slot's SRAMs
+6.7 ps after the earliest register of its tile at the fast corner, and 35 ps is the most that
+keeps the tile's read-data hold budget (data no sooner than 160 ps after the clock). Balancing
+the taps against the tiles moves the SRAMs too, so a last round in the route stage delays each
+tile driver whose tiles lead their bank SRAMs by less than 10 ps.
+
+The port budgets count from the register nearest the mean clock arrival. The platform's Liberty
+of the SRAM does not mark it as a macro, so the layout tool counted its clock pins among the
+registers and took one, 36 ps ahead of the registers, where the sign-off took a register. The
+layout's stages therefore read the SRAM through a copy of its view that marks it as a macro.
 
 The tile's views read hold at its input pins up to 10 ps better than the tile's netlist and
 parasitics do, so the top's routing repairs hold at the tile pins with 12 ps of extra margin,
-and its ECO puts a delay cell in front of each of the 32 tile scan inputs.
+and its ECO puts a delay cell in front of each of the 32 tile scan inputs. Flat timing counts the
+hold of the drain's outputs from a tile's register, which shares only the trunk with the drain's
+output registers and comes about 17 ps after the top's registers at the fast corner, so the flow
+asks 40 ps more hold at those outputs than the sign-off does.
 
 Register file abstract
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The platform's abstract of the register file puts its M4 supply stripes, 96 nm wide, 24 nm from
-79 of its signal pins, while M4 wants 72 nm beside metal wider than 25 nm. No wire can reach those
+78 of its signal pins, while M4 wants 72 nm beside metal wider than 25 nm. No wire can reach those
 pins within the rules, so the flow and the sign-off read a copy of the abstract whose stripes
 start at 0.1 um, where the macro's own M4 obstruction starts. The register file has no layout,
 so the GDS is the same with either abstract, and its cells in the GDS are empty.
@@ -591,7 +619,7 @@ of the die, where the input stage and the drain's output stage sit. A VDD strap 
 input stage brings its registers within about 3 um of VDD.
 
 The sign-off's drop analysis has run on the workload's power at both levels. The tile drops
-0.58% (4.1 mV, run tile-8). The top drops 1.39% of VDD (9.8 mV) and 1.48% of VSS (10.3 mV, run
-top-21), at the tiles' supply pins. The grid took three attempts from 3.61% (top-13), which
+0.58% (4.1 mV, run tile-9). The top drops 1.39% of VDD (9.8 mV) and 1.51% of VSS (10.5 mV, run
+top-29), at a tile's supply pins and at a leaf of the clock tree. The grid took three attempts from 3.61% (top-13), which
 ``runs/top_ir_drop.rst`` records. These figures are estimates, because they rest on the SRAM's
 assumed power.
