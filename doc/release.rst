@@ -1,5 +1,87 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Version 1.1 of the charge-spreading engine is the commit tagged ``v1.1``. It holds the design of
+commit ca45c08, whose top clocks its core from a trunk along the middle channel, and the figures
+that the whole sign-off of a clean checkout of ca45c08 recorded: ``SIGNOFF PASS cse_tile`` and
+``SIGNOFF PASS cse_top``, with every project check passing (``make signoff``, runs tile-9 and
+top-29). On that build, checked out at commit dbdf5b9, ``signoff run --release`` gives ``SIGNOFF
+PASS cse_tile`` (27 passed) and ``SIGNOFF PASS cse_top`` (29 passed), and ``make ci``
+passes on 1989a58 (20 steps, 0 failed). The runs and their figures are in the run record "Top
+clock tree: a trunk along the middle channel", and the excerpts of the reports in "Excerpts of
+the sign-off reports of tile-9 and top-29".
+
+You build the views from a checkout of ``v1.1`` with ``make signoff`` (or ``make tile top``) and
+then ``make handoff``. The checksums below are copied from the manifest that ``make handoff``
+wrote on that build at dbdf5b9. The tile's files are the same as in release 1.0. The top's slow
+and fast SPEF differ in the values of one net, by less than 0.2%. ``doc/integration.rst``
+describes each view and how to use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - sha256
+   * - ``cse_tile/cse_tile.fast.lib``
+     - ``842825492547855892e325e11e9c2a6f284a6527a0b0ae505a4f92793d8eb1b9``
+   * - ``cse_tile/cse_tile.fast.spef``
+     - ``3fc8462affc18f7b95fbdc393f5a89cc104131e45afc1efae2c50c0fbcdc6ead``
+   * - ``cse_tile/cse_tile.func.sdc``
+     - ``476b872bcfd079d004c01935397ebb61b0db95d41be6cb216e20bb468d575374``
+   * - ``cse_tile/cse_tile.gds``
+     - ``405d5b5387af3933d2f35d9f715649b7159c45c6c57b9519b0713ab50c9050a7``
+   * - ``cse_tile/cse_tile.lef``
+     - ``3d73efb527b0904ba2937a04928abb13e8605204aea30cae7c65fc371d71d1ab``
+   * - ``cse_tile/cse_tile.shift.sdc``
+     - ``a2fcbb3bb791b56d7ed633075f837174fd9287558178722e26e04af3f2838434``
+   * - ``cse_tile/cse_tile.slow.lib``
+     - ``76c0cda522157e5b54d88d31297ebb2ea82fbd91cf4d0647ef46ba887548fe80``
+   * - ``cse_tile/cse_tile.slow.spef``
+     - ``d9d058c4ef678a6b092c0034f43a626e5131d690876f03ba11c638968c78214c``
+   * - ``cse_tile/cse_tile.supply.v``
+     - ``c55abc44f40fb804a08ddf1751a6cfbf92196447d384e4820c3eef64406c5361``
+   * - ``cse_tile/cse_tile.typical.lib``
+     - ``d489db80552123bd479cf027fb8b6cbc4cfc204fd19197aac4be898285089ae5``
+   * - ``cse_tile/cse_tile.typical.spef``
+     - ``1ff472ade956516b912a3be034b9873cab377ab4e79ea0f313b5f3ca4facb6a9``
+   * - ``cse_tile/cse_tile.v``
+     - ``dc3871b22fdee8bdfbe447018c24f649508e816ec22ede7ce50d68952fe56c35``
+   * - ``cse_tile/slices/final.slices.rpt``
+     - ``0ef440374ff523ae889fb7f7c878793abebb02d3d4ebf01f6bb54774a455f65b``
+   * - ``cse_tile/slices/slice_report.tcl``
+     - ``f82677f4af17d4f105a28363076d63fab0c093f90cd1d853e966cc11743a0fa4``
+   * - ``cse_tile/slices/slices.tcl``
+     - ``1c12ae579834e7d8a56a96a3f58f2200fcfb1ea7e9b5d5c328442c35fafdc9a2``
+   * - ``cse_tile/slices/slices.tsv``
+     - ``4e67bbf637760b77f28770c8df3315880bd257c2219f9adf64a3b10f2d2a7ea7``
+   * - ``cse_top/cse_top.fast.spef``
+     - ``1cd18e292aeb559928bd21900d1bd31735533899f48e2f063b8754c860c65cfc``
+   * - ``cse_top/cse_top.func.sdc``
+     - ``66b743acdf7d77efddcad5eaa5daae630def44b7a6605bde388d7d573ea49cbd``
+   * - ``cse_top/cse_top.gds``
+     - ``a0f0e67cd41a96e7eeaf15c6e0962afa5c41d4340e1a379d03e7a3abe568c878``
+   * - ``cse_top/cse_top.lef``
+     - ``2d87c39320251e49d7c308530e6ce6d452a3934e55455003091138194481ad55``
+   * - ``cse_top/cse_top.shift.sdc``
+     - ``44e1a534f56f7f156a2efe517329f34d9d13223314babaed8cf49ae99861abf6``
+   * - ``cse_top/cse_top.slow.spef``
+     - ``c41a169811ead2518bddbae4eaa11fd9c594cf08517a790b903f741af5cdd7df``
+   * - ``cse_top/cse_top.supply.v``
+     - ``69def319deeed03c738689af7ecf21f1ad329b6029a0266ab46e66dc7525eb5b``
+   * - ``cse_top/cse_top.v``
+     - ``441b859b6b2530c9872c92d9f8af3fe4fcf24bbe71c38e2bb0340f74278a4838``
+
+The open items are those of release 1.0 below, except the last: the top's clock is now the trunk.
+Against release 1.0 the trunk gives less skew (16.4 against 21.3 ps at the slow corner) but
+about 106 ps more insertion, 29 ps less setup margin at the sign-off (+11.3 ps) and 4,718 more
+placed cells at the top.
+
 Release 1.0
-===========
+-----------
 
 Version 1.0 of the charge-spreading engine is commit fa86dbd, tagged ``v1.0``. It holds the
 design of commit 44bdd36 and the figures that the whole sign-off of a clean checkout of 44bdd36
@@ -10,8 +92,8 @@ with the same build ``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (2
 figures and the excerpts of the reports are in the run records "Release 1.0: the whole sign-off
 from a clean checkout" and "Release 1.0: excerpts of the sign-off reports".
 
-Hand-off views
---------------
+Hand-off views of 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 You build them from a checkout of ``v1.0`` with ``make signoff`` (or ``make tile top``) and then
 ``make handoff``, which writes ``build/handoff/`` and its manifest. The checksums below are
@@ -74,8 +156,8 @@ view and how to use it.
    * - ``cse_top/cse_top.v``
      - ``88d99c3d4f52c974408ed812b7eed181ab0c03c1a1558130890550dba00d0b3e``
 
-Open items
-----------
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
 These stand in ``signoff/pending`` with their figures. None of them is a sign-off item.
 

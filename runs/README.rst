@@ -525,3 +525,8 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``make ci``
      - 20 steps passed, 0 failed, in 21 minutes beside another run
      - ``top_clock_trunk.rst``
+   * - dbdf5b9
+     - ``signoff run --release`` and ``make handoff`` on the build of ca45c08
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); 24 files and
+       the manifest
+     - ``doc/release.rst``
