@@ -120,7 +120,7 @@ foreach {name driver x_key} $trunk {
   puts [format "cts: %s at (%.1f, %.1f) driven by %s" $name $x $y $driver]
 }
 
-# Hang each sink on the tap of its column
+# Hang each sink on the tap or the tile driver of its column
 set counts [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -153,14 +153,11 @@ foreach name {clock_root clock_repeater clock_centre clock_west clock_east clock
   set_dont_touch [get_nets ${name}_net]
 }
 
-# Build the trees below the taps and the gates
-# Every macro clock pin counts with the insertion delay of its view. A tile's view gives that of its registers, so
-# the top's registers are balanced against the tiles' registers, not against the tile pins. The SRAM's view for this
-# stage gives its clock pins 35 ps, so the SRAMs are clocked that much ahead of the registers that they face, and
-# their 50 ps hold time costs fewer delay cells at the fast corner.
+# Build the trees below the gates and the taps
+# The SRAM's view for this stage gives its clock pins 35 ps of insertion delay, so the SRAMs are clocked that much
+# ahead of the registers that they face, and their 50 ps hold time costs fewer delay cells at the fast corner.
 # The builder balances a tree against the time behind its sinks only where that time is already built, so the
-# gates' trees come first. A feeder's gate then sits on its tap's tree with its own branch's delay, as a tile's pin
-# does with its view's.
+# gates' trees come first. A feeder's gate then sits on its tap's tree with its own branch's delay.
 set gate_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -174,10 +171,10 @@ set tap_nets [lmap tap {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3} { strin
 clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -clk_nets $tap_nets
 
 # Even out the branches
-# The builder balances each tap's tree alone, to the tiles' insertion below their pins, so the registers of the four
-# columns and of the drain's gate came out up to 40 ps apart, and the tool's tree repair changed nothing. Buffers ahead
-# of the early taps and of the drain's gate bring each branch's registers to the latest one's. The tiles join them on
-# the routed wires, where their drivers' long nets can be read.
+# The builder balances each tree alone, so the registers of the four columns and of the drain's gate came out up to
+# 160 ps apart at the tree stage of top-28, and the tool's tree repair changed nothing. Buffers ahead of the early
+# taps and of the drain's gate bring each branch's registers to the latest one's. The tiles join them on the routed
+# wires, where their drivers' long nets can be read.
 source flow/cse_top/clock_branches.tcl
 estimate_parasitics -placement
 set branches [clock_branches $block]
