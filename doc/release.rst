@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Version 1.1 of the charge-spreading engine is the commit tagged ``v1.1``. It holds the design of
+Release 1.1 of the charge-spreading engine is commit ca3d2fd. It holds the design of
 commit ca45c08, whose top clocks its core from a trunk along the middle channel, and the figures
 that the whole sign-off of a clean checkout of ca45c08 recorded: ``SIGNOFF PASS cse_tile`` and
 ``SIGNOFF PASS cse_top``, with every project check passing (``make signoff``, runs tile-9 and
@@ -14,7 +14,7 @@ passes on 1989a58 (20 steps, 0 failed). The runs and their figures are in the ru
 clock tree: a trunk along the middle channel", and the excerpts of the reports in "Excerpts of
 the sign-off reports of tile-9 and top-29".
 
-You build the views from a checkout of ``v1.1`` with ``make signoff`` (or ``make tile top``) and
+You build the views from a checkout of commit ca3d2fd with ``make signoff`` (or ``make tile top``) and
 then ``make handoff``. The checksums below are copied from the manifest that ``make handoff``
 wrote on that build at dbdf5b9. The tile's files are the same as in release 1.0. The top's slow
 and fast SPEF differ in the values of one net, by less than 0.2%. ``doc/integration.rst``
@@ -83,7 +83,7 @@ placed cells at the top.
 Release 1.0
 -----------
 
-Version 1.0 of the charge-spreading engine is commit fa86dbd, tagged ``v1.0``. It holds the
+Release 1.0 of the charge-spreading engine is commit fa86dbd. It holds the
 design of commit 44bdd36 and the figures that the whole sign-off of a clean checkout of 44bdd36
 recorded. Both levels pass: ``SIGNOFF PASS cse_tile`` and ``SIGNOFF PASS cse_top``, with every
 project check passing (``make signoff``, runs tile-8 and top-21), and on a checkout of fa86dbd
@@ -95,8 +95,8 @@ from a clean checkout" and "Release 1.0: excerpts of the sign-off reports".
 Hand-off views of 1.0
 ~~~~~~~~~~~~~~~~~~~~~
 
-You build them from a checkout of ``v1.0`` with ``make signoff`` (or ``make tile top``) and then
-``make handoff``, which writes ``build/handoff/`` and its manifest. The checksums below are
+You build them from a checkout of commit fa86dbd with ``make signoff`` (or ``make tile top``)
+and then ``make handoff``, which writes ``build/handoff/`` and its manifest. The checksums below are
 copied from the manifest of the release run, written at fa86dbd. The top's slow and fast SPEF are the same file,
 because the platform has one set of extraction rules. ``doc/integration.rst`` describes each
 view and how to use it.

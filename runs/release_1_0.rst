@@ -9,7 +9,7 @@ cores. Commands, in order::
     signoff run signoff/cse_tile.toml --release --out ...
     signoff run signoff/cse_top.toml --release --out ...
 
-``make ci`` ran on fresh clones of commit 2bd8fb6 and of commit fa86dbd (tag ``v1.0``), which
+``make ci`` ran on fresh clones of commit 2bd8fb6 and of commit fa86dbd (release 1.0), which
 hold the same flow, constraints and RTL as 44bdd36: 20 steps passed, 0 failed, in about 17
 minutes each.
 
@@ -43,7 +43,7 @@ figures of top-11, the tile's passed and the top's failed only ``record``::
     SIGNOFF FAIL cse_top (not signed off): 28 passed; failed: record
 
 Commit fa86dbd holds the recorded figures and changes no input of the flow, so the same build
-was judged again on a checkout of it, which is tagged ``v1.0``. ``make handoff`` there wrote the
+was judged again on a checkout of it, which is release 1.0. ``make handoff`` there wrote the
 same 24 files (the same checksums) with the manifest at fa86dbd::
 
     SIGNOFF PASS cse_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
