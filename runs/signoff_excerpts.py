@@ -3,8 +3,8 @@
 #
 # Copies, from the sign-off's folder of each level, the verdict, the three worst setup paths at SS
 # and hold paths at FF of each mode (start, end and slack, as the timer's reports give them), the
-# drop of each rail (the worst over all path groups of the report), and the DRC and LVS items, into one reStructuredText file. The file says that
-# it is generated and from which folders.
+# drop of each rail, and the DRC and LVS items, into one reStructuredText file. The file says that
+# it is generated. Paths in the items are written relative to the build folder (build/...).
 #
 # Usage: signoff_excerpts.py OUT.rst TITLE LEVEL=FOLDER ...
 
@@ -32,6 +32,28 @@ def worst_paths(path, count=3):
     return sorted(found)[:count]
 
 
+def build_prefixes(level, folder):
+    # Map the run's folder, and the build folder that holds it, to build/... under every name
+    # that the folder goes by, because the sign-off writes real paths and the folder given
+    # may be a link.
+    prefixes = []
+    for path in (os.path.realpath(folder), os.path.abspath(folder)):
+        parent = os.path.dirname(path)
+        if os.path.basename(parent) == "signoff":
+            prefixes.append((os.path.dirname(parent), "build"))
+        prefixes.append((path, f"build/signoff/{level}"))
+    return sorted(set(prefixes), key=lambda pair: -len(pair[0]))
+
+
+def relative_text(text, prefixes):
+    for prefix, name in prefixes:
+        text = re.sub(re.escape(prefix) + r"(?=[/\s;,)]|$)", name, text)
+    left = re.search(r"(?:^|[\s(=])(/[\w.-]+/\S*)", text)
+    if left:
+        raise SystemExit(f"excerpts: {left.group(1)} lies outside the build folder")
+    return text
+
+
 def level_lines(level, folder):
     report = json.load(open(os.path.join(folder, "report.json")))
     lines = [level, "-" * len(level), "", f"Verdict: ``SIGNOFF {report['verdict']}``.", ""]
@@ -44,14 +66,14 @@ def level_lines(level, folder):
             for slack, start, end in worst_paths(os.path.join(timing, mode, corner, f"{kind}.rpt")):
                 lines.append(f"    {slack * 1000:+8.1f} ps  {start} -> {end}")
             lines.append("")
+    prefixes = build_prefixes(level, folder)
     picked = []
     for check in ("ir", "drc", "lvs"):
         items = report["checks"].get(check, {}).get("items", [])
         if not items:
             raise SystemExit(f"excerpts: {level} has no items of the check {check}")
         for item in items:
-            # Name the run's folder as the build names it, not by this machine's path
-            text = item["text"].replace(os.path.abspath(folder), f"build/signoff/{level}")
+            text = relative_text(item["text"], prefixes)
             picked.append(f"    {item['status']:4s}  {check} {item['name']}: {text}")
     lines.append("Drop, DRC and LVS items::")
     lines.append("")
