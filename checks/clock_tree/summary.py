@@ -5,6 +5,9 @@ import argparse
 import pathlib
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+from verdict import report_verdict
+
 KEYS = ("parasitics", "heading", "line", "figure", "fault", "verdict")
 
 
@@ -47,12 +50,7 @@ def main():
             faults.append(f"{path} has no verdict")
         lines.append("")
 
-    lines.extend(f"fault: {fault}" for fault in faults)
-    lines.append(f"check-clock-tree: {'FAIL' if faults else 'PASS'}")
-    text = "\n".join(lines)
-    print(text)
-    (folder / "clock_tree.rpt").write_text(text + "\n")
-    return 1 if faults else 0
+    return report_verdict("check-clock-tree", lines, faults, folder / "clock_tree.rpt")
 
 
 if __name__ == "__main__":

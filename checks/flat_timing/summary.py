@@ -5,6 +5,9 @@ import argparse
 import pathlib
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+from verdict import report_verdict
+
 FIELDS = ("view", "mode", "corner", "clocks", "spef_warnings", "sdc_warnings", "setup_wns", "setup_tns",
           "hold_wns", "hold_tns", "setup_path", "hold_path", "tile_setup_path", "tile_hold_path")
 
@@ -109,14 +112,7 @@ def main():
 
     # Give the verdict
     lines.append("")
-    for fault in faults:
-        lines.append(f"fault: {fault}")
-    verdict = "FAIL" if faults else "PASS"
-    lines.append(f"check-flat-timing: {verdict}")
-    text = "\n".join(lines)
-    print(text)
-    (folder / "flat_timing.rpt").write_text(text + "\n")
-    return 1 if faults else 0
+    return report_verdict("check-flat-timing", lines, faults, folder / "flat_timing.rpt")
 
 
 if __name__ == "__main__":

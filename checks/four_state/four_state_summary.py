@@ -2,20 +2,16 @@
 # Four-state reset verdict of one run
 
 import argparse
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+from verdict import read_simulation_log, simulation_verdict, simulator_problems
 
 OUTPUT_LINE = re.compile(
     r"^output (\S+) result (ok|bad): checked from (-?[\d.]+) ns, (\d+) samples, (\d+) unknown"
     r"(?:, first at ([\d.]+) ns, bits ([01]+))?, (?:never unknown|unknown until ([\d.]+) ns)$")
-
-
-def read_usage(path):
-    try:
-        seconds, kilobytes = open(path).read().split()[-2:]
-        return f"{float(seconds):.1f} s, {int(kilobytes) / 1024:.0f} MB"
-    except (OSError, ValueError):
-        return "run time not recorded"
 
 
 def main():
@@ -27,32 +23,11 @@ def main():
     parser.add_argument("--outputs", type=int, required=True)
     args = parser.parse_args()
 
-    problems = []
-    if args.status == 124:
-        problems.append("the simulation timed out")
-    elif args.status != 0:
-        problems.append(f"the simulator exited with {args.status}")
+    problems = simulator_problems(args.status)
 
     # Read the monitors' lines
-    outputs = {}
-    passed = False
-    try:
-        for line in open(args.log, errors="replace"):
-            line = line.rstrip("\n")
-            if line.startswith("output "):
-                match = OUTPUT_LINE.match(line)
-                if not match:
-                    problems.append(f"unparsed line: {line}")
-                elif match.group(1) in outputs:
-                    problems.append(f"{match.group(1)} reported twice")
-                else:
-                    outputs[match.group(1)] = match
-            elif line.startswith("four-state: PASS"):
-                passed = True
-    except OSError as error:
-        problems.append(f"no simulation log: {error}")
-    if not passed:
-        problems.append("no pass line in the simulation log")
+    outputs = read_simulation_log(args.log, "output ", OUTPUT_LINE, "four-state: PASS",
+                                  lambda match: match.group(1), "{} reported twice", problems)
     if len(outputs) != args.outputs:
         problems.append(f"{len(outputs)} outputs reported, {args.outputs} expected")
 
@@ -67,14 +42,7 @@ def main():
         if match.group(2) != "ok":
             problems.append(f"{name} unknown from {first} ns (bits {match.group(7)})")
 
-    usage = read_usage(args.usage)
-    if problems:
-        for problem in problems[:20]:
-            print(f"four-state {args.run}: {problem}")
-        print(f"four-state {args.run}: FAIL ({usage})")
-        return 1
-    print(f"four-state {args.run}: PASS, {len(outputs)} outputs ({usage})")
-    return 0
+    return simulation_verdict(f"four-state {args.run}", problems, args.usage, f"{len(outputs)} outputs")
 
 
 if __name__ == "__main__":

@@ -2,20 +2,16 @@
 # Scan shift verdict of one level
 
 import argparse
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+from verdict import read_simulation_log, simulation_verdict, simulator_problems
 
 CHAIN_LINE = re.compile(
     r"^chain (\d+) length (-?\d+) report (-?\d+) netlist (\d+) inverted ([01]) compared (\d+) "
     r"mismatches (\d+) rises (\d+) falls (\d+) result (.+)$")
-
-
-def read_usage(path):
-    try:
-        seconds, kilobytes = open(path).read().split()[-2:]
-        return f"{float(seconds):.1f} s, {int(kilobytes) / 1024:.0f} MB"
-    except (OSError, ValueError):
-        return "run time not recorded"
 
 
 def main():
@@ -27,11 +23,7 @@ def main():
     parser.add_argument("--usage", required=True)
     args = parser.parse_args()
 
-    problems = []
-    if args.status == 124:
-        problems.append("the simulation timed out")
-    elif args.status != 0:
-        problems.append(f"the simulator exited with {args.status}")
+    problems = simulator_problems(args.status)
 
     # Chains as the netlist trace found them
     expected = {}
@@ -44,26 +36,8 @@ def main():
         problems.append(f"no chain table: {error}")
 
     # Chains as the simulation found them
-    found = {}
-    passed = False
-    try:
-        for line in open(args.log, errors="replace"):
-            line = line.rstrip("\n")
-            if line.startswith("chain "):
-                match = CHAIN_LINE.match(line)
-                if not match:
-                    problems.append(f"unparsed line: {line}")
-                    continue
-                index = int(match.group(1))
-                if index in found:
-                    problems.append(f"chain {index} reported twice")
-                found[index] = match
-            elif line.startswith("scan shift: PASS"):
-                passed = True
-    except OSError as error:
-        problems.append(f"no simulation log: {error}")
-    if not passed:
-        problems.append("no pass line in the simulation log")
+    found = read_simulation_log(args.log, "chain ", CHAIN_LINE, "scan shift: PASS",
+                                lambda match: int(match.group(1)), "chain {} reported twice", problems)
 
     # Compare chain by chain
     print(f"{'chain':>5}  {'clock':<10}  {'report':>6}  {'netlist':>7}  {'found':>6}  {'inverted':>8}  result")
@@ -81,14 +55,7 @@ def main():
     if not expected:
         problems.append("no chain to check")
 
-    usage = read_usage(args.usage)
-    if problems:
-        for problem in problems[:20]:
-            print(f"scan shift {args.level}: {problem}")
-        print(f"scan shift {args.level}: FAIL ({usage})")
-        return 1
-    print(f"scan shift {args.level}: PASS, {len(expected)} chains ({usage})")
-    return 0
+    return simulation_verdict(f"scan shift {args.level}", problems, args.usage, f"{len(expected)} chains")
 
 
 if __name__ == "__main__":

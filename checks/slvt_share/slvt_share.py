@@ -7,6 +7,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+from verdict import report_verdict
+
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(SL|L|R)$")
 KEYWORDS = {"input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri", "reg"}
@@ -127,12 +130,7 @@ def main():
             faults.append(f"{name}: SLVT share {percent:.2f}% above {options.limit:g}%")
 
     lines.append("")
-    lines.extend(f"fault: {fault}" for fault in faults)
-    lines.append(f"check-slvt: {'FAIL' if faults else 'PASS'}")
-    text = "\n".join(lines)
-    print(text)
-    pathlib.Path(options.report).write_text(text + "\n")
-    return 1 if faults else 0
+    return report_verdict("check-slvt", lines, faults, options.report)
 
 
 if __name__ == "__main__":
