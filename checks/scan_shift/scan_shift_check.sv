@@ -4,15 +4,14 @@
 
 // The chains' lengths and polarities come from chains.svh, which the chain trace writes for the
 // netlist under test. Every chain starts from X, so the first known bit at a scan output marks
-// the chain's length, and the rest of the sequence must follow it bit for bit.
+// the chain's length, and the rest of the sequence must follow it bit for bit. The checker drives
+// the shift clock and ends the run once it has reported.
 module scan_shift_check #(
   parameter int PORTS = 4
 ) (
-  input  logic             clk,
+  output logic             clk,
   output logic [PORTS-1:0] scan_in,
-  input  logic [PORTS-1:0] scan_out,
-  output logic             finished,
-  output logic             passed
+  input  logic [PORTS-1:0] scan_out
 );
 
   `include "chains.svh"
@@ -33,6 +32,11 @@ module scan_shift_check #(
   logic pattern [PORTS][SHIFT];
   logic observed [PORTS][SHIFT];
 
+  // Shift clock, 5.0 ns as in the shift mode
+  logic shift_clk = 1'b0;
+  always #2.5 shift_clk = ~shift_clk;
+  assign clk = shift_clk;
+
   // Every chain draws its own sequence from its own seed
   function automatic logic [31:0] next_state(logic [31:0] state);
     state ^= state << 13;
@@ -44,8 +48,6 @@ module scan_shift_check #(
   // Shift, sampling and driving before the first rising edge and then half a cycle after each
   initial begin
     logic [31:0] state;
-    finished = 1'b0;
-    passed = 1'b0;
     $timeformat(-9, 1, " ns", 0);
     for (int c = 0; c < PORTS; c++) begin
       state = 32'h9e37_79b9 * (c + 1) + 32'h2545_f491;
@@ -64,10 +66,10 @@ module scan_shift_check #(
       if (j % 500 == 0) begin
         $display("scan shift: cycle %0d of %0d at %t", j, SHIFT, $time);
       end
-      @(negedge clk);
+      @(negedge shift_clk);
     end
     report();
-    finished = 1'b1;
+    $finish;
   end
 
   // Compare every scan output with its input sequence delayed by the chain's length
@@ -120,7 +122,6 @@ module scan_shift_check #(
                c, found, CHAIN_REPORTED[c], CHAIN_LENGTH[c], CHAIN_INVERTED[c], compared, mismatches,
                rises, falls, verdict);
     end
-    passed = failures == 0;
     if (failures == 0) begin
       $display("scan shift: PASS, %0d chains", PORTS);
     end else begin

@@ -4,14 +4,9 @@
 
 module scan_tb_tile;
 
-  logic        clk = 1'b0;
+  logic        clk;
   logic [3:0]  scan_in;
   logic [3:0]  scan_out;
-  logic        finished;
-  logic        passed;
-
-  // Shift clock, 5.0 ns as in the shift mode
-  always #2.5 clk = ~clk;
 
   cse_tile dut (
     .core_clk       (clk),
@@ -32,17 +27,6 @@ module scan_tb_tile;
     .bank_wr_half   ()
   );
 
-  scan_shift_check #(.PORTS(4)) check (
-    .clk      (clk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out),
-    .finished (finished),
-    .passed   (passed)
-  );
-
-  initial begin
-    wait (finished);
-    $finish;
-  end
+  scan_shift_check #(.PORTS(4)) check (.clk (clk), .scan_in (scan_in), .scan_out (scan_out));
 
 endmodule

@@ -4,15 +4,11 @@
 
 module scan_tb_top;
 
-  logic        clk = 1'b0;
+  logic        clk;
   logic [35:0] scan_in;
   logic [35:0] scan_out;
-  logic        finished;
-  logic        passed;
 
-  // Both clocks shift together at 5.0 ns, as in the shift mode
-  always #2.5 clk = ~clk;
-
+  // Both clocks shift together
   cse_top dut (
     .core_clk       (clk),
     .fabric_clk     (clk),
@@ -45,17 +41,6 @@ module scan_tb_top;
     .scan_out       (scan_out)
   );
 
-  scan_shift_check #(.PORTS(36)) check (
-    .clk      (clk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out),
-    .finished (finished),
-    .passed   (passed)
-  );
-
-  initial begin
-    wait (finished);
-    $finish;
-  end
+  scan_shift_check #(.PORTS(36)) check (.clk (clk), .scan_in (scan_in), .scan_out (scan_out));
 
 endmodule
