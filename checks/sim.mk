@@ -95,7 +95,8 @@ $(addprefix check-scan-shift-,$(SCAN_LEVELS)): check-scan-shift-%:
 # Four-state reset
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 FOUR_STATE_RUNS := rtl-cse_tile netlist-cse_tile rtl-cse_top netlist-cse_top
-FOUR_STATE_BENCH := checks/four_state/four_state_monitor.sv checks/four_state/four_state_tile_ports.sv
+FOUR_STATE_BENCH := checks/four_state/four_state_monitor.sv checks/four_state/four_state_tile_ports.sv \
+  checks/four_state/four_state_verdict.sv
 
 FOUR_STATE_NETLISTS_rtl-cse_tile     =
 FOUR_STATE_SOURCES_rtl-cse_tile      = $(RTL_cse_tile) $(GATE_MODEL)

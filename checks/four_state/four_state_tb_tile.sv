@@ -6,7 +6,6 @@ module four_state_tb_tile;
 
   localparam realtime RESET_ASSERT = 0.1;
   localparam realtime RESET_LENGTH = 6.25;
-  localparam int CYCLES_AFTER_RESET = 100;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n;
@@ -21,7 +20,7 @@ module four_state_tb_tile;
   logic [55:0]  bank_wr_addr;
   logic [255:0] bank_wr_data;
   logic [7:0]   bank_wr_half;
-  logic         finish = 1'b0;
+  logic         finish;
   logic [3:0]   failed;
 
   // Clock at its functional period, with edges clear of the reset edges
@@ -89,32 +88,8 @@ module four_state_tb_tile;
     $display("stimulus: idle again at %t", $realtime);
   end
 
-  // End the run and collect the verdicts
-  initial begin
-    int failures;
-    wait (core_rst_n === 1'b1);
-    repeat (CYCLES_AFTER_RESET) @(posedge core_clk);
-    @(negedge core_clk);
-    #0.01;
-    finish = 1'b1;
-    #0.01;
-    failures = 0;
-    for (int i = 0; i < 4; i++) begin
-      failures += failed[i] !== 1'b0;
-    end
-    if (failures == 0) begin
-      $display("four-state: PASS, 4 outputs known after reset");
-    end else begin
-      $error("four-state: FAIL, %0d of 4 outputs unknown after reset", failures);
-    end
-    $finish;
-  end
-
-  // Stop a run that hangs
-  initial begin
-    #1000;
-    $error("four-state: FAIL, time-out at %t", $realtime);
-    $finish;
-  end
+  four_state_verdict #(.OUTPUTS(4), .CYCLES(100)) verdict (
+    .clk (core_clk), .ready (core_rst_n === 1'b1), .failed (failed), .finish (finish)
+  );
 
 endmodule

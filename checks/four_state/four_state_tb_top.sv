@@ -6,7 +6,6 @@ module four_state_tb_top;
 
   localparam realtime RESET_ASSERT = 0.1;
   localparam realtime RESET_LENGTH = 6.25;
-  localparam int CYCLES_AFTER_RESET = 300;
 
   logic         core_clk = 1'b0;
   logic         fabric_clk = 1'b0;
@@ -33,7 +32,7 @@ module four_state_tb_top;
   logic         ahb_hresp;
   logic [35:0]  scan_out;
   logic         data_phase = 1'b0;
-  logic         finish = 1'b0;
+  logic         finish;
 
   // Clocks at their functional periods, with edges clear of the reset edges
   initial begin
@@ -165,6 +164,7 @@ module four_state_tb_top;
   );
 
   // Tile ports inside the top
+  // One instance a tile, because a hierarchical name such as dut.u_tile0 takes no generate index.
   four_state_tile_ports #(.PREFIX("u_tile0.")) tile0_ports (
     .clk (core_clk), .tile_rst_n (dut.u_tile0.core_rst_n), .particle_ready (dut.u_tile0.particle_ready),
     .idle (dut.u_tile0.idle), .bank_rd_en (dut.u_tile0.bank_rd_en), .bank_wr_en (dut.u_tile0.bank_wr_en),
@@ -246,37 +246,11 @@ module four_state_tb_top;
     data_phase = 1'b0;
   end
 
-  // End the run and collect the verdicts
-  initial begin
-    int failures;
-    wait (core_left && fabric_left);
-    repeat (CYCLES_AFTER_RESET) @(posedge core_clk);
-    @(negedge core_clk);
-    #0.01;
-    finish = 1'b1;
-    #0.01;
-    failures = 0;
-    for (int i = 0; i < 6; i++) begin
-      failures += top_failed[i] !== 1'b0;
-    end
-    for (int t = 0; t < 8; t++) begin
-      for (int i = 0; i < 4; i++) begin
-        failures += tile_failed[t][i] !== 1'b0;
-      end
-    end
-    if (failures == 0) begin
-      $display("four-state: PASS, 38 outputs known after reset");
-    end else begin
-      $error("four-state: FAIL, %0d of 38 outputs unknown after reset", failures);
-    end
-    $finish;
-  end
-
-  // Stop a run that hangs
-  initial begin
-    #1000;
-    $error("four-state: FAIL, time-out at %t", $realtime);
-    $finish;
-  end
+  four_state_verdict #(.OUTPUTS(38), .CYCLES(300)) verdict (
+    .clk (core_clk), .ready (core_left && fabric_left),
+    .failed ({tile_failed[7], tile_failed[6], tile_failed[5], tile_failed[4], tile_failed[3], tile_failed[2],
+              tile_failed[1], tile_failed[0], top_failed}),
+    .finish (finish)
+  );
 
 endmodule
