@@ -1,28 +1,10 @@
 #!/usr/bin/env bash
 # CI steps
 
-build=${BUILD:-build}
+source "$(dirname "$0")/steps.sh"
 log_dir=$build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-
-# Run one step with its log, and print its result and time
-step() {
-  local name=$1
-  shift
-  local log=$log_dir/$name.log
-  local start=$SECONDS
-  echo "$name: running" >&2
-  if "$@" > "$log" 2>&1; then
-    result=PASS
-    passed=$((passed + 1))
-  else
-    result=FAIL
-    failed=$((failed + 1))
-  fi
-  printf '%-26s %s  %4d s  %s\n' "$name" "$result" $((SECONDS - start)) "$(tail -1 "$log")"
-}
+step_format='%-26s %s  %4d s  %s\n'
 
 # Start the flow at full size beside the testbench checks
 # The layout runs on its own threads while the bench, coverage and mutant checks build and run
@@ -78,5 +60,4 @@ step slice-moved-case make slice-moved-case
 step handoff-sdc-case make handoff-sdc-case
 step tile-liberty-case make tile-liberty-case
 
-echo "$passed passed, $failed failed"
-((failed == 0))
+steps_end

@@ -1,29 +1,11 @@
 #!/usr/bin/env bash
 # Sign-off steps
 
-build=${BUILD:-build}
+source "$(dirname "$0")/steps.sh"
 log_dir=$build/signoff_steps
 mkdir -p "$log_dir"
-passed=0
-failed=0
-
-# Run one step with its log, and print its result and time
-step() {
-  local name=$1
-  shift
-  local log=$log_dir/$name.log
-  local start=$SECONDS
-  echo "$name: running" >&2
-  if "$@" > "$log" 2>&1; then
-    result=PASS
-    passed=$((passed + 1))
-  else
-    result=FAIL
-    failed=$((failed + 1))
-  fi
-  printf '%-22s %s  %5d s  %s\n' "$name" "$result" $((SECONDS - start)) "$(tail -1 "$log")" | tee -a "$log_dir/summary.txt"
-}
-: > "$log_dir/summary.txt"
+step_summary=$log_dir/summary.txt
+: > "$step_summary"
 
 # Build every level to GDS and its views
 step build make tile top "$build/views/fakeregfile_128x64.power.lib"
@@ -50,5 +32,4 @@ step clock-tree make check-clock-tree
 step sram-pin-reach make check-sram-pin-reach
 step tile-liberty make check-tile-liberty
 
-echo "$passed passed, $failed failed" | tee -a "$log_dir/summary.txt"
-((failed == 0))
+steps_end

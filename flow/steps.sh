@@ -1,0 +1,40 @@
+# Steps of a run, for ci_steps.sh and signoff_steps.sh
+
+build=${BUILD:-build}
+passed=0
+failed=0
+step_format='%-22s %s  %5d s  %s\n'
+step_summary=""
+
+# Run one step with its log, and print its result and time
+# Each line goes to step_summary as well when that names a file.
+step() {
+  local name=$1
+  shift
+  local log=$log_dir/$name.log
+  local start=$SECONDS
+  local line
+  echo "$name: running" >&2
+  if "$@" > "$log" 2>&1; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  line=$(printf "$step_format" "$name" "$result" $((SECONDS - start)) "$(tail -1 "$log")")
+  report "$line"
+}
+
+report() {
+  echo "$1"
+  if [ -n "$step_summary" ]; then
+    echo "$1" >> "$step_summary"
+  fi
+}
+
+# Count the steps and fail when any failed
+steps_end() {
+  report "$passed passed, $failed failed"
+  ((failed == 0))
+}
