@@ -1,43 +1,7 @@
 # Tile floorplan and scan check
 
-# Read the views and the placed layout named by the caller
-foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set passed 0
-set failed 0
-
-proc judge {name ok detail} {
-  global passed failed
-  if {$ok} {
-    puts "check: PASS $name: $detail"
-    incr passed
-  } else {
-    puts "check: FAIL $name: $detail"
-    incr failed
-  }
-}
-
-proc um {value} {
-  global dbu
-  expr {$value / double($dbu)}
-}
-
-proc first {items} {
-  if {[llength $items] > 3} {
-    return "[join [lrange $items 0 2] {; }] and [expr {[llength $items] - 3}] more"
-  }
-  join $items "; "
-}
-
-set die_w [um [$die dx]]
-set die_h [um [$die dy]]
+# Read the placed layout named by the caller
+source flow/common/floorplan_check.tcl
 
 # Targets
 set aspect_target 2.25
@@ -109,16 +73,8 @@ set wrong_layer {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   incr signal_pins
-  set box [$bterm getBBox]
-  set distances [list west [um [$box xMin]] east [expr {$die_w - [um [$box xMax]]}] \
-    south [um [$box yMin]] north [expr {$die_h - [um [$box yMax]]}]]
-  set edge north
-  foreach {name distance} $distances {
-    if {$distance < [dict get $distances $edge]} {
-      set edge $name
-    }
-  }
-  if {$edge ne "north" || [dict get $distances north] > 0.001} {
+  set edge [pin_edge $bterm north]
+  if {$edge ne "north" || $die_h - [um [[$bterm getBBox] yMax]] > 0.001} {
     lappend off_edge "[$bterm getName] on the $edge edge"
   }
   foreach pin [$bterm getBPins] {
@@ -201,42 +157,22 @@ foreach net [$block getNets] {
     }
   }
 }
-set handle [open $::env(CHECK_DEF)]
-set in_nets 0
-set net_name ""
-while {[gets $handle line] >= 0} {
-  if {[regexp {^NETS } $line]} {
-    set in_nets 1
-  } elseif {[regexp {^END NETS} $line]} {
-    set in_nets 0
-  } elseif {$in_nets} {
-    regexp {^\s*-\s+(\S+)} $line -> net_name
-    if {[regexp {\m(M7|M8|M9)\M} $line -> layer_name]} {
-      lappend high "$net_name on $layer_name"
-    }
-  }
-}
-close $handle
+lappend high {*}[def_net_layers $::env(CHECK_DEF) {M7 M8 M9}]
 set settings {}
-foreach script [glob -nocomplain flow/cse_tile/*.tcl] {
-  set handle [open $script]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> arguments]} {
-      foreach {option range} $arguments {
-        lassign [split $range -] low high_layer
-        lappend settings "[file tail $script] $option $range"
-        if {[[$tech findLayer $high_layer] getRoutingLevel] > $top_level} {
-          lappend high "[file tail $script] routes $option up to $high_layer"
-        }
-      }
-    }
+foreach setting [routing_settings flow/cse_tile] {
+  lassign $setting script option range
+  lassign [split $range -] low high_layer
+  lappend settings "$script $option $range"
+  if {[[$tech findLayer $high_layer] getRoutingLevel] > $top_level} {
+    lappend high "$script routes $option up to $high_layer"
   }
-  close $handle
 }
 judge routing_layers [expr {[llength $high] == 0 && [llength $settings] > 0}] \
   [expr {[llength $high] ? [first $high] : [llength $settings] ? "M1 to $signal_top_layer, [llength $settings] layer settings" : "no script sets the routing layers"}]
 
 # Trace a clock pin back to its port through buffers and clock gates
+# The trace is written again here rather than taken from scan_stitch.tcl, so that a fault in the
+# stitching's own trace cannot pass its check.
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -366,7 +302,4 @@ judge scan_chains [expr {$chains == $chain_count && [llength $chain_faults] == 0
   [expr {[llength $chain_faults] || $chains != $chain_count ? "$chains chains of $chain_count: [first $chain_faults]" : \
     "$chains chains, each on one clock ([join $chain_lines {; }])"}]
 
-puts "check: $passed passed, $failed failed"
-if {$failed} {
-  exit 1
-}
+finish_checks

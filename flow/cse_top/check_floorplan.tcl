@@ -1,35 +1,7 @@
 # Top floorplan check
 
-# Read the views and the layout named by the caller
-foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
-
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set die_w [expr {[$die dx] / double($dbu)}]
-set die_h [expr {[$die dy] / double($dbu)}]
-set passed 0
-set failed 0
-
-proc judge {name ok detail} {
-  global passed failed
-  if {$ok} {
-    puts "check: PASS $name: $detail"
-    incr passed
-  } else {
-    puts "check: FAIL $name: $detail"
-    incr failed
-  }
-}
-
-proc um {value} {
-  global dbu
-  expr {$value / double($dbu)}
-}
+# Read the layout named by the caller
+source flow/common/floorplan_check.tcl
 
 # Targets
 set util_low 61.0
@@ -264,20 +236,6 @@ if {$routed_nets} {
 }
 
 # Pin sides and layers
-proc side {bterm} {
-  global die_w die_h
-  set box [$bterm getBBox]
-  set distances [list \
-    west [um [$box xMin]] east [expr {$die_w - [um [$box xMax]]}] \
-    south [um [$box yMin]] north [expr {$die_h - [um [$box yMax]]}]]
-  set best west
-  foreach {edge distance} $distances {
-    if {$distance < [dict get $distances $best]} {
-      set best $edge
-    }
-  }
-  return $best
-}
 set sides {particle_* west start west done west core_clk west core_rst_n west drain_* east ahb_* south fabric_clk south fabric_rst_n south}
 set misplaced {}
 set top_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
@@ -286,8 +244,8 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   foreach {pattern want} $sides {
-    if {[string match $pattern $name] && [side $bterm] ne $want} {
-      lappend misplaced "$name on the [side $bterm] edge, not $want"
+    if {[string match $pattern $name] && [pin_edge $bterm] ne $want} {
+      lappend misplaced "$name on the [pin_edge $bterm] edge, not $want"
     }
   }
   foreach pin [$bterm getBPins] {
@@ -302,39 +260,18 @@ judge pin_sides [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] pins, such as [lindex $misplaced 0]" : "particles, frame control and core clock west, drain east, bus slave and fabric clock south"}]
 
 # Routing layers: signals and their pins up to M7, and M8 and M9 for supplies alone
-set handle [open $::env(CHECK_DEF)]
-set in_nets 0
-set net_name ""
-while {[gets $handle line] >= 0} {
-  if {[regexp {^NETS } $line]} {
-    set in_nets 1
-  } elseif {[regexp {^END NETS} $line]} {
-    set in_nets 0
-  } elseif {$in_nets} {
-    regexp {^\s*-\s+(\S+)} $line -> net_name
-    if {[regexp {\m(M8|M9)\M} $line -> layer_name]} {
-      lappend high "$net_name on $layer_name"
-    }
-  }
-}
-close $handle
+lappend high {*}[def_net_layers $::env(CHECK_DEF) {M8 M9}]
 set settings {}
-foreach script [glob -nocomplain flow/cse_top/*.tcl] {
-  set handle [open $script]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_routing_layers.*-signal\s+(\S+)-(\S+)} $line -> low top]} {
-      lappend settings "[file tail $script] $low-$top"
-      if {[[$tech findLayer $top] getRoutingLevel] > $top_level} {
-        lappend high "[file tail $script] routes signals up to $top"
-      }
-    }
+foreach setting [routing_settings flow/cse_top] {
+  lassign $setting script option range
+  if {$option ne "-signal"} continue
+  lassign [split $range -] low top
+  lappend settings "$script $low-$top"
+  if {[[$tech findLayer $top] getRoutingLevel] > $top_level} {
+    lappend high "$script routes signals up to $top"
   }
-  close $handle
 }
 judge routing_layers [expr {[llength $high] == 0 && [llength $settings] > 0}] \
   [expr {[llength $high] ? [join [lrange $high 0 5] "; "] : [llength $settings] ? "signals up to $signal_top_layer ([join $settings {, }])" : "no script sets the signal layers"}]
 
-puts "check: $passed passed, $failed failed"
-if {$failed} {
-  exit 1
-}
+finish_checks
