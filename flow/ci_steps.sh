@@ -42,17 +42,8 @@ step equiv make equiv-cse_tile equiv-cse_top
 step early-cse_tile signoff run signoff/cse_tile.toml --early "$build/cse_tile/place.def" --out "$build/ci/early-cse_tile"
 step early-cse_top signoff run signoff/cse_top.toml --early "$build/cse_top/place.def" --out "$build/ci/early-cse_top"
 
-# Floorplan and scan targets
-step floorplan-cse_tile make check-floorplan-cse_tile
-step floorplan-cse_top make check-floorplan-cse_top
-
-# Own checks on the last netlists and layouts
-step scan-shift make check-scan-shift
-step four-state make check-four-state
-step flat-timing make check-flat-timing
-step slvt-share make check-slvt
-step clock-tree make check-clock-tree
-step sram-pin-reach make check-sram-pin-reach
+# Own checks
+own_checks
 
 # The own checks on their bad inputs, each of which must fail
 step sram-pin-reach-cases make sram-pin-reach-cases

@@ -22,14 +22,7 @@ step signoff-cse_tile signed_off cse_tile
 step signoff-cse_top signed_off cse_top
 
 # Own checks
-step floorplan-cse_tile make check-floorplan-cse_tile
-step floorplan-cse_top make check-floorplan-cse_top
-step scan-shift make check-scan-shift
-step four-state make check-four-state
-step flat-timing make check-flat-timing
-step slvt-share make check-slvt
-step clock-tree make check-clock-tree
-step sram-pin-reach make check-sram-pin-reach
+own_checks
 step tile-liberty make check-tile-liberty
 
 steps_end

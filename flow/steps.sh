@@ -33,6 +33,18 @@ report() {
   fi
 }
 
+# Project checks on the last netlists and layouts
+own_checks() {
+  step floorplan-cse_tile make check-floorplan-cse_tile
+  step floorplan-cse_top make check-floorplan-cse_top
+  step scan-shift make check-scan-shift
+  step four-state make check-four-state
+  step flat-timing make check-flat-timing
+  step slvt-share make check-slvt
+  step clock-tree make check-clock-tree
+  step sram-pin-reach make check-sram-pin-reach
+}
+
 # Count the steps and fail when any failed
 steps_end() {
   report "$passed passed, $failed failed"
