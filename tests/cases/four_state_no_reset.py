@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Tile netlist whose idle register is never reset"""
 
-import os
 import re
 import sys
+
+from case_copy import connect_pin, write_copy
 
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -30,14 +31,8 @@ def main():
     if net not in drivers:
         sys.exit(f"four_state_no_reset: no register drives idle in {netlist}")
     match, pins = drivers[net]
-    body, count = re.subn(r"\.D\([^)]*\)", f".D({pins['QN'].strip()})", match.group(3))
-    if count != 1:
-        sys.exit(f"four_state_no_reset: {match.group(2)} has no D pin")
-    text = text[:match.start(3)] + body + text[match.end(3):]
-
-    os.makedirs(os.path.dirname(target), exist_ok=True)
-    with open(target, "w") as handle:
-        handle.write(text)
+    text = connect_pin(text, match, 3, "D", pins["QN"].strip(), "four_state_no_reset", match.group(2))
+    write_copy(text, target)
     print(f"four_state_no_reset: D of {match.group(2)} tied to its own QN in {target}")
 
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Tile netlist with one scan flop out of shift mode"""
 
-import os
 import re
 import sys
+
+from case_copy import connect_pin, write_copy
 
 
 def main():
@@ -27,14 +28,8 @@ def main():
     match = instance.search(text)
     if match is None:
         sys.exit(f"scan_enable_cut: no scan flop {first} in {netlist}")
-    pins, count = re.subn(r"\.SE\([^)]*\)", ".SE(1'b0)", match.group(2))
-    if count != 1:
-        sys.exit(f"scan_enable_cut: {first} has no SE pin")
-    text = text[:match.start(2)] + pins + text[match.end(2):]
-
-    os.makedirs(os.path.dirname(target), exist_ok=True)
-    with open(target, "w") as handle:
-        handle.write(text)
+    text = connect_pin(text, match, 2, "SE", "1'b0", "scan_enable_cut", first)
+    write_copy(text, target)
     print(f"scan_enable_cut: SE of {first} (chain {chain}) tied low in {target}")
 
 
