@@ -35,6 +35,7 @@ module four_state_tb_top;
   logic         finish;
 
   // Clocks at their functional periods, with edges clear of the reset edges
+  // The core clock is the tile bench's. The fabric clock and its reset exist at the top alone.
   initial begin
     #0.16;
     forever #0.34 core_clk = ~core_clk;
