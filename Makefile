@@ -79,7 +79,7 @@ TILE_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl 
 INPUTS_cts_cse_tile   := $(TILE_TIMING_SCRIPTS)
 INPUTS_route_cse_tile := $(TILE_TIMING_SCRIPTS)
 INPUTS_finish_cse_tile := flow/common/gds_merge.py flow/common/picture.tcl
-INPUTS_views_cse_tile := constraints/cse_tile.views.sdc
+INPUTS_views_cse_tile := flow/common/views_read.tcl constraints/cse_tile.views.sdc
 NEEDS_cse_tile      :=
 SETTINGS_cse_tile   :=
 SETTINGS_place_cse_tile := SCAN_CHAINS=core_clk:4 SCAN_PORT_BASE=0
@@ -107,6 +107,7 @@ INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS) $(SRAM_TREE_LI
 INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS)
 INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS)
 INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
+INPUTS_views_cse_top := flow/common/views_read.tcl
 # The tile's views stage writes the LEF, the slow and the fast Liberty together.
 NEEDS_cse_top       := $(TILE_VIEWS)/cse_tile.lef
 SETTINGS_cse_top    := TILE_LEF=$(TILE_VIEWS)/cse_tile.lef
