@@ -4,8 +4,7 @@
 set sdc_without_drivers 1
 source [file join [file dirname [info script]] cse_tile.func.sdc]
 
-# The top derates the tile's arcs by its own 5%, so the views carry nominal delays.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
+# Keep the sign-off derates of cse_tile.func.sdc while the models are written. The timer then
+# folds the derated clock insertion and input paths into the check arcs (setup, hold, pulse width
+# and period), which the top cannot derate, and still writes every delay arc at nominal delay,
+# which the top derates by its own 5%.
