@@ -77,6 +77,7 @@ step sram-pin-reach-cases make sram-pin-reach-cases
 step slice-moved-case make slice-moved-case
 step handoff-sdc-case make handoff-sdc-case
 step tile-liberty-case make tile-liberty-case
+step tile-liberty-nominal-case make tile-liberty-nominal-case
 
 echo "$passed passed, $failed failed"
 ((failed == 0))

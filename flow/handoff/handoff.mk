@@ -159,16 +159,22 @@ handoff: $(HANDOFF_DIR)/MANIFEST.rst
 
 # Tile model against flat timing
 # The tile's timing model, in a wrapper of the same ports, is timed against the tile's netlist
-# with its extracted parasitics, at the slow and the fast corner, under the same constraints.
+# with its extracted parasitics, at each corner, under the same constraints. A port group whose
+# model reads better than flat timing by more than LIBERTY_BETTER_PS fails, and so does an output
+# group whose model reads worse by more than LIBERTY_OUTPUT_WORSE_PS, since its delay arcs would
+# then carry a derate that the top applies again.
 LIBERTY_CHECK_DIR ?= $(BUILD)/checks_timing/tile_liberty
-LIBERTY_CORNERS := slow fast
+LIBERTY_CORNERS := slow typical fast
+LIBERTY_BETTER_PS := 0.6
+LIBERTY_OUTPUT_WORSE_PS := 2.0
 LIBERTY_SDC ?= constraints/cse_tile.func.sdc
 LIBERTY_TILE_NETLIST ?= $(TILE_VIEWS)/cse_tile.v
-LIBERTY_TILE_SPEF_slow ?= $(TILE_VIEWS)/cse_tile.slow.spef
-LIBERTY_TILE_SPEF_fast ?= $(TILE_VIEWS)/cse_tile.fast.spef
-LIBERTY_TILE_MODEL_slow ?= $(TILE_VIEWS)/cse_tile.slow.lib
-LIBERTY_TILE_MODEL_fast ?= $(TILE_VIEWS)/cse_tile.fast.lib
+LIBERTY_TILE_MODEL_DIR ?= $(TILE_VIEWS)
+$(foreach corner,$(LIBERTY_CORNERS), \
+  $(eval LIBERTY_TILE_SPEF_$(corner) ?= $(TILE_VIEWS)/cse_tile.$(corner).spef) \
+  $(eval LIBERTY_TILE_MODEL_$(corner) ?= $(LIBERTY_TILE_MODEL_DIR)/cse_tile.$(corner).lib))
 LIBERTY_LIBS_slow := $(LIB_SLOW)
+LIBERTY_LIBS_typical := $(LIB_TYPICAL)
 LIBERTY_LIBS_fast := $(LIB_FAST)
 LIBERTY_WRAPPER = $(LIBERTY_CHECK_DIR)/cse_tile_model.v
 
@@ -191,6 +197,7 @@ check-tile-liberty:
 	  --out $(LIBERTY_WRAPPER) || echo "check-tile-liberty: no wrapper for the model"
 	@$(foreach view,flat model,$(foreach corner,$(LIBERTY_CORNERS),$(call liberty_session,$(view),$(corner))))
 	@python3 flow/handoff/liberty_summary.py --dir $(LIBERTY_CHECK_DIR) --corners "$(LIBERTY_CORNERS)" \
+	  --better $(LIBERTY_BETTER_PS) --output-worse $(LIBERTY_OUTPUT_WORSE_PS) \
 	  --report $(LIBERTY_CHECK_DIR)/tile_liberty.rpt --input sdc=$(LIBERTY_SDC) \
 	  --input netlist=$(LIBERTY_TILE_NETLIST) $(foreach corner,$(LIBERTY_CORNERS), \
 	  --input spef_$(corner)=$(LIBERTY_TILE_SPEF_$(corner)) --input model_$(corner)=$(LIBERTY_TILE_MODEL_$(corner)))
@@ -218,6 +225,36 @@ tile-liberty-case:
 	@grep '^check-tile-liberty: model slow: no \(setup\|hold\) path for group bank_read_data' $(HANDOFF_CASES)/tile_liberty_case.log && \
 	  echo "tile-liberty-case: PASS, the check failed on the missing arcs" || \
 	  { tail -5 $(HANDOFF_CASES)/tile_liberty_case.log; echo "tile-liberty-case: FAIL, the check failed for another cause"; exit 1; }
+
+# Models written at nominal delay, as up to release 1.1, must fail the check at every corner.
+NOMINAL_CASE_DIR := $(HANDOFF_CASES)/nominal
+NOMINAL_CASE_SCRIPT := tests/cases/tile_liberty_nominal.tcl
+
+# $(1) corner
+nominal_case_model = echo "tile-liberty-nominal-case: writing the $(1) model at nominal delay"; \
+  CASE_CORNER=$(1) CASE_LIBS="$(LIBERTY_LIBS_$(1))" CASE_LAYOUT=$(BUILD)/cse_tile/finish.odb \
+  CASE_SDC=constraints/cse_tile.views.sdc CASE_SPEF=$(TILE_VIEWS)/cse_tile.$(1).spef \
+  CASE_OUT=$(NOMINAL_CASE_DIR)/cse_tile.$(1).lib \
+  $(call run_pnr,$(NOMINAL_CASE_SCRIPT),$(NOMINAL_CASE_DIR)/model.$(1).log) || \
+  { tail -5 $(NOMINAL_CASE_DIR)/model.$(1).log; echo "tile-liberty-nominal-case: FAIL, no $(1) model"; exit 1; };
+
+.PHONY: tile-liberty-nominal-case
+tile-liberty-nominal-case:
+	@$(call handoff_require,$(BUILD)/cse_tile/finish.odb $(foreach corner,$(LIBERTY_CORNERS),$(TILE_VIEWS)/cse_tile.$(corner).spef))
+	@mkdir -p $(NOMINAL_CASE_DIR)
+	@$(foreach corner,$(LIBERTY_CORNERS),$(call nominal_case_model,$(corner)))
+	@echo "tile-liberty-nominal-case: running check-tile-liberty on them"
+	@if $(MAKE) --no-print-directory check-tile-liberty LIBERTY_CHECK_DIR=$(NOMINAL_CASE_DIR)/tile_liberty \
+	    LIBERTY_TILE_MODEL_DIR=$(NOMINAL_CASE_DIR) > $(NOMINAL_CASE_DIR)/check.log 2>&1; then \
+	  echo "tile-liberty-nominal-case: FAIL, the check passed on nominal models"; exit 1; fi
+	@grep '^check-tile-liberty: .* better than flat' $(NOMINAL_CASE_DIR)/check.log
+	@for corner in $(LIBERTY_CORNERS); do \
+	  grep -q "^check-tile-liberty: $$corner: bank_read_data hold reads .* better than flat" $(NOMINAL_CASE_DIR)/check.log || \
+	  { tail -5 $(NOMINAL_CASE_DIR)/check.log; echo "tile-liberty-nominal-case: FAIL, no $$corner hold failure at bank_read_data"; exit 1; }; \
+	done
+	@if grep '^check-tile-liberty: ' $(NOMINAL_CASE_DIR)/check.log | grep -v -e 'better than flat' -e ' view, [a-z]* corner' -e ': FAIL$$'; then \
+	  echo "tile-liberty-nominal-case: FAIL, the check failed for another cause too"; exit 1; fi
+	@echo "tile-liberty-nominal-case: PASS, the check failed on the nominal models at every corner"
 
 # A slice register moved out of its column in the final tile must fail the slice report.
 .PHONY: slice-moved-case

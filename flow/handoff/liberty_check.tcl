@@ -50,6 +50,8 @@ log_end
 set sdc_warnings [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|does nothing)} [exec cat $out.sdc.log]]
 
 # Find the worst path of a group
+# Unlike the flat timing check, a group without a path gives none rather than an error, so that
+# the summary can name every group that lost its arcs.
 proc worst_path {direction ports delay} {
   if {$direction eq "input"} {
     set ends [find_timing_paths -from $ports -path_delay $delay -sort_by_slack -group_path_count 1]

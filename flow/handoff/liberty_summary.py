@@ -7,6 +7,7 @@ import sys
 
 GROUPS = ("bank_read", "bank_read_data", "bank_write", "particle_in", "particle_ready", "idle", "reset",
           "scan_in", "scan_out")
+OUTPUTS = ("bank_read", "bank_write", "particle_ready", "idle", "scan_out")
 CHECKS = ("setup", "hold")
 VIEWS = ("flat", "model")
 
@@ -34,7 +35,11 @@ def read_result(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
-    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--corners", default="slow typical fast")
+    parser.add_argument("--better", type=float, required=True,
+                        help="ps by which a group may read better through the model than flat")
+    parser.add_argument("--output-worse", type=float, required=True,
+                        help="ps by which an output group may read worse through the model than flat")
     parser.add_argument("--input", action="append", default=[], help="NAME=PATH of an input")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -44,6 +49,8 @@ def main():
     lines = []
 
     # List the inputs
+    # The flat timing summary lists its inputs in the same way. Each summary stays one file that
+    # make runs by its path, so the few lines are repeated rather than imported across folders.
     lines.append("Inputs")
     for item in options.input:
         name, _, path = item.partition("=")
@@ -107,7 +114,15 @@ def main():
                 row += f" {figures[0][0] if figures[0] else '-':>{width}}"
                 row += f" {figures[1][0] if figures[1] else '-':>8}"
                 if figures[0] and figures[1]:
-                    row += f" {figures[1][0] - figures[0][0]:>+7.1f}"
+                    difference = round(figures[1][0] - figures[0][0], 1)
+                    row += f" {difference:>+7.1f}"
+                    if difference > options.better:
+                        faults.append(f"{corner}: {group} {check} reads {difference:.1f} ps better than flat "
+                                      f"through the model (at most {options.better:.1f} ps)")
+                    if group in OUTPUTS and -difference > options.output_worse:
+                        faults.append(f"{corner}: {group} {check} reads {-difference:.1f} ps worse than flat "
+                                      f"through the model, so its delay arcs are derated twice "
+                                      f"(at most {options.output_worse:.1f} ps)")
                 else:
                     row += f" {'-':>7s}"
             lines.append(row)
