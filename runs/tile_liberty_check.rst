@@ -82,3 +82,6 @@ The typical model was not compared, and neither was the shift mode, since every 
 written in the functional mode. ``scan_en`` is a constant there, so its paths were not timed in
 either view. The ports were driven by the constraints' ``BUFx2_ASAP7_75t_R``, not by the top's
 own cells.
+
+The models are now written with the derates in place, and the check judges the differences at
+all three corners (``runs/tile_liberty_derated.rst``).
