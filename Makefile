@@ -107,6 +107,7 @@ INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS) $(SRAM_TREE_LI
 INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS)
 INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS)
 INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
+INPUTS_views_cse_top := flow/cse_top/abstract_keepout.tcl
 # The tile's views stage writes the LEF, the slow and the fast Liberty together.
 NEEDS_cse_top       := $(TILE_VIEWS)/cse_tile.lef
 SETTINGS_cse_top    := TILE_LEF=$(TILE_VIEWS)/cse_tile.lef
