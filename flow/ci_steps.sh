@@ -71,12 +71,14 @@ step flat-timing make check-flat-timing
 step slvt-share make check-slvt
 step clock-tree make check-clock-tree
 step sram-pin-reach make check-sram-pin-reach
+step top-abstract make check-top-abstract
 
 # The own checks on their bad inputs, each of which must fail
 step sram-pin-reach-cases make sram-pin-reach-cases
 step slice-moved-case make slice-moved-case
 step handoff-sdc-case make handoff-sdc-case
 step tile-liberty-case make tile-liberty-case
+step top-abstract-case make top-abstract-case
 
 echo "$passed passed, $failed failed"
 ((failed == 0))

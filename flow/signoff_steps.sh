@@ -48,6 +48,7 @@ step flat-timing make check-flat-timing
 step slvt-share make check-slvt
 step clock-tree make check-clock-tree
 step sram-pin-reach make check-sram-pin-reach
+step top-abstract make check-top-abstract
 step tile-liberty make check-tile-liberty
 
 echo "$passed passed, $failed failed" | tee -a "$log_dir/summary.txt"
