@@ -39,17 +39,22 @@ def rst_sections(path):
     return sections
 
 
-def table_rows(lines):
-    # Rows of the list-tables in LINES, each a list of its cells
-    rows = []
+def orientation_table(lines, path, title):
+    # Rows of the list-table under TITLE whose header starts with "orientation", each a list of its cells
+    tables = []
     for line in lines:
         row = re.match(r"^\s*\* - (.*)$", line)
         cell = re.match(r"^\s+- (.*)$", line)
-        if row:
-            rows.append([row.group(1).strip()])
-        elif cell and rows:
-            rows[-1].append(cell.group(1).strip())
-    return rows
+        if line.strip().startswith(".. list-table::"):
+            tables.append([])
+        elif row and tables:
+            tables[-1].append([row.group(1).strip()])
+        elif cell and tables and tables[-1]:
+            tables[-1][-1].append(cell.group(1).strip())
+    found = [table for table in tables if table and table[0][0] == "orientation"]
+    if len(found) != 1:
+        raise CheckError(f"{path}: {len(found)} orientation tables under {title}, expected 1")
+    return found[0][1:]
 
 
 def read_notes(path, units):
@@ -57,13 +62,11 @@ def read_notes(path, units):
     for title in ("Placement in the node", "Keep-out"):
         if title not in sections:
             raise CheckError(f"{path} has no section {title}")
-    allowed = [row[0] for row in table_rows(sections["Placement in the node"]) if row[0] != "orientation"]
+    allowed = [row[0] for row in orientation_table(sections["Placement in the node"], path, "Placement in the node")]
     if not allowed:
         raise CheckError(f"{path}: no orientation listed under Placement in the node")
     squares = {}
-    for row in table_rows(sections["Keep-out"]):
-        if row[0] == "orientation":
-            continue
+    for row in orientation_table(sections["Keep-out"], path, "Keep-out"):
         if row[0] not in TO_PLACED:
             raise CheckError(f"{path}: keep-out row for orientation {row[0]}, which this check cannot place")
         try:
