@@ -51,5 +51,6 @@ step slice-moved-case make slice-moved-case
 step handoff-sdc-case make handoff-sdc-case
 step tile-liberty-case make tile-liberty-case
 step tile-liberty-nominal-case make tile-liberty-nominal-case
+step top-abstract-case make top-abstract-case
 
 steps_end

@@ -43,6 +43,7 @@ own_checks() {
   step slvt-share make check-slvt
   step clock-tree make check-clock-tree
   step sram-pin-reach make check-sram-pin-reach
+  step top-abstract make check-top-abstract
 }
 
 # Count the steps and fail when any failed
