@@ -65,16 +65,11 @@ set_output_delay {*}$core_outside -max [expr {340 + $port_margin}] [get_ports pa
 set_output_delay {*}$core_outside -min 0 [get_ports particle_ready]
 
 # Drain stream
-# The layout flow also asks 40 ps more hold at the drain's outputs. Flat timing counts their hold from the register
-# nearest the mean of all registers, which lies in a tile, shares only the trunk with the drain's output registers
-# and comes about 17 ps after the top's registers at the fast corner, so it read drain_data[39] at -0.7 ps where the
-# flow read +32.3 ps (top-24).
-set drain_hold_margin [expr {[info exists ::flow_scan_free] ? 40 : 0}]
 set drain_outputs [get_ports {drain_valid drain_data[*] drain_last}]
 set_input_delay {*}$core_outside -max [expr {300 + $port_margin}] [get_ports drain_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports drain_ready]
 set_output_delay {*}$core_outside -max [expr {300 + $port_margin}] $drain_outputs
-set_output_delay {*}$core_outside -min [expr {-$drain_hold_margin}] $drain_outputs
+set_output_delay {*}$core_outside -min 0 $drain_outputs
 
 # Frame control
 set_input_delay {*}$core_outside -max [expr {270 + $port_margin}] [get_ports start]

@@ -236,7 +236,7 @@ if {$routed_nets} {
 }
 
 # Pin sides and layers
-set sides {particle_* west start west done west core_clk west core_rst_n west drain_* east ahb_* south fabric_clk south fabric_rst_n south}
+set sides {particle_* west start west done west core_clk south core_rst_n west drain_* east ahb_* south fabric_clk south fabric_rst_n south}
 set misplaced {}
 set top_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
 set high {}
@@ -257,7 +257,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge pin_sides [expr {[llength $misplaced] == 0}] \
-  [expr {[llength $misplaced] ? "[llength $misplaced] pins, such as [lindex $misplaced 0]" : "particles, frame control and core clock west, drain east, bus slave and fabric clock south"}]
+  [expr {[llength $misplaced] ? "[llength $misplaced] pins, such as [lindex $misplaced 0]" : "particles and frame control west, drain east, bus slave, both clocks south"}]
 
 # Routing layers: signals and their pins up to M7, and M8 and M9 for supplies alone
 lappend high {*}[def_net_layers $::env(CHECK_DEF) {M8 M9}]

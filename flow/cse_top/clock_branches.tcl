@@ -34,9 +34,9 @@ proc branch_registers {output} {
 
 # List the branches to balance
 # Each column's tap and the drain's clock gate head a branch of top registers, measured at their median over a sample
-# of about a hundred. Each column's tile driver heads a branch of two tiles, measured at the mean of their clock
-# pins plus the middle of their model's insertion delay, which stands for the tiles' registers. A tile branch also
-# lists the clock pins of its slots' bank SRAMs.
+# of about a hundred. Each tile driver heads a branch of tiles, measured at the mean of their clock pins plus the
+# middle of their model's insertion delay, which stands for the tiles' registers. A tile branch also lists the clock
+# pins of its two slots' bank SRAMs.
 proc clock_branches {block} {
   set branches [dict create]
   foreach inst [$block getInsts] {
@@ -124,14 +124,14 @@ proc branch_arrival {branch scene {which mean}} {
 # The buffer is placed beside the cell that heads the branch. It returns
 # the nets whose wiring changed. The trunk's cells and nets are held, and a held cell can't be rewired, so the hold
 # is lifted for the edit.
-proc delay_branch {block branch name} {
+proc delay_branch {block branch name {master BUFx4f_ASAP7_75t_SL}} {
   set dbu [$block getDefUnits]
   lassign [split [dict get $branch input] /] inst_name pin_name
   set inst [$block findInst $inst_name]
   set input [$inst findITerm $pin_name]
   lassign [$inst getLocation] x y
   set location [list [expr {$x - round(0.5 * $dbu)}] $y]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
@@ -153,46 +153,97 @@ proc delay_branch {block branch name} {
   list $feed $net
 }
 
-# Delay every branch that comes earlier than the latest by the tolerance or more
-# A buffer takes about 17 ps at the slow corner, so a branch gets one for each 17 ps that it is early, rounded, and at
-# least one. A tolerance below half a step makes the branches overtake each other in turn: with 8 ps every
-# round added buffers, and six rounds raised every branch by about 20 ps (top-22). Only the branches of the kinds
-# named are balanced, all to the latest of them. The round returns the nets whose wiring changed, which is empty
-# once the branches are balanced.
+# Choose the delay cells that bring a branch closest to the target at both corners
+# The tiles' own trees and the trunk's long wires slow down less from the fast corner to the slow one than a chain of
+# cells does, so the choice mixes cells of different ratios between the corners. In chains of ten, a cell takes
+# these delays in ps at the slow and the fast corner (BUFx12f SLVT 0.61 of the slow delay at the fast corner, BUFx4f
+# SLVT 0.57, BUFx4f LVT 0.53). The choice keeps the larger of the two misses least, and then the fewest cells.
+set ::delay_kinds {
+  BUFx12f_ASAP7_75t_SL 14.8 9.1
+  BUFx4f_ASAP7_75t_SL  15.6 8.9
+  BUFx4f_ASAP7_75t_L   19.0 10.0
+}
+proc delay_cells {early_slow early_fast} {
+  set best {0 {}}
+  set best_miss [expr {max(abs($early_slow), abs($early_fast))}]
+  lassign $::delay_kinds first first_slow first_fast second second_slow second_fast third third_slow third_fast
+  for {set count_first 0} {$count_first <= 16} {incr count_first} {
+    for {set count_second 0} {$count_first + $count_second <= 16} {incr count_second} {
+      for {set count_third 0} {$count_first + $count_second + $count_third <= 16} {incr count_third} {
+        set miss [expr {max(abs($early_slow - $count_first * $first_slow - $count_second * $second_slow - $count_third * $third_slow),
+          abs($early_fast - $count_first * $first_fast - $count_second * $second_fast - $count_third * $third_fast))}]
+        set cells [expr {$count_first + $count_second + $count_third}]
+        if {$miss < $best_miss - 0.5 || (abs($miss - $best_miss) <= 0.5 && $cells < [llength [lindex $best 1]])} {
+          set best_miss $miss
+          set best [list $miss [concat [lrepeat $count_first $first] [lrepeat $count_second $second] [lrepeat $count_third $third]]]
+        }
+      }
+    }
+  }
+  lindex $best 1
+}
+
+# Delay every branch that comes earlier than the tiles
+# The tiles can only wait, so the latest tile branch at each corner is the target of every branch. A branch gets
+# delay cells only where they bring it closer to that target by the tolerance or more. The round returns the nets whose
+# wiring changed, which is empty once the branches are balanced. With the latest of all branches as the target, a tap
+# that came out 18 ps late on the routed wires lifted every branch by about as much.
 proc balance_round {block branches kinds prefix round tolerance} {
   set branches [dict filter $branches script {name branch} { expr {[dict get $branch kind] in $kinds} }]
-  set arrivals [dict map {name branch} $branches { branch_arrival $branch slow }]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  puts "clock branches, round $round, slow: [dict map {name value} $arrivals { format %.1f $value }]"
-  puts "clock branches, round $round, fast: [dict map {name branch} $branches { format %.1f [branch_arrival $branch fast] }]"
+  set slow [dict map {name branch} $branches { branch_arrival $branch slow }]
+  set fast [dict map {name branch} $branches { branch_arrival $branch fast }]
+  set tiles [dict keys [dict filter $branches script {name branch} { expr {[dict get $branch kind] eq "tile"} }]]
+  if {![llength $tiles]} {
+    set tiles [dict keys $branches]
+  }
+  set target_slow [tcl::mathfunc::max {*}[lmap name $tiles { dict get $slow $name }]]
+  set target_fast [tcl::mathfunc::max {*}[lmap name $tiles { dict get $fast $name }]]
+  puts "clock branches, round $round, slow: [dict map {name value} $slow { format %.1f $value }]"
+  puts "clock branches, round $round, fast: [dict map {name value} $fast { format %.1f $value }]"
   set touched {}
-  dict for {name arrival} $arrivals {
-    set early [expr {$latest - $arrival}]
-    if {$early < $tolerance} continue
-    for {set count 0} {$count < max(1, int($early / 17.0 + 0.5))} {incr count} {
-      set buffer_name ${prefix}_${count}_[regsub -all {[^A-Za-z0-9]} $name _]
-      lappend touched {*}[delay_branch $block [dict get $branches $name] $buffer_name]
+  dict for {name arrival} $slow {
+    set early_slow [expr {$target_slow - $arrival}]
+    set early_fast [expr {$target_fast - [dict get $fast $name]}]
+    set cells [delay_cells $early_slow $early_fast]
+    if {![llength $cells]} continue
+    set after_slow $early_slow
+    set after_fast $early_fast
+    foreach master $cells {
+      set kind [lsearch -exact $::delay_kinds $master]
+      set after_slow [expr {$after_slow - [lindex $::delay_kinds $kind+1]}]
+      set after_fast [expr {$after_fast - [lindex $::delay_kinds $kind+2]}]
     }
+    if {max(abs($early_slow), abs($early_fast)) - max(abs($after_slow), abs($after_fast)) < $tolerance} continue
+    set count 0
+    foreach master $cells {
+      set buffer_name ${prefix}_${count}_[regsub -all {[^A-Za-z0-9]} $name _]
+      lappend touched {*}[delay_branch $block [dict get $branches $name] $buffer_name $master]
+      incr count
+    }
+    puts [format "clock branches, round %d: %s early by %.1f ps (slow) and %.1f ps (fast), %d delay cells" \
+      $round $name $early_slow $early_fast $count]
   }
   return $touched
 }
 
 # Delay the tiles that do not lead their bank SRAMs by the margin
 # The bank SRAMs hang on the taps, so balancing the taps against the tiles moves them too, and the east column's tiles
-# led their SRAMs by 0.0 ps at the slow corner (top-26). Each such tile branch gets one buffer for each 17 ps that it
-# is short, rounded up, at both corners. The round returns the nets whose wiring changed.
+# led their SRAMs by 0.0 ps at the slow corner (top-26). Each such tile branch gets one SLVT buffer for each 8.7 ps
+# that it is short at the fast corner or 15.4 ps at the slow one, rounded up. The round returns the nets whose wiring
+# changed.
 proc lead_round {block branches prefix margin} {
   set touched {}
   dict for {name branch} $branches {
     if {[dict get $branch kind] ne "tile"} continue
-    set short 0.0
+    set cells 0
     foreach scene {slow fast} {
       set latest [tcl::mathfunc::max {*}[lmap pin [dict get $branch srams] { pin_latency [get_pins $pin] core_clk $scene }]]
       set lead [expr {[branch_arrival $branch $scene earliest] - $latest}]
       puts [format "clock branches, %s: %s leads its bank SRAMs by %.1f ps" $scene $name $lead]
-      set short [expr {max($short, $margin - $lead)}]
+      set step [expr {$scene eq "slow" ? 15.4 : 8.7}]
+      set cells [expr {max($cells, int(ceil(($margin - $lead) / $step)))}]
     }
-    for {set count 0} {$count < int(ceil($short / 17.0))} {incr count} {
+    for {set count 0} {$count < $cells} {incr count} {
       lappend touched {*}[delay_branch $block $branch ${prefix}_${count}_[regsub -all {[^A-Za-z0-9]} $name _]]
     }
   }

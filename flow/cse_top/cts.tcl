@@ -34,66 +34,72 @@ set channel_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
 set slot_pitch [expr {([lindex [[$block findInst u_tile1] getLocation] 0] - [lindex [[$block findInst u_tile0] getLocation] 0]) / double($dbu)}]
 puts [format "cts: middle channel at y = %.2f um, slot pitch %.3f um" $channel_y $slot_pitch]
 
-# Build the core clock trunk along the middle channel
-# The port is at the west end of the channel. A root buffer inside the first M9 pitch drives a repeater and the
-# trunk's centre at the middle of the die, which splits west and east and again into one tap for each slot column,
-# so every tap sits at the same wire length from the root. The taps drive the SRAM rows and the top's registers of
-# their column, and the tree builder builds only below them. A tile's own tree takes about 215 ps behind its clock
-# pin, so the tiles get a driver of their own for each column beside the tap, in the channel below their clock pins:
-# hung on a tap's tree, the tiles' registers came 20 to 50 ps after the top's (top-22). The drain's clock gate serves
-# registers along the whole channel, so it hangs on the centre; each feeder's gate hangs on its column's tap.
+# Build the core clock trunk from the middle of the south edge
+# The core_clk port sits at the middle of the south edge. A root buffer beside it drives the trunk's centre in the
+# middle channel, from which a driver for each half runs west and east, and that drives one tile driver and one tap
+# for each of its two columns. A tile's own tree takes about 230 ps behind its clock pin at the slow corner, so the
+# tile drivers drive the tiles' clock pins straight, while the taps drive the top's registers and SRAMs through delay
+# cells, set by the balancing below at both corners, and the tree builder builds only below the taps. The tiles and
+# the registers of a half share the root, the centre and the half's driver, about 170 ps at the slow corner, which
+# the timing of every path between a tile and the top counts as common. The tiles' clock pins lie at their west
+# ends, so each half's driver sits midway between its two tile drivers, and the centre midway between the halves.
+# The drain's clock gate serves registers along the whole channel, so it hangs on the centre; each feeder's gate
+# hangs on its column's tap.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
   lappend column_x [expr {$column * $slot_pitch + $tile_w / 2.0}]
 }
-set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
-set root_x 20.0
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+set root_y [expr {($port_y / double($dbu)) + 3.0}]
 set trunk {
-  clock_root      port                    root_x
-  clock_repeater  clock_root              repeater_x
-  clock_centre    clock_repeater          centre_x
-  clock_west      clock_centre            west_x
-  clock_east      clock_centre            east_x
-  clock_tap_0     clock_west              tap_0_x
-  clock_tap_1     clock_west              tap_1_x
-  clock_tap_2     clock_east              tap_2_x
-  clock_tap_3     clock_east              tap_3_x
-  clock_tiles_0   clock_west              tiles_0_x
-  clock_tiles_1   clock_west              tiles_1_x
-  clock_tiles_2   clock_east              tiles_2_x
-  clock_tiles_3   clock_east              tiles_3_x
+  clock_root          port                root
+  clock_centre        clock_root          centre
+  clock_west          clock_centre        west
+  clock_east          clock_centre        east
+  clock_tiles_0       clock_west          tiles_0
+  clock_tiles_1       clock_west          tiles_1
+  clock_tiles_2       clock_east          tiles_2
+  clock_tiles_3       clock_east          tiles_3
+  clock_tap_0         clock_west          tap_0
+  clock_tap_1         clock_west          tap_1
+  clock_tap_2         clock_east          tap_2
+  clock_tap_3         clock_east          tap_3
 }
-set place [dict create root_x $root_x repeater_x [expr {($root_x + $centre_x) / 2.0}] centre_x $centre_x \
-  west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}] \
-  east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}] \
-  tap_0_x [lindex $column_x 0] tap_1_x [lindex $column_x 1] tap_2_x [lindex $column_x 2] tap_3_x [lindex $column_x 3]]
+set place [dict create root [list [expr {$port_x / double($dbu)}] $root_y]]
+for {set column 0} {$column < 4} {incr column} {
+  dict set place tap_$column [list [lindex $column_x $column] $channel_y]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "cse_tile"} continue
   lassign [[$inst findITerm core_clk] getAvgXY] found x
-  dict set place tiles_[expr {int(floor($x / double($dbu) / $slot_pitch))}]_x [expr {$x / double($dbu)}]
+  dict set place tiles_[expr {int(floor($x / double($dbu) / $slot_pitch))}] [list [expr {$x / double($dbu)}] $channel_y]
+}
+foreach {middle first second} {west tiles_0 tiles_1 east tiles_2 tiles_3 centre west east} {
+  dict set place $middle [list [expr {([lindex [dict get $place $first] 0] + [lindex [dict get $place $second] 0]) / 2.0}] $channel_y]
 }
 
 # Find the VDD straps on M7, so that each trunk cell sits under one and draws its current straight from the grid
+# Straps on M7 are cut at the tiles, so each cell takes a piece that crosses its own row.
 set vdd_m7 {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
     if {[$box isVia]} continue
-    # Straps on M7 are cut at the tiles, so take the pieces that cross the channel
-    if {[[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX] * 10 &&
-        [$box yMin] < $channel_y * $dbu && [$box yMax] > $channel_y * $dbu} {
-      lappend vdd_m7 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX] * 10} {
+      lappend vdd_m7 [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box yMax] / double($dbu)}]]
     }
   }
 }
-set vdd_m7 [lsort -real -unique $vdd_m7]
-if {![llength $vdd_m7]} {
-  error "cts: found no VDD strap on M7"
-}
-proc under_strap {x straps width} {
-  set nearest [lindex $straps 0]
+proc under_strap {x y straps width} {
+  set nearest {}
   foreach strap $straps {
-    if {abs($strap - $x) < abs($nearest - $x)} { set nearest $strap }
+    lassign $strap strap_x low high
+    if {$y < $low || $y > $high} continue
+    if {$nearest eq {} || abs($strap_x - $x) < abs($nearest - $x)} { set nearest $strap_x }
+  }
+  if {$nearest eq {}} {
+    error "cts: no VDD strap on M7 crosses y = $y"
   }
   expr {$nearest - $width / 2.0}
 }
@@ -103,9 +109,10 @@ set sinks [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $it
 set row_h 0.27
 set trunk_nets [dict create port $port_net]
 set trunk_width [expr {[$trunk_master getWidth] / double($dbu)}]
-foreach {name driver x_key} $trunk {
-  set x [under_strap [dict get $place $x_key] $vdd_m7 $trunk_width]
-  set y [expr {floor($channel_y / $row_h) * $row_h}]
+foreach {name driver key} $trunk {
+  lassign [dict get $place $key] x y
+  set x [under_strap $x $y $vdd_m7 $trunk_width]
+  set y [expr {floor($y / $row_h) * $row_h}]
   set inst [odb::dbInst_create $block $trunk_master $name]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -145,11 +152,11 @@ if {[llength [$port_net getITerms]] != 1} {
 
 # Legalise the trunk and hold it
 detailed_placement
-foreach {name driver x_key} $trunk {
+foreach {name driver key} $trunk {
   [$block findInst $name] setPlacementStatus FIRM
   set_dont_touch [get_cells $name]
 }
-foreach name {clock_root clock_repeater clock_centre clock_west clock_east clock_tiles_0 clock_tiles_1 clock_tiles_2 clock_tiles_3} {
+foreach name {clock_root clock_centre clock_west clock_east clock_tiles_0 clock_tiles_1 clock_tiles_2 clock_tiles_3} {
   set_dont_touch [get_nets ${name}_net]
 }
 
@@ -157,7 +164,8 @@ foreach name {clock_root clock_repeater clock_centre clock_west clock_east clock
 # The SRAM's view for this stage gives its clock pins 35 ps of insertion delay, so the SRAMs are clocked that much
 # ahead of the registers that they face, and their 50 ps hold time costs fewer delay cells at the fast corner.
 # The builder balances a tree against the time behind its sinks only where that time is already built, so the
-# gates' trees come first. A feeder's gate then sits on its tap's tree with its own branch's delay.
+# gates' trees come first. A feeder's gate then sits on its tap's tree with its own branch's delay. The trees take
+# SLVT buffers, as the tile's own tree does, so that the top's registers and the tiles' track between the corners.
 set gate_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -165,21 +173,20 @@ foreach inst [$block getInsts] {
   }
 }
 lappend gate_nets [[[$block findBTerm fabric_clk] getNet] getName]
-set tree_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
+set tree_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx$size _ASAP7_75t_SL }]
 clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -clk_nets $gate_nets
 set tap_nets [lmap tap {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3} { string cat $tap _net }]
 clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -clk_nets $tap_nets
 
 # Even out the branches
-# The builder balances each tree alone, so the registers of the four columns and of the drain's gate came out up to
-# 160 ps apart at the tree stage of top-28, and the tool's tree repair changed nothing. Buffers ahead of the early
-# taps and of the drain's gate bring each branch's registers to the latest one's. The tiles join them on the routed
-# wires, where their drivers' long nets can be read.
+# The builder balances each tree alone, and the tiles' registers wait about 230 ps behind their clock pins. Delay
+# cells ahead of the early taps, of the drain's gate and of the early tile drivers bring every branch to the latest
+# one at both corners.
 source flow/cse_top/clock_branches.tcl
 estimate_parasitics -placement
 set branches [clock_branches $block]
 for {set round 0} {$round < 6} {incr round} {
-  if {![llength [balance_round $block $branches registers clock_delay_$round $round 10.0]]} break
+  if {![llength [balance_round $block $branches {registers tile} clock_delay_$round $round 8.0]]} break
   detailed_placement
   estimate_parasitics -placement
 }

@@ -18,10 +18,11 @@ foreach inst [$block getInsts] {
 }
 
 # Delay each tile scan input
-# Flat timing with the tiles' netlists reads hold from a scan input port into a tile's first scan flop about 10 ps
-# worse than the tile's view does: -1.9 ps at u_tile0/scan_in[1] against +8.5 ps through the view. A delay cell in
-# front of each of the 32 tile scan inputs gives them that margin. The scan inputs have a quarter of the period at
-# the port and far more inside the tile, so setup does not notice.
+# Before the tile's models carried the sign-off's derates, flat timing with the tiles' netlists read hold from a scan
+# input port into a tile's first scan flop about 10 ps worse than the tile's view did (-1.9 ps at u_tile0/scan_in[1]
+# against +8.5 ps). The models now read it as flat timing does, and the delay cells stay as margin for the chip's own
+# hold uncertainty on these 32 long nets. The scan inputs have a quarter of the period at the port and far more
+# inside the tile, so setup does not notice.
 global_route -start_incremental
 set touched {}
 foreach pin [get_pins u_tile*/scan_in*] {

@@ -173,11 +173,11 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
 
 # Pins
-# Particles, frame control, the core clock and reset and the top's core chains enter at the west end of the middle
-# channel, where the input register, the frame control and the clock trunk start.
+# Particles, frame control, the core reset and the top's core chains enter at the west end of the middle channel,
+# where the input register and the frame control start.
 set mid_lo [expr {$y_south_sram + $sram_h + 0.5}]
 set mid_hi [expr {$y_north_sram - 0.5}]
-set west_ports [get_ports {particle_* start done core_clk core_rst_n}]
+set west_ports [get_ports {particle_* start done core_rst_n}]
 foreach chain {32 33 34} {
   lappend west_ports [get_ports "scan_in[$chain]"] [get_ports "scan_out[$chain]"]
 }
@@ -218,6 +218,11 @@ foreach tile [dict keys $tiles] {
 # that no tile is more than about 380 um away; every scan flop, clock gate and tile reads it.
 set scan_enable_x [expr {1.5 * $slot_pitch + $pin_group / 2}]
 set_io_pin_constraint -pin_names [get_ports scan_en] -region bottom:[expr {$scan_enable_x - 1.0}]-[expr {$scan_enable_x + 1.0}]
+
+# Core clock at the middle of the south edge, in the gap between the middle two tiles, so that the clock trunk's root
+# lies below the die's centre and each half of the trunk runs about half the die's width
+set clock_x [expr {$die_w / 2.0}]
+set_io_pin_constraint -pin_names [get_ports core_clk] -region bottom:[expr {$clock_x - 1.0}]-[expr {$clock_x + 1.0}]
 
 # Keep the north and south pins off the grid's M7 straps (offset 2.7 um, pitch 10.8 um in pdn.tcl): where a strap
 # crosses the outermost rail, its stack of vias down to M2 has an M5 pad at the die's edge, which a pin on M5 there

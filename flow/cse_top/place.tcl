@@ -106,8 +106,13 @@ repair_design
 repair_timing -setup
 
 # Legalize
+# Setup is repaired once more after legalization. With the tile's derated models, the moves of improve_placement left
+# the reset's buffer tree into the drain 22 ps short against ideal clocks.
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose -report_file_name $reports/place.check.rpt
 
 # Report timing at the slow corner, tiles and SRAMs by their Liberty

@@ -24,14 +24,11 @@ foreach scene {slow fast} {
   puts [format "global route, %s: setup wns %.1f ps, hold wns %.1f ps" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-# Setup is repaired once more behind hold, whose buffers on shared input nets can take setup slack. Hold at a tile's
-# pins reads up to 10 ps worse when the top is timed flat with the tiles' netlists than through their timing views
-# (-2.0 ps flat against +8.3 ps through the views on the first routed top), so the repair asks 12 ps more there.
-set_clock_uncertainty -hold [expr {8 + 12}] [get_pins u_tile*/core_clk]
+# Hold is left to the repair on the extracted routes. The global routes read the drain's long tree about 40 ps later
+# than the tree stage and the extracted routes do, which the routed balancing confirms, so hold repair here buffered
+# paths into the drain that met once routed.
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 10
 repair_timing -setup
 detailed_placement
 global_connect
@@ -41,9 +38,6 @@ foreach scene {slow fast} {
   puts [format "global route after repair, %s: setup wns %.1f ps, hold wns %.1f ps" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-
-# Give the tile pins the sign-off uncertainty again
-set_clock_uncertainty -hold 8 [get_pins u_tile*/core_clk]
 
 # Check antennas
 # The platform's technology LEF states no antenna rules, so the check is expected to be clean.
@@ -90,7 +84,7 @@ proc route_clock_edits {block touched prefix} {
 for {set round 0} {$round < 2} {incr round} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   global_route -start_incremental
-  set touched [balance_round $block $branches {registers tile} clock_routed_delay_$round $round 12.0]
+  set touched [balance_round $block $branches {registers tile} clock_routed_delay_$round $round 6.0]
   if {![llength $touched]} {
     global_route -end_incremental
     break
@@ -105,6 +99,12 @@ if {[llength $touched]} {
 } else {
   global_route -end_incremental
 }
+
+# Ask 20 ps more hold at the drain's outputs
+# Flat timing counts their hold from the register nearest the mean of all registers, most of them in the tiles, while
+# this stage sees only the top's registers, and on the routed wires the drain's branch came 15 to 19 ps ahead of the
+# tiles at the fast corner with the slow corner balanced: flat timing read drain_valid at -5.0 ps without this margin.
+set_output_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {drain_valid drain_data[*] drain_last}]
 
 # Repair on the extracted routes
 # Extraction reads the port paths from drain_ready about 8 ps worse than the global routes, and their hold buffers
