@@ -557,45 +557,55 @@ Clock and hold targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's tree has an insertion delay of about 230 ps at the slow corner and 147 ps at the fast
-corner, with about 11 ps of skew.
+corner, with about 11 ps of skew, counted from its port's driver (about 210 and 140 ps from the
+clock pin).
 
-The top's core clock runs on a trunk along the middle channel. A root 18 um from the port drives
-a repeater and a centre at the middle of the die, which drives a west and an east driver and the
-drain's clock gate. Each of those drives the taps of its two slot columns and a driver for each
-column's two tiles. Every trunk cell is an SLVT BUFx24, placed by script in the channel under a
-VDD strap on M7 that crosses it, and each tap sits at the same length of trunk from the root. The
-tree builder builds LVT trees only below the clock gates and the taps, which serve the SRAMs and
-the top's registers of their column. The tiles have drivers of their own because a tile's tree
-takes about 215 ps behind its clock pin, and on a tap's tree the builder landed the tiles'
-registers 20 to 50 ps after the top's.
+The core clock enters at the middle of the south edge, in the gap between the two middle tiles. A
+root beside the port drives the trunk's centre in the middle channel, which drives a driver for
+each half and the drain's clock gate. Each half's driver drives, for each of its two slot
+columns, a driver for the column's two tiles and a tap for the column's SRAMs and top registers.
+The tiles' clock pins lie at their west ends, so each half's driver sits midway between its two
+tile drivers and the centre midway between the halves. Every trunk cell is an SLVT BUFx24, placed
+by script in the channel under a VDD strap on M7 that crosses it. The tree builder builds SLVT
+trees, like the tile's own, only below the clock gates and the taps.
 
-The branches are balanced by delay cells ahead of the taps, the drain's gate and the tile
-drivers: at the tree stage on estimated wires, and again in the route stage on the extracted
-routes, where the branches had moved apart by up to 40 ps. A tile counts as its clock pin plus
-the middle of its model's insertion delay, so the tiles' registers meet the top's, about 520 ps
-from the clock port at the slow corner. A delay cell takes about 17 ps, so a branch is balanced
-to within 12 ps of the latest.
+A tile's tree takes about 210 ps behind its clock pin at the slow corner, so the tile drivers
+drive the tiles' pins directly, while the taps and the drain's gate wait behind delay cells.
+Tiles and top registers share the root, the centre and the half's driver, about 170 ps at the
+slow corner, which timing counts as common on every path between a tile and the top. A tile
+counts as its clock pin plus the middle of its model's insertion delay. The branches are balanced
+against the latest tile branch at both corners, at the tree stage on estimated wires and again in
+the route stage on the extracted routes. Cells slow down more than the tiles' trees and the
+trunk's long wires from the fast corner to the slow one (a BUFx12f SLVT takes 0.61 of its slow
+delay at the fast corner, a BUFx4f SLVT 0.57, a BUFx4f LVT 0.53), so each branch gets the mix of
+these three that brings it nearest the target at both corners.
 
 The tree clocks every SRAM about 35 ps ahead of the top's registers, because the SRAM's 50 ps
 hold would otherwise need a delay cell on each of about 3,800 SRAM inputs at the fast corner. The
 tree builder is given that advance as an insertion delay of the SRAM's clock pins, in a copy of
 the SRAM's timing view that only the tree stage reads. An advance of 30 ps left one slot's SRAMs
 6.7 ps after the earliest register of its tile at the fast corner, and 35 ps is the most that
-keeps the tile's read-data hold budget (data no sooner than 160 ps after the clock). Balancing
-the taps against the tiles moves the SRAMs too, so a last round in the route stage delays each
-tile driver whose tiles lead their bank SRAMs by less than 10 ps.
+keeps the tile's read-data hold budget (data no sooner than 160 ps after the clock). A last round
+in the route stage delays each tile driver whose tiles lead their bank SRAMs by less than 10 ps.
 
 The port budgets count from the register nearest the mean clock arrival. The platform's Liberty
 of the SRAM does not mark it as a macro, so the layout tool counted its clock pins among the
 registers and took one, 36 ps ahead of the registers, where the sign-off took a register. The
-layout's stages therefore read the SRAM through a copy of its view that marks it as a macro.
+layout's stages therefore read the SRAM through a copy of its view that marks it as a macro. The
+flow times the core clock's ports 25 ps tighter than the sign-off, because it picks that register
+once for both corners on estimated wires.
 
-The tile's views read hold at its input pins up to 10 ps better than the tile's netlist and
-parasitics do, so the top's routing repairs hold at the tile pins with 12 ps of extra margin,
-and its ECO puts a delay cell in front of each of the 32 tile scan inputs. Flat timing counts the
-hold of the drain's outputs from a tile's register, which shares only the trunk with the drain's
-output registers and comes about 17 ps after the top's registers at the fast corner, so the flow
-asks 40 ps more hold at those outputs than the sign-off does.
+The tile's timing models carry the sign-off's derates in their setup and hold arcs, so the top
+reads a tile's inputs as flat timing does. Flat timing counts the hold of the drain's outputs
+from the register nearest the mean of all registers, most of them in the tiles, while the layout
+sees only the top's registers, and on the routed wires the drain's branch came 15 to 19 ps ahead
+of the tiles at the fast corner with the slow corner balanced. The route stage therefore repairs
+hold at the drain's outputs with 20 ps more than the sign-off asks.
+
+The targets against release 1.0's tree were a routed insertion at the slow corner of at most 423
+ps, at most 20 ps of skew over the top's and the tiles' registers at both corners, a sign-off
+setup margin of at least +40.7 ps and at most 41,219 placed top cells. The trunk meets only the
+last; ``runs/top_clock_south.rst`` records the three structures tried and their figures.
 
 Register file abstract
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -430,6 +430,8 @@ The records below explain the runs that decided something.
 * ``tile_clock_tree.rst``: clock buffer flavour and port buffers (tile-1 to tile-3).
 * ``top_placement.rst``: wire estimates, write-mask fanout and the reset gates (top-1).
 * ``top_clock_tree.rst``: clocking the SRAMs ahead of the registers (top-3 to top-5).
+* ``top_clock_south.rst``: the core clock from the middle of the south edge, three structures
+  (top-30 to top-38, listed there rather than in the table above).
 * ``top_routing.rst``: SRAM pin access, pins under the grid's via stacks and hold at the tile
   pins (top-6 to top-10).
 * ``signoff_first.rst``: the first whole sign-off runs of both levels (the second whole run of the
