@@ -240,3 +240,51 @@ cause, or stands in ``signoff/pending`` with its figure.
        clock.
      - Five periods of the slower clock (6.25 ns at the nominal periods).
      - run ``reset_min`` with each clock slowed; ``make check-four-state``
+
+Hand-off review of release 1.1
+------------------------------
+
+A reading of release 1.1 as a chip integration team reads a hand-off found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - H1
+     - Through the tile's models, its inputs read hold up to 10.5 ps better at FF and setup up to
+       22.9 ps better at SS than flat timing with the derates, because the models were written
+       at nominal delay and a derate leaves check arcs as they are.
+     - The models are written with the sign-off's derates in place, which derates the check arcs
+       and leaves the delay arcs nominal.
+     - ``make check-tile-liberty`` at SS, TT and FF with a bar of 0.6 ps (fails on release 1.1's
+       models and on ``make tile-liberty-nominal-case``); ``runs/tile_liberty_derated.rst``
+   * - H2
+     - The top's abstract obstructs the monitor's keep-out on every layer, so the chip team must
+       edit it before use.
+     - The views stage opens the keep-out on M1 to M5 and writes the notched outline on the
+       OVERLAP layer. The kit's technology LEF has OVERLAP only as a comment, so a reader with the
+       stock file drops the outline.
+     - ``make check-top-abstract`` in four orientations (fails on release 1.1's abstract and on
+       ``make top-abstract-case``); ``runs/top_abstract_keepout.rst``
+   * - H3
+     - The surviving mutant at the top is said to show only at the tile's ports, but those ports
+       reach the bank SRAMs, whose model the top bench supplies.
+     - Open: a check of the bank-pin rule at every bank SRAM of the top bench was written and had
+       not landed with its mutant runs.
+     - pending row ``mutant_survivors``
+   * - H4
+     - The top's clock trunk from a west port costs 106 ps of insertion, 29 ps of setup and 4,700
+       cells against release 1.0's tree, and is balanced at SS only.
+     - ``core_clk`` at the middle of the south edge, tiles and registers on one trunk, balancing at
+       both corners. Three of the four targets are missed.
+     - ``runs/top_clock_south.rst``
+   * - H5
+     - Records name local tags, excerpts quote machine paths, and twelve duplicate pairs stand.
+     - Releases named by commit, excerpt paths relative to the build folder, shared code for the
+       checks' verdicts, step runner, floorplan checks and bad-input copies, comments where two
+       places differ.
+     - ``runs/trunk_signoff_excerpts.rst``; ``duplicates``
