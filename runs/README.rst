@@ -541,3 +541,11 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); 24 files and
        the manifest
      - ``doc/release.rst``
+   * - 9731f68
+     - ``make ci``
+     - 23 steps passed, 0 failed, in 20 minutes beside another run
+     - ``top_clock_south.rst``
+   * - 9731f68
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - ``SIGNOFF PASS cse_tile`` (26 passed); the top had not finished when this row was written
+     - ``top_clock_south.rst``
