@@ -595,7 +595,30 @@ their values mean nothing.
      - the clock gates are forced on in reset
 
 The SRAM ignores these pins while its enables are low, so the rule does not change the function.
-A lane clock gate that stays on breaks it, and only the tile's ports show that.
+A lane clock gate that stays on breaks it.
+
+The rule holds at the pins of every bank SRAM at the top too. There ``cse_bank`` drives the SRAM
+from the tile's bank port, or from the top's sweep port while the clear or the drain reads or
+writes it. Outside the sweep's accesses the SRAM's write data are the tile's ``bank_wr_data`` in
+both halves, and its write mask selects the half that ``bank_wr_half`` names. In a cycle with
+``ren_in`` and ``wen_in`` both low, ``raddr_in``, ``waddr_in``, ``wdata_in`` and ``wmask_in``
+keep the values of the cycle before, except in the cycles below. The top's testbench checks this
+at all 64 bank SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - cycle
+     - cause
+   * - the cycle before ``ren_in`` rises
+     - a read of the tile, as above, or of the sweep
+   * - the first three cycles after the last cycle with ``wen_in`` high
+     - the lane clock runs on, and after a sweep write the pins return to the tile's port
+   * - every cycle from the assertion of ``core_rst_n`` at the top until the first cycle with
+       ``wen_in`` high after its release
+     - the tile's clock gates are forced on in reset, which ends while the clear writes every
+       word
 
 Where requests meet
 -------------------

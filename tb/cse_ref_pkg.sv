@@ -169,4 +169,64 @@ package cse_ref_pkg;
     return {4'h0, last, 3'(tile), charge, z, y, x};
   endfunction
 
+  // Bench errors
+  localparam int MAX_MESSAGES = 40;
+  int    error_count;
+  int    message_count;
+  string first_error;
+
+  function automatic void count_error(string place, string message);
+    if (error_count == 0) begin
+      first_error = message;
+    end
+    error_count++;
+    if (message_count < MAX_MESSAGES) begin
+      $display("ERROR [%s] %s", place, message);
+    end else if (message_count == MAX_MESSAGES) begin
+      $display("ERROR further messages suppressed");
+    end
+    message_count++;
+  endfunction
+
+  // Print the verdict before the $error, because Verilator stops the run at an $error in a final
+  // block.
+  function automatic void print_verdict();
+    if (error_count != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed, first: %s", error_count, first_error);
+    end else begin
+      $display("BENCH PASS");
+    end
+  endfunction
+
+  // Bench random numbers
+  logic [63:0] random_state;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state >> 12);
+    random_state = random_state ^ (random_state << 25);
+    random_state = random_state ^ (random_state >> 27);
+    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // Return a coordinate whose fraction is often at an end or the middle of its range
+  function automatic logic [15:0] random_coordinate(int integer_limit);
+    logic [11:0] fraction;
+    case (random_range(0, 15))
+      0: fraction = 12'd0;
+      1: fraction = 12'd4095;
+      2: fraction = 12'd2048;
+      default: fraction = 12'(random32());
+    endcase
+    return {4'(random_range(0, integer_limit)), fraction};
+  endfunction
+
 endpackage

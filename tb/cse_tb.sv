@@ -19,8 +19,8 @@ module cse_tb;
   localparam logic [11:0] A_PARTICLES = 12'h010;
   localparam logic [11:0] A_DROPPED = 12'h014;
   localparam logic [11:0] A_FRAMES = 12'h018;
-  localparam int MAX_MESSAGES = 40;
   localparam int AHB_MAX_WAITS = 40;
+  localparam int BANK_SRAMS = 64;
 
   // design ports
   logic         core_clk;
@@ -93,9 +93,7 @@ module cse_tb;
   real         fabric_phase_ns;
   real         reset_percent;
   real         watchdog_us;
-  logic [63:0] random_state;
-  int          error_count;
-  int          message_count;
+  int          bank_pin_errors;
 
   // core side state
   longint      core_cycle;
@@ -180,28 +178,7 @@ module cse_tb;
   // ---------------------------------------------------------------- utilities
 
   function automatic void fail(string message);
-    error_count++;
-    if (message_count < MAX_MESSAGES) begin
-      $display("ERROR [core %0d, %0t] %s", core_cycle, $realtime, message);
-    end else if (message_count == MAX_MESSAGES) begin
-      $display("ERROR further messages suppressed");
-    end
-    message_count++;
-  endfunction
-
-  function automatic logic [31:0] random32();
-    random_state = random_state ^ (random_state >> 12);
-    random_state = random_state ^ (random_state << 25);
-    random_state = random_state ^ (random_state >> 27);
-    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random32() % 32'(high - low + 1));
-  endfunction
-
-  function automatic logic chance(int percent);
-    return random_range(0, 99) < percent;
+    count_error($sformatf("core %0d, %0t", core_cycle, $realtime), message);
   endfunction
 
   function automatic int popcount8(logic [7:0] value);
@@ -211,19 +188,6 @@ module cse_tb;
       count += int'(value[i]);
     end
     return count;
-  endfunction
-
-  function automatic logic [15:0] random_coordinate(int integer_limit);
-    int pick;
-    logic [11:0] fraction;
-    pick = random_range(0, 15);
-    case (pick)
-      0: fraction = 12'd0;
-      1: fraction = 12'd4095;
-      2: fraction = 12'd2048;
-      default: fraction = 12'(random32());
-    endcase
-    return {4'(random_range(0, integer_limit)), fraction};
   endfunction
 
   function automatic logic [15:0] random_charge();
@@ -432,9 +396,27 @@ module cse_tb;
     end
   end
 
+  // Mark core resets for the bank SRAMs' pin check
   always @(negedge core_rst_n) begin
     core_reset_time = $realtime;
+    fakeregfile_bench_pkg::core_resets++;
+    fakeregfile_bench_pkg::core_in_reset = 1'b1;
   end
+
+  always @(posedge core_rst_n) begin
+    fakeregfile_bench_pkg::core_in_reset = 1'b0;
+  end
+
+  always @(negedge core_clk) begin
+    report_bank_pins();
+  end
+
+  function automatic void report_bank_pins();
+    while (fakeregfile_bench_pkg::bank_pin_failures.size() > 0) begin
+      bank_pin_errors++;
+      fail(fakeregfile_bench_pkg::bank_pin_failures.pop_front());
+    end
+  endfunction
 
   always @(negedge core_rst_n) begin
     #(0.001);
@@ -2356,6 +2338,8 @@ module cse_tb;
     // state
     error_count = 0;
     message_count = 0;
+    first_error = "";
+    bank_pin_errors = 0;
     core_cycle = 0;
     fabric_cycle = 0;
     core_release_edges = 0;
@@ -2477,6 +2461,17 @@ module cse_tb;
     if (particle_queue.size() != 0) begin
       fail($sformatf("%0d particles never accepted", particle_queue.size()));
     end
+    if (fakeregfile_bench_pkg::bank_srams != BANK_SRAMS) begin
+      fail($sformatf("bench: %0d bank SRAMs found, %0d expected", fakeregfile_bench_pkg::bank_srams,
+                     BANK_SRAMS));
+    end
+    if (fakeregfile_bench_pkg::bank_pin_checks == 0) begin
+      fail("bench: the bank SRAMs' pins were never checked");
+    end
+    report_bank_pins();
+    $display("cse_tb: %0d checks of the pins of %0d bank SRAMs, %0d failed",
+             fakeregfile_bench_pkg::bank_pin_checks, fakeregfile_bench_pkg::bank_srams,
+             bank_pin_errors);
     $display("cse_tb: %s finished at %0t after %0d core cycles, %0d frames, %0d errors",
              test_name, $realtime, core_cycle, frames_seen, error_count);
     $finish;
@@ -2490,12 +2485,8 @@ module cse_tb;
   end
 
   final begin
-    if (error_count != 0) begin
-      $error("%0d checks failed", error_count);
-      $display("BENCH FAIL");
-    end else begin
-      $display("BENCH PASS");
-    end
+    report_bank_pins();
+    print_verdict();
   end
 
 endmodule

@@ -8,7 +8,6 @@ module cse_tile_tb;
 
   localparam int BANKS = 8;
   localparam int WORDS = 128;
-  localparam int MAX_MESSAGES = 40;
 
   // tile ports
   logic         core_clk;
@@ -51,9 +50,6 @@ module cse_tile_tb;
   int unsigned seed;
   real         period_ns;
   real         watchdog_us;
-  logic [63:0] random_state;
-  int          error_count;
-  int          message_count;
   longint      cycle;
 
   // stimulus
@@ -83,35 +79,7 @@ module cse_tile_tb;
   // ---------------------------------------------------------------- utilities
 
   function automatic void fail(string message);
-    error_count++;
-    if (message_count < MAX_MESSAGES) begin
-      $display("ERROR [cycle %0d, %0t] %s", cycle, $realtime, message);
-    end else if (message_count == MAX_MESSAGES) begin
-      $display("ERROR further messages suppressed");
-    end
-    message_count++;
-  endfunction
-
-  function automatic logic [31:0] random32();
-    random_state = random_state ^ (random_state >> 12);
-    random_state = random_state ^ (random_state << 25);
-    random_state = random_state ^ (random_state >> 27);
-    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random32() % 32'(high - low + 1));
-  endfunction
-
-  function automatic logic [15:0] random_coordinate(int integer_limit);
-    logic [11:0] fraction;
-    case (random_range(0, 15))
-      0: fraction = 12'd0;
-      1: fraction = 12'd4095;
-      2: fraction = 12'd2048;
-      default: fraction = 12'(random32());
-    endcase
-    return {4'(random_range(0, integer_limit)), fraction};
+    count_error($sformatf("cycle %0d, %0t", cycle, $realtime), message);
   endfunction
 
   // Return an in-range particle, as the top passes them to a tile.
@@ -414,12 +382,7 @@ module cse_tile_tb;
   end
 
   final begin
-    if (error_count != 0) begin
-      $error("%0d checks failed", error_count);
-      $display("BENCH FAIL");
-    end else begin
-      $display("BENCH PASS");
-    end
+    print_verdict();
   end
 
 endmodule
