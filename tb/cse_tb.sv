@@ -2152,6 +2152,21 @@ module cse_tb;
     check_counters(what);
   endtask
 
+  // Open a frame and stream 200 random particles into it
+  task automatic stream_into_frame();
+    logic [71:0] words [$];
+    start_frame();
+    random_frame(words, 200, 0, 1'b1);
+    push_particles(words);
+  endtask
+
+  task automatic checked_frame(string what);
+    logic [71:0] words [$];
+    random_frame(words, 100, 0, 1'b1);
+    run_frame(words, 8000);
+    check_counters(what);
+  endtask
+
   task automatic test_reset_min();
     logic [71:0] words [$];
     real         run_core_ns;
@@ -2161,69 +2176,45 @@ module cse_tb;
     $display("reset_min: both resets together, %0.3f ns", reset_ns());
     write_config(8'h77);
     settle();
-    start_frame();
-    random_frame(words, 200, 0, 1'b1);
-    push_particles(words);
-    words.delete();
+    stream_into_frame();
     core_wait(60);
     core_phase(0.45);
     both_reset(reset_ns(), 0.0);
     flush_particles();
     expect_read(A_CONFIG, 32'hFF, "CONFIG after both resets");
     settle();
-    random_frame(words, 100, 0, 1'b1);
-    run_frame(words, 8000);
-    words.delete();
-    check_counters("both resets together");
+    checked_frame("both resets together");
 
     $display("reset_min: both resets overlapping, fabric 2.3 ns later");
     write_config(8'hEE);
     settle();
-    start_frame();
-    random_frame(words, 200, 0, 1'b1);
-    push_particles(words);
-    words.delete();
+    stream_into_frame();
     core_wait(90);
     both_reset(reset_ns(), 2.3);
     flush_particles();
     settle();
-    random_frame(words, 100, 0, 1'b1);
-    run_frame(words, 8000);
-    words.delete();
-    check_counters("both resets overlapping");
+    checked_frame("both resets overlapping");
 
     $display("reset_min: core reset alone, %0.3f ns", reset_ns());
     write_config(8'hBD);
     settle();
-    start_frame();
-    random_frame(words, 200, 0, 1'b1);
-    push_particles(words);
-    words.delete();
+    stream_into_frame();
     core_wait(70);
     core_phase(0.05);
     core_reset(reset_ns());
     flush_particles();
     expect_read(A_CONFIG, 32'hBD, "CONFIG after a core reset");
     settle();
-    random_frame(words, 100, 0, 1'b1);
-    run_frame(words, 8000);
-    words.delete();
-    check_counters("core reset alone");
+    checked_frame("core reset alone");
 
     $display("reset_min: fabric reset alone, %0.3f ns, in a frame", reset_ns());
-    start_frame();
-    random_frame(words, 200, 0, 1'b1);
-    push_particles(words);
-    words.delete();
+    stream_into_frame();
     core_wait(50);
     fabric_reset(reset_ns());
     wait_frame_end(8000);
     expect_read(A_CONFIG, 32'hFF, "CONFIG after a fabric reset");
     settle();
-    random_frame(words, 100, 0, 1'b1);
-    run_frame(words, 8000);
-    check_counters("fabric reset alone");
-    words.delete();
+    checked_frame("fabric reset alone");
 
     // Resets of exactly the minimum that start in each cycle of a status transfer. Both resets
     // together put the status transfer into a known phase on the joint period of the two
@@ -2266,9 +2257,7 @@ module cse_tb;
         check_counters(what);
       end
     end
-    random_frame(words, 100, 0, 1'b1);
-    run_frame(words, 8000);
-    check_counters("status transfer steps");
+    checked_frame("status transfer steps");
 
     // Slower clocks, one at a time and both, each with the three kinds of reset at the minimum
     // for those periods
