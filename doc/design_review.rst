@@ -273,9 +273,10 @@ A reading of release 1.1 as a chip integration team reads a hand-off found the f
    * - H3
      - The surviving mutant at the top is said to show only at the tile's ports, but those ports
        reach the bank SRAMs, whose model the top bench supplies.
-     - Open: a check of the bank-pin rule at every bank SRAM of the top bench was written and had
-       not landed with its mutant runs.
-     - pending row ``mutant_survivors``
+     - The top bench's SRAM model checks the bank-pin rule at all 64 bank SRAMs, and the rule at
+       the SRAM pins is stated in the interface.
+     - mutants 30 of 30 at both levels by the top bench alone; ``tests/cases/lane_gate_held_on.py``;
+       ``runs/top_bench_bank_pins.rst``
    * - H4
      - The top's clock trunk from a west port costs 106 ps of insertion, 29 ps of setup and 4,700
        cells against release 1.0's tree, and is balanced at SS only.
