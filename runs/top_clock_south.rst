@@ -127,3 +127,22 @@ routed wires sets the skew. The trees below the taps are the tree builder's, bui
 ``-max_skew 20``, and were not tightened. The flow's 25 ps port margin stays; its cause was not
 measured again on these layouts. A whole sign-off of commit 9731f68 from a clean checkout was
 started and had not finished when this record was written.
+
+Clean-checkout sign-off (tile-10, top-39)
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 9731f68 gave ``SIGNOFF PASS
+cse_tile`` (26 passed) and ``SIGNOFF PASS cse_top`` (28 passed), and the project's own checks
+passed (13 steps, 0 failed), in 51 minutes. ``make ci`` on a clean clone of the same commit passed
+23 steps, 0 failed. The top's sign-off figures (``runs/south_signoff_excerpts.rst``)::
+
+    setup  +8.4 ps  u_tile7 -> g_slot[7].u_feeder.free_count[7]   (func, SS)
+    hold   +8.2 ps  stage_data[1][15] -> u_drain.slot_data[4][41]  (func, FF)
+    ir drop  VDD 1.65 %, VSS 1.70 % (11.9 mV)
+    power  200.3 mW, placed cells 38,811, clock skew 38.3 ps, port skew 24.7 ps
+
+Against release 1.1 (+11.3 ps setup, +7.5 ps hold) the setup margin is 2.9 ps smaller and the hold
+margin 0.7 ps larger. The sign-off's own clock skew figure, 38.3 ps, counts more than the top's
+registers. Counted from the check's slot lines, the tiles' registers at SS span 416.7 to 464.2 ps
+through the model's tree paths against 420.3 to 444.4 ps for the top's, because the tile clock
+pins came out 212.0 to 235.5 ps apart on the routed wires.
