@@ -1,6 +1,126 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the charge-spreading engine holds the design of commit 9731f68, whose top clocks
+its core from a port at the middle of the south edge, with the tile's timing models written with
+the sign-off's derates, the top's abstract open at the monitor's keep-out and the top bench's
+bank-pin check at every bank SRAM. The whole sign-off of a clean checkout of 9731f68 gave
+``SIGNOFF PASS cse_tile`` (26 passed) and ``SIGNOFF PASS cse_top`` (28 passed), with every project
+check passing (``make signoff``, runs tile-10 and top-39). Release 1.2 is commit 9ba3efa. On that build, checked out at 24b1b4a for the tile and at 9ba3efa
+for the top, ``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27 passed) and ``SIGNOFF
+PASS cse_top`` (29 passed), and ``make ci`` passes on 24b1b4a (23 steps, 0 failed). A first
+release run of the top at 24b1b4a failed its record check, because that commit still held release
+1.1's recorded figures. The runs and their figures are in the run
+record "Top clock: the port at the middle of the south edge", and the excerpts of the reports in
+"Excerpts of the sign-off reports of tile-10 and top-39".
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - top's sign-off setup at SS
+     - +40.7 ps
+     - +11.3 ps
+     - +8.4 ps
+   * - top's sign-off hold at FF (estimate)
+     - +10.8 ps
+     - +7.5 ps
+     - +8.2 ps
+   * - flat timing, setup / hold
+     - +14.0 / +10.3 ps
+     - +6.1 / +10.3 ps
+     - +7.5 / +5.6 ps
+   * - top's insertion delay at SS, mean
+     - 412.4 ps
+     - 518.5 ps
+     - 436.9 ps
+   * - skew of the top's registers, SS / FF
+     - 21.3 / 19.7 ps
+     - 16.4 / 16.3 ps
+     - 24.0 / 29.4 ps
+   * - IR drop, VDD / VSS
+     - 1.39% / 1.48%
+     - 1.39% / 1.51%
+     - 1.65% / 1.70%
+   * - power of the workload
+     - 201.5 mW
+     - 201.5 mW
+     - 200.3 mW
+   * - placed top cells
+     - 41,219
+     - 45,937
+     - 38,811
+   * - mutants at the top, all / control
+     - 96.7% / 100%
+     - 96.7% / 100%
+     - 100% / 100% (release run)
+
+You build the views from a checkout of the release commit with ``make signoff`` (or ``make tile
+top``) and then ``make handoff``. The checksums below are copied from the manifest that ``make
+handoff`` wrote on that build at 24b1b4a, whose flow and views are those of 9ba3efa. The tile's Liberty models differ from release 1.1's,
+because their check arcs carry the derates, and the top's abstract is open at the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - sha256
+   * - ``cse_tile/cse_tile.fast.lib``
+     - ``1086ad0da39452fb6b22756e21037742d2b0b3b8f82f4182818ebed78539150a``
+   * - ``cse_tile/cse_tile.fast.spef``
+     - ``3fc8462affc18f7b95fbdc393f5a89cc104131e45afc1efae2c50c0fbcdc6ead``
+   * - ``cse_tile/cse_tile.func.sdc``
+     - ``476b872bcfd079d004c01935397ebb61b0db95d41be6cb216e20bb468d575374``
+   * - ``cse_tile/cse_tile.gds``
+     - ``405d5b5387af3933d2f35d9f715649b7159c45c6c57b9519b0713ab50c9050a7``
+   * - ``cse_tile/cse_tile.lef``
+     - ``3d73efb527b0904ba2937a04928abb13e8605204aea30cae7c65fc371d71d1ab``
+   * - ``cse_tile/cse_tile.shift.sdc``
+     - ``a2fcbb3bb791b56d7ed633075f837174fd9287558178722e26e04af3f2838434``
+   * - ``cse_tile/cse_tile.slow.lib``
+     - ``106939fc9151f6464e3f6f66e627296a72b80a24bf83ad7d27ec6f77e259c66e``
+   * - ``cse_tile/cse_tile.slow.spef``
+     - ``d9d058c4ef678a6b092c0034f43a626e5131d690876f03ba11c638968c78214c``
+   * - ``cse_tile/cse_tile.supply.v``
+     - ``c55abc44f40fb804a08ddf1751a6cfbf92196447d384e4820c3eef64406c5361``
+   * - ``cse_tile/cse_tile.typical.lib``
+     - ``87599506f5557d59b28d37f464840b58f8b7e47bfb40d5ee6f0e600ef7052a62``
+   * - ``cse_tile/cse_tile.typical.spef``
+     - ``1ff472ade956516b912a3be034b9873cab377ab4e79ea0f313b5f3ca4facb6a9``
+   * - ``cse_tile/cse_tile.v``
+     - ``dc3871b22fdee8bdfbe447018c24f649508e816ec22ede7ce50d68952fe56c35``
+   * - ``cse_tile/slices/final.slices.rpt``
+     - ``0ef440374ff523ae889fb7f7c878793abebb02d3d4ebf01f6bb54774a455f65b``
+   * - ``cse_tile/slices/slice_report.tcl``
+     - ``f82677f4af17d4f105a28363076d63fab0c093f90cd1d853e966cc11743a0fa4``
+   * - ``cse_tile/slices/slices.tcl``
+     - ``1c12ae579834e7d8a56a96a3f58f2200fcfb1ea7e9b5d5c328442c35fafdc9a2``
+   * - ``cse_tile/slices/slices.tsv``
+     - ``4e67bbf637760b77f28770c8df3315880bd257c2219f9adf64a3b10f2d2a7ea7``
+   * - ``cse_top/cse_top.fast.spef``
+     - ``dd6fb2b31f405da1d9dace1e3d695df1c4dc26f179f5af46103150e734cee19d``
+   * - ``cse_top/cse_top.func.sdc``
+     - ``a7db72a39ae7e1531697706716c5683247e5b765ea38335df5a4ad90fdca377e``
+   * - ``cse_top/cse_top.gds``
+     - ``6210232b19587df66a544754b7725cfc1b81e03e071b1319a08e28efda881829``
+   * - ``cse_top/cse_top.lef``
+     - ``869eec0c9640529571aaeb50dac20dbfc21d625ecf9448fc584f099f70a91f57``
+   * - ``cse_top/cse_top.shift.sdc``
+     - ``be5479d9c008a9decf693bf115edddaabf1ed0aaf454f13d2787f959c3e2b035``
+   * - ``cse_top/cse_top.slow.spef``
+     - ``96092dbed69fcd1000e17d0ff6e37241e2955a80e53625fe7a0bdce89f5cca52``
+   * - ``cse_top/cse_top.supply.v``
+     - ``da6d36eb41db462fdddc20eab1a1e1cd799b32e609bc4500fd5ff0259a5e43af``
+   * - ``cse_top/cse_top.v``
+     - ``1ac06cd9a5d7d7447bb5693ad3f1c3ba0e55be0d6c0c3ead12d8998bb8ca725e``
+
 Release 1.1
 -----------
 

@@ -555,3 +555,13 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed), 13 steps
        passed, 0 failed (tile-10, top-39)
      - ``top_clock_south.rst``, ``south_signoff_excerpts.rst``
+   * - 24b1b4a
+     - ``make ci``; ``make handoff`` and ``signoff run --release`` of the tile on the build of
+       9731f68
+     - 23 steps passed, 0 failed; 24 files and the manifest; ``SIGNOFF PASS cse_tile`` (27 passed)
+     - ``doc/release.rst``
+   * - 24b1b4a, 9ba3efa
+     - ``signoff run --release`` of the top on the build of 9731f68
+     - at 24b1b4a ``SIGNOFF FAIL cse_top`` on the record check alone (release 1.1's recorded
+       figures); at 9ba3efa ``SIGNOFF PASS cse_top`` (29 passed)
+     - ``doc/release.rst``
