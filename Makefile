@@ -73,11 +73,12 @@ MACRO_LIBS_FAST_cse_tile :=
 SDC_cse_tile        := constraints/cse_tile.func.sdc
 STAGES_cse_tile     := floorplan pdn scan place cts route finish views
 INPUTS_scan_cse_tile  := flow/common/scan_swap.tcl
-INPUTS_place_cse_tile := flow/cse_tile/slices.tcl flow/common/scan_stitch.tcl flow/common/slice_report.tcl
+INPUTS_place_cse_tile := flow/cse_tile/slices.tcl flow/common/scan_stitch.tcl flow/common/slice_report.tcl \
+  flow/common/supply_connect.tcl
 TILE_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl \
   flow/common/slice_report.tcl
 INPUTS_cts_cse_tile   := $(TILE_TIMING_SCRIPTS)
-INPUTS_route_cse_tile := $(TILE_TIMING_SCRIPTS)
+INPUTS_route_cse_tile := $(TILE_TIMING_SCRIPTS) flow/common/route_check.tcl
 INPUTS_finish_cse_tile := flow/common/gds_merge.py flow/common/picture.tcl
 INPUTS_views_cse_tile := flow/common/views_read.tcl constraints/cse_tile.views.sdc
 NEEDS_cse_tile      :=
@@ -100,12 +101,13 @@ MACRO_LIBS_FAST_cse_top := $(SRAM_MACRO_LIB) $(TILE_VIEWS)/cse_tile.fast.lib
 SDC_cse_top         := constraints/cse_top.func.sdc
 STAGES_cse_top      := floorplan pdn scan place cts route eco finish views
 INPUTS_scan_cse_top := flow/common/scan_swap.tcl
-INPUTS_place_cse_top := flow/common/scan_stitch.tcl
+INPUTS_pdn_cse_top := flow/cse_top/middle_channel.tcl
+INPUTS_place_cse_top := flow/common/scan_stitch.tcl flow/cse_top/middle_channel.tcl flow/common/supply_connect.tcl
 TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl
 TOP_CLOCK_SCRIPTS := flow/cse_top/clock_branches.tcl flow/common/tile_model.tcl
-INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS) $(SRAM_TREE_LIB)
-INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS)
-INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS)
+INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS) $(SRAM_TREE_LIB) flow/cse_top/middle_channel.tcl
+INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) $(TOP_CLOCK_SCRIPTS) flow/common/reroute.tcl flow/common/route_check.tcl
+INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/reroute.tcl flow/common/route_check.tcl
 INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
 INPUTS_views_cse_top := flow/common/views_read.tcl flow/cse_top/abstract_keepout.tcl
 # The tile's views stage writes the LEF, the slow and the fast Liberty together.

@@ -62,10 +62,7 @@ puts $summary [format "cells %d slvt %.1f%% rvt %.1f%% lvt %.1f%%" $cells \
   [expr {100.0 * [dict get $flavours L] / $cells}]]
 puts $summary [string trim [exec cat $reports/place.area.rpt]]
 close $summary
-# Connect the supplies of the cells that repair added
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+source flow/common/supply_connect.tcl
 
 source flow/common/stage_checks.tcl
 

@@ -41,23 +41,5 @@ if {$antennas > 0} {
 
 # Route in detail
 detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
-detailed_route -check_only -output_drc $reports/route.drc_check.rpt
-set violations [regexp -all {violation type} [exec cat $reports/route.drc_check.rpt]]
-puts "router violations: $violations"
-set wiring_faults [count_wiring_faults]
-if {$violations || $wiring_faults} {
-  error "$violations router violations and $wiring_faults wiring faults after detailed routing"
-}
-
-# Save before extraction
-# Extraction drops the router's patches, so the database is written first.
-source flow/common/stage_save.tcl
-
-# Time the extracted tile
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-source flow/common/clock_report.tcl
-source flow/common/timing_summary.tcl
-set summary [open $reports/route.summary.rpt a]
-puts $summary "router violations $violations, wiring faults $wiring_faults"
-close $summary
+source flow/common/route_check.tcl
 source flow/common/slice_report.tcl

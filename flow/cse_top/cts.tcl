@@ -14,22 +14,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Find the middle channel
-set south_top 0
-set north_bottom [[$block getDieArea] yMax]
-set tile_w 0.0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "cse_tile"} {
-    set tile_w [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  }
-  if {$master ne "fakeregfile_128x64"} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  }
-}
+source flow/cse_top/middle_channel.tcl
+lassign [middle_channel_edges $block] south_top north_bottom
+set tile_w [expr {[[[$block findInst u_tile0] getMaster] getWidth] / double($dbu)}]
 set channel_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
 set slot_pitch [expr {([lindex [[$block findInst u_tile1] getLocation] 0] - [lindex [[$block findInst u_tile0] getLocation] 0]) / double($dbu)}]
 puts [format "cts: middle channel at y = %.2f um, slot pitch %.3f um" $channel_y $slot_pitch]

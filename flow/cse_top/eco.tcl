@@ -7,15 +7,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
-
-# Hold every cell in place
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
+source flow/common/reroute.tcl
 
 # Delay each tile scan input
 # Before the tile's models carried the sign-off's derates, flat timing with the tiles' netlists read hold from a scan
@@ -59,38 +51,10 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco: $port_buffers ports buffered"
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# Route the changed nets again
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+reroute_edits $block $touched {scan_hold* port_buffer*} eco
 
 # Repair the last setup misses on the extracted routes
 # The port buffer on drain_ready lies on the port's paths to the 128 drain_data registers, which the route stage
 # left 0.8 ps from failing, and took 14 ps from them on top-14.
 repair_on_routes 3 3
-detailed_route -check_only -output_drc $reports/eco.drc_check.rpt
-set violations [regexp -all {violation type} [exec cat $reports/eco.drc_check.rpt]]
-set wiring_faults [count_wiring_faults]
-puts "router violations: $violations, wiring faults: $wiring_faults"
-if {$violations || $wiring_faults} {
-  error "$violations router violations and $wiring_faults wiring faults after the ECO"
-}
-source flow/common/stage_save.tcl
-
-# Time the extracted top
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-source flow/common/clock_report.tcl
-source flow/common/timing_summary.tcl
-set summary [open $reports/eco.summary.rpt a]
-puts $summary "router violations $violations, wiring faults $wiring_faults"
-close $summary
+source flow/common/route_check.tcl

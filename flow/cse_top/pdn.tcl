@@ -44,17 +44,8 @@ if {$m7_drop + $m8_drop > 0.5 * $budget_v} {
 }
 
 # Center one pair of M8 straps on the middle channel, whose short M7 pieces between the SRAM rows have no other feed
-set south_top 0
-set north_bottom [$die yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  }
-}
+source flow/cse_top/middle_channel.tcl
+lassign [middle_channel_edges $block] south_top north_bottom
 set middle_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
 set m8_spacing 2.0
 set m8_offset [expr {fmod($middle_y - $m8_width - $m8_spacing / 2, $m8_pitch)}]

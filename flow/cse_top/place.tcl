@@ -61,16 +61,8 @@ puts "place: $mask_buffers SRAM write mask drivers"
 # Its output gates particle_ready at the west edge and drain_valid at the east edge, so it sits halfway between them.
 # It is fixed on legal sites ahead of placement, so that the reset tree's first inverters are placed beside it.
 set die [$block getDieArea]
-set south_top 0
-set north_bottom [$die yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-  if {[$inst getOrient] eq "R0"} {
-    set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
-  }
-}
+source flow/cse_top/middle_channel.tcl
+lassign [middle_channel_edges $block] south_top north_bottom
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set center_y [expr {($south_top + $north_bottom) / 2}]
 foreach row [$block getRows] {
@@ -134,10 +126,7 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/place.c
 set summary [open $reports/place.summary.rpt w]
 puts $summary [format "setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $setup_wns $setup_tns $hold_wns]
 close $summary
-# Connect the supplies of the cells that repair added
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+source flow/common/supply_connect.tcl
 
 source flow/common/stage_checks.tcl
 

@@ -60,27 +60,7 @@ detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
 source flow/cse_top/clock_branches.tcl
 set block [ord::get_db_block]
 set branches [clock_branches $block]
-proc route_clock_edits {block touched prefix} {
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
-    }
-  }
-  detailed_placement
-  foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::reports/route.balance_congestion.rpt
-  detailed_route -output_drc $::reports/route.balance_drc.rpt -droute_end_iter 64 -verbose 1
-}
+source flow/common/reroute.tcl
 for {set round 0} {$round < 2} {incr round} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   global_route -start_incremental
@@ -89,13 +69,13 @@ for {set round 0} {$round < 2} {incr round} {
     global_route -end_incremental
     break
   }
-  route_clock_edits $block $touched clock_routed_delay_$round
+  reroute_edits $block $touched clock_routed_delay_${round}_* route.balance
 }
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 global_route -start_incremental
 set touched [lead_round $block $branches clock_lead_delay 10.0]
 if {[llength $touched]} {
-  route_clock_edits $block $touched clock_lead_delay
+  reroute_edits $block $touched clock_lead_delay_* route.balance
 } else {
   global_route -end_incremental
 }
@@ -110,25 +90,4 @@ set_output_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {drain_valid 
 # Extraction reads the port paths from drain_ready about 8 ps worse than the global routes, and their hold buffers
 # leave repair there no room, so the last setup misses are repaired on the routed wires, keeping hold.
 repair_on_routes 3 3
-detailed_route -check_only -output_drc $reports/route.drc_check.rpt
-
-# Keep the routed database before judging it
-# A copy outlives a failure of the stage, which makes the stage's own database go, so that an ECO can start from it.
-write_db $build/route.kept.odb
-set violations [regexp -all {violation type} [exec cat $reports/route.drc_check.rpt]]
-puts "router violations: $violations"
-set wiring_faults [count_wiring_faults]
-if {$violations || $wiring_faults} {
-  error "$violations router violations and $wiring_faults wiring faults after detailed routing"
-}
-
-# Save before extraction
-source flow/common/stage_save.tcl
-
-# Time the extracted top
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-source flow/common/clock_report.tcl
-source flow/common/timing_summary.tcl
-set summary [open $reports/route.summary.rpt a]
-puts $summary "router violations $violations, wiring faults $wiring_faults"
-close $summary
+source flow/common/route_check.tcl
