@@ -289,3 +289,59 @@ A reading of release 1.1 as a chip integration team reads a hand-off found the f
        checks' verdicts, step runner, floorplan checks and bad-input copies, comments where two
        places differ.
      - ``runs/trunk_signoff_excerpts.rst``; ``duplicates``
+
+Review of the builder's tree from the south-edge port
+-----------------------------------------------------
+
+The change of the top's clock from the trunk to the tree builder's tree (commit 1e407d2) was
+reviewed by reading, with the statement of work and the plan of that commit only. Each finding is
+answered with the routed figures of run top-44 (``make check-clock-tree`` and the sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - K1
+     - The plan of commit 1e407d2 still described the trunk, its delay cells and its last round.
+     - The plan's clock section describes the builder's tree, the 10 ps hold margin and the
+       targets that it misses.
+     - ``doc/plan.rst`` (Clock and hold targets)
+   * - K2
+     - Balanced at SS, the SRAMs could lead the tiles' registers at FF by 33 to 47 ps, more than
+       the 35 ps that the tile's read-data hold budget allows, and keep only about 20 ps of the
+       advance against the top's registers.
+     - None needed for the first: the routed leads, latest bank SRAM to earliest tile register,
+       are 0.5 to 16.6 ps at FF and 2.2 to 30.9 ps at SS. The second holds in part: slot 6 leads
+       by 0.5 ps at FF, so its SRAM inputs need hold buffers; the sign-off's hold is +11.1 ps.
+     - ``make check-clock-tree``; sign-off hold at FF
+   * - K3
+     - Over the top's and the tiles' registers the skew exceeds 20 ps at FF.
+     - None; a listed miss. Routed: 367.9 to 412.8 ps at SS (44.9 ps) and 249.0 to 281.4 ps at
+       FF (32.4 ps).
+     - ``make check-clock-tree``; ``runs/top_clock_builder.rst``
+   * - K4
+     - Flat timing counts the drain's output hold from a mean that the tiles dominate, which the
+       trunk covered with 20 ps more hold in the route stage; 10 ps may fall short.
+     - None needed: the sign-off's worst output hold at FF is +49.2 ps, and flat timing's worst
+       hold at FF is +10.3 ps, inside a tile.
+     - sign-off output_hold; ``make check-flat-timing``
+   * - K5
+     - A tree that splits near the root leaves little common path between a tile and the top,
+       so boundary paths lose the derate's credit on it.
+     - None; the boundary paths are not the worst. The worst setup path is the drain's SRAM
+       address (+19.2 ps), and the worst from a tile, ``u_tile6/particle_ready`` into feeder 6's
+       free count, has +38.1 ps.
+     - sign-off setup at SS; ``make check-flat-timing``
+   * - K6
+     - The tile's insertion is given from its port's driver and from its clock pin.
+     - None; the plan names both and the builder reads the model's, from the pin.
+     - ``doc/plan.rst``
+   * - K7
+     - The plan said the trunk met the cell target while another paragraph gave 45,937 top
+       cells.
+     - The 45,937 was release 1.1's figure; the plan gives the released top's count.
+     - ``doc/plan.rst`` (Size)

@@ -499,10 +499,9 @@ for the top's own logic, of which the drain's pipelines and FIFO are about 10,50
 4 the tile has 25,429 cells, 26% fewer. The planned size is therefore corrected to about 34,000
 cells a tile and 19,000 for the top, about 290,000 in all, and about 310,000 placed once scan,
 repair and the clock tree are in. The design is neither padded nor cut to reach the estimate.
-The routed design places 338,521 cells, 36,573 a tile and 45,937 at the top (run top-29). At the
+The routed design places 332,634 cells, 36,573 a tile and 40,050 at the top (run top-44). At the
 top most of the difference from synthesis is repair and hold buffers, above all at the SRAM
-inputs (``runs/top_cell_breakdown.rst``, on the layout of top-13), and the layout with the clock
-trunk took about 3,900 more hold buffers at global routing than that of release 1.0.
+inputs (``runs/top_cell_breakdown.rst``, on the layout of top-13).
 
 Tile outline
 ~~~~~~~~~~~~
@@ -560,33 +559,21 @@ The tile's tree has an insertion delay of about 230 ps at the slow corner and 14
 corner, with about 11 ps of skew, counted from its port's driver (about 210 and 140 ps from the
 clock pin).
 
-The core clock enters at the middle of the south edge, in the gap between the two middle tiles. A
-root beside the port drives the trunk's centre in the middle channel, which drives a driver for
-each half and the drain's clock gate. Each half's driver drives, for each of its two slot
-columns, a driver for the column's two tiles and a tap for the column's SRAMs and top registers.
-The tiles' clock pins lie at their west ends, so each half's driver sits midway between its two
-tile drivers and the centre midway between the halves. Every trunk cell is an SLVT BUFx24, placed
-by script in the channel under a VDD strap on M7 that crosses it. The tree builder builds SLVT
-trees, like the tile's own, only below the clock gates and the taps.
-
-A tile's tree takes about 210 ps behind its clock pin at the slow corner, so the tile drivers
-drive the tiles' pins directly, while the taps and the drain's gate wait behind delay cells.
-Tiles and top registers share the root, the centre and the half's driver, about 170 ps at the
-slow corner, which timing counts as common on every path between a tile and the top. A tile
-counts as its clock pin plus the middle of its model's insertion delay. The branches are balanced
-against the latest tile branch at both corners, at the tree stage on estimated wires and again in
-the route stage on the extracted routes. Cells slow down more than the tiles' trees and the
-trunk's long wires from the fast corner to the slow one (a BUFx12f SLVT takes 0.61 of its slow
-delay at the fast corner, a BUFx4f SLVT 0.57, a BUFx4f LVT 0.53), so each branch gets the mix of
-these three that brings it nearest the target at both corners.
+The core clock enters at the middle of the south edge, in the gap between the two middle tiles.
+The tree builder builds one tree of SLVT buffers, like the tile's own, from a root beside the port,
+which already sits at the die's middle, so each branch runs about half the die's width. The tiles'
+clock pins are sinks of that tree with the insertion delay of their timing models, so the builder
+balances the top's registers against the tiles' registers and drives the tiles' pins earlier by
+about the tiles' own insertion delay. The clock gates' branches are balanced with the rest. The builder
+balances on estimated wires only, so the skew grows on the routed wires (15.4 ps at the tree
+stage and 32.3 ps routed at the slow corner, run top-43).
 
 The tree clocks every SRAM about 35 ps ahead of the top's registers, because the SRAM's 50 ps
 hold would otherwise need a delay cell on each of about 3,800 SRAM inputs at the fast corner. The
 tree builder is given that advance as an insertion delay of the SRAM's clock pins, in a copy of
 the SRAM's timing view that only the tree stage reads. An advance of 30 ps left one slot's SRAMs
 6.7 ps after the earliest register of its tile at the fast corner, and 35 ps is the most that
-keeps the tile's read-data hold budget (data no sooner than 160 ps after the clock). A last round
-in the route stage delays each tile driver whose tiles lead their bank SRAMs by less than 10 ps.
+keeps the tile's read-data hold budget (data no sooner than 160 ps after the clock).
 
 The port budgets count from the register nearest the mean clock arrival. The platform's Liberty
 of the SRAM does not mark it as a macro, so the layout tool counted its clock pins among the
@@ -596,16 +583,15 @@ flow times the core clock's ports 25 ps tighter than the sign-off, because it pi
 once for both corners on estimated wires.
 
 The tile's timing models carry the sign-off's derates in their setup and hold arcs, so the top
-reads a tile's inputs as flat timing does. Flat timing counts the hold of the drain's outputs
-from the register nearest the mean of all registers, most of them in the tiles, while the layout
-sees only the top's registers, and on the routed wires the drain's branch came 15 to 19 ps ahead
-of the tiles at the fast corner with the slow corner balanced. The route stage therefore repairs
-hold at the drain's outputs with 20 ps more than the sign-off asks.
+reads a tile's inputs as flat timing does. Hold is repaired to 10 ps on the extracted routes,
+because the sign-off read a scan input in the drain 5.1 ps worse than the route stage did.
 
 The targets against release 1.0's tree were a routed insertion at the slow corner of at most 423
 ps, at most 20 ps of skew over the top's and the tiles' registers at both corners, a sign-off
-setup margin of at least +40.7 ps and at most 41,219 placed top cells. The trunk meets only the
-last; ``runs/top_clock_south.rst`` records the three structures tried and their figures.
+setup margin of at least +40.7 ps and at most 41,219 placed top cells. The builder's tree from the
+south-edge port meets the insertion and the cell count and misses the skew and the setup margin.
+Against the trunks of releases 1.1 and 1.2 it has both the larger setup and the larger hold
+margin at the sign-off; ``runs/top_clock_south.rst`` and ``runs/top_clock_builder.rst`` record them.
 
 Register file abstract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -629,7 +615,7 @@ of the die, where the input stage and the drain's output stage sit. A VDD strap 
 input stage brings its registers within about 3 um of VDD.
 
 The sign-off's drop analysis has run on the workload's power at both levels. The tile drops
-0.58% (4.1 mV, run tile-9). The top drops 1.39% of VDD (9.8 mV) and 1.51% of VSS (10.5 mV, run
-top-29), at a tile's supply pins and at a leaf of the clock tree. The grid took three attempts from 3.61% (top-13), which
+0.58% (4.1 mV, run tile-11). The top drops 1.42% of VDD (9.95 mV) and 1.48% of VSS (10.3 mV, run
+top-44), at a leaf of the clock tree and at a tile's supply pins. The grid took three attempts from 3.61% (top-13), which
 ``runs/top_ir_drop.rst`` records. These figures are estimates, because they rest on the SRAM's
 assumed power.

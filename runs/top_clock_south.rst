@@ -1,6 +1,9 @@
 Top clock: the port at the middle of the south edge
 ===================================================
 
+The flow no longer builds these trunks; ``top_clock_builder.rst`` records the tree that replaced
+them.
+
 Runs top-30 to top-38, each a build of the top on the tree of commit b583a82 with the flow changes
 that commit 9731f68 holds, in one build folder, top-36 to top-38 with the tile's derated timing
 models. Figures are the flow's clock reports on the extracted routes (ECO stage), the flat timing
