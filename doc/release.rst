@@ -1,6 +1,139 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of the charge-spreading engine is commit c43326a. It holds the design of commit
+1e407d2, whose top clocks its core with the tree builder's tree from the port at the middle of the
+south edge, in place of release 1.2's trunk, and repairs hold to 10 ps on the extracted routes.
+Its flow shares the routed-layout check, the reroute of edits and the channel search between
+stages. The whole sign-off of a clean checkout of 1e407d2 gave ``SIGNOFF PASS cse_tile`` (26
+passed) and ``SIGNOFF PASS cse_top`` (28 passed), with every project check passing (``make
+signoff``, runs tile-11 and top-44), and ``make ci`` passes on 1e407d2 (23 steps, 0 failed). On
+that build, checked out at c43326a, ``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27
+passed) and ``SIGNOFF PASS cse_top`` (29 passed). The runs and their figures are in the run record "Top clock: the tree
+builder's tree from the south-edge port", and the excerpts of the reports in "Excerpts of the
+sign-off reports of tile-11 and top-44".
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - release 1.2
+     - release 1.3
+   * - top's sign-off setup at SS
+     - +40.7 ps
+     - +11.3 ps
+     - +8.4 ps
+     - +19.2 ps
+   * - top's sign-off hold at FF (estimate)
+     - +10.8 ps
+     - +7.5 ps
+     - +8.2 ps
+     - +11.1 ps
+   * - flat timing, setup / hold
+     - +14.0 / +10.3 ps
+     - +6.1 / +10.3 ps
+     - +7.5 / +5.6 ps
+     - +13.2 / +10.3 ps
+   * - top's insertion delay at SS, mean
+     - 412.4 ps
+     - 518.5 ps
+     - 436.9 ps
+     - 389.0 ps
+   * - skew of the top's registers, SS / FF
+     - 21.3 / 19.7 ps
+     - 16.4 / 16.3 ps
+     - 24.0 / 29.4 ps
+     - 32.3 / 23.2 ps
+   * - IR drop, VDD / VSS
+     - 1.39% / 1.48%
+     - 1.39% / 1.51%
+     - 1.65% / 1.70%
+     - 1.42% / 1.48%
+   * - power of the workload
+     - 201.5 mW
+     - 201.5 mW
+     - 200.3 mW
+     - 199.3 mW
+   * - placed top cells
+     - 41,219
+     - 45,937
+     - 38,811
+     - 40,050
+   * - mutants at the top, all / control
+     - 96.7% / 100%
+     - 96.7% / 100%
+     - 100% / 100% (release run)
+     - 100% / 100%
+
+Release 1.0's margins were measured with tile models written at nominal delay, which read the
+tiles' inputs up to 22.9 ps better in setup than flat timing; the later releases' tile models
+carry the sign-off's derates.
+
+You build the views from a checkout of the release commit with ``make signoff`` (or ``make tile
+top``) and then ``make handoff``. The checksums below are copied from the manifest that ``make
+handoff`` wrote on that build at c43326a. The tile's files are the same as in release 1.2, and so
+is the top's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - sha256
+   * - ``cse_tile/cse_tile.fast.lib``
+     - ``1086ad0da39452fb6b22756e21037742d2b0b3b8f82f4182818ebed78539150a``
+   * - ``cse_tile/cse_tile.fast.spef``
+     - ``3fc8462affc18f7b95fbdc393f5a89cc104131e45afc1efae2c50c0fbcdc6ead``
+   * - ``cse_tile/cse_tile.func.sdc``
+     - ``476b872bcfd079d004c01935397ebb61b0db95d41be6cb216e20bb468d575374``
+   * - ``cse_tile/cse_tile.gds``
+     - ``405d5b5387af3933d2f35d9f715649b7159c45c6c57b9519b0713ab50c9050a7``
+   * - ``cse_tile/cse_tile.lef``
+     - ``3d73efb527b0904ba2937a04928abb13e8605204aea30cae7c65fc371d71d1ab``
+   * - ``cse_tile/cse_tile.shift.sdc``
+     - ``a2fcbb3bb791b56d7ed633075f837174fd9287558178722e26e04af3f2838434``
+   * - ``cse_tile/cse_tile.slow.lib``
+     - ``106939fc9151f6464e3f6f66e627296a72b80a24bf83ad7d27ec6f77e259c66e``
+   * - ``cse_tile/cse_tile.slow.spef``
+     - ``d9d058c4ef678a6b092c0034f43a626e5131d690876f03ba11c638968c78214c``
+   * - ``cse_tile/cse_tile.supply.v``
+     - ``c55abc44f40fb804a08ddf1751a6cfbf92196447d384e4820c3eef64406c5361``
+   * - ``cse_tile/cse_tile.typical.lib``
+     - ``87599506f5557d59b28d37f464840b58f8b7e47bfb40d5ee6f0e600ef7052a62``
+   * - ``cse_tile/cse_tile.typical.spef``
+     - ``1ff472ade956516b912a3be034b9873cab377ab4e79ea0f313b5f3ca4facb6a9``
+   * - ``cse_tile/cse_tile.v``
+     - ``dc3871b22fdee8bdfbe447018c24f649508e816ec22ede7ce50d68952fe56c35``
+   * - ``cse_tile/slices/final.slices.rpt``
+     - ``0ef440374ff523ae889fb7f7c878793abebb02d3d4ebf01f6bb54774a455f65b``
+   * - ``cse_tile/slices/slice_report.tcl``
+     - ``f82677f4af17d4f105a28363076d63fab0c093f90cd1d853e966cc11743a0fa4``
+   * - ``cse_tile/slices/slices.tcl``
+     - ``1c12ae579834e7d8a56a96a3f58f2200fcfb1ea7e9b5d5c328442c35fafdc9a2``
+   * - ``cse_tile/slices/slices.tsv``
+     - ``4e67bbf637760b77f28770c8df3315880bd257c2219f9adf64a3b10f2d2a7ea7``
+   * - ``cse_top/cse_top.fast.spef``
+     - ``c60f548e72ae41e0c1fc1772a2e1bcf62615945ca1e95b8d22603504c1d80996``
+   * - ``cse_top/cse_top.func.sdc``
+     - ``5910511affc283be157ac2c3e41e806ae3bc5fa1667241d763bdd782d892174f``
+   * - ``cse_top/cse_top.gds``
+     - ``8a1a17b022903ab97aa3ce699299ab0631c6ce04f8ce068122a3701a8f30566c``
+   * - ``cse_top/cse_top.lef``
+     - ``869eec0c9640529571aaeb50dac20dbfc21d625ecf9448fc584f099f70a91f57``
+   * - ``cse_top/cse_top.shift.sdc``
+     - ``e98800fcd5949f99d8cb30b55682425f785f5a15cce96aff5073d8bf87546653``
+   * - ``cse_top/cse_top.slow.spef``
+     - ``8aaee2d5956f4a1ba942df245f3e9ed6cba1bd682797147452d1a0034b99e581``
+   * - ``cse_top/cse_top.supply.v``
+     - ``86374604083d8d86420efb3e5759adbd259a6ef92b8da902f86623338cd6b97f``
+   * - ``cse_top/cse_top.v``
+     - ``f86b950125a35c0f42332a6f01e17fe4b00b553e26b2db170b383add850bdb52``
+
 Release 1.2
 -----------
 

@@ -601,3 +601,8 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed), 13 steps
        passed, 0 failed, in 44 minutes (tile-11, top-44)
      - ``top_clock_builder.rst``, ``builder_signoff_excerpts.rst``
+   * - c43326a
+     - ``signoff run --release`` and ``make handoff`` on the build of 1e407d2
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); 24 files and
+       the manifest
+     - ``doc/release.rst``
