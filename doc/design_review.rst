@@ -281,8 +281,10 @@ A reading of release 1.1 as a chip integration team reads a hand-off found the f
      - The top's clock trunk from a west port costs 106 ps of insertion, 29 ps of setup and 4,700
        cells against release 1.0's tree, and is balanced at SS only.
      - ``core_clk`` at the middle of the south edge, tiles and registers on one trunk, balancing at
-       both corners. Three of the four targets are missed.
-     - ``runs/top_clock_south.rst``
+       both corners, which missed three of the four targets. Commit 1e407d2 replaces the trunk
+       with the tree builder's tree from the same port, which misses two (skew and setup) and
+       has both sign-off margins larger than releases 1.1 and 1.2.
+     - ``runs/top_clock_south.rst``, ``runs/top_clock_builder.rst``
    * - H5
      - Records name local tags, excerpts quote machine paths, and twelve duplicate pairs stand.
      - Releases named by commit, excerpt paths relative to the build folder, shared code for the
