@@ -152,6 +152,9 @@ The top's sign-off figures (``runs/builder_signoff_excerpts.rst``)::
 ``make check-clock-tree`` on that layout puts the top's registers at 367.9 to 400.2 ps at SS and
 249.0 to 272.1 ps at FF, the tiles' registers through their models at 375.7 to 412.8 ps and 254.6
 to 281.4 ps, and the tile clock pins at 173.5 to 186.0 ps at SS. Over the top's and the tiles'
-registers together the skew is 44.9 ps at SS and 32.4 ps at FF. Each slot's latest bank SRAM leads
+registers together the skew is 44.9 ps at SS and 32.4 ps at FF. The tiles' figures come from
+the models' minimum and maximum clock tree paths, which the models write with the sign-off's early
+and late derates (197.8 and 222.1 ps at the smallest slew at SS, against a tile skew of 11.1 ps at
+its own sign-off), so about 13 ps of each tile's span is the derate window rather than skew. Each slot's latest bank SRAM leads
 its tile's earliest register by 2.2 to 30.9 ps at SS and by 0.5 to 16.6 ps at FF, less than the
 35 ps that the tree stage asks for.
