@@ -42,6 +42,14 @@ set_output_delay {*}$outside -min 0 [get_ports particle_ready]
 # Status and reset
 set_output_delay {*}$outside -max 340 [get_ports idle]
 set_output_delay {*}$outside -min 0 [get_ports idle]
+
+# Spare pins
+# Unread inputs and tied outputs in the base. A change in metal that puts a top register behind
+# them gets the budgets of the particle port and of idle.
+set_input_delay {*}$outside -max 420 [get_ports {spare_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {spare_in[*]}]
+set_output_delay {*}$outside -max 340 [get_ports {spare_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {spare_out[*]}]
 set_input_delay {*}$outside -max 300 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 

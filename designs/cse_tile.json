@@ -28,6 +28,7 @@
       "rtl/cse_sync.sv",
       "rtl/cse_reset_sync.sv",
       "rtl/cse_sram_128x64.sv",
+      "rtl/cse_metal_bit.sv",
       "rtl/cse_ahb_slave.sv",
       "rtl/cse_bank.sv",
       "rtl/cse_cfg_receive.sv",

@@ -11,6 +11,7 @@
     "rtl/cse_rotator.sv",
     "rtl/cse_lane.sv",
     "rtl/cse_tile.sv",
+    "rtl/cse_metal_bit.sv",
     "rtl/cse_ahb_slave.sv",
     "rtl/cse_bank.sv",
     "rtl/cse_cfg_receive.sv",

@@ -34,7 +34,10 @@ module cse_ahb_slave (
     DONE
   } state_t;
 
-  localparam logic [31:0] ID_VALUE = 32'h4353_4501;
+  // ID: a fixed code, the base revision and the metal revision
+  localparam logic [23:0] ID_CODE = 24'h43_5345;
+  localparam logic [3:0]  BASE_REVISION = 4'h0;
+  localparam logic [3:0]  METAL_REVISION = 4'h1;
 
   state_t      state;
   state_t      state_next;
@@ -58,6 +61,7 @@ module cse_ahb_slave (
   logic [31:0] particles_seen;
   logic [31:0] dropped_seen;
   logic [31:0] frames_seen;
+  logic [3:0]  metal_revision;
   logic [31:0] read_value;
 
   // Capture the address phase
@@ -140,12 +144,21 @@ module cse_ahb_slave (
   assign dropped_seen = shadow_live ? status_dropped : 32'd0;
   assign frames_seen = shadow_live ? status_frames : 32'd0;
 
+  // Read the metal revision from its tie cells
+  for (genvar i = 0; i < 4; i++) begin : g_metal_revision
+    cse_metal_bit #(
+      .VALUE (METAL_REVISION[i])
+    ) u_bit (
+      .value (metal_revision[i])
+    );
+  end
+
   // Select the read data
   always_comb begin
     read_value = 32'd0;
     if (mapped) begin
       case (capture_address[4:2])
-        3'd0: read_value = ID_VALUE;
+        3'd0: read_value = {ID_CODE, BASE_REVISION, metal_revision};
         3'd1: read_value = {24'd0, tile_enable};
         3'd3: read_value = {27'd0, flags_seen, config_pending, ~core_alive};
         3'd4: read_value = particles_seen;

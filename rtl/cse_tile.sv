@@ -27,6 +27,12 @@ module cse_tile #(
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]   scan_out,
 
+  // spare pins for changes in metal, unread and tied low in the base
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]   spare_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [1:0]   spare_out,
+
   // bank ports, bank b at bits [7b+6:7b], [64b+63:64b] and [32b+31:32b]
   output logic [7:0]   bank_rd_en,
   output logic [55:0]  bank_rd_addr,
@@ -180,5 +186,8 @@ module cse_tile #(
 
   // Tie off the scan outputs until the chains are stitched
   assign scan_out = 4'b0000;
+
+  // Tie the spare outputs
+  assign spare_out = 2'b00;
 
 endmodule

@@ -38,6 +38,16 @@ what = "unread_input"
 names = ["particle_data[47]"]
 reason = "z integer parts above 4 are out of range and dropped at the top, so the tile's logic needs only bits 46 to 44"
 
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare inputs for a change in metal, which the base reads nowhere; the top ties them low"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare outputs for a change in metal, held low by tie cells in the base; the top leaves them open"
+
 # The tile's share of the top's paths, derived in constraints/cse_tile.func.sdc
 [[timing.port]]
 name = ["bank_rd_en*", "bank_rd_addr*", "bank_wr_*"]
@@ -61,6 +71,16 @@ output_ns = [0.0, 0.390]
 
 [[timing.port]]
 name = ["idle"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["spare_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["spare_out*"]
 modes = ["func", "shift"]
 output_ns = [0.0, 0.340]
 

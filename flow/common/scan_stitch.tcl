@@ -136,8 +136,9 @@ foreach spec $::env(SCAN_CHAINS) {
 close $report
 
 # Remove tie cells left without loads
+# Cells held by dont_touch stay, such as the unused half of a metal-programmable bit.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]

@@ -67,29 +67,42 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 }
 
 # Pin side and layer
+# The spare pins stand on the east edge on M4, every other signal pin on the north edge.
+set spare_layer M4
 set signal_pins 0
+set spare_pins 0
 set off_edge {}
 set wrong_layer {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-  incr signal_pins
-  set edge [pin_edge $bterm north]
-  if {$edge ne "north" || $die_h - [um [[$bterm getBBox] yMax]] > 0.001} {
-    lappend off_edge "[$bterm getName] on the $edge edge"
+  if {[string match spare_* [$bterm getName]]} {
+    incr spare_pins
+    set edge [pin_edge $bterm east]
+    if {$edge ne "east" || $die_w - [um [[$bterm getBBox] xMax]] > 0.001} {
+      lappend off_edge "[$bterm getName] on the $edge edge, not the east"
+    }
+    set layers $spare_layer
+  } else {
+    incr signal_pins
+    set edge [pin_edge $bterm north]
+    if {$edge ne "north" || $die_h - [um [[$bterm getBBox] yMax]] > 0.001} {
+      lappend off_edge "[$bterm getName] on the $edge edge"
+    }
+    set layers $pin_layers
   }
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
       set layer [[$shape getTechLayer] getName]
-      if {$layer ni $pin_layers} {
+      if {$layer ni $layers} {
         lappend wrong_layer "[$bterm getName] on $layer"
       }
     }
   }
 }
-judge pin_side [expr {[llength $off_edge] == 0}] \
-  [expr {[llength $off_edge] ? "[llength $off_edge] pins off the north edge: [first $off_edge]" : "all $signal_pins signal pins on the north edge"}]
+judge pin_side [expr {[llength $off_edge] == 0 && $spare_pins == 4}] \
+  [expr {[llength $off_edge] ? "[llength $off_edge] pins off their edge: [first $off_edge]" : "$signal_pins signal pins on the north edge, $spare_pins spare pins on the east edge"}]
 judge pin_layers [expr {[llength $wrong_layer] == 0}] \
-  [expr {[llength $wrong_layer] ? "[llength $wrong_layer] pin shapes off [join $pin_layers { and }]: [first $wrong_layer]" : "every signal pin on [join $pin_layers { or }]"}]
+  [expr {[llength $wrong_layer] ? "[llength $wrong_layer] pin shapes off their layers: [first $wrong_layer]" : "every signal pin on [join $pin_layers { or }], every spare pin on $spare_layer"}]
 
 # Nine groups of 11.36 um from the west edge, pins in bit order
 set grouped 0

@@ -25,7 +25,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Pin groups
-# Every signal pin is on the north edge, on M5. The edge is cut into groups of 11.36 um, one
+# Every signal pin but the spares is on the north edge, on M5. The edge is cut into groups of 11.36 um, one
 # for each SRAM of the slot: group 0 faces the feeder, group 1 + b faces bank b.
 set group_width 11.36
 set pin_pitch   0.096
@@ -82,8 +82,25 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   place_group [expr {1 + $bank}] $pins
 }
 
+# Place the spare pins on the east edge by the pin corner
+# They lie on M4 a little below the north edge, so that the top reaches them from the slot
+# channel through the gap beside the tile.
+set spare_pins [concat [bus_bits spare_in] [bus_bits spare_out]]
+set spare_top 60.0
+set spare_pitch 0.192
+set m4_offset 0.012
+set m4_pitch 0.048
+set k 0
+foreach pin $spare_pins {
+  set y [expr {$spare_top - $k * $spare_pitch}]
+  set y [expr {$m4_offset + $m4_pitch * round(($y - $m4_offset) / $m4_pitch)}]
+  place_pin -pin_name $pin -layer M4 -location [list [expr {$die_width - $pin_length / 2.0}] $y] \
+    -pin_size [list $pin_length 0.024]
+  incr k
+}
+
 # Check that no port was left out
-set placed [expr {[llength $group0] + $banks * 113}]
+set placed [expr {[llength $group0] + $banks * 113 + [llength $spare_pins]}]
 set ports [llength [get_ports *]]
 if {$placed != $ports} {
   error "placed $placed pins of $ports ports"

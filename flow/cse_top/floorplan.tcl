@@ -67,8 +67,9 @@ set target_util 0.62
 # Keep about 1 um between neighbouring tiles, so that shapes at their edges keep their spacing, and snap the slot
 # pitch to 0.432 um, where sites (0.054) and M5 tracks (0.048) meet, so every tile's pins land on tracks.
 set tile_gap 1.0
+# The east tiles keep the same gap to the die edge, where the top reaches their spare pins.
 set slot_pitch [expr {ceil(($tile_w + $tile_gap) / 0.432) * 0.432}]
-set die_w [expr {3 * $slot_pitch + $tile_w}]
+set die_w [expr {4 * $slot_pitch}]
 set east_sram_edge [expr {8 * $pin_group + $sram_pin_channel + $sram_w}]
 if {$east_sram_edge > $tile_w} {
   error "the SRAM row ($east_sram_edge um) is wider than the tile"
