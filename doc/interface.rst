@@ -277,7 +277,7 @@ Register map
      - ID
      - RO
      - 0x4353_4501
-     - constant
+     - [31:8] 0x43_5345, [7:4] base revision, [3:0] metal revision (see below)
    * - 0x004
      - CONFIG
      - RW
@@ -316,6 +316,12 @@ Register map
 
 Writes to ID, STATUS, the counters and unmapped addresses are ignored and get OKAY. Reserved
 bits read 0 and are ignored on write.
+
+The base revision is 0, a constant of the RTL. The metal revision reads 1 in the base layers.
+Each of its bits comes from a tie-high and a tie-low cell placed side by side, and only the M1
+and M2 wiring chooses between them, so a change made in metal alone sets a new metal revision
+and the ID then reads 0x4353_450\ *m*. The tile has no readable register, so a change inside
+the tile is counted in the top's metal revision too.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +538,22 @@ Minimum external delays are 0 ps, except for ``bank_rd_data``, which arrives no 
      - out
      - 360 ps
      - register, not reset (0 names bits 31:0 of the word, 1 bits 63:32)
+   * - ``spare_in``
+     - 2
+     - in
+     - 420 ps
+     - spare, not read; tied low at the top
+   * - ``spare_out``
+     - 2
+     - out
+     - 340 ps
+     - spare, held at 0 by tie cells; left open at the top
+
+The spare pins stand on the east edge of the tile, on M4, beside its pin corner. They are
+there for a change made in metal alone that needs one more signal across the tile's edge,
+such as a frame-start mark to the tiles or a pending-write flag from a tile. Sign-off lists
+``spare_in`` as unread inputs and ``spare_out`` as constant outputs. Their budgets are those of
+the particle port and of ``idle``.
 
 The tile passes ``core_rst_n`` through one register of its own, so its state is reset from the
 second rising edge that samples ``core_rst_n`` low, and ``particle_ready`` and ``idle`` rise at
