@@ -619,3 +619,49 @@ The sign-off's drop analysis has run on the workload's power at both levels. The
 top-44), at a leaf of the clock tree and at a tile's supply pins. The grid took three attempts from 3.61% (top-13), which
 ``runs/top_ir_drop.rst`` records. These figures are estimates, because they rest on the SRAM's
 assumed power.
+
+Metal-only changes
+------------------
+
+After release, a functional fix must be possible in the metal layers alone, with every cell of the
+base in its place. Each level therefore carries spare cells (`Spare cells`_), the tile has spare
+pins, and the ID register holds a revision that metal can change. Release 1.5 is planned as such
+a change on the routed databases of release 1.4.
+
+Spare tile pins
+~~~~~~~~~~~~~~~
+
+Every other tile pin is in use, so the tile has two spare inputs (``spare_in``) and two spare
+outputs (``spare_out``) on M4 at its east edge, 0.47 to 1.04 um below the pin edge, where the
+edge is otherwise free. Each pin is minimum-width M4, 0.2 um long, on one of the tile's M4
+tracks. The top places tiles on row pairs of 0.54 um, which are not whole M4 pitches (0.048 um),
+so it moves each tile row by up to three row pairs, the south row up and the north row down, to
+the first position at which the spare pins land on its own M4 tracks. A wider pin would hold a
+track in any position, but a wire that meets it end-on breaks M4's rule that metal shapes be
+rectangles. Inside the tile the inputs are not read and stand beside a spare cluster, and each
+output is driven from a tie cell through its port buffer, so a fix moves the buffer's input. At the top each tile's inputs are tied low by a tie cell of their own in the
+slot channel and the outputs are left open. A gap of 1.188 um follows every tile, the east-most
+ones too, and the top reaches the pins through it. That gap widens the die by one gap, to
+552.960 um.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Bits 3:0 of the ID register are the metal revision and read 1 in the base, and bits 7:4 are the
+base revision, a constant of the RTL (doc/interface.rst). Each metal-revision bit is an instance of
+``cse_metal_bit``, which holds a tie-high and a tie-low cell, with the bit's net on one of them.
+Synthesis keeps both cells by their keep attributes. The top's placement puts each pair side by
+side at the bit's loads, beside the AHB-Lite read mux, fixes it there and sets both cells
+dont_touch, so that a change of the M1 and M2 wiring alone flips the bit. Equivalence takes each
+bit as the constant that it reads. A change inside the tile also changes the top's GDS, so the
+top's metal revision counts changes at both levels.
+
+Base digest
+~~~~~~~~~~~
+
+A metal-only change is a script on the released routed database of its level, rebuilt by make. If
+a rebuild moved one cell, the sign-off's frozen check would still pass against that rebuild while
+the new masks no longer fitted the released base. At release a digest of each level's base
+layers is therefore committed (every instance's cell type, position and orientation, fill and
+spares included), and the change's script first compares the rebuilt database with it and stops
+on any difference.

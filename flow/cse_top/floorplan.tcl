@@ -88,10 +88,45 @@ set south_strip [expr {floor($south_strip / (2 * $row_h)) * 2 * $row_h}]
 
 # Stack the rows from the south: tiles, slot channel, SRAMs, middle channel, SRAMs (mirrored), slot channel, tiles.
 # SRAM origins sit on the M4 track phase (0.048 um), half a pitch off for the mirrored row, so their pins land on tracks.
+# Each tile row also moves to a row pair on which the tiles' spare pins land on M4 tracks: row pairs (0.54 um) are not
+# whole M4 pitches (0.048 um), and the spare pins are minimum-width M4 on the tiles' east edges. The south row moves up
+# and the north row down, by at most three row pairs.
+proc spare_pins_on_tracks {master y mirrored} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set pins 0
+  foreach mterm [$master getMTerms] {
+    if {![string match spare_* [$mterm getName]]} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set global [expr {$mirrored ? $y + $height - $centre : $y + $centre}]
+        if {round(($global - 0.012) * 1000) % 48 != 0} {
+          return 0
+        }
+        incr pins
+      }
+    }
+  }
+  return [expr {$pins > 0}]
+}
 set y_south_tile $south_strip
+for {set step 0} {![spare_pins_on_tracks $tile_master $y_south_tile 0]} {incr step} {
+  if {$step == 3} {
+    error "floorplan: no row pair puts the south tiles' spare pins on M4 tracks"
+  }
+  set y_south_tile [expr {$y_south_tile + 2 * $row_h}]
+}
+set south_strip $y_south_tile
 set y_south_sram [expr {ceil(($y_south_tile + $tile_h + $slot_channel) / 0.048) * 0.048}]
 set y_north_sram [expr {ceil(($y_south_sram + $sram_h + $middle_channel - 0.024) / 0.048) * 0.048 + 0.024}]
 set y_north_tile [expr {floor(($y_north_sram + $sram_h + $slot_channel) / (2 * $row_h)) * 2 * $row_h}]
+for {set step 0} {![spare_pins_on_tracks $tile_master $y_north_tile 1]} {incr step} {
+  if {$step == 3} {
+    error "floorplan: no row pair puts the north tiles' spare pins on M4 tracks"
+  }
+  set y_north_tile [expr {$y_north_tile - 2 * $row_h}]
+}
 set die_h [expr {max($die_h, ceil(($y_north_tile + $tile_h + $keepout_size) / (2 * $row_h)) * 2 * $row_h)}]
 
 set util [expr {100.0 * ($cell_area + $macro_area) / ($die_w * $die_h)}]

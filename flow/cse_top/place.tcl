@@ -88,6 +88,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Place the cells
 global_placement -timing_driven -density 0.60
+source flow/cse_top/metal_revision.tcl
 
 # Stitch the top's scan chains by location
 source flow/common/scan_stitch.tcl
