@@ -19,6 +19,8 @@ module cse_tile_tb;
   logic         scan_en;
   logic [3:0]   scan_in;
   logic [3:0]   scan_out;
+  logic [1:0]   spare_in;
+  logic [1:0]   spare_out;
   logic [7:0]   bank_rd_en;
   logic [55:0]  bank_rd_addr;
   logic [511:0] bank_rd_data;
@@ -37,6 +39,8 @@ module cse_tile_tb;
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
+    .spare_in       (spare_in),
+    .spare_out      (spare_out),
     .bank_rd_en     (bank_rd_en),
     .bank_rd_addr   (bank_rd_addr),
     .bank_rd_data   (bank_rd_data),
@@ -75,6 +79,8 @@ module cse_tile_tb;
   logic [2:0]  reset_history;
   logic        pin_checks;
   longint      pin_checked;
+  longint      spare_checked;
+  longint      spare_changes;
 
   // ---------------------------------------------------------------- utilities
 
@@ -151,6 +157,12 @@ module cse_tile_tb;
       accepted++;
     end
 
+    // spare outputs, tied low whatever spare_in does
+    spare_checked++;
+    if (spare_out !== 2'b00) begin
+      fail($sformatf("spare_out %b, expected 00 (spare_in %b)", spare_out, spare_in));
+    end
+
     // bank enables while idle
     if (pin_checks && reset_history == 3'b111 && idle === 1'b1
         && (bank_rd_en !== 8'h00 || bank_wr_en !== 8'h00)) begin
@@ -188,6 +200,13 @@ module cse_tile_tb;
     logic [31:0] junk_low;
     junk_high = random32();
     junk_low = random32();
+
+    // flip spare_in bits in about half of the cycles
+    if (junk_high[31]) begin
+      spare_in = spare_in ^ (junk_high[1:0] != 2'b00 ? junk_high[1:0] : 2'b11);
+      spare_changes++;
+    end
+
     if (!particle_valid || particle_taken) begin
       particle_taken = 1'b0;
       if (particle_queue.size() > 0 && gap_left <= 0 && core_rst_n) begin
@@ -310,6 +329,8 @@ module cse_tile_tb;
     particle_taken = 1'b0;
     pin_checks = 1'b0;
     pin_checked = 0;
+    spare_checked = 0;
+    spare_changes = 0;
     reset_history = 3'b000;
     for (int b = 0; b < BANKS; b++) begin
       pins_now[b] = '0;
@@ -332,6 +353,7 @@ module cse_tile_tb;
     particle_data = '0;
     scan_en = 1'b0;
     scan_in = '0;
+    spare_in = 2'b00;
     $display("cse_tile_tb: seed %0d, period %0.3f ns", seed, period_ns);
 
     tile_reset(4);
@@ -369,6 +391,11 @@ module cse_tile_tb;
     sweep("after a reset");
 
     core_wait(20);
+    if (spare_changes == 0) begin
+      fail("bench: spare_in never changed");
+    end
+    $display("cse_tile_tb: spare_out checked in %0d cycles, spare_in changed %0d times",
+             spare_checked, spare_changes);
     $display("cse_tile_tb: finished at %0t after %0d cycles, %0d particles, %0d pin checks, %0d errors",
              $realtime, cycle, accepted, pin_checked, error_count);
     $finish;
