@@ -806,6 +806,27 @@ module cse_tb;
     end
   endtask
 
+  // Check the ID fields one by one, so that a message names the field that differs.
+  function automatic void check_id(logic [31:0] value, string what);
+    if (value[31:8] !== ID_CODE) begin
+      fail($sformatf("%s: ID code [31:8] expected %06h got %06h", what, ID_CODE, value[31:8]));
+    end
+    if (value[7:4] !== BASE_REVISION) begin
+      fail($sformatf("%s: ID base revision [7:4] expected %0h got %0h", what, BASE_REVISION,
+                     value[7:4]));
+    end
+    if (value[3:0] !== METAL_REVISION) begin
+      fail($sformatf("%s: ID metal revision [3:0] expected %0h got %0h", what, METAL_REVISION,
+                     value[3:0]));
+    end
+  endfunction
+
+  task automatic expect_id(logic [11:0] address, string what);
+    logic [31:0] rdata;
+    ahb_read(address, rdata);
+    check_id(rdata, what);
+  endtask
+
   task automatic expect_error(logic write, logic [11:0] address, logic [2:0] size, string what);
     logic [31:0] rdata;
     logic error;
@@ -1504,14 +1525,14 @@ module cse_tb;
 
     // register map
     $display("ahb: register map");
-    expect_read(A_ID, ID_VALUE, "ID");
-    expect_read(A_ID | 12'h3, ID_VALUE, "ID, haddr[1:0] ignored");
+    expect_id(A_ID, "ID");
+    expect_id(A_ID | 12'h3, "ID, haddr[1:0] ignored");
     expect_read(A_CONFIG, 32'hFF, "CONFIG after reset");
     expect_read(A_COMMAND, 32'h0, "COMMAND");
     expect_read(A_STATUS, 32'h0, "STATUS while idle");
     expect_read(A_PARTICLES, 32'h0, "PARTICLES after reset");
     ahb_write(A_ID, 32'h1234_5678);
-    expect_read(A_ID, ID_VALUE, "ID after a write");
+    expect_id(A_ID, "ID after a write");
     ahb_write(A_STATUS, 32'hFFFF_FFFF);
     ahb_write(A_PARTICLES, 32'hFFFF_FFFF);
     ahb_write(A_DROPPED, 32'hFFFF_FFFF);
@@ -1565,7 +1586,8 @@ module cse_tb;
     ahb_push(1'b0, A_FRAMES, 32'h0, 3'd2, 2'b11, 3'd1, seq[2]);
     ahb_push(1'b0, A_ID, 32'h0, 3'd2, 2'b11, 3'd1, seq[3]);
     ahb_wait(seq[3]);
-    if (ahb_result_data[seq[3] % 256] !== ID_VALUE || ahb_result_data[seq[0] % 256] !== 32'h0) begin
+    check_id(ahb_result_data[seq[3] % 256], "burst of reads");
+    if (ahb_result_data[seq[0] % 256] !== 32'h0) begin
       fail("burst of reads");
     end
     ahb_push(1'b1, A_CONFIG, 32'h0000_000F, 3'd2, 2'b10, 3'd0, seq[0]);
@@ -1889,7 +1911,7 @@ module cse_tb;
     @(posedge fabric_clk);
     #(0.3);
     fabric_reset(reset_ns());
-    expect_read(A_ID, ID_VALUE, "ID right after the fabric reset");
+    expect_id(A_ID, "ID right after the fabric reset");
     expect_read(A_CONFIG, 32'hFF, "CONFIG after a fabric reset");
     settle();
     random_frame(words, 80, 0, 1'b1);
@@ -1914,9 +1936,7 @@ module cse_tb;
       end
     join
     ahb_wait(seq[1]);
-    if (ahb_result_data[seq[0] % 256] !== ID_VALUE) begin
-      fail("ID read in the first cycle after the fabric reset");
-    end
+    check_id(ahb_result_data[seq[0] % 256], "ID read in the first cycle after the fabric reset");
     expect_read(A_CONFIG, 32'hE7, "CONFIG written in the first cycle after the fabric reset");
     wait_frame_end(12000);
     settle();
@@ -1937,8 +1957,7 @@ module cse_tb;
       ahb_other_percent = 0;
       ahb_other_waits_min = 0;
       ahb_other_waits_max = 0;
-      expect_read(A_ID, ID_VALUE, $sformatf("ID after a fabric reset in wait states, step %0d",
-                                            step));
+      expect_id(A_ID, $sformatf("ID after a fabric reset in wait states, step %0d", step));
       expect_read(A_CONFIG, 32'hFF, "CONFIG after a fabric reset in wait states");
     end
     settle();
