@@ -25,6 +25,8 @@ CELL_FLAVOURS = $(CHECKS_DIR)/cells/flavours.v
 CELL_LIBRARY = $(call sim_library,$(CELL_FLAVOURS) $(CELL_MODELS))
 GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv
 SRAM_MODEL := tb/models/fakeregfile_128x64.sv
+# The netlists get the tie cells from the kit's models, the top's RTL from these.
+TIE_MODELS := tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv
 
 make_flavours = mkdir -p $(dir $(CELL_FLAVOURS)) && \
   python3 checks/scan_shift/cell_flavours.py --out $(CELL_FLAVOURS) $(CELL_MODELS)
@@ -103,7 +105,7 @@ FOUR_STATE_SOURCES_rtl-cse_tile      = $(RTL_cse_tile) $(GATE_MODEL)
 FOUR_STATE_NETLISTS_netlist-cse_tile = $(CHECK_TILE_NETLIST)
 FOUR_STATE_SOURCES_netlist-cse_tile  = $(CHECK_TILE_NETLIST) $(GATE_MODEL) $(CELL_LIBRARY)
 FOUR_STATE_NETLISTS_rtl-cse_top      =
-FOUR_STATE_SOURCES_rtl-cse_top       = $(wildcard rtl/*.sv) $(SRAM_MODEL) $(GATE_MODEL)
+FOUR_STATE_SOURCES_rtl-cse_top       = $(wildcard rtl/*.sv) $(SRAM_MODEL) $(GATE_MODEL) $(TIE_MODELS)
 FOUR_STATE_NETLISTS_netlist-cse_top  = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 FOUR_STATE_SOURCES_netlist-cse_top   = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SRAM_MODEL) $(GATE_MODEL) \
   $(CELL_LIBRARY)
