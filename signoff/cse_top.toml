@@ -68,8 +68,3 @@ reason = "hold registers that are stable while their request is open; the receiv
 what = "unread_input"
 names = ["particle_data[71]", "particle_data[70]", "particle_data[69]", "particle_data[68]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_htrans[0]", "ahb_hwdata[31]", "ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]", "ahb_hwdata[26]", "ahb_hwdata[25]", "ahb_hwdata[24]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]", "ahb_hwdata[16]", "ahb_hwdata[15]", "ahb_hwdata[14]", "ahb_hwdata[13]", "ahb_hwdata[12]", "ahb_hwdata[11]", "ahb_hwdata[10]", "ahb_hwdata[9]", "ahb_hwdata[8]"]
 reason = "reserved particle bits, AHB-Lite signals that a slave of single word registers does not need, and write data above bit 7, where no register has a writable field"
-
-# The metal revision's tie cells drive constants by design, so their bits never toggle.
-[[coverage.exclude]]
-module = "cse_metal_bit"
-reason = "each instance is a constant of the base, which only a change in metal alters"
