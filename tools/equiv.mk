@@ -3,8 +3,10 @@
 EQUIV_TOOL := eqcheck
 REF_TOOL   := gatesyn ref
 
-# The scan swap's flops and the RTL's clock gate cells come from this view
-EQUIV_CELL_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+# The scan swap's flops and the RTL's clock gate cells come from the first view, the RTL's tie
+# cells of the metal revision from the second
+EQUIV_CELL_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 
 EQUIV_CLOCKS_cse_tile := core_clk
 EQUIV_RESET_cse_tile  := core_rst_n: 0
@@ -31,7 +33,7 @@ define run_equiv
 	rm -rf $(3)/$(1) && mkdir -p $(3)/$(1)
 	LIB_SLOW="$(LIB_SLOW)" MACRO_LIBS="$(MACRO_LIBS_$(1))" EQUIV_DB=$(2) EQUIV_NETLIST=$(3)/$(1)/net.v \
 	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit tools/equiv_netlist.tcl > $(3)/$(1).netlist.log 2>&1
-	$(REF_TOOL) --top $(1) --lib $(EQUIV_CELL_LIB) $(addprefix --lib ,$(filter-out %/cse_tile.slow.lib,$(MACRO_LIBS_$(1)))) \
+	$(REF_TOOL) --top $(1) $(addprefix --lib ,$(EQUIV_CELL_LIB)) $(addprefix --lib ,$(filter-out %/cse_tile.slow.lib,$(MACRO_LIBS_$(1)))) \
 	  $(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out --threads $(THREADS) \
 	  --findings $(3)/$(1)/ref.findings -o $(3)/$(1)/ref.v $(RTL_$(1)) > $(3)/$(1).ref.log 2>&1
 	cp -r $(BUILD)/$(1)/stages $(3)/$(1)/stages
