@@ -113,6 +113,24 @@ $(SLICE_PRODUCTS) &: $(HANDOFF_WORK)/stamps/slices.sha256
 
 HANDOFF_FILES += $(SLICE_PRODUCTS)
 
+# Committed digests of the base layers, once a release has them
+# $(1) level
+define handoff_base_digest
+$(HANDOFF_WORK)/stamps/$(1).digest.sha256: FORCE
+	@$$(call stamp,$$@,base/$(1).digest,)
+
+$(HANDOFF_DIR)/$(1)/$(1).digest: $(HANDOFF_WORK)/stamps/$(1).digest.sha256
+	@echo "handoff: $(1).digest from base/$(1).digest"
+	@mkdir -p $$(dir $$@)
+	@cp base/$(1).digest $$@
+	@$$(handoff_record) $$@ --generator "checks/base_digest/base_digest.py (make base-digest BASE_DIGEST_RELEASE=1)" \
+	  --run "committed as base/$(1).digest"
+
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(1).digest
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(if $(wildcard base/$(level).digest),$(eval $(call handoff_base_digest,$(level)))))
+
 # Stages built from other inputs than the tree's
 # Each stage's stamp is computed again from the files in the tree, as the stage rules compute it.
 # A stage whose stamp differs would be rebuilt by make tile or make top, so its files are stale.
