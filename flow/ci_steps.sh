@@ -52,5 +52,7 @@ step handoff-sdc-case make handoff-sdc-case
 step tile-liberty-case make tile-liberty-case
 step tile-liberty-nominal-case make tile-liberty-nominal-case
 step top-abstract-case make top-abstract-case
+step metal-revision-case make metal-revision-case
+step base-digest-moved-case make base-digest-moved-case
 
 steps_end

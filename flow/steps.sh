@@ -44,6 +44,7 @@ own_checks() {
   step clock-tree make check-clock-tree
   step sram-pin-reach make check-sram-pin-reach
   step top-abstract make check-top-abstract
+  step metal-revision make check-metal-revision
 }
 
 # Count the steps and fail when any failed
