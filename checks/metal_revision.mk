@@ -16,8 +16,9 @@ check-metal-revision:
 	@$(metal_revision) --scope "$(METAL_SCOPE)" $(if $(METAL_NETLIST),--netlist $(METAL_NETLIST),--def $(METAL_DEF)) \
 	  | tee $(METAL_DIR)/metal_revision.rpt
 
-# Synthesize the slave alone with its keep attributes honoured and passed over
-# The check must pass on the first netlist and fail on the second, which has lost the unused cells.
+# Synthesize the slave alone with its keep attributes honoured and passed over, and place the first
+# The check must pass on the first netlist and fail on the second, which has lost the unused cells. On
+# the placed netlist it must pass with every unused cell beside its used one, and fail with one moved away.
 METAL_CASE_DIR := $(METAL_DIR)/cases
 METAL_SLAVE_RTL := rtl/cse_ahb_slave.sv rtl/cse_metal_bit.sv
 
@@ -38,6 +39,21 @@ metal-revision-case:
 	  cat $(METAL_CASE_DIR)/ignore.log; echo "metal-revision-case: FAIL, the check passed on the folded netlist"; exit 1; fi
 	@grep -E '^check-metal-revision: (bit|FAIL)' $(METAL_CASE_DIR)/ignore.log
 	@test $$(grep -c '^check-metal-revision: bit [0-3]: g_metal_revision\[[0-3]\]\.u_bit\.u_tie_\(high\|low\) is missing$$' \
-	    $(METAL_CASE_DIR)/ignore.log) = 4 && \
-	  echo "metal-revision-case: PASS, the check failed on the folded netlist and passed with the cells kept" || \
+	    $(METAL_CASE_DIR)/ignore.log) = 4 || \
 	  { echo "metal-revision-case: FAIL, the check failed on the folded netlist for another cause"; exit 1; }
+	@echo "metal-revision-case: placing the slave with its cells beside and apart"
+	@CASE_NETLIST=$(METAL_CASE_DIR)/honour/synth.v CASE_OUT=$(METAL_CASE_DIR)/placed \
+	  $(call run_pnr,tests/cases/metal_revision_placed.tcl,$(METAL_CASE_DIR)/placed.log) || \
+	  { tail -5 $(METAL_CASE_DIR)/placed.log; echo "metal-revision-case: FAIL, the slave was not placed"; exit 1; }
+	@grep '^metal_revision_placed:' $(METAL_CASE_DIR)/placed.log
+	@$(metal_revision) --scope "" --def $(METAL_CASE_DIR)/placed.beside.def > $(METAL_CASE_DIR)/beside.log 2>&1 && \
+	  tail -1 $(METAL_CASE_DIR)/beside.log || \
+	  { cat $(METAL_CASE_DIR)/beside.log; echo "metal-revision-case: FAIL, the check failed with the cells beside"; exit 1; }
+	@if $(metal_revision) --scope "" --def $(METAL_CASE_DIR)/placed.apart.def > $(METAL_CASE_DIR)/apart.log 2>&1; then \
+	  cat $(METAL_CASE_DIR)/apart.log; echo "metal-revision-case: FAIL, the check passed with a cell 3 um apart"; exit 1; fi
+	@grep -E '^check-metal-revision: (bit 2:|FAIL)' $(METAL_CASE_DIR)/apart.log
+	@grep -q '^check-metal-revision: FAIL, 1 fault in' $(METAL_CASE_DIR)/apart.log && \
+	  grep -q '^check-metal-revision: bit 2: g_metal_revision\[2\]\.u_bit\.u_tie_high lies 3\.[0-9]* um from .*, over 2\.0 um$$' \
+	    $(METAL_CASE_DIR)/apart.log && \
+	  echo "metal-revision-case: PASS, the check failed on the folded netlist and the cell apart, and passed on the rest" || \
+	  { echo "metal-revision-case: FAIL, the check failed on the cell apart for another cause"; exit 1; }

@@ -276,10 +276,11 @@ def main():
             faults.append(f"the metal revision reads {revision}, and this base must read {options.expect}")
     for fault in faults:
         print(f"check-metal-revision: {fault}")
-    scope = "routed layout" if options.def_path else "netlist alone, positions not checked"
+    scope = "layout" if options.def_path else "netlist alone, positions not checked"
     seconds = time.time() - start
     if faults:
-        print(f"check-metal-revision: FAIL, {len(faults)} faults in {path} ({scope}, {seconds:.1f} s)")
+        count = f"{len(faults)} fault{'s' if len(faults) != 1 else ''}"
+        print(f"check-metal-revision: FAIL, {count} in {path} ({scope}, {seconds:.1f} s)")
         return 1
     if options.def_path:
         scope += f", each pair within {options.distance} um"
