@@ -47,7 +47,7 @@ base-digest-moved-case:
 	@filler=$$(awk '{print $$2}' $(BASE_DIGEST_CASES)/moved.txt); \
 	grep -E "^check-base-digest cse_tile: (row|  $$filler )" $(BASE_DIGEST_CASES)/moved.log; \
 	if grep -q "^check-base-digest cse_tile:   $$filler " $(BASE_DIGEST_CASES)/moved.log && \
-	    grep -q '^check-base-digest cse_tile: FAIL, 1 row and 1 window differ' $(BASE_DIGEST_CASES)/moved.log; then \
+	    grep -q '^check-base-digest cse_tile: FAIL, 1 row, 1 window and 0 records off the rows differ' $(BASE_DIGEST_CASES)/moved.log; then \
 	  echo "base-digest-moved-case: PASS, the comparison failed and named $$filler"; \
 	else \
 	  tail -3 $(BASE_DIGEST_CASES)/moved.log; echo "base-digest-moved-case: FAIL, the moved filler was not named"; exit 1; \

@@ -47,6 +47,7 @@ class Layout:
         self.die = None
         self.rows = []
         self.off_row = []
+        self.off_row_names = {}
         self.instances = 0
 
 
@@ -81,8 +82,6 @@ def component(words):
     name, cell = words[1], words[2]
     for index, word in enumerate(words):
         if word in PLACED and words[index - 1] == "+":
-            if word == "COVER" and words[index + 1] != "(":
-                break
             if words[index + 1] != "(" or words[index + 4] != ")":
                 raise CheckError(f"unparsed placement of {name}: {' '.join(words)}")
             return name, cell, int(words[index + 2]), int(words[index + 3]), words[index + 5]
@@ -100,12 +99,13 @@ def read_def(path):
             if keyword == "-":
                 name, cell, x, y, orient = component(words)
                 layout.instances += 1
-                if x is None:
-                    layout.off_row.append(f"{cell} unplaced")
-                    continue
-                row = next((row for row in rows_at.get(y, ()) if row.x <= x < row.end), None)
+                row = None
+                if x is not None:
+                    row = next((row for row in rows_at.get(y, ()) if row.x <= x < row.end), None)
                 if row is None:
-                    layout.off_row.append(f"{cell} {x} {y} {orient}")
+                    record = f"{cell} unplaced" if x is None else f"{cell} {x} {y} {orient}"
+                    layout.off_row.append(record)
+                    layout.off_row_names.setdefault(record, []).append(name)
                 else:
                     row.records.append((x, f"{x} {cell} {orient}"))
             elif keyword != "END":
@@ -115,7 +115,7 @@ def read_def(path):
         elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             layout.units = int(words[3])
         elif keyword == "DIEAREA":
-            layout.die = " ".join(word for word in words[1:-1] if word not in "()")
+            layout.die = " ".join(word for word in words[1:-1] if word not in ("(", ")"))
         elif keyword == "ROW":
             row = Row(words)
             layout.rows.append(row)
@@ -259,7 +259,7 @@ def compare(options):
         window = int(values["window"])
         print(f"{name}: reading {options.def_path}", flush=True)
         layout = read_def(options.def_path)
-    except (CheckError, OSError, ValueError) as error:
+    except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"{name}: {error}")
         print(f"{name}: FAIL, the comparison could not run")
         return 1
@@ -322,9 +322,11 @@ def compare(options):
 
     # Compare the instances off the rows, such as macros
     digest_set = sorted(digest_off_row)
+    off_differing = len(set(digest_set) ^ set(layout.off_row))
     if digest_set != layout.off_row:
         for record in sorted(set(layout.off_row) - set(digest_set))[:SHOWN_INSTANCES]:
-            faults.append(f"off the rows, the rebuilt layout alone has {record}")
+            faults.append(f"off the rows, the rebuilt layout alone has {record} "
+                          f"({', '.join(layout.off_row_names[record][:4])})")
         for record in sorted(set(digest_set) - set(layout.off_row))[:SHOWN_INSTANCES]:
             faults.append(f"off the rows, the digest alone has {record}")
         if len(digest_set) != len(layout.off_row):
@@ -338,8 +340,8 @@ def compare(options):
         print(f"{name}: {fault}")
     seconds = time.time() - start
     if faults:
-        print(f"{name}: FAIL, {counted(rows_differing, 'row')} and {counted(windows_differing, 'window')} differ, "
-              f"against {options.digest} ({seconds:.1f} s)")
+        print(f"{name}: FAIL, {counted(rows_differing, 'row')}, {counted(windows_differing, 'window')} and "
+              f"{counted(off_differing, 'record')} off the rows differ, against {options.digest} ({seconds:.1f} s)")
         return 1
     print(f"{name}: PASS, {layout.instances} instances in {len(layout.rows)} rows and "
           f"{len(layout.off_row)} off them match {options.digest} ({seconds:.1f} s)")
@@ -362,7 +364,7 @@ def main():
     if options.command == "write":
         try:
             return write(options)
-        except (CheckError, OSError, ValueError) as error:
+        except (CheckError, OSError, ValueError, IndexError) as error:
             print(f"base digest {options.level}: {error}")
             print(f"base digest {options.level}: FAIL, no digest written")
             return 1
