@@ -105,8 +105,8 @@ INPUTS_pdn_cse_top := flow/cse_top/middle_channel.tcl
 INPUTS_place_cse_top := flow/common/scan_stitch.tcl flow/cse_top/middle_channel.tcl flow/common/supply_connect.tcl
 TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl
 INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(SRAM_TREE_LIB)
-INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/route_check.tcl
-INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/reroute.tcl flow/common/route_check.tcl
+INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/routed_constraints.tcl flow/common/route_check.tcl
+INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/reroute.tcl flow/common/routed_constraints.tcl flow/common/route_check.tcl
 INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
 INPUTS_views_cse_top := flow/common/views_read.tcl flow/cse_top/abstract_keepout.tcl
 # The tile's views stage writes the LEF, the slow and the fast Liberty together.

@@ -50,31 +50,33 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
-# The layout flow times the core clock's ports 25 ps tighter. The budgets count from the register nearest the mean
-# clock arrival, which the sign-off picks at each corner alone on extracted wires and the flow once for both corners,
-# from the timing at the start of each stage, and on top-14 and top-15 inputs that the flow read as met missed by up
-# to 32 ps at the sign-off. On top-24 the flow's choice was an SRAM clock pin, which the SRAM's macro view now keeps
-# out of the choice.
-set port_margin [expr {[info exists ::flow_scan_free] ? 25 : 0}]
+# The layout flow times the core clock's input ports 8 ps tighter, once it has chosen the reference register on
+# extracted wires. Its extraction puts less capacitance on the drain's long clock trunks than the sign-off's, so the
+# mean arrival, which the drain's registers dominate, comes 12.9 ps earlier at the slow corner and the input
+# registers only about 8 ps earlier. On the release 1.3 layout the flow read the core inputs' setup up to 7.7 ps
+# better than the sign-off (particle_data[31]), and never better on the sign-off's parasitics. The outputs need no
+# margin, because the flow's timer counts their required time from the reference register's early arrival and the
+# sign-off's from its late one, which makes the flow 0.5 to 52 ps stricter on them.
+set input_margin [expr {[info exists ::flow_scan_free] ? 8 : 0}]
 
 # Particle stream
 set particle_inputs [get_ports {particle_valid particle_data[*]}]
-set_input_delay {*}$core_outside -max [expr {340 + $port_margin}] $particle_inputs
+set_input_delay {*}$core_outside -max [expr {340 + $input_margin}] $particle_inputs
 set_input_delay {*}$core_outside -min 0 $particle_inputs
-set_output_delay {*}$core_outside -max [expr {340 + $port_margin}] [get_ports particle_ready]
+set_output_delay {*}$core_outside -max 340 [get_ports particle_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports particle_ready]
 
 # Drain stream
 set drain_outputs [get_ports {drain_valid drain_data[*] drain_last}]
-set_input_delay {*}$core_outside -max [expr {300 + $port_margin}] [get_ports drain_ready]
+set_input_delay {*}$core_outside -max [expr {300 + $input_margin}] [get_ports drain_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports drain_ready]
-set_output_delay {*}$core_outside -max [expr {300 + $port_margin}] $drain_outputs
+set_output_delay {*}$core_outside -max 300 $drain_outputs
 set_output_delay {*}$core_outside -min 0 $drain_outputs
 
 # Frame control
-set_input_delay {*}$core_outside -max [expr {270 + $port_margin}] [get_ports start]
+set_input_delay {*}$core_outside -max [expr {270 + $input_margin}] [get_ports start]
 set_input_delay {*}$core_outside -min 0 [get_ports start]
-set_output_delay {*}$core_outside -max [expr {270 + $port_margin}] [get_ports done]
+set_output_delay {*}$core_outside -max 270 [get_ports done]
 set_output_delay {*}$core_outside -min 0 [get_ports done]
 
 # AHB-Lite slave

@@ -56,5 +56,6 @@ reroute_edits $block $touched {scan_hold* port_buffer*} eco
 # Repair the last setup misses on the extracted routes
 # The port buffer on drain_ready lies on the port's paths to the 128 drain_data registers, which the route stage
 # left 0.8 ps from failing, and took 14 ps from them on top-14. Hold keeps the route stage's margin.
+source flow/common/routed_constraints.tcl
 repair_on_routes 3 10
 source flow/common/route_check.tcl

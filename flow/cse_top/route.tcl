@@ -55,7 +55,9 @@ detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
 # Repair on the extracted routes
 # Extraction reads the port paths from drain_ready about 8 ps worse than the global routes, and their hold buffers
 # leave repair there no room, so the last setup misses are repaired on the routed wires, keeping hold. Hold is
-# repaired to 10 ps, because the sign-off read a scan input in the drain 5.1 ps worse than this stage did (+0.9 ps
-# against +6.0 ps with a margin of 3 ps).
+# repaired to 10 ps, because on the release 1.3 layout this stage read hold at the fast corner up to 9.5 ps better
+# than the sign-off (u_drain.slot_data[0][84]/D). All of that is extraction: on the sign-off's parasitics the two
+# agree within 1.0 ps.
+source flow/common/routed_constraints.tcl
 repair_on_routes 3 10
 source flow/common/route_check.tcl
