@@ -593,6 +593,44 @@ south-edge port meets the insertion and the cell count and misses the skew and t
 Against the trunks of releases 1.1 and 1.2 it has both the larger setup and the larger hold
 margin at the sign-off; ``runs/top_clock_south.rst`` and ``runs/top_clock_builder.rst`` record them.
 
+Flow margins
+~~~~~~~~~~~~
+
+The layout's stages time the top with the router's own extraction and timer, and the sign-off
+with OpenROAD's. On the same routed layout the two differ for three reasons, which
+``runs/flow_margins.rst`` measures on release 1.3's top (top-45) and on its rebuild (top-46).
+
+* The router's extraction puts less capacitance on the clock trunks and about 6.5% more on signal
+  nets. In the flow the clock arrives 12.9 ps earlier on average at SS and 9.6 ps at FF, most of all
+  behind the drain's clock gate. On the sign-off's parasitics the two timers agree to 1.0 ps.
+* The port budgets count from the register nearest the mean clock arrival. The route and ECO
+  stages choose it again once the routed wires are extracted, as the sign-off does, because at the
+  start of a stage there are no wires and no fast corner yet.
+* The router's timer takes an output's required time from the reference register's early arrival
+  in setup and its late arrival in hold, where the sign-off takes the other one. The flow is
+  therefore stricter on every output.
+
+The flow keeps two margins, each set from the largest gap measured on release 1.3's layout. No
+margin is kept on outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - measured gap
+   * - core-clock input budgets (``input_margin``)
+     - 8 ps tighter
+     - input setup up to 7.7 ps better in the flow (``particle_data[31]``)
+   * - hold repair on the routed layout
+     - 10 ps
+     - hold at FF up to 9.5 ps better in the flow (``u_drain.slot_data[0][84]/D``)
+
+If you change the extraction rules, the clock tree or the drain's clock gating, measure both gaps
+again before you trust these values. The tree stage also repairs hold to 10 ps, on estimated wires,
+and that margin was not measured. It leaves one delay cell more than the sign-off needs with the
+flow's margin on ``particle_data[28]``.
+
 Register file abstract
 ~~~~~~~~~~~~~~~~~~~~~~
 

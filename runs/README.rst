@@ -482,6 +482,9 @@ The records below explain the runs that decided something.
   the whole sign-off of release 1.0 from a clean checkout (tile-7, top-20, tile-8, top-21).
 * ``top_bench_bank_pins.rst``: the bank pin rule checked at every bank SRAM by the top bench, and
   the mutants of both levels again (bench-1 to bench-3).
+* ``flow_margins.rst``: the flow's timing of release 1.3's top against the sign-off's, the port
+  reference register chosen on the extracted routes, and the port and hold margins set from the
+  measured gaps (top-45 to top-47, listed there rather than in the table above).
 
 The trunk's excerpts are made on the build of release 1.1, from the top of the repository::
 
@@ -606,3 +609,8 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); 24 files and
        the manifest
      - ``doc/release.rst``
+   * - 6c85203
+     - ``signoff run signoff/cse_top.toml --only timing`` on the top rebuilt from release 1.3's
+       tree stage (top-46)
+     - ``SIGNOFF PARTIAL cse_top``, the 8 timing checks passed; setup +34.0 ps, hold +11.2 ps
+     - ``flow_margins.rst``
