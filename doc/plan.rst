@@ -579,12 +579,11 @@ The port budgets count from the register nearest the mean clock arrival. The pla
 of the SRAM does not mark it as a macro, so the layout tool counted its clock pins among the
 registers and took one, 36 ps ahead of the registers, where the sign-off took a register. The
 layout's stages therefore read the SRAM through a copy of its view that marks it as a macro. The
-flow times the core clock's ports 25 ps tighter than the sign-off, because it picks that register
-once for both corners on estimated wires.
+route and ECO stages choose the register again on the extracted routes, and the flow's margins
+on the input budgets and on hold are derived in `Flow margins`_.
 
 The tile's timing models carry the sign-off's derates in their setup and hold arcs, so the top
-reads a tile's inputs as flat timing does. Hold is repaired to 10 ps on the extracted routes,
-because the sign-off read a scan input in the drain 5.1 ps worse than the route stage did.
+reads a tile's inputs as flat timing does.
 
 The targets against release 1.0's tree were a routed insertion at the slow corner of at most 423
 ps, at most 20 ps of skew over the top's and the tiles' registers at both corners, a sign-off
