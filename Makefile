@@ -73,8 +73,8 @@ MACRO_LIBS_FAST_cse_tile :=
 SDC_cse_tile        := constraints/cse_tile.func.sdc
 STAGES_cse_tile     := floorplan pdn scan place cts route finish views
 INPUTS_scan_cse_tile  := flow/common/scan_swap.tcl
-INPUTS_place_cse_tile := flow/cse_tile/slices.tcl flow/common/scan_stitch.tcl flow/common/slice_report.tcl \
-  flow/common/supply_connect.tcl
+INPUTS_place_cse_tile := flow/cse_tile/slices.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl \
+  flow/common/slice_report.tcl flow/common/supply_connect.tcl
 TILE_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl \
   flow/common/slice_report.tcl
 INPUTS_cts_cse_tile   := $(TILE_TIMING_SCRIPTS)
@@ -102,7 +102,8 @@ SDC_cse_top         := constraints/cse_top.func.sdc
 STAGES_cse_top      := floorplan pdn scan place cts route eco finish views
 INPUTS_scan_cse_top := flow/common/scan_swap.tcl
 INPUTS_pdn_cse_top := flow/cse_top/middle_channel.tcl
-INPUTS_place_cse_top := flow/common/scan_stitch.tcl flow/cse_top/middle_channel.tcl flow/common/supply_connect.tcl
+INPUTS_place_cse_top := flow/common/spares.tcl flow/common/scan_stitch.tcl flow/cse_top/middle_channel.tcl \
+  flow/common/supply_connect.tcl
 TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl
 INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(SRAM_TREE_LIB)
 INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/route_check.tcl

@@ -12,9 +12,13 @@ source flow/cse_tile/slices.tcl
 set density 0.80
 global_placement -timing_driven -density $density -skip_io
 
+# Add the spare cells, so that the chains take their flops
+source flow/common/spares.tcl
+
 # Stitch the chains and place again
 source flow/common/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $density -skip_io
+release_spare_flops
 
 # Repair and legalise
 # Repairs pass over locked cells, so the slices are freed for each repair and put back in
