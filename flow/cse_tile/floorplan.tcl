@@ -84,13 +84,10 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 
 # Place the spare pins on the east edge by the pin corner
 # They lie on M4 a little below the north edge, so that the top reaches them from the slot
-# channel through the gap beside the tile. Each pin is three tracks tall, because the tile rows of
-# the top are not on the M4 track phase (0.048 um): a pin one track wide lay between tracks in
-# both orientations, and the router found no access point on any of the 16 pins.
+# channel through the gap beside the tile.
 set spare_pins [concat [bus_bits spare_in] [bus_bits spare_out]]
 set spare_top 60.0
 set spare_pitch 0.192
-set spare_height 0.072
 set m4_offset 0.012
 set m4_pitch 0.048
 set k 0
@@ -98,7 +95,7 @@ foreach pin $spare_pins {
   set y [expr {$spare_top - $k * $spare_pitch}]
   set y [expr {$m4_offset + $m4_pitch * round(($y - $m4_offset) / $m4_pitch)}]
   place_pin -pin_name $pin -layer M4 -location [list [expr {$die_width - $pin_length / 2.0}] $y] \
-    -pin_size [list $pin_length $spare_height]
+    -pin_size [list $pin_length 0.024]
   incr k
 }
 
