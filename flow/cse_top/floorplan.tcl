@@ -86,12 +86,20 @@ if {$south_strip < $south_strip_min} {
 }
 set south_strip [expr {floor($south_strip / (2 * $row_h)) * 2 * $row_h}]
 
+# Put both tile rows on the M4 track phase
+# Each tile's spare pins are single M4 tracks at its east edge, 0.012 um past a multiple of 0.048 um in the tile, so an
+# upright tile stands on a multiple of 2.16 um (where row pairs and M4 tracks meet) and a mirrored one 1.08 um past
+# such a multiple. Off that phase the router found no access point on any of the 16 spare pins.
+set track_phase 2.16
+set south_strip [expr {ceil($south_strip / $track_phase - 1e-6) * $track_phase}]
+
 # Stack the rows from the south: tiles, slot channel, SRAMs, middle channel, SRAMs (mirrored), slot channel, tiles.
 # SRAM origins sit on the M4 track phase (0.048 um), half a pitch off for the mirrored row, so their pins land on tracks.
 set y_south_tile $south_strip
 set y_south_sram [expr {ceil(($y_south_tile + $tile_h + $slot_channel) / 0.048) * 0.048}]
 set y_north_sram [expr {ceil(($y_south_sram + $sram_h + $middle_channel - 0.024) / 0.048) * 0.048 + 0.024}]
 set y_north_tile [expr {floor(($y_north_sram + $sram_h + $slot_channel) / (2 * $row_h)) * 2 * $row_h}]
+set y_north_tile [expr {floor(($y_north_tile - $track_phase / 2) / $track_phase + 1e-6) * $track_phase + $track_phase / 2}]
 set die_h [expr {max($die_h, ceil(($y_north_tile + $tile_h + $keepout_size) / (2 * $row_h)) * 2 * $row_h)}]
 
 set util [expr {100.0 * ($cell_area + $macro_area) / ($die_w * $die_h)}]
