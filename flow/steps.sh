@@ -37,6 +37,8 @@ report() {
 own_checks() {
   step floorplan-cse_tile make check-floorplan-cse_tile
   step floorplan-cse_top make check-floorplan-cse_top
+  step spares-cse_tile make check-spares-cse_tile
+  step spares-cse_top make check-spares-cse_top
   step scan-shift make check-scan-shift
   step four-state make check-four-state
   step flat-timing make check-flat-timing

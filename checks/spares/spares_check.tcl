@@ -1,0 +1,408 @@
+# Spare cell check
+
+# Read the layout named by the caller
+source flow/common/floorplan_check.tcl
+set level $::env(LEVEL)
+if {[info exists ::env(SPARES_EDIT)] && $::env(SPARES_EDIT) ne ""} {
+  source $::env(SPARES_EDIT)
+}
+
+# Cluster mix, as name, cell and count; a flop may be resized, a gate may not
+set mix {
+  nand2 NAND2x1 2
+  nor2  NOR2x1  2
+  inv1  INVx1   2
+  inv2  INVx2   1
+  buf2  BUFx2   1
+  buf4  BUFx4   1
+  ao22  AO22x1  2
+  oa22  OA22x2  1
+  xor2  XOR2x1  1
+  flop  SDFHx   2
+}
+set mix_cells [dict create]
+foreach {kind cell count} $mix {
+  dict set mix_cells $kind $cell
+}
+set reach_bound 20.0
+set spread_bound 5.0
+set tile_count 8
+
+# Sort the spares into clusters
+set clusters [dict create]
+set ties [dict create]
+set tile_ties [dict create]
+set strays {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^spare_tile(\d+)_tie$} $name -> tile]} {
+    dict set tile_ties $tile $inst
+  } elseif {[regexp {^spare_([^_]+)_tie$} $name -> cluster]} {
+    dict set ties $cluster $inst
+    dict lappend clusters $cluster $inst
+  } elseif {[regexp {^spare_([^_]+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind index] && [dict exists $mix_cells $kind]} {
+    dict lappend clusters $cluster $inst
+  } else {
+    lappend strays $name
+  }
+}
+puts "check: [dict size $clusters] clusters, [dict size $tile_ties] tile tie cells read from $::env(CHECK_DEF)"
+
+# Kind of a spare from its name
+proc kind_of {inst} {
+  regexp {^spare_[^_]+_([a-z0-9]+)_\d+$} [$inst getName] -> kind
+  return [expr {[info exists kind] ? $kind : "tie"}]
+}
+
+# Count the spares by kind against the mix
+set totals [dict create]
+set mix_faults $strays
+dict for {cluster insts} $clusters {
+  set counts [dict create]
+  foreach inst $insts {
+    set kind [kind_of $inst]
+    set master [[$inst getMaster] getName]
+    if {$kind eq "tie"} {
+      set cell TIELOx1
+    } else {
+      set cell [dict get $mix_cells $kind]
+    }
+    if {![string match ${cell}*_ASAP7_75t_* $master] || ($kind ne "flop" && ![string match ${cell}_ASAP7_75t_* $master])} {
+      lappend mix_faults "[$inst getName] is $master"
+    }
+    dict incr counts $kind
+    dict incr totals $kind
+  }
+  foreach {kind cell count} $mix {
+    set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$found != $count} {
+      lappend mix_faults "cluster $cluster has $found $kind of $count"
+    }
+  }
+  if {![dict exists $ties $cluster]} {
+    lappend mix_faults "cluster $cluster has no tie cell"
+  }
+}
+set per_cluster [tcl::mathop::+ {*}[lmap {kind cell count} $mix { set count }]]
+judge mix [expr {[dict size $clusters] > 0 && [llength $mix_faults] == 0}] \
+  [expr {[llength $mix_faults] ? "[llength $mix_faults] faults: [first $mix_faults]" : \
+    "[dict size $clusters] clusters of $per_cluster cells and a tie cell; by kind [join [lmap {kind count} $totals { string cat $kind " " $count }] {, }]"}]
+
+# Trace a pin's net back to the port or cell that drives it, through buffers and inverters
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {}
+}
+
+proc through_buffers {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "pin"} {
+      return $driver
+    }
+    set inst [[lindex $driver 1] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Walk a chain from a flop's SI back to its scan input and from its QN on to its scan output
+proc chain_input {inst} {
+  for {set steps 0} {$steps < 20000} {incr steps} {
+    set driver [through_buffers [[$inst findITerm SI] getNet]]
+    if {[lindex $driver 0] eq "port"} {
+      return [lindex $driver 1]
+    }
+    if {[lindex $driver 0] ne "pin" || [[[lindex $driver 1] getMTerm] getName] ne "QN"} {
+      return ""
+    }
+    set inst [[lindex $driver 1] getInst]
+  }
+  return ""
+}
+
+# Next scan input or scan output on a flop's output, through buffers and inverters
+proc chain_next {net} {
+  set queue [list $net]
+  for {set seen 0} {$seen < [llength $queue] && $seen < 4096} {incr seen} {
+    set net [lindex $queue $seen]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc chain_output {inst} {
+  for {set steps 0} {$steps < 20000} {incr steps} {
+    set next [chain_next [[$inst findITerm QN] getNet]]
+    if {[lindex $next 0] eq "port"} {
+      return [lindex $next 1]
+    }
+    if {[lindex $next 0] ne "flop"} {
+      return "a stop after [$inst getName]"
+    }
+    set inst [lindex $next 1]
+  }
+  return "no end"
+}
+
+# Trace each spare flop's clock and chain
+# Every flop must reach its clock port through tree buffers alone, and its chain's scan ports of
+# one index at both ends.
+set clock_faults {}
+set chain_faults {}
+set chains [dict create]
+set flops 0
+dict for {cluster insts} $clusters {
+  set clock [expr {$cluster eq "ahb" ? "fabric_clk" : "core_clk"}]
+  foreach inst $insts {
+    if {[kind_of $inst] ne "flop"} continue
+    incr flops
+    set driver [through_buffers [[$inst findITerm CLK] getNet]]
+    if {$driver ne [list port $clock]} {
+      set seen [expr {[lindex $driver 0] eq "pin" ? "[[[lindex $driver 1] getInst] getName] ([[[[lindex $driver 1] getInst] getMaster] getName])" : [lindex $driver 1]}]
+      lappend clock_faults "[$inst getName] clocked from $seen, not $clock"
+    }
+    set from [chain_input $inst]
+    set to [chain_output $inst]
+    if {![regexp {^scan_in\[(\d+)\]$} $from -> first] || ![regexp {^scan_out\[(\d+)\]$} $to -> last] || $first != $last} {
+      lappend chain_faults "[$inst getName] runs from '$from' to '$to'"
+    } else {
+      dict lappend chains $first [$inst getName]
+      dict set chain_clock $first $clock
+    }
+  }
+}
+judge flop_clocks [expr {$flops > 0 && [llength $clock_faults] == 0}] \
+  [expr {[llength $clock_faults] ? "[llength $clock_faults] faults: [first $clock_faults]" : \
+    "$flops spare flops reach their clock port through the tree, with no clock gate"}]
+judge flop_chains [expr {$flops > 0 && [llength $chain_faults] == 0}] \
+  [expr {[llength $chain_faults] ? "[llength $chain_faults] faults: [first $chain_faults]" : \
+    "$flops spare flops in chains [join [lmap {chain names} $chains { string cat $chain " ([llength $names] [dict get $chain_clock $chain])" }] {, }]"}]
+
+# Measure each cell's distance to the nearest cluster centre
+set centres {}
+set spread_faults {}
+dict for {cluster insts} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set cx [expr {$sum_x / [llength $insts]}]
+  set cy [expr {$sum_y / [llength $insts]}]
+  lappend centres [list $cluster $cx $cy]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set distance [um [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $cx, ([$box yMin] + [$box yMax]) / 2.0 - $cy)}]]
+    if {$distance > $spread_bound} {
+      lappend spread_faults [format "%s %.1f um from its cluster's centre" [$inst getName] $distance]
+    }
+  }
+}
+judge cluster_spread [expr {[llength $centres] > 0 && [llength $spread_faults] == 0}] \
+  [expr {[llength $spread_faults] ? "[llength $spread_faults] spares moved away: [first $spread_faults]" : \
+    "every spare within $spread_bound um of its cluster's centre"}]
+
+set worst 0.0
+set worst_cell ""
+set counted 0
+set beyond 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]] || \
+      [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr counted
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e18
+  foreach centre $centres {
+    lassign $centre cluster cx cy
+    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+  }
+  set nearest [um $nearest]
+  if {$nearest > $reach_bound} {
+    incr beyond
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [format "%s at %.1f %.1f" [$inst getName] [um $x] [um $y]]
+  }
+}
+judge reach [expr {$counted > 0 && [llength $centres] > 0 && $worst <= $reach_bound}] \
+  [format "%d cells, the farthest %.1f um from a cluster centre (%s), %d beyond the bound of %.1f um" \
+    $counted $worst $worst_cell $beyond $reach_bound]
+
+# Keep spares out of the keep-out, the macros and the slice columns
+set forbidden {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend forbidden [list keep-out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend forbidden [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set slice_columns 0
+if {$level eq "cse_tile"} {
+  set plan_path $::env(SLICE_PLAN)
+  if {![file exists $plan_path]} {
+    judge slice_plan 0 "$plan_path is missing"
+  } else {
+    foreach line [lrange [split [string trim [exec cat $plan_path]] "\n"] 1 end] {
+      lassign [split $line "\t"] name x0 y0 x1 y1
+      lappend forbidden [list "slice column of $name" [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      incr slice_columns
+    }
+  }
+}
+set place_faults {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach area $forbidden {
+    lassign $area what x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      lappend place_faults "[$inst getName] in $what"
+      break
+    }
+  }
+}
+judge placement [expr {[llength $place_faults] == 0}] \
+  [expr {[llength $place_faults] ? "[llength $place_faults] spares misplaced: [first $place_faults]" : \
+    "no spare in a keep-out, over a macro or in one of $slice_columns slice columns"}]
+
+# Allow each pin only its own connection
+# Gate inputs and flop D pins take the cluster's tie net, gate outputs stay open, a tie net reaches
+# its own cluster alone, and a flop's QN reaches the next scan input and nothing else.
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]
+}
+
+set wiring_faults {}
+dict for {cluster insts} $clusters {
+  set tie_net "NULL"
+  if {[dict exists $ties $cluster]} {
+    set tie_net [[[dict get $ties $cluster] findITerm L] getNet]
+  }
+  foreach inst $insts {
+    set kind [kind_of $inst]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      set where "[$inst getName]/$pin"
+      if {$kind eq "tie"} {
+        if {$net eq "NULL"} {
+          lappend wiring_faults "$where drives nothing"
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {![string match spare_${cluster}_* [[$other getInst] getName]]} {
+            lappend wiring_faults "$where drives [[$other getInst] getName]"
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          lappend wiring_faults "$where drives a port"
+        }
+      } elseif {$kind eq "flop"} {
+        switch $pin {
+          D {
+            if {$net eq "NULL" || $net ne $tie_net} {
+              lappend wiring_faults "$where is not on the cluster's tie net"
+            }
+          }
+          SE {
+            if {[through_buffers $net] ne {port scan_en}} {
+              lappend wiring_faults "$where does not reach scan_en"
+            }
+          }
+          QN {
+            set loads [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]}]
+            foreach other $loads {
+              set master [[[$other getInst] getMaster] getName]
+              if {!([[$other getMTerm] getName] eq "SI" || [regexp {^(BUF|HB)} $master])} {
+                lappend wiring_faults "$where drives [[$other getInst] getName]/[[$other getMTerm] getName]"
+              }
+            }
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [net_pins $net]] > 1} {
+          lappend wiring_faults "$where drives [join [lrange [net_pins $net] 0 2] {, }]"
+        }
+      } elseif {$net eq "NULL" || $net ne $tie_net} {
+        lappend wiring_faults "$where is not on the cluster's tie net"
+      }
+    }
+  }
+}
+
+# Each tile's spare inputs take a tie cell of their own at the top
+if {$level eq "cse_top"} {
+  for {set tile 0} {$tile < $tile_count} {incr tile} {
+    if {![dict exists $tile_ties $tile]} {
+      lappend wiring_faults "tile $tile has no tie cell of its own"
+      continue
+    }
+    set net [[[dict get $tile_ties $tile] findITerm L] getNet]
+    set wanted [list spare_tile${tile}_tie/L "u_tile$tile/spare_in\[0\]" "u_tile$tile/spare_in\[1\]"]
+    if {$net eq "NULL" || [lsort [net_pins $net]] ne [lsort $wanted]} {
+      lappend wiring_faults "spare_tile${tile}_tie drives [join [expr {$net eq "NULL" ? {nothing} : [net_pins $net]}] {, }]"
+    }
+  }
+}
+judge wiring [expr {[llength $wiring_faults] == 0}] \
+  [expr {[llength $wiring_faults] ? "[llength $wiring_faults] faults: [first $wiring_faults]" : \
+    "every spare connected to its tie cell, clock, scan enable and chain alone"}]
+
+# Verdict
+puts "check-spares-$level: [expr {$failed ? "FAIL" : "PASS"}] ($passed passed, $failed failed) on $::env(CHECK_DEF)"
+if {$failed} {
+  exit 1
+}
