@@ -52,5 +52,6 @@ step handoff-sdc-case make handoff-sdc-case
 step tile-liberty-case make tile-liberty-case
 step tile-liberty-nominal-case make tile-liberty-nominal-case
 step top-abstract-case make top-abstract-case
+step spares-case make spares-case
 
 steps_end
