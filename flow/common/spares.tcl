@@ -241,8 +241,9 @@ proc block_footprint {x y} {
 }
 
 # Build one cluster at a footprint
-# Gates and tie cells are locked and kept from every repair. The flops are locked only until the
-# last global placement, because a dont_touch flop stops the tree builder.
+# Every spare is locked, and gates and tie cells are kept from every repair. The flops are not
+# dont_touch, because such a flop stops the tree builder. Left free to move, a flop was pulled by
+# placement improvement 67 um away toward its neighbours in the chain.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clusters {}
 set spare_flops {}
@@ -325,6 +326,18 @@ proc place_cluster {name x y {clock core_clk}} {
   return 1
 }
 
+# Count clusters that reach every cell of a channel of this length and height
+proc channel_count {length height} {
+  global spare_reach
+  set pitch [expr {2 * sqrt($spare_reach ** 2 - ([um_of $height] / 2) ** 2)}]
+  expr {int(ceil([um_of $length] / $pitch))}
+}
+
+proc um_of {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+
 # Seed the clusters that the plan names
 set die [$block getDieArea]
 if {$level eq "cse_tile"} {
@@ -370,11 +383,17 @@ if {$level eq "cse_tile"} {
       set channel_y [expr {([$tile_box yMin] + [lindex $row 0 3]) / 2}]
     }
 
-    # Place a cluster in the slot channel beside each group of three SRAMs
-    foreach group {a b c} first {0 3 6} {
-      set x [expr {([lindex $row $first 0] + [lindex $row [expr {$first + 2}] 1]) / 2}]
-      place_cluster tile${tile}$group $x $channel_y
+    # Spread clusters along the slot channel, so that the SRAM groups of three each have one beside them
+    set channel_h [expr {$north ? [lindex $row 0 2] - [$tile_box yMax] : [$tile_box yMin] - [lindex $row 0 3]}]
+    set count [channel_count [$tile_box dx] $channel_h]
+    for {set n 0} {$n < $count} {incr n} {
+      set x [expr {[$tile_box xMin] + ($n + 0.5) * [$tile_box dx] / $count}]
+      place_cluster tile$tile[string index abcdefgh $n] $x $channel_y
     }
+
+    # Put a cluster east of the SRAM row, at its middle, for the cells that legalization packs against its end
+    set x [expr {[lindex $row end 1] + [dbu_of $macro_halo_x] + [dbu_of [expr {$spare_reach / 2}]]}]
+    place_cluster tile${tile}east $x [expr {([lindex $row 0 2] + [lindex $row 0 3]) / 2}]
 
     # Tie the tile's spare inputs from a cell of its own by its spare pins
     set tie_y [expr {$north ? [$tile_box yMax] + $spare_row_h / 2 : [$tile_box yMin] - $spare_row_h / 2}]
@@ -398,10 +417,14 @@ if {$level eq "cse_tile"} {
     $tie_net setDoNotTouch 1
   }
 
-  # Put clusters at the input block, the drain output and the bus slave
-  # The bus slave's cluster sits at the centre of the registers that fabric_clk drives, and its flops take that clock.
-  place_cluster west [expr {[$die xMin] + [dbu_of 4.0]}] $middle_y
-  place_cluster east [expr {[$die xMax] - [dbu_of 4.0]}] $middle_y
+  # Spread clusters along the middle channel, the end ones at the input block and the drain output
+  set count [channel_count [$die dx] [expr {$north_bottom - $south_top}]]
+  for {set n 0} {$n < $count} {incr n} {
+    set name [expr {$n == 0 ? "west" : $n == $count - 1 ? "east" : [format mid%02d $n]}]
+    place_cluster $name [expr {[$die xMin] + ($n + 0.5) * [$die dx] / $count}] $middle_y
+  }
+
+  # Put a cluster at the bus slave, at the centre of the registers that fabric_clk drives, with flops on that clock
   set sum_x 0
   set sum_y 0
   set fabric [[[$block findBTerm fabric_clk] getNet] getITerms]
@@ -463,13 +486,6 @@ while {[llength $left]} {
   set left $rest
 }
 set unreached [llength [uncovered $spare_targets 0]]
-
-# Release the flops after the last global placement
-proc release_spare_flops {} {
-  foreach inst $::spare_flops {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 set spare_cells [expr {[llength $clusters] * ([tcl::mathop::+ {*}[lmap {kind cell count} $spare_mix { set count }]] + 1)}]
 puts "spares: [llength $clusters] clusters, $spare_cells cells, [llength $spare_flops] flops,\

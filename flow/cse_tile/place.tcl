@@ -18,7 +18,6 @@ source flow/common/spares.tcl
 # Stitch the chains and place again
 source flow/common/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $density -skip_io
-release_spare_flops
 
 # Repair and legalise
 # Repairs pass over locked cells, so the slices are freed for each repair and put back in

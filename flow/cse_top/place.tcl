@@ -91,7 +91,6 @@ global_placement -timing_driven -density 0.60
 
 # Add the spare cells ahead of the chains
 source flow/common/spares.tcl
-release_spare_flops
 
 # Stitch the top's scan chains by location
 source flow/common/scan_stitch.tcl
