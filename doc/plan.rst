@@ -619,3 +619,145 @@ The sign-off's drop analysis has run on the workload's power at both levels. The
 top-44), at a leaf of the clock tree and at a tile's supply pins. The grid took three attempts from 3.61% (top-13), which
 ``runs/top_ir_drop.rst`` records. These figures are estimates, because they rest on the SRAM's
 assumed power.
+
+Spare cells
+-----------
+
+Release 1.5 will change the metal alone, on the routed databases of this release, so both levels
+carry spare cells that a fix can wire up. The spares stand in clusters, each with its own tie-low
+cell, and every standard cell of a level lies within 20 um of a cluster's centre, so that the wire
+from the cell to a spare stays a short one on M2 to M4.
+
+Mix
+~~~
+
+A cluster holds the cells of one typical fix: an enable term, a compare bit, a mux leg and a
+counter bit with the register behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - enable term, carry of the counter bit
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - compare bit joined to its neighbour, enable term
+   * - ``inv1``
+     - INVx1
+     - 2
+     - select complement of the mux leg, polarity
+   * - ``inv2``
+     - INVx2
+     - 1
+     - a stronger inverter for a longer wire
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4
+     - 1 each
+     - repeater or a spare pin's driver
+   * - ``ao22``
+     - AO22x1
+     - 2
+     - mux leg with ``inv1`` (ASAP7 has no 2:1 mux), load or hold of the counter bit
+   * - ``oa22``
+     - OA22x2
+     - 1
+     - the same in product-of-sums form
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - compare bit or toggle of the counter bit
+   * - ``flop``
+     - SDFHx1
+     - 2
+     - the counter bit's register and one pipeline stage
+
+That is 15 cells and a TIELOx1 cell, 7.5 um of row in all, packed into three rows 2.7 um wide. The xp and x1p
+sizes are left out because the flow bars them. A cluster takes the threshold flavour (L, R or SL)
+that most cells within 10 um of it have.
+
+Every gate input and both flops' D pins are on the cluster's tie cell, and the gate outputs are
+open. The gates and the tie cells are locked and dont_touch, so that no repair sizes, buffers or
+removes them. The flops are locked too, but not dont_touch, because the tree builder stops at a
+dont_touch flop. Each flop's clock pin is put on its clock port's net before the tree stage
+(``fabric_clk`` in the cluster at the bus slave, ``core_clk`` elsewhere, never behind a clock gate),
+its SE pin on ``scan_en``, and the stitching then puts it into a chain of its own clock. A fix that
+uses a flop therefore moves only its D pin, and no chain changes.
+
+The spares are named ``spare_<cluster>_<kind>_<n>`` and ``spare_<cluster>_tie``. At the top each
+tile's ``spare_in[1:0]`` is on a tie cell of its own, ``spare_tile<t>_tie``, in the slot channel by
+the tile's spare pins, and ``spare_out`` is open. Inside the tile the cluster ``pins`` stands by
+those pins.
+
+Cluster grid
+~~~~~~~~~~~~
+
+The clusters are placed by the place stage after the first global placement and before the chains
+are stitched (``flow/common/spares.tcl``). They aim at 17.5 um rather than 20 um, because
+legalization and repair still move cells afterwards. A cluster goes to the nearest free spot of its
+footprint that keeps clear of the macros with their halo (3 um across, 0.54 um along the rows), the
+keep-out, the slice columns with a margin of 0.54 um, fixed cells and other clusters.
+
+A channel of height *h* is covered by clusters along its middle at a pitch of at most
+2 sqrt(17.5² − (h/2)²) um, about 33 um for the slot channel (11.6 um) and the middle channel
+(11.9 um). The clusters that the rules below set are placed first. After them the script takes the
+highest cell, then the westernmost, still farther than 17.5 um from every cluster, and places a
+cluster at the mean of the uncovered cells within 17.5 um of it, until none is left. Cells that
+global placement leaves in the SRAMs' pin channels, where no row runs, are not counted, because
+legalization moves them into the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters set by rule
+     - clusters added
+     - spare cells
+     - share of the level's cells
+   * - tile
+     - 1, by the spare pins at the north-east corner
+     - 20, in the bands between and below the slice blocks and east of them (x > 102 um)
+     - 336
+     - 0.9%
+   * - top
+     - 5 along each slot channel, spread over the tile's width so that each group of three SRAMs
+       has one beside it, and 1 east of each SRAM row at its middle. 17 along the middle channel,
+       the west one at the input block and the east one at the drain output. 1 at the bus slave,
+       at the centre of the ``fabric_clk`` registers.
+     - 19, in the south strip at the bus slave and the tiles' scan pins, in the north strip at the
+       tiles' scan pins, in the gaps between slot columns and by the drain output
+     - 1,360 and 8 tile tie cells
+     - 3.3%
+
+At the top the count comes out above the 1.5 to 2% that was expected, because the top's own cells
+lie in long channels 12 um high, which a cluster covers only 33 um along, and in the strips and
+corners that the rules above do not reach. The 20 um bound is kept, and the count follows from it.
+
+Using and checking the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To use a spare, you take it off its tie net pin by pin, connect the fix's nets to its inputs and its
+output, and route the touched nets again. A flop keeps its clock, SE and scan wiring. A tile's spare
+input is used by moving it from ``spare_tile<t>_tie`` at the top to the fix's net, and inside the
+tile by wiring it to the cluster ``pins``.
+
+``make check-spares-cse_tile`` and ``make check-spares-cse_top`` check a level's routed
+``final.def``, or the layout that ``CHECK_DEF`` names. They fail on a cluster whose cells differ
+from the mix (a flop may be resized, a gate may not), a spare flop whose clock does not reach its
+port through tree buffers alone or that is not in a chain from one ``scan_in`` to the
+``scan_out`` of the same index, a cell farther than 20 um from every cluster's centre, a spare more
+than 5 um from its cluster's centre, a spare in the keep-out, over a macro or in a slice column,
+and any spare pin wired beyond its tie cell, clock, ``scan_en`` and chain. ``make spares-case``
+moves a tile cluster into a slice column and wires a spare output onto ``scan_en``, and must see
+the check fail.
+
+On the build of commit 2c330a5 both checks pass on the placed and the routed layouts. The farthest
+cell lies 17.0 um from a cluster in the tile and 17.2 um at the top, and the 42 and 170 spare flops
+are clocked from their ports through the tree and sit in the tile's chains 0 to 3 and the top's
+chains 32 to 35.
