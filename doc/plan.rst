@@ -749,9 +749,9 @@ tile by wiring it to the cluster ``pins``.
 
 ``make check-spares-cse_tile`` and ``make check-spares-cse_top`` check a level's routed
 ``final.def``, or the layout that ``CHECK_DEF`` names. They fail on a cluster whose cells differ
-from the mix (a flop may be resized, a gate may not), a spare flop whose clock does not reach its
-port through tree buffers alone or that is not in a chain from one ``scan_in`` to the
-``scan_out`` of the same index, a cell farther than 20 um from every cluster's centre, a spare more
+from the mix (a flop may be resized, a gate may not), a spare flop whose clock passes a clock gate
+on the way to its port or that stays on the port's own net once the tree is built, a spare flop
+that is not in a chain from one ``scan_in`` to the ``scan_out`` of the same index, a cell farther than 20 um from every cluster's centre, a spare more
 than 5 um from its cluster's centre, a spare in the keep-out, over a macro or in a slice column,
 and any spare pin wired beyond its tie cell, clock, ``scan_en`` and chain. ``make spares-case``
 moves a tile cluster into a slice column and wires a spare output onto ``scan_en``, and must see

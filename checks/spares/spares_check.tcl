@@ -186,6 +186,19 @@ proc chain_output {inst} {
 # one index at both ends.
 set clock_faults {}
 set chain_faults {}
+
+# Find whether the clock tree is built, from a scan flop that a buffer clocks
+# Once it is, a spare flop straight on its port's net was left out of the tree.
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {[lindex $driver 0] eq "pin" && [regexp {^(BUF|INV)} [[[[lindex $driver 1] getInst] getMaster] getName]]} {
+    set tree_built 1
+    break
+  }
+}
+set on_leaves 0
 set chains [dict create]
 set flops 0
 dict for {cluster insts} $clusters {
@@ -197,6 +210,11 @@ dict for {cluster insts} $clusters {
     if {$driver ne [list port $clock]} {
       set seen [expr {[lindex $driver 0] eq "pin" ? "[[[lindex $driver 1] getInst] getName] ([[[[lindex $driver 1] getInst] getMaster] getName])" : [lindex $driver 1]}]
       lappend clock_faults "[$inst getName] clocked from $seen, not $clock"
+    }
+    if {[lindex [net_driver [[$inst findITerm CLK] getNet]] 0] eq "pin"} {
+      incr on_leaves
+    } elseif {$tree_built} {
+      lappend clock_faults "[$inst getName] straight on the $clock port, outside the tree"
     }
     set from [chain_input $inst]
     set to [chain_output $inst]
@@ -210,7 +228,8 @@ dict for {cluster insts} $clusters {
 }
 judge flop_clocks [expr {$flops > 0 && [llength $clock_faults] == 0}] \
   [expr {[llength $clock_faults] ? "[llength $clock_faults] faults: [first $clock_faults]" : \
-    "$flops spare flops reach their clock port through the tree, with no clock gate"}]
+    "$flops spare flops reach their clock port with no clock gate, $on_leaves of them on the tree's leaves\
+    ([expr {$tree_built ? "tree built" : "no tree yet"}])"}]
 judge flop_chains [expr {$flops > 0 && [llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? "[llength $chain_faults] faults: [first $chain_faults]" : \
     "$flops spare flops in chains [join [lmap {chain names} $chains { string cat $chain " ([llength $names] [dict get $chain_clock $chain])" }] {, }]"}]
