@@ -15,7 +15,9 @@ $(addprefix check-spares-,$(LEVELS)): check-spares-%:
 	echo "check-spares-$*: reading $$def"; \
 	$(call level_env,$*) CHECK_DEF=$$def SLICE_PLAN=$(SPARES_PLAN) \
 	  $(call run_pnr,checks/spares/spares_check.tcl,/dev/stdout) | \
-	  tee $(SPARES_DIR)/$*.$$(basename $$def .def).log | grep --line-buffered -E '^(check|Error)'
+	  tee $(SPARES_DIR)/$*.$$(basename $$def .def).log | grep --line-buffered -E '^(check|Error)' || \
+	  { grep -q '^check-spares-$*: FAIL' $(SPARES_DIR)/$*.$$(basename $$def .def).log || \
+	    echo "check-spares-$*: FAIL, the check stopped before its verdict"; exit 1; }
 
 # Move one tile cluster into a slice column and wire a spare's output into the logic, which must fail
 spares-case:
