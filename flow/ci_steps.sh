@@ -54,5 +54,6 @@ step tile-liberty-nominal-case make tile-liberty-nominal-case
 step top-abstract-case make top-abstract-case
 step metal-revision-case make metal-revision-case
 step base-digest-moved-case make base-digest-moved-case
+step spares-case make spares-case
 
 steps_end

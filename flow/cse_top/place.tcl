@@ -90,6 +90,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.60
 source flow/cse_top/metal_revision.tcl
 
+# Add the spare cells ahead of the chains
+source flow/common/spares.tcl
+
 # Stitch the top's scan chains by location
 source flow/common/scan_stitch.tcl
 
