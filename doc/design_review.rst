@@ -347,3 +347,60 @@ answered with the routed figures of run top-44 (``make check-clock-tree`` and th
        cells.
      - The 45,937 was release 1.1's figure; the plan gives the released top's count.
      - ``doc/plan.rst`` (Size)
+
+Review of the metal-only change plan
+------------------------------------
+
+Release 1.5 of the block is to be a change made in metal alone on the routed databases of
+release 1.4, so the plan gained a section on metal-only changes. That section was reviewed by
+reading, with the statement of work and the plan only, against the rest of the plan, the sign-off's
+frozen and equivalence rules and the ASAP7 cell list. Each finding below was checked and the plan
+changed as stated.
+
+Two of the fixes changed the RTL after its freeze (commit e625c2e): the tile's spare pins and the
+wrapper of the metal-revision bits. Both are needed because a pin or a readable register can't be
+added in metal, so without them no fix after release could be made in metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - E1
+     - A fix makes a STATUS bit sticky until it is read. That needs a flip-flop on ``fabric_clk``,
+       but a spare flip-flop on the ``core_clk`` tree would sample fabric data without a
+       synchronizer, and the crossing check would fail.
+     - The spare flip-flops in the clusters at the AHB-Lite block hang on an ungated
+       ``fabric_clk`` branch, all others on ``core_clk``.
+     - ``make check-spares-cse_top`` (clock of every spare flip-flop); sign-off crossings
+   * - E2
+     - A fix at the bank logic in a slot channel, beyond the SRAM row, finds its nearest spare 40
+       to 51 um away when clusters stand only along the middle channel and at the edge blocks,
+       twice the 20 um reach.
+     - Clusters along every slot channel, one beside each group of three SRAMs, and the count
+       taken from the 20 um grid: 85 clusters at the top, 3.3% of its cells rather than the 1.5 to
+       2% first expected.
+     - ``make check-spares-cse_tile``, ``make check-spares-cse_top`` (largest distance from a
+       cell to its nearest cluster)
+   * - E3
+     - A fix adds a counter bit on a spare flip-flop without scan. The new state is on no chain,
+       so its cone is untested and full scan is lost.
+     - The spare flip-flops are scan flip-flops, created before the chains are stitched and
+       stitched into a chain of their own clock with D tied, so a fix moves only D.
+     - ``make check-scan-shift``; the chain of every spare flip-flop in ``make check-spares-cse_top``
+   * - E4
+     - A fix needs one more signal across the tile's edge, such as a frame-start mark to the tiles
+       or a pending-write flag from a tile. Every tile pin is in use and the frozen table holds
+       the pins, so no change in metal can add one.
+     - Two spare inputs and two spare outputs on the tile's east edge, unread and tied inside,
+       tied and open at the top, listed for the sign-off as unread inputs and constant outputs.
+     - ``make check-floorplan-cse_tile`` (pin side); sign-off structure; the tile bench
+   * - E5
+     - A rebuild moves one filler cell by one site. The frozen check compares the change only
+       with the rebuilt base, so it passes while the new masks no longer fit the released base.
+     - A digest of each level's base layers is recorded at release, and a change's script first
+       compares the rebuilt base with it and stops on any difference.
+     - ``make check-base-digest``; ``make base-digest-moved-case`` in CI
