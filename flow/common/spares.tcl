@@ -424,6 +424,21 @@ if {$level eq "cse_tile"} {
     place_cluster $name [expr {[$die xMin] + ($n + 0.5) * [$die dx] / $count}] $middle_y
   }
 
+  # Spread clusters along the south strip as well
+  # Repair strings buffers along the strip's long nets from the bus slave and the clock and scan ports after the
+  # clusters are placed, where no cell stood before. On one build such a buffer lay 28.2 um from every cluster.
+  set strip_top [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_tile\d+$} [$inst getName]]} {
+      set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+    }
+  }
+  set count [channel_count [$die dx] [expr {$strip_top - [$die yMin]}]]
+  for {set n 0} {$n < $count} {incr n} {
+    place_cluster [format south%02d $n] [expr {[$die xMin] + ($n + 0.5) * [$die dx] / $count}] \
+      [expr {([$die yMin] + $strip_top) / 2}]
+  }
+
   # Put a cluster at the bus slave, at the centre of the registers that fabric_clk drives, with flops on that clock
   set sum_x 0
   set sum_y 0
