@@ -812,15 +812,18 @@ legalization moves them into the channels.
      - 5 along each slot channel, spread over the tile's width so that each group of three SRAMs
        has one beside it, and 1 east of each SRAM row at its middle. 17 along the middle channel,
        the west one at the input block and the east one at the drain output. 1 at the bus slave,
-       at the centre of the ``fabric_clk`` registers.
-     - 19, in the south strip at the bus slave and the tiles' scan pins, in the north strip at the
-       tiles' scan pins, in the gaps between slot columns and by the drain output
-     - 1,360 and 8 tile tie cells
-     - 3.3%
+       at the centre of the ``fabric_clk`` registers. 17 along the south strip, whose long nets
+       from the bus slave and the clock and scan ports get repair buffers after the clusters are
+       placed.
+     - the rest, in the north strip at the tiles' scan pins, in the gaps between slot columns and
+       by the drain output
+     - 97 clusters, 1,552 cells and 8 tile tie cells
+     - 3.9% of 40,245
 
 At the top the count comes out above the 1.5 to 2% that was expected, because the top's own cells
-lie in long channels 12 um high, which a cluster covers only 33 um along, and in the strips and
-corners that the rules above do not reach. The 20 um bound is kept, and the count follows from it.
+lie in long channels and strips 12 um high, which a cluster covers only 33 um along. The 20 um
+bound is kept, and the count follows from it. Without the south strip's rule the route stage's
+repair left one buffer 28.2 um from every cluster on an earlier build.
 
 Using and checking the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -840,7 +843,8 @@ and any spare pin wired beyond its tie cell, clock, ``scan_en`` and chain. ``mak
 moves a tile cluster into a slice column and wires a spare output onto ``scan_en``, and must see
 the check fail.
 
-On the build of commit 2c330a5 both checks pass on the placed and the routed layouts. The farthest
-cell lies 17.0 um from a cluster in the tile and 17.2 um at the top, and the 42 and 170 spare flops
-are clocked from their ports through the tree and sit in the tile's chains 0 to 3 and the top's
-chains 32 to 35.
+The check's log (``build/checks/spares/LEVEL.final.log``) lists each spare flop with its clock
+and its chain's ports. On the integration build of commit 46fb233 both checks pass on the routed
+layouts. The farthest cell lies 17.0 um from a cluster at both levels, and the 42 and 194 spare
+flops are clocked from their ports through the tree and sit in the tile's chains 0 to 3 and the
+top's chains 32 to 35 (two of them on ``fabric_clk`` in chain 35).

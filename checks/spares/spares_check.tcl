@@ -224,6 +224,9 @@ dict for {cluster insts} $clusters {
       dict lappend chains $first [$inst getName]
       dict set chain_clock $first $clock
     }
+
+    # List the flop's clock and chain in the log
+    puts "flop: [$inst getName] clock [lindex $driver 1] chain from $from to $to"
   }
 }
 judge flop_clocks [expr {$flops > 0 && [llength $clock_faults] == 0}] \
