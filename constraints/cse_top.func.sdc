@@ -59,25 +59,31 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # sign-off's from its late one, which makes the flow 0.5 to 52 ps stricter on them.
 set input_margin [expr {[info exists ::flow_scan_free] ? 8 : 0}]
 
+# The layout flow also times the core clock's outputs for hold 46 ps later. The budgets count from the register nearest
+# the mean arrival, which the sign-off takes among the top's registers and the project's flat timing among all, where
+# the tiles' registers dominate. At the fast corner the flat choice lies in a tile 46.3 ps after the top's mean (285.3
+# against 239.0 ps), and without this margin flat timing read the drain outputs' hold at -2.1 ps.
+set output_hold_margin [expr {[info exists ::flow_scan_free] ? 46 : 0}]
+
 # Particle stream
 set particle_inputs [get_ports {particle_valid particle_data[*]}]
 set_input_delay {*}$core_outside -max [expr {340 + $input_margin}] $particle_inputs
 set_input_delay {*}$core_outside -min 0 $particle_inputs
 set_output_delay {*}$core_outside -max 340 [get_ports particle_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports particle_ready]
+set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] [get_ports particle_ready]
 
 # Drain stream
 set drain_outputs [get_ports {drain_valid drain_data[*] drain_last}]
 set_input_delay {*}$core_outside -max [expr {300 + $input_margin}] [get_ports drain_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports drain_ready]
 set_output_delay {*}$core_outside -max 300 $drain_outputs
-set_output_delay {*}$core_outside -min 0 $drain_outputs
+set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] $drain_outputs
 
 # Frame control
 set_input_delay {*}$core_outside -max [expr {270 + $input_margin}] [get_ports start]
 set_input_delay {*}$core_outside -min 0 [get_ports start]
 set_output_delay {*}$core_outside -max 270 [get_ports done]
-set_output_delay {*}$core_outside -min 0 [get_ports done]
+set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] [get_ports done]
 
 # AHB-Lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]

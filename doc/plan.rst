@@ -774,7 +774,7 @@ its SE pin on ``scan_en``, and the stitching then puts it into a chain of its ow
 uses a flop therefore moves only its D pin, and no chain changes.
 
 The spares are named ``spare_<cluster>_<kind>_<n>`` and ``spare_<cluster>_tie``. At the top each
-tile's ``spare_in[1:0]`` is on a tie cell of its own, ``spare_tile<t>_tie``, in the slot channel by
+tile's ``spare_in[b]`` is on a tie cell of its own, ``spare_tile<t>_tie<b>``, in the slot channel by
 the tile's spare pins, and ``spare_out`` is open. Inside the tile the cluster ``pins`` stands by
 those pins.
 
@@ -830,7 +830,7 @@ Using and checking the spares
 
 To use a spare, you take it off its tie net pin by pin, connect the fix's nets to its inputs and its
 output, and route the touched nets again. A flop keeps its clock, SE and scan wiring. A tile's spare
-input is used by moving it from ``spare_tile<t>_tie`` at the top to the fix's net, and inside the
+input is used by moving it from ``spare_tile<t>_tie<b>`` at the top to the fix's net, and inside the
 tile by wiring it to the cluster ``pins``.
 
 ``make check-spares-cse_tile`` and ``make check-spares-cse_top`` check a level's routed

@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} continue
   set master [[$inst getMaster] getName]
-  if {[regexp {^spare_tile(\d+)_tie$} $name -> tile]} {
-    dict set tile_ties $tile $inst
+  if {[regexp {^spare_tile(\d+)_tie(\d)$} $name -> tile bit]} {
+    dict set tile_ties $tile$bit $inst
   } elseif {[regexp {^spare_([^_]+)_tie$} $name -> cluster]} {
     dict set ties $cluster $inst
     dict lappend clusters $cluster $inst
@@ -405,17 +405,19 @@ dict for {cluster insts} $clusters {
   }
 }
 
-# Each tile's spare inputs take a tie cell of their own at the top
+# Each spare input of each tile takes a tie cell of its own at the top
 if {$level eq "cse_top"} {
   for {set tile 0} {$tile < $tile_count} {incr tile} {
-    if {![dict exists $tile_ties $tile]} {
-      lappend wiring_faults "tile $tile has no tie cell of its own"
-      continue
-    }
-    set net [[[dict get $tile_ties $tile] findITerm L] getNet]
-    set wanted [list spare_tile${tile}_tie/L "u_tile$tile/spare_in\[0\]" "u_tile$tile/spare_in\[1\]"]
-    if {$net eq "NULL" || [lsort [net_pins $net]] ne [lsort $wanted]} {
-      lappend wiring_faults "spare_tile${tile}_tie drives [join [expr {$net eq "NULL" ? {nothing} : [net_pins $net]}] {, }]"
+    foreach bit {0 1} {
+      if {![dict exists $tile_ties $tile$bit]} {
+        lappend wiring_faults "tile $tile has no tie cell of its own for spare_in\[$bit\]"
+        continue
+      }
+      set net [[[dict get $tile_ties $tile$bit] findITerm L] getNet]
+      set wanted [list spare_tile${tile}_tie$bit/L "u_tile$tile/spare_in\[$bit\]"]
+      if {$net eq "NULL" || [lsort [net_pins $net]] ne [lsort $wanted]} {
+        lappend wiring_faults "spare_tile${tile}_tie$bit drives [join [expr {$net eq "NULL" ? {nothing} : [net_pins $net]}] {, }]"
+      }
     }
   }
 }

@@ -395,26 +395,28 @@ if {$level eq "cse_tile"} {
     set x [expr {[lindex $row end 1] + [dbu_of $macro_halo_x] + [dbu_of [expr {$spare_reach / 2}]]}]
     place_cluster tile${tile}east $x [expr {([lindex $row 0 2] + [lindex $row 0 3]) / 2}]
 
-    # Tie the tile's spare inputs from a cell of its own by its spare pins
+    # Tie each of the tile's spare inputs from a cell of its own by its spare pins
+    # One tie net for both pins would join the tile's two pin nets into one net of the flat view,
+    # whose parasitics then come twice.
     set tie_y [expr {$north ? [$tile_box yMax] + $spare_row_h / 2 : [$tile_box yMin] - $spare_row_h / 2}]
     set tie_x [expr {[$tile_box xMax] - [dbu_of 2.0]}]
     set flavour [local_flavour $tie_x $tie_y]
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$flavour] spare_tile${tile}_tie]
-    set tie_net [odb::dbNet_create $block spare_tile${tile}_tie_net]
-    [$tie findITerm L] connect $tie_net
     foreach bit {0 1} {
+      set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$flavour] spare_tile${tile}_tie$bit]
+      set tie_net [odb::dbNet_create $block spare_tile${tile}_tie${bit}_net]
+      [$tie findITerm L] connect $tie_net
       set iterm [$inst findITerm "spare_in\[$bit\]"]
       $iterm disconnect
       $iterm connect $tie_net
+      set tie_w [[$tie getMaster] getWidth]
+      lassign [find_footprint $tie_x $tie_y $tie_w $spare_row_h] x y
+      $tie setOrient [row_orient $y]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      lappend obstacles [list $x $y [expr {$x + $tie_w}] [expr {$y + $spare_row_h}]]
+      $tie setDoNotTouch 1
+      $tie_net setDoNotTouch 1
     }
-    set tie_w [[$tie getMaster] getWidth]
-    lassign [find_footprint $tie_x $tie_y $tie_w $spare_row_h] x y
-    $tie setOrient [row_orient $y]
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    lappend obstacles [list $x $y [expr {$x + $tie_w}] [expr {$y + $spare_row_h}]]
-    $tie setDoNotTouch 1
-    $tie_net setDoNotTouch 1
   }
 
   # Spread clusters along the middle channel, the end ones at the input block and the drain output
