@@ -64,10 +64,11 @@ set keepout_size 24.0
 set south_strip_min 5.4
 set target_util 0.62
 
-# Keep about 1 um between neighbouring tiles, so that shapes at their edges keep their spacing, and snap the slot
-# pitch to 0.432 um, where sites (0.054) and M5 tracks (0.048) meet, so every tile's pins land on tracks.
-set tile_gap 1.0
-# The east tiles keep the same gap to the die edge, where the top reaches their spare pins.
+# Keep a gap between neighbouring tiles, so that shapes at their edges keep their spacing, and snap the slot pitch to
+# 0.432 um, where sites (0.054) and M5 tracks (0.048) meet, so every tile's pins land on tracks. The east-most tiles keep
+# the same gap to the die edge, where the top reaches their spare pins, so the die is four slot pitches wide. A gap of
+# 0.756 um keeps it inside the outline set at RTL freeze (551.772 um at this height); 1.188 um made it 552.960 um.
+set tile_gap 0.7
 set slot_pitch [expr {ceil(($tile_w + $tile_gap) / 0.432) * 0.432}]
 set die_w [expr {4 * $slot_pitch}]
 set east_sram_edge [expr {8 * $pin_group + $sram_pin_channel + $sram_w}]
