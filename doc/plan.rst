@@ -523,10 +523,12 @@ Each slot is a tile, a channel of at most 12 um for the bank wrappers and feeder
 of nine SRAMs (the feeder, then banks 0 to 7) at a pitch of 11.36 um with a 3 um pin channel west
 of each. The south row stands upright and the north row is its mirror image, so both SRAM rows
 face the middle channel, which carries the particle bus and the drain pipelines. Four slots at a
-pitch of 138.24 um fix the width at 551.772 um, and 62% utilization then sets the height at
-260.820 um, which leaves a strip of 24.3 um along the north edge for the keep-out and one of
-12.96 um along the south edge for the AHB-Lite block. The aspect is 2.12:1, a miss of 6% against
-2:1, which would need about 58.6% utilization at this width.
+pitch of 137.808 um, each a tile and a gap of 0.756 um, fix the width at 551.232 um, and 62%
+utilization then sets the height at 260.820 um, which leaves a strip of 24.3 um along the north
+edge for the keep-out and one of 12.96 um along the south edge for the AHB-Lite block. The outline
+is 143,772 um2, inside the 144,000 um2 set at RTL freeze (551.772 x 260.820 um, before the gap
+after the east-most tiles). The aspect is 2.11:1, a miss of 6% against 2:1, which would need about
+58.6% utilization at this width.
 
 Feeder threshold
 ~~~~~~~~~~~~~~~~
@@ -609,8 +611,12 @@ with OpenROAD's. On the same routed layout the two differ for three reasons, whi
   in setup and its late arrival in hold, where the sign-off takes the other one. The flow is
   therefore stricter on every output.
 
-The flow keeps two margins, each set from the largest gap measured on release 1.3's layout. No
-margin is kept on outputs.
+The flow keeps two margins, each set from the largest gap measured on release 1.3's layout, and a
+third for flat timing. The budgets count from the register nearest the mean clock arrival, which
+the sign-off takes among the top's registers and the project's flat timing among all registers,
+where the tiles' dominate. With the spare flops in the tiles, flat timing read the drain outputs'
+hold at -2.1 ps on the first integration build of release 1.4, so the flow times the outputs' hold
+from a reference 46 ps later. No setup margin is kept on outputs.
 
 .. list-table::
    :header-rows: 1
@@ -624,6 +630,9 @@ margin is kept on outputs.
    * - hold repair on the routed layout
      - 10 ps
      - hold at FF up to 9.5 ps better in the flow (``u_drain.slot_data[0][84]/D``)
+   * - hold of the core-clock outputs (``output_hold_margin``)
+     - 46 ps later
+     - flat timing's reference register, in a tile, 46.3 ps after the top's mean at FF
 
 If you change the extraction rules, the clock tree or the drain's clock gating, measure both gaps
 again before you trust these values. The tree stage also repairs hold to 10 ps, on estimated wires,
@@ -677,9 +686,8 @@ the first position at which the spare pins land on its own M4 tracks. A wider pi
 track in any position, but a wire that meets it end-on breaks M4's rule that metal shapes be
 rectangles. Inside the tile the inputs are not read and stand beside a spare cluster, and each
 output is driven from a tie cell through its port buffer, so a fix moves the buffer's input. At the top each tile's inputs are tied low by a tie cell of their own in the
-slot channel and the outputs are left open. A gap of 1.188 um follows every tile, the east-most
-ones too, and the top reaches the pins through it. That gap widens the die by one gap, to
-552.960 um.
+slot channel and the outputs are left open. A gap of 0.756 um follows every tile, the east-most
+ones too, and the top reaches the pins through it (`Top outline`_).
 
 Metal revision
 ~~~~~~~~~~~~~~
