@@ -196,8 +196,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
+# The routed top's picture with its spare clusters marked
+$(BUILD)/cse_top/spares.png: $(BUILD)/cse_top/final.def $(BUILD)/cse_top/final.png flow/cse_top/spares_picture.py
+	@$(or $(PYTHON_EXE),python3) flow/cse_top/spares_picture.py $(BUILD)/cse_top/final.def $(BUILD)/cse_top/final.png $@
+
+cse_top-spares-picture: $(BUILD)/cse_top/spares.png
+
 # Targets
-.PHONY: all tile top ci ci-flow clean FORCE $(foreach level,$(LEVELS),$(level)-synth $(level)-picture $(addprefix $(level)-,$(STAGES_$(level))))
+.PHONY: all tile top ci ci-flow clean FORCE cse_top-spares-picture $(foreach level,$(LEVELS),$(level)-synth $(level)-picture $(addprefix $(level)-,$(STAGES_$(level))))
 FORCE:
 
 all: tile top
