@@ -815,7 +815,7 @@ legalization moves them into the channels.
      - 1, by the spare pins at the north-east corner
      - 20, in the bands between and below the slice blocks and east of them (x > 102 um)
      - 336
-     - 0.9%
+     - 0.9% of 36,916
    * - top
      - 5 along each slot channel, spread over the tile's width so that each group of three SRAMs
        has one beside it, and 1 east of each SRAM row at its middle. 17 along the middle channel,
@@ -825,13 +825,13 @@ legalization moves them into the channels.
        placed.
      - the rest, in the north strip at the tiles' scan pins, in the gaps between slot columns and
        by the drain output
-     - 97 clusters, 1,552 cells and 8 tile tie cells
-     - 3.9% of 40,245
+     - 94 clusters, 1,504 cells and 16 tile tie cells
+     - 3.7% of 41,412
 
 At the top the count comes out above the 1.5 to 2% that was expected, because the top's own cells
 lie in long channels and strips 12 um high, which a cluster covers only 33 um along. The 20 um
 bound is kept, and the count follows from it. Without the south strip's rule the route stage's
-repair left one buffer 28.2 um from every cluster on an earlier build.
+repair left one buffer 28.2 um from every cluster on an earlier build (top-49).
 
 Using and checking the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -852,7 +852,8 @@ moves a tile cluster into a slice column and wires a spare output onto ``scan_en
 the check fail.
 
 The check's log (``build/checks/spares/LEVEL.final.log``) lists each spare flop with its clock
-and its chain's ports. On the integration build of commit 46fb233 both checks pass on the routed
-layouts. The farthest cell lies 17.0 um from a cluster at both levels, and the 42 and 194 spare
-flops are clocked from their ports through the tree and sit in the tile's chains 0 to 3 and the
-top's chains 32 to 35 (two of them on ``fabric_clk`` in chain 35).
+and its chain's ports. On the release build of commit d1a90e5 (runs tile-13 and top-51) both checks
+pass on the routed layouts. The farthest cell lies 17.0 um from a cluster in the tile and 17.8 um
+at the top, and the 42 and 188 spare flops are clocked from their ports through the tree and sit
+in the tile's chains 0 to 3 and the top's chains 32 to 35 (two of them on ``fabric_clk`` in chain
+35). The share of placed cells is taken from the sign-off's placed cells.

@@ -1,0 +1,193 @@
+Release 1.4: the clean-checkout runs
+====================================
+
+Release 1.4 holds the design of commit d1a90e5: spare cells at both levels, two spare inputs and two
+spare outputs on the tile's east edge, the metal revision in the ID register, and the flow margins
+of ``flow_margins.rst``. Each run below started from a clean clone with an empty build folder.
+The sign-off's figures are those of tile-13 and top-51, and the excerpts of their reports are in
+"Excerpts of the sign-off reports of tile-13 and top-51".
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - run
+     - result
+   * - 2535d4d
+     - ``make ci``
+     - 28 steps passed, 1 failed: ``make check-top-abstract`` read the keep-out's corners of the
+       551.772 um die from ``doc/integration.rst``, against the abstract's 551.232 um die
+   * - 2535d4d
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 15 project steps
+       passed, 1 failed, the same ``check-top-abstract``
+   * - d1a90e5
+     - ``make ci``
+     - 29 steps passed, 0 failed, in 32 minutes beside the sign-off run
+   * - d1a90e5
+     - ``make signoff SIGNOFF_ARGS=--record`` (tile-13, top-51)
+     - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 16 project
+       steps passed, 0 failed, in 59 minutes beside ``make ci``
+
+Against 2535d4d, commit d1a90e5 changes ``doc/integration.rst`` and adds the spares picture's
+target, which no stage reads. Both builds gave the same
+sign-off figures, and ``make check-base-digest`` found the base layers of the 2535d4d build equal
+to the digests written from the d1a90e5 build, so two clean builds placed every cell alike.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.4
+     - release 1.3
+   * - core clock setup at SS
+     - 0.680 ns, 20 ps uncertainty
+     - tile +8.1 ps, top +16.1 ps, flat +15.3 ps
+     - tile +19.0 ps, top +19.2 ps, flat +13.2 ps
+   * - hold at FF (estimate for the top)
+     - 8 ps uncertainty
+     - tile +7.4 ps, top +11.8 ps, flat +11.2 ps
+     - tile +10.3 ps, top +11.1 ps, flat +10.3 ps
+   * - shift mode setup at SS
+     - 5.0 ns
+     - tile +2.75 ns, top +2.50 ns
+     - top +2.77 ns
+   * - SLVT share
+     - at most 25%
+     - tile 5.1%, top 12.7%, flat 6.0%
+     - tile 11.5%, top 11.1%, flat 11.5%
+   * - static IR drop
+     - 1% tile, 2% top
+     - tile 0.50% (3.48 mV); top VDD 1.49% (10.4 mV), VSS 1.54% (10.8 mV)
+     - tile 0.58%; top 1.42% and 1.48%
+   * - power of the workload (estimate)
+     - 1.2 mW a SRAM
+     - tile 10.79 mW, top 200.1 mW
+     - tile 10.86 mW, top 199.3 mW
+   * - top outline
+     - about 2:1, 62% at the start, at most 144,000 um2
+     - 551.232 x 260.820 um, 143,772 um2, 2.11:1 (a listed miss)
+     - 551.772 x 260.820 um, 143,913 um2, 2.12:1
+   * - tile outline
+     - about 1:2.5, 68% at the start
+     - 137.052 x 60.480 um, 2.27:1 (a listed miss)
+     - the same
+   * - scripted registers in their columns
+     - all
+     - 4,228 registers, 0 outside
+     - the same
+   * - top clock, insertion at SS and skew of the top's registers
+     - port registers within 30 ps of the mean
+     - 376.5 ps mean; 25.2 ps at SS and 17.7 ps at FF; port registers within 14.9 ps
+     - 389.0 ps; 32.3 and 23.2 ps
+   * - placed cells, tile / top / all
+     - about 330,000 in all
+     - 36,916 / 41,412 / 336,740
+     - 36,573 / 40,050 / 332,634
+   * - coverage and mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - top 99.4% and 98.3%, tile 100% and 100%; mutants 100% at both levels
+     - the same
+   * - routing, DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 router violations, 0 judged DRC markers, LVS passes, at both levels
+     - the same
+
+Worst paths
+-----------
+
+The worst path of each mode, corner and check, from the sign-off's timing reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode, corner
+     - setup
+     - hold
+   * - tile
+     - func, SS
+     - +8.1 ps, ``particle_data[54]`` to ``in_data[54]``
+     - +29.4 ps, ``u_front.u_spline_z.outer_carry`` to ``u_front.u_spline_x.outer_row1[21]``
+   * - tile
+     - func, FF
+     - +127.2 ps, ``particle_valid`` to ``gap_count[3]``
+     - +7.4 ps, ``particle_valid`` to ``idle``
+   * - tile
+     - shift, SS
+     - +2747.7 ps, ``scan_en`` to ``u_front_gate.u_icg``
+     - +29.4 ps, as func
+   * - tile
+     - shift, FF
+     - +2962.2 ps, ``scan_en`` to ``u_front_gate.u_icg``
+     - +7.4 ps, as func
+   * - top
+     - func, SS
+     - +16.1 ps, ``u_drain.ready_seen`` to ``u_drain.drain_data[40]``
+     - +30.3 ps, ``u_drain.drain_data[90]`` to ``u_drain.fifo[9][95]``
+   * - top
+     - func, FF
+     - +168.2 ps, ``particle_data[29]`` to ``u_input.port_data[29]``
+     - +11.8 ps, ``u_drain.drain_data[90]`` to ``u_drain.fifo[9][95]``
+   * - top
+     - shift, SS
+     - +2500.9 ps, ``scan_en`` to ``u_ctrl.u_status_receive.dropped[17]``
+     - +30.3 ps, as func
+   * - top
+     - shift, FF
+     - +2963.8 ps, ``scan_en`` to ``u_ctrl.u_status_receive.dropped[17]``
+     - +11.8 ps, as func
+
+The typical corner is timed too: tile +87.5 and +16.6 ps, top +121.5 and +19.1 ps.
+
+Against release 1.3
+-------------------
+
+Both levels' setup and the tile's hold stand more than 2 ps below release 1.3's. The tile's 42
+spare flops on its ungated ``core_clk`` branch put the particle port's registers 36 ps before the
+mean arrival at SS and 21 ps after it at FF, which costs the tile 10.9 ps of setup and 2.9 ps of
+hold on that port (``metal_only_base.rst``). The top's worst path, through four repair buffers in
+the drain, stands 3.1 ps below release 1.3's; its cause was not isolated. The top's hold rose by
+0.7 ps.
+
+Spares
+------
+
+``make check-spares-cse_tile`` and ``make check-spares-cse_top`` on the routed layouts::
+
+    check: PASS mix: 21 clusters of 15 cells and a tie cell; by kind ao22 42, buf2 21, buf4 21, flop 42, inv1 42, inv2 21, nand2 42, nor2 42, oa22 21, tie 21, xor2 21
+    check: PASS flop_chains: 42 spare flops in chains 3 (6 core_clk), 2 (14 core_clk), 1 (4 core_clk), 0 (18 core_clk)
+    check: PASS reach: 36580 cells, the farthest 17.0 um from a cluster centre (input494 at 25.7 59.8), 0 beyond the bound of 20.0 um
+    check: PASS placement: no spare in a keep-out, over a macro or in one of 4228 slice columns
+    check: 94 clusters, 16 tile tie cells read from build/cse_top/final.def
+    check: PASS mix: 94 clusters of 15 cells and a tie cell; by kind ao22 188, buf2 94, buf4 94, flop 188, inv1 188, inv2 94, nand2 188, nor2 188, oa22 94, tie 94, xor2 94
+    check: PASS flop_clocks: 188 spare flops reach their clock port with no clock gate, 188 of them on the tree's leaves (tree built)
+    check: PASS flop_chains: 188 spare flops in chains 35 (2 fabric_clk), 34 (62 core_clk), 32 (90 core_clk), 33 (34 core_clk)
+    check: PASS reach: 39892 cells, the farthest 17.8 um from a cluster centre (rebuffer16003 at 137.4 90.6), 0 beyond the bound of 20.0 um
+    check: PASS wiring: every spare connected to its tie cell, clock, scan enable and chain alone
+
+``make check-metal-revision`` finds the metal revision at 1, each bit's idle tie cell 0.162 um
+from the driving one.
+
+Pictures
+--------
+
+``doc/images/cse_top_final.png`` and ``doc/images/cse_tile_final.png`` are the finish stage's
+pictures of this build. ``doc/images/cse_top_spares.png`` is the top's with each group of spare
+cells marked (``make cse_top-spares-picture``).
+
+.. image:: ../doc/images/cse_top_spares.png
+   :alt: the routed top with its spare clusters marked in yellow
+
+Not checked
+-----------
+
+The base digests were written from this build and compared with it only. The hand-off views were
+not read by a tool other than the sign-off and the project's checks.
