@@ -1,6 +1,138 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of the charge-spreading engine is commit 35cd525. It holds the design of commit
+d1a90e5, which prepares the block for changes made in metal alone: spare cells in clusters at both
+levels, two spare inputs and two spare outputs on the tile's east edge, and a metal revision in
+bits 3:0 of the ID register, which reads 0x4353_4501 as before. Its flow sets the timing margins
+from the gaps measured against the sign-off (``runs/flow_margins.rst``). The whole sign-off of a
+clean checkout of d1a90e5 gave ``SIGNOFF PASS cse_tile`` (26 passed) and ``SIGNOFF PASS cse_top``
+(28 passed), with every project check passing (``make signoff``, runs tile-13 and top-51), and
+``make ci`` passes on d1a90e5 (29 steps, 0 failed). On that build, checked out at 35cd525,
+``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27 passed) and ``SIGNOFF PASS cse_top`` (29 passed), and ``make
+check-base-digest`` finds the build equal to the committed digests. The runs are in the run record
+"Release 1.4: the clean-checkout runs", and the cost of the spares in "Spares, spare pins and metal
+revision: the integration builds".
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - tile's sign-off setup at SS / hold at FF
+     - +19.0 / +10.3 ps
+     - +8.1 / +7.4 ps
+   * - top's sign-off setup at SS / hold at FF (estimate)
+     - +19.2 / +11.1 ps
+     - +16.1 / +11.8 ps
+   * - flat timing, setup / hold
+     - +13.2 / +10.3 ps
+     - +15.3 / +11.2 ps
+   * - top's insertion delay at SS, mean of its registers
+     - 389.0 ps
+     - 376.5 ps
+   * - skew of the top's registers, SS / FF
+     - 32.3 / 23.2 ps
+     - 25.2 / 17.7 ps
+   * - IR drop, VDD / VSS
+     - 1.42% / 1.48%
+     - 1.49% / 1.54%
+   * - power of the workload
+     - 199.3 mW
+     - 200.1 mW
+   * - placed cells, tile / top
+     - 36,573 / 40,050
+     - 36,916 / 41,412
+   * - spare cells, tile / top
+     - none
+     - 336 / 1,520
+   * - SLVT share, tile / top / flat
+     - 11.5% / 11.1% / 11.5%
+     - 5.1% / 12.7% / 6.0%
+   * - top outline
+     - 551.772 x 260.820 um
+     - 551.232 x 260.820 um
+   * - mutants at the top, all / control
+     - 100% / 100%
+     - 100% / 100%
+
+The tile's setup and hold and the top's setup stand more than 2 ps below release 1.3's. The tile's
+spare flops on its ungated clock branch cost the particle port its margin, and the top's worst
+path, in the drain, has a cause that was not isolated (``runs/metal_only_base.rst``).
+
+The digests of the base layers are ``base/cse_tile.digest`` (sha256 of its records
+``2ad3ed9adec2472d5a1e1efd29c45087cf98187ade3907ae1f0c4582a3514f90``) and
+``base/cse_top.digest`` (``67293bd573ecec930df6cf7e25d10615b904643b4830eb4218faa7df514ef0f6``).
+A change in metal on this release first runs ``make check-base-digest`` on its rebuilt base.
+
+You build the views from a checkout of the release commit with ``make signoff`` (or ``make tile
+top``) and then ``make handoff``. The checksums below are copied from the manifest that ``make
+handoff`` wrote on that build at 35cd525.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - sha256
+   * - ``cse_tile/cse_tile.digest``
+     - ``5043ca2cb14cd6575a0a9a22f5cc7f0019924d45b05262365023e77e6fac7b3f``
+   * - ``cse_tile/cse_tile.fast.lib``
+     - ``2ceac79e889facf36355b6b66020c3e2bd8538c720d6ebe5daf68458a2e36664``
+   * - ``cse_tile/cse_tile.fast.spef``
+     - ``feaf78a096381e41f9f5cdb4b3dde1774f62eff124471209647fa06f785c2909``
+   * - ``cse_tile/cse_tile.func.sdc``
+     - ``cd80f974db0ade2f1bf079df9d791c4f0ab449e91adc37fe640e14ec847b0162``
+   * - ``cse_tile/cse_tile.gds``
+     - ``c6e3fd12bbe5f583e1e5bcce41efd6499a2dd9f6de76a7a95e88324dd7441de3``
+   * - ``cse_tile/cse_tile.lef``
+     - ``d3499807b0b1b99b2a602b115ffbdf9c530925148c167f096098952e690f5991``
+   * - ``cse_tile/cse_tile.shift.sdc``
+     - ``bd839f3a90efbc532e94c1cce320abdf96de96dd205490f923d91380624536b2``
+   * - ``cse_tile/cse_tile.slow.lib``
+     - ``46fc1aee1352b31bdefe74df102384f781983bdf2fdc68b02da19b854c7dad9e``
+   * - ``cse_tile/cse_tile.slow.spef``
+     - ``146c758f488ec85fbdbfb281d703edfd3fa26e88c17f512977b57c8889bfcb31``
+   * - ``cse_tile/cse_tile.supply.v``
+     - ``14b3f01b15ed0756f8ef54a826ab88bea0d949237f3c2cf3f134f8471dca687b``
+   * - ``cse_tile/cse_tile.typical.lib``
+     - ``743a350717cc875374218ca43d70c6888946b0e9d6c9eafc9173a478cd908150``
+   * - ``cse_tile/cse_tile.typical.spef``
+     - ``1a9b7f8bace7adbf68f335152e9a621bc0ceae82ee1385ec05d35bed7daa6e0e``
+   * - ``cse_tile/cse_tile.v``
+     - ``b24fed46a9bf4a3092f2fbdca0c319d672595209f9b58ad481c45810d42933dd``
+   * - ``cse_tile/slices/final.slices.rpt``
+     - ``0ef440374ff523ae889fb7f7c878793abebb02d3d4ebf01f6bb54774a455f65b``
+   * - ``cse_tile/slices/slice_report.tcl``
+     - ``f82677f4af17d4f105a28363076d63fab0c093f90cd1d853e966cc11743a0fa4``
+   * - ``cse_tile/slices/slices.tcl``
+     - ``1c12ae579834e7d8a56a96a3f58f2200fcfb1ea7e9b5d5c328442c35fafdc9a2``
+   * - ``cse_tile/slices/slices.tsv``
+     - ``4e67bbf637760b77f28770c8df3315880bd257c2219f9adf64a3b10f2d2a7ea7``
+   * - ``cse_top/cse_top.digest``
+     - ``417524369e989683e69cdf04531ebf481c8d498c8808fc4eda2be9663c8ec5cc``
+   * - ``cse_top/cse_top.fast.spef``
+     - ``6f7b7f43a3b2d81a2eaf669e280ce091ef191b7cc345c3ed06526df59b024b98``
+   * - ``cse_top/cse_top.func.sdc``
+     - ``d82d94b2a9573882e1e3d946a70c14a6f354848570600ca8667e5b9a29a40480``
+   * - ``cse_top/cse_top.gds``
+     - ``b2039ccce04c85fd69b9f206fcde993cabcc52c63bcfb9e0e8c45fd082f8694b``
+   * - ``cse_top/cse_top.lef``
+     - ``d85eb5ecb859771794bab9cc12dc3518236adf1a4f2459618ba0de8c84036904``
+   * - ``cse_top/cse_top.shift.sdc``
+     - ``1183a246455296bd9b80ec2395484a945c19a77fd21c057740f96f14463530db``
+   * - ``cse_top/cse_top.slow.spef``
+     - ``6f7b7f43a3b2d81a2eaf669e280ce091ef191b7cc345c3ed06526df59b024b98``
+   * - ``cse_top/cse_top.supply.v``
+     - ``d0386bfa353fc41ac46421c4ae2173957e8b0b56108060f2dbca785e7e2e7c7b``
+   * - ``cse_top/cse_top.v``
+     - ``cf2e225fd00725746cb7a0f8ea3a4a0578350a0d90e37d7bdf05ce554879b82a``
+
+
 Release 1.3
 -----------
 

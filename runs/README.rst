@@ -697,3 +697,9 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed), 16 steps
        passed, 0 failed, in 59 minutes (tile-13, top-51)
      - ``release_1_4.rst``, ``release_1_4_excerpts.rst``
+   * - 35cd525
+     - ``signoff run --release``, ``make check-base-digest`` and ``make handoff`` on the build of
+       d1a90e5
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); the build equals
+       the digests; 26 files and the manifest
+     - ``doc/release.rst``, ``release_1_4.rst``

@@ -31,6 +31,11 @@ Runs
      - ``make signoff SIGNOFF_ARGS=--record`` (tile-13, top-51)
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 16 project
        steps passed, 0 failed, in 59 minutes beside ``make ci``
+   * - 35cd525
+     - ``signoff run --release`` at each level, ``make check-base-digest`` and ``make handoff``, on
+       the build of d1a90e5
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); the build equals
+       the committed digests; 26 files and the manifest
 
 Against 2535d4d, commit d1a90e5 changes ``doc/integration.rst`` and adds the spares picture's
 target, which no stage reads. Both builds gave the same
