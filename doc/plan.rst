@@ -511,7 +511,7 @@ core is 135.972 x 59.400 um (220 rows), and the tile with its ring is 137.052 x 
 The statement of work asks for a tile of about 1:2.5, taller than wide, and a top of about 2:1,
 and the two cannot both be met. Two rows of tall tiles at 62% give a top of about 1.6:1. Wide
 tiles in two mirrored rows put every bank pin on the long edge, facing its SRAM across the slot
-channel, and give a top of 2.12:1 (`Top outline`_), so the tile is wide and misses its own
+channel, and give a top of 2.11:1 (`Top outline`_), so the tile is wide and misses its own
 aspect. Every signal pin is on the north edge on M5, in nine groups of 11.36 um: the particle
 port with the clock, reset, ``idle`` and scan in group 0, and bank b in group 1 + b, each above
 its SRAM.
