@@ -86,7 +86,7 @@ SETTINGS_cse_tile   :=
 SETTINGS_place_cse_tile := SCAN_CHAINS=core_clk:4 SCAN_PORT_BASE=0
 # The router runs on 8 threads, every other stage on the 4 of tools.mk.
 SETTINGS_route_cse_tile := ROUTE_THREADS=8
-SETTINGS_views_cse_tile := VIEWS_SDC=constraints/cse_tile.views.sdc
+SETTINGS_views_cse_tile := VIEWS_SDC=constraints/cse_tile.views.sdc VIEWS_EXTRACTION=router
 SESSIONS_views_cse_tile := slow typical fast
 
 # Top, with the tile as a macro
@@ -107,9 +107,11 @@ INPUTS_place_cse_top := flow/common/spares.tcl flow/common/scan_stitch.tcl flow/
 TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl
 INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(SRAM_TREE_LIB)
 INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/routed_constraints.tcl flow/common/route_check.tcl
-INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/reroute.tcl flow/common/routed_constraints.tcl flow/common/route_check.tcl
+INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/reroute.tcl flow/common/routed_constraints.tcl flow/common/route_check.tcl \
+  flow/cse_top/port_hold_trim.tcl flow/cse_top/hold_chains.tcl flow/common/kit_parasitics.tcl flow/common/kit_extract.tcl
 INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
-INPUTS_views_cse_top := flow/common/views_read.tcl flow/cse_top/abstract_keepout.tcl
+INPUTS_views_cse_top := flow/common/views_read.tcl flow/common/kit_extract.tcl flow/cse_top/abstract_keepout.tcl
+SETTINGS_views_cse_top := VIEWS_EXTRACTION=kit
 # The tile's views stage writes the LEF, the slow and the fast Liberty together.
 NEEDS_cse_top       := $(TILE_VIEWS)/cse_tile.lef
 SETTINGS_cse_top    := TILE_LEF=$(TILE_VIEWS)/cse_tile.lef

@@ -633,11 +633,34 @@ from a reference 46 ps later. No setup margin is kept on outputs.
    * - hold of the core-clock outputs (``output_hold_margin``)
      - 46 ps later
      - flat timing's reference register, in a tile, 46.3 ps after the top's mean at FF
+   * - hold repair in the tree stage
+     - 10 ps
+     - hold at FF up to 7.3 ps better on estimated wires (99th percentile)
+   * - inputs' hold kept by the trim, first and second round
+     - 2 ps and 1 ps
+     - hold moved by up to 2.1 ps and 0.7 ps when the merged nets were routed again
 
 If you change the extraction rules, the clock tree or the drain's clock gating, measure both gaps
-again before you trust these values. The tree stage also repairs hold to 10 ps, on estimated wires,
-and that margin was not measured. It leaves one delay cell more than the sign-off needs with the
-flow's margin on ``particle_data[28]``.
+again before you trust these values.
+
+The tree stage repairs hold to 10 ps on estimated wires. On release 1.4's first routed top
+(top-51), among the 447 endpoints within 20 ps of failing hold at FF at the sign-off, the estimate
+read hold better than the sign-off by 7.3 ps at the 99th percentile and by more than 10 ps at two
+scan hops from spare flops, whose ungated branch the estimate clocks 24.7 ps later at FF than the
+routed wires do. The route stage repairs those two on the extracted wires.
+
+Each repair keeps its margin, so an input can end with a delay cell or two more than its hold
+needs. The ECO stage therefore ends by taking surplus cells off the inputs
+(``flow/cse_top/port_hold_trim.tcl``). It judges each input on the kit's extraction, which
+OpenROAD writes with the kit's rules and the kit's via resistance as the sign-off does, because
+the router's extraction misjudges an input's hold by up to 9 ps either way. On those parasitics
+the router's timer reads the inputs' hold within 0.3 ps of the sign-off. A first round takes cells
+out of each chain, largest first, while hold at FF and SS stays at least 2 ps, the largest change
+(2.1 ps) that routing the merged nets made. A second round takes at most one more cell from each
+input and keeps 1 ps, because one cell's removal moved the sign-off's hold by up to 0.7 ps against
+the flow's reading. The cell at the port stays as its buffer. ``runs/input_hold_cells.rst`` gives
+each input's hold with and without its smallest remaining cell. The top's hand-off parasitics and
+the ECO stage's own verdict come from the same extraction.
 
 Register file abstract
 ~~~~~~~~~~~~~~~~~~~~~~

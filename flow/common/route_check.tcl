@@ -18,7 +18,12 @@ if {$violations || $wiring_faults} {
 source flow/common/stage_save.tcl
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# A stage that sets kit_judged is judged on the kit's extraction, as the sign-off extracts.
+if {[info exists kit_judged]} {
+  read_kit_parasitics $build/$stage.def $build/$stage.spef
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
 source flow/common/clock_report.tcl
 source flow/common/timing_summary.tcl
 set summary [open $reports/$stage.summary.rpt a]

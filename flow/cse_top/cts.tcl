@@ -50,7 +50,10 @@ source flow/common/clock_report.tcl
 
 # Repair setup at the slow corner and hold at the fast one
 # Setup is repaired once more behind hold, whose buffers on the particle inputs took the last 0.3 ps of their setup
-# slack with the trunk's cells under the channel's straps.
+# slack with the trunk's cells under the channel's straps. Hold gets 10 ps: on release 1.4's routed top the
+# placement estimate read hold at FF better than the sign-off by 7.3 ps at the 99th percentile of the 447 endpoints
+# within 20 ps of failing, and by more than 10 ps at two scan hops, left to the route stage. The inputs' surplus
+# cells are taken off in the ECO stage.
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
