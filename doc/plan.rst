@@ -849,7 +849,7 @@ legalization moves them into the channels.
      - the rest, in the north strip at the tiles' scan pins, in the gaps between slot columns and
        by the drain output
      - 94 clusters, 1,504 cells and 16 tile tie cells
-     - 3.7% of 41,412
+     - 3.7% of 41,213
 
 At the top the count comes out above the 1.5 to 2% that was expected, because the top's own cells
 lie in long channels and strips 12 um high, which a cluster covers only 33 um along. The 20 um
@@ -875,7 +875,7 @@ moves a tile cluster into a slice column and wires a spare output onto ``scan_en
 the check fail.
 
 The check's log (``build/checks/spares/LEVEL.final.log``) lists each spare flop with its clock
-and its chain's ports. On the release build of commit d1a90e5 (runs tile-13 and top-51) both checks
+and its chain's ports. On the release build of commit 952b769 (runs tile-14 and top-56) both checks
 pass on the routed layouts. The farthest cell lies 17.0 um from a cluster in the tile and 17.8 um
 at the top, and the 42 and 188 spare flops are clocked from their ports through the tree and sit
 in the tile's chains 0 to 3 and the top's chains 32 to 35 (two of them on ``fabric_clk`` in chain

@@ -344,6 +344,9 @@ sign-off's setup fell to +31.6 ps, and the tree stage's change was dropped. So t
 input carries a cell the sign-off's FF hold does not need is unmet, by one cell on
 ``particle_data[28]`` against the flow's margin and two against zero.
 
+The ECO stage now takes the surplus off at its end, on the kit's extraction, and the tree stage's
+margin has been measured. Both are in ``input_hold_cells.rst``.
+
 Not checked
 -----------
 

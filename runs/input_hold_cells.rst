@@ -169,13 +169,13 @@ scan_in[33]           shift  3       5.1        12.1        -7.0
 ====================  =====  ======  =========  ==========  ============
 
 Four inputs read at or above zero without their smallest cell: ``particle_data[18]`` (+0.5),
-``scan_in[17]`` (+0.4), ``particle_data[41]`` (+0.2) and ``particle_data[33]`` (+0.1 ps). Top-54
-took one cell off three of them and the sign-off then read ``particle_data[18]`` at -0.1 ps,
-``particle_data[41]`` at +0.3 ps and ``particle_data[33]`` at +0.2 ps. So two particle inputs carry
-a cell that the sign-off's hold at FF did without, by 0.2 and 0.3 ps, and the flow keeps them
-because its 1 ps margin covers the 0.7 ps by which such a removal can land below its prediction.
-That part of the target is unmet.
-
+``scan_in[17]`` (+0.4), ``particle_data[41]`` (+0.2) and ``particle_data[33]`` (+0.1 ps). Top-54 had
+taken that cell off all four, and its sign-off read them at -0.06, +0.96, +0.25 and +0.24 ps at FF,
+where top-55's sign-off reads +12.32, +12.23, +11.76 and +11.66 ps with the cell. So three inputs,
+``particle_data[33]``, ``particle_data[41]`` and ``scan_in[17]``, carry a cell that the sign-off's
+hold at FF did without, by 0.24 to 0.96 ps. The flow keeps them because its 1 ps margin covers the
+0.7 ps by which such a removal landed below its prediction on ``particle_data[18]``. That part of
+the target is unmet, by three cells.
 
 The tree stage's margin
 -----------------------

@@ -1,11 +1,17 @@
 Release 1.4: the clean-checkout runs
 ====================================
 
-Release 1.4 holds the design of commit d1a90e5: spare cells at both levels, two spare inputs and two
-spare outputs on the tile's east edge, the metal revision in the ID register, and the flow margins
-of ``flow_margins.rst``. Each run below started from a clean clone with an empty build folder.
-The sign-off's figures are those of tile-13 and top-51, and the excerpts of their reports are in
-"Excerpts of the sign-off reports of tile-13 and top-51".
+Release 1.4 holds the design of commit 952b769: spare cells at both levels, two spare inputs and
+two spare outputs on the tile's east edge, the metal revision in the ID register, the flow margins
+of ``flow_margins.rst``, and the ECO stage's trim of the inputs' surplus hold cells
+(``input_hold_cells.rst``). Each run below started from a clean clone with an empty build folder.
+The sign-off's figures are those of tile-14 and top-56, and the excerpts of their reports are in
+"Excerpts of the sign-off reports of tile-14 and top-56".
+
+Release 1.4 was first built from the design of commit d1a90e5 (runs tile-13 and top-51, release
+commit 35cd525). That build signed off too, but its particle inputs carried delay cells that the
+sign-off's hold did not need, so it was not taken as the base for changes in metal. Its runs are
+listed at the end.
 
 Runs
 ----
@@ -16,31 +22,17 @@ Runs
    * - commit
      - run
      - result
-   * - 2535d4d
+   * - 952b769
      - ``make ci``
-     - 28 steps passed, 1 failed: ``make check-top-abstract`` read the keep-out's corners of the
-       551.772 um die from ``doc/integration.rst``, against the abstract's 551.232 um die
-   * - 2535d4d
-     - ``make signoff SIGNOFF_ARGS=--record``
-     - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 15 project steps
-       passed, 1 failed, the same ``check-top-abstract``
-   * - d1a90e5
-     - ``make ci``
-     - 29 steps passed, 0 failed, in 32 minutes beside the sign-off run
-   * - d1a90e5
-     - ``make signoff SIGNOFF_ARGS=--record`` (tile-13, top-51)
+     - 29 steps passed, 0 failed, in 20 minutes beside the sign-off run
+   * - 952b769
+     - ``make signoff SIGNOFF_ARGS=--record`` (tile-14, top-56)
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 16 project
-       steps passed, 0 failed, in 59 minutes beside ``make ci``
-   * - 35cd525
-     - ``signoff run --release`` at each level, ``make check-base-digest`` and ``make handoff``, on
-       the build of d1a90e5
-     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); the build equals
-       the committed digests; 26 files and the manifest
+       steps passed, 0 failed, in 47 minutes beside ``make ci``
 
-Against 2535d4d, commit d1a90e5 changes ``doc/integration.rst`` and adds the spares picture's
-target, which no stage reads. Both builds gave the same
-sign-off figures, and ``make check-base-digest`` found the base layers of the 2535d4d build equal
-to the digests written from the d1a90e5 build, so two clean builds placed every cell alike.
+The two clean builds wrote byte-identical final DEFs at both levels, the same as the integration
+build of top-55. The tile's layout and views are those of release 1.4's first build (tile-13),
+and its digest is unchanged.
 
 Targets
 -------
@@ -54,11 +46,11 @@ Targets
      - release 1.3
    * - core clock setup at SS
      - 0.680 ns, 20 ps uncertainty
-     - tile +8.1 ps, top +16.1 ps, flat +15.3 ps
+     - tile +8.1 ps, top +16.1 ps, flat +15.8 ps
      - tile +19.0 ps, top +19.2 ps, flat +13.2 ps
    * - hold at FF (estimate for the top)
      - 8 ps uncertainty
-     - tile +7.4 ps, top +11.8 ps, flat +11.2 ps
+     - tile +7.4 ps, top +1.0 ps, flat +4.9 ps
      - tile +10.3 ps, top +11.1 ps, flat +10.3 ps
    * - shift mode setup at SS
      - 5.0 ns
@@ -66,7 +58,7 @@ Targets
      - top +2.77 ns
    * - SLVT share
      - at most 25%
-     - tile 5.1%, top 12.7%, flat 6.0%
+     - tile 5.1%, top 12.8%, flat 6.05%
      - tile 11.5%, top 11.1%, flat 11.5%
    * - static IR drop
      - 1% tile, 2% top
@@ -74,7 +66,7 @@ Targets
      - tile 0.58%; top 1.42% and 1.48%
    * - power of the workload (estimate)
      - 1.2 mW a SRAM
-     - tile 10.79 mW, top 200.1 mW
+     - tile 10.79 mW, top 200.0 mW
      - tile 10.86 mW, top 199.3 mW
    * - top outline
      - about 2:1, 62% at the start, at most 144,000 um2
@@ -94,7 +86,7 @@ Targets
      - 389.0 ps; 32.3 and 23.2 ps
    * - placed cells, tile / top / all
      - about 330,000 in all
-     - 36,916 / 41,412 / 336,740
+     - 36,916 / 41,213 / 336,541
      - 36,573 / 40,050 / 332,634
    * - coverage and mutants
      - 90% lines and branches; 85% and 70% of mutants
@@ -136,31 +128,39 @@ The worst path of each mode, corner and check, from the sign-off's timing report
    * - top
      - func, SS
      - +16.1 ps, ``u_drain.ready_seen`` to ``u_drain.drain_data[40]``
-     - +30.3 ps, ``u_drain.drain_data[90]`` to ``u_drain.fifo[9][95]``
+     - +16.6 ps, ``particle_data[27]`` to ``u_input.port_data[27]``
    * - top
      - func, FF
-     - +168.2 ps, ``particle_data[29]`` to ``u_input.port_data[29]``
-     - +11.8 ps, ``u_drain.drain_data[90]`` to ``u_drain.fifo[9][95]``
+     - +170.8 ps, ``particle_data[67]`` to ``u_input.ready``
+     - +1.0 ps, ``particle_data[27]`` to ``u_input.port_data[27]``
    * - top
      - shift, SS
-     - +2500.9 ps, ``scan_en`` to ``u_ctrl.u_status_receive.dropped[17]``
-     - +30.3 ps, as func
+     - +2501.4 ps, ``scan_en`` to ``u_ctrl.u_ahb_slave.ahb_hrdata[18]``
+     - +16.6 ps, as func
    * - top
      - shift, FF
      - +2963.8 ps, ``scan_en`` to ``u_ctrl.u_status_receive.dropped[17]``
-     - +11.8 ps, as func
+     - +1.0 ps, as func
 
-The typical corner is timed too: tile +87.5 and +16.6 ps, top +121.5 and +19.1 ps.
+The typical corner is timed too: tile +87.5 and +16.6 ps, top +124.0 and +4.6 ps.
 
 Against release 1.3
 -------------------
 
-Both levels' setup and the tile's hold stand more than 2 ps below release 1.3's. The tile's 42
-spare flops on its ungated ``core_clk`` branch put the particle port's registers 36 ps before the
-mean arrival at SS and 21 ps after it at FF, which costs the tile 10.9 ps of setup and 2.9 ps of
-hold on that port (``metal_only_base.rst``). The top's worst path, through four repair buffers in
-the drain, stands 3.1 ps below release 1.3's; its cause was not isolated. The top's hold rose by
-0.7 ps.
+Both levels' setup and hold stand more than 2 ps below release 1.3's, and the record names what
+costs each:
+
+* The tile (+8.1 / +7.4 ps against +19.0 / +10.3 ps): its 42 spare flops on the ungated
+  ``core_clk`` branch put the particle port's registers 36 ps before the mean arrival at SS and
+  21 ps after it at FF (``metal_only_base.rst``).
+* The top's setup (+16.1 against +19.2 ps): its worst path runs from ``u_drain.ready_seen``
+  (x = 404.8 um) to ``drain_data[40]``'s register beside its port at the east edge
+  (x = 548.5 um), through an OA332 gate of 78 ps and four repair buffers in series, 119 ps, along
+  the middle channel. In release 1.3 the worst path lay elsewhere (into a slot 6 SRAM address,
+  +19.2 ps), so this one then had at least that margin.
+* The top's hold (+1.0 against +11.1 ps): the ECO stage takes every input's surplus delay cells
+  off and leaves as little as 1 ps on the kit's extraction (``input_hold_cells.rst``). Away from the
+  particle inputs the top's worst hold at FF is +15.4 ps (``scan_in[35]``).
 
 Spares
 ------
@@ -175,7 +175,7 @@ Spares
     check: PASS mix: 94 clusters of 15 cells and a tie cell; by kind ao22 188, buf2 94, buf4 94, flop 188, inv1 188, inv2 94, nand2 188, nor2 188, oa22 94, tie 94, xor2 94
     check: PASS flop_clocks: 188 spare flops reach their clock port with no clock gate, 188 of them on the tree's leaves (tree built)
     check: PASS flop_chains: 188 spare flops in chains 35 (2 fabric_clk), 34 (62 core_clk), 32 (90 core_clk), 33 (34 core_clk)
-    check: PASS reach: 39892 cells, the farthest 17.8 um from a cluster centre (rebuffer16003 at 137.4 90.6), 0 beyond the bound of 20.0 um
+    check: PASS reach: 39693 cells, the farthest 17.8 um from a cluster centre (rebuffer16003 at 137.4 90.6), 0 beyond the bound of 20.0 um
     check: PASS wiring: every spare connected to its tie cell, clock, scan enable and chain alone
 
 ``make check-metal-revision`` finds the metal revision at 1, each bit's idle tie cell 0.162 um
@@ -191,8 +191,40 @@ cells marked (``make cse_top-spares-picture``).
 .. image:: ../doc/images/cse_top_spares.png
    :alt: the routed top with its spare clusters marked in yellow
 
+Release 1.4's first build
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - run
+     - result
+   * - 2535d4d
+     - ``make ci``
+     - 28 steps passed, 1 failed: ``make check-top-abstract`` read the keep-out's corners of the
+       551.772 um die from ``doc/integration.rst``, against the abstract's 551.232 um die
+   * - 2535d4d
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 15 project steps
+       passed, 1 failed, the same ``check-top-abstract``
+   * - d1a90e5
+     - ``make ci``
+     - 29 steps passed, 0 failed
+   * - d1a90e5
+     - ``make signoff SIGNOFF_ARGS=--record`` (tile-13, top-51)
+     - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 16 project
+       steps passed, 0 failed
+   * - 35cd525
+     - ``signoff run --release`` at each level, ``make check-base-digest`` and ``make handoff``
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); 26 files
+
+Its top gave +16.1 ps setup and +11.8 ps hold, flat timing +15.3 / +11.2 ps, 41,412 placed cells
+and 200.1 mW.
+
 Not checked
 -----------
 
-The base digests were written from this build and compared with it only. The hand-off views were
-not read by a tool other than the sign-off and the project's checks.
+The base digests were written from the integration build of top-55, whose final DEFs equal those
+of the release build, and compared with the release build only. The hand-off views were not read
+by a tool other than the sign-off and the project's checks.
