@@ -4,74 +4,98 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of the charge-spreading engine is commit 35cd525. It holds the design of commit
-d1a90e5, which prepares the block for changes made in metal alone: spare cells in clusters at both
-levels, two spare inputs and two spare outputs on the tile's east edge, and a metal revision in
-bits 3:0 of the ID register, which reads 0x4353_4501 as before. Its flow sets the timing margins
-from the gaps measured against the sign-off (``runs/flow_margins.rst``). The whole sign-off of a
-clean checkout of d1a90e5 gave ``SIGNOFF PASS cse_tile`` (26 passed) and ``SIGNOFF PASS cse_top``
-(28 passed), with every project check passing (``make signoff``, runs tile-13 and top-51), and
-``make ci`` passes on d1a90e5 (29 steps, 0 failed). On that build, checked out at 35cd525,
-``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27 passed) and ``SIGNOFF PASS cse_top`` (29 passed), and ``make
-check-base-digest`` finds the build equal to the committed digests. The runs are in the run record
-"Release 1.4: the clean-checkout runs", and the cost of the spares in "Spares, spare pins and metal
-revision: the integration builds".
+Release 1.4 of the charge-spreading engine is commit 08d2e9d. It holds the design of commit
+952b769, which prepares the block for changes made in metal alone: spare cells in clusters at
+both levels, two spare inputs and two spare outputs on the tile's east edge, and a metal revision
+in bits 3:0 of the ID register, which reads 0x4353_4501 as before. Its flow sets the timing
+margins from the gaps measured against the sign-off (``runs/flow_margins.rst``), and its ECO
+stage takes the inputs' surplus hold cells off (``runs/input_hold_cells.rst``). The whole
+sign-off of a clean checkout of 952b769 gave ``SIGNOFF PASS cse_tile`` (26 passed) and
+``SIGNOFF PASS cse_top`` (28 passed), with every project check passing (``make signoff``, runs
+tile-14 and top-56), and ``make ci`` passes on 952b769 (29 steps, 0 failed). On that build,
+checked out at 08d2e9d, ``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27
+passed) and ``SIGNOFF PASS cse_top`` (29 passed), and ``make check-base-digest`` finds the
+build equal to the committed digests. The runs are in the run record "Release 1.4: the
+clean-checkout runs".
+
+Release 1.4 was first built from the design of commit d1a90e5 (commit 35cd525, runs tile-13 and
+top-51). Its particle inputs carried delay cells that their hold did not need, so that build is
+not the base for changes in metal. The tile is the same in both builds, file for file. At the top
+the netlist, GDS, parasitics, constraints and digest differ, and the LEF is the same.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.3
+     - release 1.4, first build
      - release 1.4
    * - tile's sign-off setup at SS / hold at FF
      - +19.0 / +10.3 ps
      - +8.1 / +7.4 ps
+     - +8.1 / +7.4 ps
    * - top's sign-off setup at SS / hold at FF (estimate)
      - +19.2 / +11.1 ps
      - +16.1 / +11.8 ps
+     - +16.1 / +1.0 ps
    * - flat timing, setup / hold
      - +13.2 / +10.3 ps
      - +15.3 / +11.2 ps
+     - +15.8 / +4.9 ps
    * - top's insertion delay at SS, mean of its registers
      - 389.0 ps
+     - 376.5 ps
      - 376.5 ps
    * - skew of the top's registers, SS / FF
      - 32.3 / 23.2 ps
      - 25.2 / 17.7 ps
+     - 25.2 / 17.7 ps
    * - IR drop, VDD / VSS
      - 1.42% / 1.48%
+     - 1.49% / 1.54%
      - 1.49% / 1.54%
    * - power of the workload
      - 199.3 mW
      - 200.1 mW
+     - 200.0 mW
    * - placed cells, tile / top
      - 36,573 / 40,050
      - 36,916 / 41,412
+     - 36,916 / 41,213
+   * - hold cells behind the particle ports, with the port buffers
+     - not counted
+     - 364 on 64 ports
+     - 217 on 64 ports
    * - spare cells, tile / top
      - none
+     - 336 / 1,520
      - 336 / 1,520
    * - SLVT share, tile / top / flat
      - 11.5% / 11.1% / 11.5%
      - 5.1% / 12.7% / 6.0%
+     - 5.1% / 12.8% / 6.05%
    * - top outline
      - 551.772 x 260.820 um
+     - 551.232 x 260.820 um
      - 551.232 x 260.820 um
    * - mutants at the top, all / control
      - 100% / 100%
      - 100% / 100%
+     - 100% / 100%
 
-The tile's setup and hold and the top's setup stand more than 2 ps below release 1.3's. The tile's
-spare flops on its ungated clock branch cost the particle port its margin, and the top's worst
-path, in the drain, has a cause that was not isolated (``runs/metal_only_base.rst``).
+Both levels' setup and hold stand more than 2 ps below release 1.3's. The tile's spare flops on
+its ungated clock branch cost the particle port its margin, the top's worst setup path runs
+145 um from the drain's ready logic to an output register beside its port, and the top's hold is
+that of the trimmed inputs (``runs/release_1_4.rst``).
 
 The digests of the base layers are ``base/cse_tile.digest`` (sha256 of its records
-``2ad3ed9adec2472d5a1e1efd29c45087cf98187ade3907ae1f0c4582a3514f90``) and
-``base/cse_top.digest`` (``67293bd573ecec930df6cf7e25d10615b904643b4830eb4218faa7df514ef0f6``).
+``2ad3ed9adec2472d5a1e1efd29c45087cf98187ade3907ae1f0c4582a3514f90``, as in the first build) and
+``base/cse_top.digest`` (``fe53ebb1388bfb3f1ebdf5fdb408180f2d7b1aa04edcfc180f9eff3027f130fe``).
 A change in metal on this release first runs ``make check-base-digest`` on its rebuilt base.
 
 You build the views from a checkout of the release commit with ``make signoff`` (or ``make tile
 top``) and then ``make handoff``. The checksums below are copied from the manifest that ``make
-handoff`` wrote on that build at 35cd525.
+handoff`` wrote on that build at 08d2e9d.
 
 .. list-table::
    :header-rows: 1
@@ -114,24 +138,23 @@ handoff`` wrote on that build at 35cd525.
    * - ``cse_tile/slices/slices.tsv``
      - ``4e67bbf637760b77f28770c8df3315880bd257c2219f9adf64a3b10f2d2a7ea7``
    * - ``cse_top/cse_top.digest``
-     - ``417524369e989683e69cdf04531ebf481c8d498c8808fc4eda2be9663c8ec5cc``
+     - ``dec6e2abcfb6cd866feef6c13cc8ac8296b808a4cc61678c7c66eb9cd43bf010``
    * - ``cse_top/cse_top.fast.spef``
-     - ``6f7b7f43a3b2d81a2eaf669e280ce091ef191b7cc345c3ed06526df59b024b98``
+     - ``8fd73b20013352b2f1bead2b61eda77ab81d5320e93c02945f2aafb93e7727ad``
    * - ``cse_top/cse_top.func.sdc``
-     - ``d82d94b2a9573882e1e3d946a70c14a6f354848570600ca8667e5b9a29a40480``
+     - ``300be4d72d292fd024322244e74b59c8a2341c89ce55badb4a5f4a55205090a7``
    * - ``cse_top/cse_top.gds``
-     - ``b2039ccce04c85fd69b9f206fcde993cabcc52c63bcfb9e0e8c45fd082f8694b``
+     - ``c567e1a2845111e71be289e3f7ea85e1e18d5bd2434f5a6790c11e680267a8fd``
    * - ``cse_top/cse_top.lef``
      - ``d85eb5ecb859771794bab9cc12dc3518236adf1a4f2459618ba0de8c84036904``
    * - ``cse_top/cse_top.shift.sdc``
-     - ``1183a246455296bd9b80ec2395484a945c19a77fd21c057740f96f14463530db``
+     - ``24fd629f8e0b2b9dea2076125d25abd303edb033aef4618fe92eeddf3e5b761c``
    * - ``cse_top/cse_top.slow.spef``
-     - ``6f7b7f43a3b2d81a2eaf669e280ce091ef191b7cc345c3ed06526df59b024b98``
+     - ``7b0e0bcbc4680045bd7440da840934171e96c76d7dd20bf251f1e7a9e83ea50f``
    * - ``cse_top/cse_top.supply.v``
-     - ``d0386bfa353fc41ac46421c4ae2173957e8b0b56108060f2dbca785e7e2e7c7b``
+     - ``f40f7bcb60f30c913d4708c16b3dffe8779f959af08963090ff1b44cb26b0774``
    * - ``cse_top/cse_top.v``
-     - ``cf2e225fd00725746cb7a0f8ea3a4a0578350a0d90e37d7bdf05ce554879b82a``
-
+     - ``c654bd8b659f9b643ebc547fb5e5f1567d2904fcbe9a75217ba930a43017f228``
 
 Release 1.3
 -----------

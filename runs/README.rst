@@ -777,3 +777,9 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed), 16 steps
        passed, 0 failed, in 47 minutes (tile-14, top-56)
      - ``release_1_4.rst``, ``release_1_4_excerpts.rst``
+   * - 08d2e9d
+     - ``signoff run --release``, ``make check-base-digest`` and ``make handoff`` on the build of
+       952b769
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); the build equals
+       the digests; 26 files and the manifest
+     - ``doc/release.rst``, ``release_1_4.rst``

@@ -29,6 +29,11 @@ Runs
      - ``make signoff SIGNOFF_ARGS=--record`` (tile-14, top-56)
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 16 project
        steps passed, 0 failed, in 47 minutes beside ``make ci``
+   * - 08d2e9d
+     - ``signoff run --release`` at each level, ``make check-base-digest`` and ``make handoff``, on
+       the build of 952b769
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); the build equals
+       the committed digests; 26 files and the manifest
 
 The two clean builds wrote byte-identical final DEFs at both levels, the same as the integration
 build of top-55. The tile's layout and views are those of release 1.4's first build (tile-13),
