@@ -108,7 +108,8 @@ TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl f
 INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(SRAM_TREE_LIB)
 INPUTS_route_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/routed_constraints.tcl flow/common/route_check.tcl
 INPUTS_eco_cse_top := $(TOP_TIMING_SCRIPTS) flow/common/reroute.tcl flow/common/routed_constraints.tcl flow/common/route_check.tcl \
-  flow/cse_top/port_hold_trim.tcl flow/cse_top/hold_chains.tcl flow/common/kit_parasitics.tcl flow/common/kit_extract.tcl
+  flow/cse_top/port_hold_trim.tcl flow/cse_top/hold_chains.tcl flow/common/kit_parasitics.tcl flow/common/kit_extract.tcl \
+  flow/cse_top/corner_sessions.tcl flow/cse_top/corner_timing.tcl constraints/cse_top.shift.sdc
 INPUTS_finish_cse_top := flow/common/gds_merge.py flow/cse_top/picture.tcl $(BUILD)/cse_tile/final.gds
 INPUTS_views_cse_top := flow/common/views_read.tcl flow/common/kit_extract.tcl flow/cse_top/abstract_keepout.tcl
 SETTINGS_views_cse_top := VIEWS_EXTRACTION=kit
@@ -119,7 +120,7 @@ SETTINGS_place_cse_top := SCAN_CHAINS="core_clk:3 fabric_clk:1" SCAN_PORT_BASE=3
 SETTINGS_cts_cse_top := MACRO_LIBS="$(SRAM_TREE_LIB) $(TILE_VIEWS)/cse_tile.slow.lib" \
   MACRO_LIBS_FAST="$(SRAM_TREE_LIB) $(TILE_VIEWS)/cse_tile.fast.lib"
 SETTINGS_route_cse_top := ROUTE_THREADS=8
-SETTINGS_eco_cse_top := ROUTE_THREADS=8
+SETTINGS_eco_cse_top := ROUTE_THREADS=8 SHIFT_SDC=constraints/cse_top.shift.sdc
 # The platform's register file has no layout, so its cells stay empty in the GDS.
 SETTINGS_finish_cse_top := MACRO_GDS=$(BUILD)/cse_tile/final.gds EMPTY_CELLS=fakeregfile_128x64
 SESSIONS_views_cse_top := slow fast

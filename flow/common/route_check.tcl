@@ -18,9 +18,13 @@ if {$violations || $wiring_faults} {
 source flow/common/stage_save.tcl
 
 # Time the extracted layout
-# A stage that sets kit_judged is judged on the kit's extraction, as the sign-off extracts.
+# A stage that sets kit_judged is judged on the kit's extraction, as the sign-off extracts, and its slack is read in
+# a session for each mode and corner, as the sign-off times them (flow/cse_top/corner_sessions.tcl). The reports
+# of this session, with both corners, stay beside them.
 if {[info exists kit_judged]} {
   read_kit_parasitics $build/$stage.def $build/$stage.spef
+  set session_figures [time_sessions $build/$stage.def $build/$stage.spef verdict]
+  set session_slacks [session_slacks $session_figures]
 } else {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 }

@@ -61,9 +61,14 @@ if {[file exists signoff/pending]} {
     }
   }
 }
-set slacks [list setup [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  lappend slacks hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# A stage judged in sessions of their own (route_check.tcl) takes their worst slack.
+if {[info exists session_slacks]} {
+  set slacks $session_slacks
+} else {
+  set slacks [list setup [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend slacks hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  }
 }
 foreach {check slack} $slacks {
   set key "flow/$level/$stage/$check"

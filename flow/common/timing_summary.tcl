@@ -12,6 +12,12 @@ foreach scene {slow fast} {
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
     [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
+if {[info exists session_figures]} {
+  dict for {session figures} $session_figures {
+    puts $summary [format "%s in a session of its own: setup wns %.1f ps, hold wns %.1f ps" $session \
+      [dict get $figures setup] [dict get $figures hold]]
+  }
+}
 set cells 0
 set buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
