@@ -636,9 +636,12 @@ from a reference 46 ps later. No setup margin is kept on outputs.
    * - hold repair in the tree stage
      - 10 ps
      - hold at FF up to 7.3 ps better on estimated wires (99th percentile)
-   * - inputs' hold kept by the trim, first and second round
-     - 2 ps and 1 ps
-     - hold moved by up to 2.1 ps and 0.7 ps when the merged nets were routed again
+   * - inputs' hold kept by the trim's first round
+     - 2 ps
+     - hold moved by up to 2.1 ps when the merged nets were routed again (top-53)
+   * - inputs tried by the trim's second round on the routed layout
+     - predicted -1 ps or better; none kept
+     - one merged cell moved hold by -0.30 to +0.76 ps (top-58)
 
 If you change the extraction rules, the clock tree or the drain's clock gating, measure both gaps
 again before you trust these values.
@@ -653,14 +656,17 @@ Each repair keeps its margin, so an input can end with a delay cell or two more 
 needs. The ECO stage therefore ends by taking surplus cells off the inputs
 (``flow/cse_top/port_hold_trim.tcl``). It judges each input on the kit's extraction, which
 OpenROAD writes with the kit's rules and the kit's via resistance as the sign-off does, because
-the router's extraction misjudges an input's hold by up to 9 ps either way. On those parasitics
-the router's timer reads the inputs' hold within 0.3 ps of the sign-off. A first round takes cells
-out of each chain, largest first, while hold at FF and SS stays at least 2 ps, the largest change
-(2.1 ps) that routing the merged nets made. A second round takes at most one more cell from each
-input and keeps 1 ps, because one cell's removal moved the sign-off's hold by up to 0.7 ps against
-the flow's reading. The cell at the port stays as its buffer. ``runs/input_hold_cells.rst`` gives
-each input's hold with and without its smallest remaining cell. The top's hand-off parasitics and
-the ECO stage's own verdict come from the same extraction.
+the router's extraction misjudges an input's hold by up to 9 ps either way. OpenROAD also times
+it, in a session for each mode and corner, as the sign-off does: with both corners in one session
+the port budgets count from a reference register that is a compromise between them, which read the
+particle inputs' hold 0.22 ps below the sign-off at FF. A first round takes cells out of each
+chain, largest first, while hold in every session stays at least 2 ps, the largest change (2.1 ps)
+that routing the merged nets made. A second round takes one more cell off each input predicted at
+-1 ps or better, routes and times the layout, and puts back each cell whose input then reads
+below zero; the largest rise that routing one merged net gave was 0.76 ps. The cell at the port
+stays as its buffer. ``runs/input_hold_cells.rst`` gives each input's hold with and without its
+smallest remaining cell. The top's hand-off parasitics and the ECO stage's own verdict come from
+the same extraction and sessions.
 
 Register file abstract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -849,7 +855,7 @@ legalization moves them into the channels.
      - the rest, in the north strip at the tiles' scan pins, in the gaps between slot columns and
        by the drain output
      - 94 clusters, 1,504 cells and 16 tile tie cells
-     - 3.7% of 41,213
+     - 3.7% of 41,207
 
 At the top the count comes out above the 1.5 to 2% that was expected, because the top's own cells
 lie in long channels and strips 12 um high, which a cluster covers only 33 um along. The 20 um
@@ -875,7 +881,7 @@ moves a tile cluster into a slice column and wires a spare output onto ``scan_en
 the check fail.
 
 The check's log (``build/checks/spares/LEVEL.final.log``) lists each spare flop with its clock
-and its chain's ports. On the release build of commit 952b769 (runs tile-14 and top-56) both checks
+and its chain's ports. On the release build of commit 78ca226 (runs tile-15 and top-59) both checks
 pass on the routed layouts. The farthest cell lies 17.0 um from a cluster in the tile and 17.8 um
 at the top, and the 42 and 188 spare flops are clocked from their ports through the tree and sit
 in the tile's chains 0 to 3 and the top's chains 32 to 35 (two of them on ``fabric_clk`` in chain

@@ -4,81 +4,100 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of the charge-spreading engine is commit 08d2e9d. It holds the design of commit
-952b769, which prepares the block for changes made in metal alone: spare cells in clusters at
-both levels, two spare inputs and two spare outputs on the tile's east edge, and a metal revision
-in bits 3:0 of the ID register, which reads 0x4353_4501 as before. Its flow sets the timing
-margins from the gaps measured against the sign-off (``runs/flow_margins.rst``), and its ECO
-stage takes the inputs' surplus hold cells off (``runs/input_hold_cells.rst``). The whole
-sign-off of a clean checkout of 952b769 gave ``SIGNOFF PASS cse_tile`` (26 passed) and
-``SIGNOFF PASS cse_top`` (28 passed), with every project check passing (``make signoff``, runs
-tile-14 and top-56), and ``make ci`` passes on 952b769 (29 steps, 0 failed). On that build,
-checked out at 08d2e9d, ``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27
-passed) and ``SIGNOFF PASS cse_top`` (29 passed), and ``make check-base-digest`` finds the
-build equal to the committed digests. The runs are in the run record "Release 1.4: the
-clean-checkout runs".
+Release 1.4 of the charge-spreading engine is the commit that records the clean-checkout runs of
+commit 78ca226, whose design prepares the block for changes made in metal alone: spare cells in
+clusters at both levels, two spare inputs and two spare outputs on the tile's east edge, and a
+metal revision in bits 3:0 of the ID register, which reads 0x4353_4501 as before. Its flow sets
+the timing margins from the gaps measured against the sign-off (``runs/flow_margins.rst``), and
+its ECO stage takes the inputs' surplus hold cells off, timed by OpenROAD in a session for each
+mode and corner, with the last cell of each input tried on the routed layout
+(``runs/input_hold_cells.rst``). The whole sign-off of a clean checkout of 78ca226 gave
+``SIGNOFF PASS cse_tile`` (26 passed) and ``SIGNOFF PASS cse_top`` (28 passed), with every
+project check passing (``make signoff``, runs tile-15 and top-59), and ``make ci`` passes on
+78ca226 (29 steps, 0 failed). The runs are in the run record "Release 1.4: the clean-checkout
+runs".
 
-Release 1.4 was first built from the design of commit d1a90e5 (commit 35cd525, runs tile-13 and
-top-51). Its particle inputs carried delay cells that their hold did not need, so that build is
-not the base for changes in metal. The tile is the same in both builds, file for file. At the top
-the netlist, GDS, parasitics, constraints and digest differ, and the LEF is the same.
+Release 1.4 was built twice before: from the design of d1a90e5 (commit 35cd525, runs tile-13 and
+top-51) and from that of 952b769 (commit 08d2e9d, runs tile-14 and top-56). Their particle inputs
+carried delay cells that the sign-off's hold did not need, so neither is the base for changes in
+metal. The tile is the same in all three builds, file for file. At the top the netlist after the
+ECO, the GDS, the parasitics and the digest differ, and the LEF is the same.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.3
-     - release 1.4, first build
+     - 1.4, first build
+     - 1.4, second build
      - release 1.4
    * - tile's sign-off setup at SS / hold at FF
      - +19.0 / +10.3 ps
+     - +8.1 / +7.4 ps
      - +8.1 / +7.4 ps
      - +8.1 / +7.4 ps
    * - top's sign-off setup at SS / hold at FF (estimate)
      - +19.2 / +11.1 ps
      - +16.1 / +11.8 ps
      - +16.1 / +1.0 ps
+     - +16.1 / +0.03 ps
    * - flat timing, setup / hold
      - +13.2 / +10.3 ps
      - +15.3 / +11.2 ps
      - +15.8 / +4.9 ps
+     - +15.8 / +4.0 ps
    * - top's insertion delay at SS, mean of its registers
      - 389.0 ps
+     - 376.5 ps
      - 376.5 ps
      - 376.5 ps
    * - skew of the top's registers, SS / FF
      - 32.3 / 23.2 ps
      - 25.2 / 17.7 ps
      - 25.2 / 17.7 ps
+     - 25.2 / 17.7 ps
    * - IR drop, VDD / VSS
      - 1.42% / 1.48%
+     - 1.49% / 1.54%
      - 1.49% / 1.54%
      - 1.49% / 1.54%
    * - power of the workload
      - 199.3 mW
      - 200.1 mW
      - 200.0 mW
+     - 200.0 mW
    * - placed cells, tile / top
      - 36,573 / 40,050
      - 36,916 / 41,412
      - 36,916 / 41,213
+     - 36,916 / 41,207
    * - hold cells behind the particle ports, with the port buffers
      - not counted
      - 364 on 64 ports
      - 217 on 64 ports
+     - 212 on 64 ports
+   * - inputs keeping a hold cell that the sign-off's hold at FF was seen to do without
+     - not counted
+     - not counted
+     - 3
+     - 0
    * - spare cells, tile / top
      - none
+     - 336 / 1,520
      - 336 / 1,520
      - 336 / 1,520
    * - SLVT share, tile / top / flat
      - 11.5% / 11.1% / 11.5%
      - 5.1% / 12.7% / 6.0%
      - 5.1% / 12.8% / 6.05%
+     - 5.1% / 12.8% / 6.05%
    * - top outline
      - 551.772 x 260.820 um
      - 551.232 x 260.820 um
      - 551.232 x 260.820 um
+     - 551.232 x 260.820 um
    * - mutants at the top, all / control
+     - 100% / 100%
      - 100% / 100%
      - 100% / 100%
      - 100% / 100%
@@ -86,75 +105,18 @@ the netlist, GDS, parasitics, constraints and digest differ, and the LEF is the 
 Both levels' setup and hold stand more than 2 ps below release 1.3's. The tile's spare flops on
 its ungated clock branch cost the particle port its margin, the top's worst setup path runs
 145 um from the drain's ready logic to an output register beside its port, and the top's hold is
-that of the trimmed inputs (``runs/release_1_4.rst``).
+that of the trimmed inputs, each within one cell of zero (``runs/release_1_4.rst``).
 
 The digests of the base layers are ``base/cse_tile.digest`` (sha256 of its records
-``2ad3ed9adec2472d5a1e1efd29c45087cf98187ade3907ae1f0c4582a3514f90``, as in the first build) and
-``base/cse_top.digest`` (``fe53ebb1388bfb3f1ebdf5fdb408180f2d7b1aa04edcfc180f9eff3027f130fe``).
-A change in metal on this release first runs ``make check-base-digest`` on its rebuilt base.
+``2ad3ed9adec2472d5a1e1efd29c45087cf98187ade3907ae1f0c4582a3514f90``, as in the earlier builds)
+and ``base/cse_top.digest``
+(``32466e5e95c68696910056e9e645d5f34eb2bc46146e5e0423603bae50ccb16f``). A change in metal on
+this release first runs ``make check-base-digest`` on its rebuilt base.
 
 You build the views from a checkout of the release commit with ``make signoff`` (or ``make tile
-top``) and then ``make handoff``. The checksums below are copied from the manifest that ``make
-handoff`` wrote on that build at 08d2e9d.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - file
-     - sha256
-   * - ``cse_tile/cse_tile.digest``
-     - ``5043ca2cb14cd6575a0a9a22f5cc7f0019924d45b05262365023e77e6fac7b3f``
-   * - ``cse_tile/cse_tile.fast.lib``
-     - ``2ceac79e889facf36355b6b66020c3e2bd8538c720d6ebe5daf68458a2e36664``
-   * - ``cse_tile/cse_tile.fast.spef``
-     - ``feaf78a096381e41f9f5cdb4b3dde1774f62eff124471209647fa06f785c2909``
-   * - ``cse_tile/cse_tile.func.sdc``
-     - ``cd80f974db0ade2f1bf079df9d791c4f0ab449e91adc37fe640e14ec847b0162``
-   * - ``cse_tile/cse_tile.gds``
-     - ``c6e3fd12bbe5f583e1e5bcce41efd6499a2dd9f6de76a7a95e88324dd7441de3``
-   * - ``cse_tile/cse_tile.lef``
-     - ``d3499807b0b1b99b2a602b115ffbdf9c530925148c167f096098952e690f5991``
-   * - ``cse_tile/cse_tile.shift.sdc``
-     - ``bd839f3a90efbc532e94c1cce320abdf96de96dd205490f923d91380624536b2``
-   * - ``cse_tile/cse_tile.slow.lib``
-     - ``46fc1aee1352b31bdefe74df102384f781983bdf2fdc68b02da19b854c7dad9e``
-   * - ``cse_tile/cse_tile.slow.spef``
-     - ``146c758f488ec85fbdbfb281d703edfd3fa26e88c17f512977b57c8889bfcb31``
-   * - ``cse_tile/cse_tile.supply.v``
-     - ``14b3f01b15ed0756f8ef54a826ab88bea0d949237f3c2cf3f134f8471dca687b``
-   * - ``cse_tile/cse_tile.typical.lib``
-     - ``743a350717cc875374218ca43d70c6888946b0e9d6c9eafc9173a478cd908150``
-   * - ``cse_tile/cse_tile.typical.spef``
-     - ``1a9b7f8bace7adbf68f335152e9a621bc0ceae82ee1385ec05d35bed7daa6e0e``
-   * - ``cse_tile/cse_tile.v``
-     - ``b24fed46a9bf4a3092f2fbdca0c319d672595209f9b58ad481c45810d42933dd``
-   * - ``cse_tile/slices/final.slices.rpt``
-     - ``0ef440374ff523ae889fb7f7c878793abebb02d3d4ebf01f6bb54774a455f65b``
-   * - ``cse_tile/slices/slice_report.tcl``
-     - ``f82677f4af17d4f105a28363076d63fab0c093f90cd1d853e966cc11743a0fa4``
-   * - ``cse_tile/slices/slices.tcl``
-     - ``1c12ae579834e7d8a56a96a3f58f2200fcfb1ea7e9b5d5c328442c35fafdc9a2``
-   * - ``cse_tile/slices/slices.tsv``
-     - ``4e67bbf637760b77f28770c8df3315880bd257c2219f9adf64a3b10f2d2a7ea7``
-   * - ``cse_top/cse_top.digest``
-     - ``dec6e2abcfb6cd866feef6c13cc8ac8296b808a4cc61678c7c66eb9cd43bf010``
-   * - ``cse_top/cse_top.fast.spef``
-     - ``8fd73b20013352b2f1bead2b61eda77ab81d5320e93c02945f2aafb93e7727ad``
-   * - ``cse_top/cse_top.func.sdc``
-     - ``300be4d72d292fd024322244e74b59c8a2341c89ce55badb4a5f4a55205090a7``
-   * - ``cse_top/cse_top.gds``
-     - ``c567e1a2845111e71be289e3f7ea85e1e18d5bd2434f5a6790c11e680267a8fd``
-   * - ``cse_top/cse_top.lef``
-     - ``d85eb5ecb859771794bab9cc12dc3518236adf1a4f2459618ba0de8c84036904``
-   * - ``cse_top/cse_top.shift.sdc``
-     - ``24fd629f8e0b2b9dea2076125d25abd303edb033aef4618fe92eeddf3e5b761c``
-   * - ``cse_top/cse_top.slow.spef``
-     - ``7b0e0bcbc4680045bd7440da840934171e96c76d7dd20bf251f1e7a9e83ea50f``
-   * - ``cse_top/cse_top.supply.v``
-     - ``f40f7bcb60f30c913d4708c16b3dffe8779f959af08963090ff1b44cb26b0774``
-   * - ``cse_top/cse_top.v``
-     - ``c654bd8b659f9b643ebc547fb5e5f1567d2904fcbe9a75217ba930a43017f228``
+top``) and then ``make handoff``. The release run on that build (``signoff run --release`` at
+each level, ``make check-base-digest`` and ``make handoff``) and the checksums of the views from
+its manifest are added below once they are run.
 
 Release 1.3
 -----------

@@ -5,10 +5,13 @@ Release 1.4's first build (top-51) left the particle inputs with more delay cell
 needs. ``particle_data[28]`` had six: five from the tree stage's hold repair on estimated wires and
 one from the route stage's repair on the router's extraction. Each repair keeps a margin for the
 error of its own wire model, and each adds whole cells of 11 to 16 ps at FF, so the margins add
-up. Runs top-52 to top-55 take the surplus off at the end of the ECO stage. All four start from
-top-51's databases, rebuilt by ``make`` in a build folder of their own; top-52 also rebuilt the
-top from synthesis, and the others rebuilt only the ECO stage and later. Their sign-off figures
-come from ``signoff run signoff/cse_top.toml --only timing``.
+up. Runs top-52 to top-58 take the surplus off at the end of the ECO stage. Top-52 to top-55 start
+from top-51's databases, rebuilt by ``make`` in a build folder of their own; top-52 also rebuilt
+the top from synthesis, and the others rebuilt only the ECO stage and later. Top-57 and top-58
+rebuilt both levels from synthesis on the tree of commit a9a2055 with the ECO stage's changes that
+commit 45512fa holds; the tile, the top's netlist and its DEFs up to routing came out
+byte-identical to release 1.4's build of 952b769 (top-56). The sign-off figures come from
+``signoff run signoff/cse_top.toml --only timing``.
 
 Cause
 -----
@@ -36,7 +39,9 @@ OpenROAD extract it (``flow/common/kit_extract.tcl``), reads the constraints aga
 so that the port reference register is the sign-off's, and follows the chain of hold cells behind
 each input port. The cell at the port stays as the port's buffer. The others are taken out,
 largest first, while the input's hold at FF and SS stays above the round's margin, and the merged
-nets are routed again. The stage's verdict and its reports then come from the same extraction. The
+nets are routed again. The stage's verdict and its reports then come from the same extraction.
+From top-58 on, the stage times that extraction in a session for each mode and corner, and the
+last round tries its cells on the routed layout (both below). The
 tile's scan-input delay cells, which the ECO stage had added as a margin without a measured gap,
 are no longer inserted; the repairs and the trim treat those inputs like any other.
 
@@ -67,7 +72,18 @@ are no longer inserted; the repairs and the trim treat those inputs like any oth
    * - top-55
      - the second round at 1 ps
      - +16.1 / +1.0 ps
-     - 167 cells off 74 inputs, every timing check passes
+     - 167 cells off 74 inputs, every timing check passes; release 1.4's second build (top-56) is
+       the same layout
+   * - top-57
+     - each mode and corner in a session of its own, in the place-and-route timer; the second
+       round tries one cell on each input predicted at -0.5 ps or better on the routed layout
+     - not run
+     - 9 of 12 cells stay off; ``particle_data[23]``'s came back at -0.01 ps, where OpenROAD
+       reads +0.03 ps
+   * - top-58
+     - the sessions in OpenROAD; the second round tries inputs predicted at -1 ps or better
+     - +16.1 / +0.03 ps
+     - 162 cells off 73 inputs in the first round; 11 of 19 stay off in the second, 8 came back
 
 Top-52 rebuilt the tile's views from the kit's extraction as well. The tile's models moved by
 0.7 ps, but the top's synthesis and tree came out different: insertion at SS 452 ps on estimated
@@ -84,98 +100,186 @@ trim's prediction, and the router's timer on the sign-off's SPEF read the inputs
 below the sign-off. Eight inputs kept a cell whose removal the sign-off's SPEF put at +0.1 to
 +1.5 ps. Top-54 took those eight off in a second round with a 0.5 ps margin; at the sign-off
 ``particle_data[18]`` then failed by 0.1 ps and the rest read +0.2 to +0.8 ps, a change of -0.7 to
-+0.1 ps against the prediction. The second round now keeps 1 ps.
++0.1 ps against the prediction. Top-55 kept 1 ps in the second round, and three inputs,
+``particle_data[33]``, ``particle_data[41]`` and ``scan_in[17]``, then carried a cell that the
+sign-off's hold at FF had done without on top-54, by 0.24, 0.25 and 0.96 ps.
+
+The port reference in a session with both corners
+-------------------------------------------------
+
+The 0.2 to 0.3 ps came from the session, not from the wires. The constraints count each port
+budget from the register nearest the mean clock arrival at every corner of the session
+(``at_mean_arrival``). The sign-off times each mode and corner in a session of its own, so at FF
+it takes the register nearest the FF mean. The flow's stages load both corners as scenes, and the
+register that is nearest at both is a compromise. On top-56's layout and the sign-off's SPEF at
+FF, with the committed functional constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - reference register of ``particle_data[33]``
+     - its clock arrival
+     - hold of ``particle_data[33]``
+   * - OpenROAD, FF alone (as the sign-off)
+     - ``u_drain.fifo[9][61]``
+     - 238.588 ps
+     - +11.659 ps
+   * - place-and-route timer, FF alone
+     - ``u_drain.fifo[1][72]``
+     - 238.558 ps
+     - +11.604 ps
+   * - place-and-route timer, SS and FF as scenes
+     - ``u_drain.slot_data[3][10]``
+     - 238.333 ps
+     - +11.379 ps
+
+The same shift held for ``particle_data[18]``, ``[27]`` and ``[41]``: -0.04 to -0.06 ps in the
+place-and-route timer alone and a further -0.225 ps with both scenes. The remaining 0.04 to
+0.06 ps lie in the delay calculation: that timer gives the port's driving cell 2.241 ps and the
+wire to the first cell 0.161 ps, where OpenROAD gives 2.403 ps and 0, and it chose a reference
+register 0.03 ps earlier.
+
+The ECO stage therefore times its layout in four OpenROAD sessions, func and shift at SS and FF
+(``flow/cse_top/corner_sessions.tcl``, each running ``flow/cse_top/corner_timing.tcl``), reading
+the SPEF before the constraints as the sign-off does. The functional session uses the flow's
+scan-free constraints, which time the scan inputs too; on top-56 they read every input's hold at
+FF exactly as the shift mode's constraints did. The trim's predictions, its tests and the stage's
+verdict are the worst of the four sessions, and each takes about a minute.
+
+The last cell, tried on the routed layout
+-----------------------------------------
+
+The second round no longer keeps a margin. It takes one more cell, the one whose removal leaves
+the most hold, off every input whose predicted hold without it is -1 ps or better, routes the
+merged nets again, extracts and times the routed layout, and puts back each cell whose input then
+reads below zero, at its old place on the same pin. The restored nets are routed, and the inputs
+are timed again, up to three rounds. Top-58's record (``build/cse_top/reports/eco.hold_probe.rpt``,
+FF and SS in both modes, the worst of the four sessions):
+
+======================  ===========  ==============  =============  =====================
+port                    cell         predicted (ps)  measured (ps)  result
+======================  ===========  ==============  =============  =====================
+``particle_data[17]``   hold23674    +1.75           +1.82          off
+``particle_data[18]``   hold23592    +0.72           +1.48          off
+``particle_data[22]``   hold23684    +1.80           +1.57          off
+``particle_data[23]``   hold23556    -0.30           +0.03          off
+``particle_data[27]``   hold23664    +1.18           +1.28          off
+``particle_data[33]``   hold23669    +0.41           +0.45          off
+``particle_data[41]``   hold23659    +0.48           +0.29          off
+``particle_data[50]``   hold23611    +0.14           +0.16          off
+``particle_data[5]``    hold23630    +1.04           +0.76          off
+``particle_data[9]``    hold23654    +1.66           +1.68          off
+``scan_in[17]``         hold24507    +0.64           +0.96          off
+``particle_data[6]``    hold23620    -0.01           -0.20          back after round 1
+``particle_data[11]``   hold23596    -0.27           -0.16          back after round 1
+``particle_data[36]``   hold23599    -0.68           -0.70          back after round 1
+``particle_data[53]``   hold23624    -0.67           -0.52          back after round 1
+``particle_data[56]``   hold23614    -0.97           -1.00          back after round 1
+``particle_data[57]``   hold23636    -0.99           -1.05          back after round 1
+``particle_data[58]``   hold23646    -0.74           -0.85          back after round 1
+``particle_data[60]``   hold23640    -0.62           -0.65          back after round 1
+======================  ===========  ==============  =============  =====================
+
+Routing a merged net again moved an input's hold by -0.30 to +0.76 ps against the prediction
+(``particle_data[18]`` rose most). The eight cells that came back were timed again after their
+own routing, and no input read below zero. ``particle_data[33]``, ``particle_data[41]`` and
+``scan_in[17]`` lost the cell that top-55 had kept, and the sign-off's timing of top-58 reads
+hold +0.03 ps at FF (``particle_data[23]``) and setup +16.1 ps at SS.
+
+Top-57 ran the same sessions in the place-and-route timer, with the tries limited to inputs
+predicted at -0.5 ps or better. It put ``particle_data[23]``'s cell back at -0.01 ps, where
+OpenROAD read the same layout at +0.03 ps, so that timer would have kept a cell that the sign-off
+does without; ``tools/README.rst`` records the step.
 
 Inputs with and without their smallest cell
 -------------------------------------------
 
-The table gives every input of top-55 that keeps a hold cell behind its port buffer: its cells
+The table gives every input of top-58 that keeps a hold cell behind its port buffer: its cells
 with the port buffer, its hold at FF, the delay of its smallest remaining cell and its hold without
-that cell. The figures come from ``runs/input_hold_table.tcl``, the router's timer on the
-sign-off's SPEF, each input in the mode whose sign-off checks it. ``particle_data[28]`` now has
-three cells (the port buffer and two), where top-51 had six, and +1.8 ps, where it had +42.6 ps.
+that cell. The figures come from ``runs/input_hold_table.tcl``, OpenROAD on the sign-off's SPEF of
+top-58's sign-off timing run, with the fast corner alone and each input in the mode whose sign-off
+checks it. The last column takes a cell's removal as its delay on the path; the merged net's new
+route is not in it.
 
 ====================  =====  ======  =========  ==========  ============
-port                  mode   cells   hold (ps)  cell (ps)   without (ps)  
+port                  mode   cells   hold (ps)  cell (ps)   without (ps)
 ====================  =====  ======  =========  ==========  ============
-particle_data[0]      func   3       9.5        12.2        -2.7
-particle_data[1]      func   3       7.7        11.6        -3.9
-particle_data[2]      func   3       3.8        11.4        -7.6
-particle_data[3]      func   3       2.5        11.4        -8.9
-particle_data[4]      func   3       3.7        11.7        -8.0
-particle_data[5]      func   3       1.4        12.0        -10.6
-particle_data[6]      func   4       11.1       11.4        -0.3
-particle_data[7]      func   4       10.0       11.3        -1.3
-particle_data[8]      func   3       8.5        12.2        -3.7
-particle_data[9]      func   3       1.3        11.8        -10.4
-particle_data[10]     func   4       8.9        11.3        -2.3
-particle_data[11]     func   4       10.8       11.3        -0.5
-particle_data[12]     func   3       8.6        12.1        -3.5
-particle_data[13]     func   3       7.2        11.5        -4.3
-particle_data[14]     func   3       6.9        11.6        -4.7
-particle_data[15]     func   3       5.0        11.7        -6.7
-particle_data[16]     func   4       8.7        11.3        -2.6
-particle_data[17]     func   3       0.9        11.3        -10.4
-particle_data[18]     func   4       12.1       11.6        0.5
-particle_data[19]     func   4       10.0       11.5        -1.5
-particle_data[20]     func   3       3.4        11.3        -7.9
-particle_data[21]     func   4       9.4        11.2        -1.8
-particle_data[22]     func   3       1.3        11.3        -10.0
-particle_data[23]     func   4       11.1       11.7        -0.6
-particle_data[24]     func   3       7.9        11.6        -3.8
-particle_data[25]     func   3       1.6        11.4        -9.8
-particle_data[26]     func   3       1.9        11.4        -9.6
-particle_data[27]     func   3       0.7        11.3        -10.6
-particle_data[28]     func   3       1.8        11.3        -9.5
-particle_data[29]     func   3       1.4        11.3        -10.0
-particle_data[30]     func   3       8.0        11.7        -3.7
-particle_data[31]     func   3       2.4        11.6        -9.2
-particle_data[32]     func   4       8.3        11.3        -3.0
-particle_data[33]     func   4       11.4       11.3        0.1
-particle_data[34]     func   3       2.9        11.6        -8.7
-particle_data[35]     func   3       4.5        11.8        -7.4
-particle_data[36]     func   4       10.6       11.5        -0.9
-particle_data[37]     func   3       2.7        11.3        -8.6
-particle_data[38]     func   3       2.4        11.4        -8.9
-particle_data[39]     func   3       3.0        11.4        -8.4
-particle_data[40]     func   4       9.3        11.3        -2.0
-particle_data[41]     func   4       11.5       11.3        0.2
-particle_data[42]     func   4       9.2        11.4        -2.2
-particle_data[43]     func   3       4.5        11.5        -7.0
-particle_data[44]     func   3       10.2       12.1        -1.8
-particle_data[45]     func   3       11.2       12.5        -1.3
-particle_data[46]     func   3       10.5       12.2        -1.8
-particle_data[47]     func   3       8.4        11.8        -3.4
-particle_data[48]     func   4       8.3        11.3        -3.0
-particle_data[49]     func   3       7.6        11.6        -3.9
-particle_data[50]     func   4       11.3       11.4        -0.1
-particle_data[51]     func   3       4.2        12.0        -7.8
-particle_data[52]     func   4       9.7        11.3        -1.6
-particle_data[53]     func   4       10.4       11.3        -0.9
-particle_data[54]     func   4       8.7        11.3        -2.6
-particle_data[55]     func   4       9.5        11.4        -1.9
-particle_data[56]     func   4       10.0       11.3        -1.3
-particle_data[57]     func   4       10.1       11.4        -1.3
-particle_data[58]     func   4       10.4       11.4        -1.0
-particle_data[59]     func   3       2.9        11.6        -8.6
-particle_data[60]     func   4       10.6       11.5        -0.9
-particle_data[61]     func   3       2.9        11.7        -8.8
-particle_data[62]     func   3       2.3        11.4        -9.2
-particle_data[63]     func   3       6.4        11.7        -5.2
-scan_in[1]            shift  2       10.3       11.7        -1.4
-scan_in[17]           shift  2       12.0       11.6        0.4
-scan_in[32]           shift  4       6.2        11.3        -5.1
-scan_in[33]           shift  3       5.1        12.1        -7.0
+particle_data[0]      func   3       9.74       12.19       -2.46
+particle_data[1]      func   3       7.97       11.59       -3.62
+particle_data[2]      func   3       4.11       11.36       -7.25
+particle_data[3]      func   3       2.81       11.41       -8.60
+particle_data[4]      func   3       3.94       11.71       -7.76
+particle_data[5]      func   3       0.76       11.56       -10.80
+particle_data[6]      func   4       11.37      11.38       -0.01
+particle_data[7]      func   4       10.25      11.32       -1.07
+particle_data[8]      func   3       8.77       12.22       -3.44
+particle_data[9]      func   3       1.68       11.79       -10.11
+particle_data[10]     func   4       9.20       11.25       -2.06
+particle_data[11]     func   4       11.03      11.31       -0.28
+particle_data[12]     func   3       8.87       12.10       -3.23
+particle_data[13]     func   3       7.47       11.52       -4.05
+particle_data[14]     func   3       7.15       11.61       -4.46
+particle_data[15]     func   3       5.31       11.74       -6.44
+particle_data[16]     func   4       8.99       11.31       -2.32
+particle_data[17]     func   3       1.82       11.61       -9.79
+particle_data[18]     func   3       1.48       12.20       -10.72
+particle_data[19]     func   4       10.26      11.47       -1.21
+particle_data[20]     func   3       3.64       11.30       -7.66
+particle_data[21]     func   4       9.66       11.23       -1.57
+particle_data[22]     func   3       1.57       11.31       -9.74
+particle_data[23]     func   3       0.03       12.02       -11.99
+particle_data[24]     func   3       8.13       11.62       -3.49
+particle_data[25]     func   3       1.86       11.38       -9.52
+particle_data[26]     func   3       3.19       12.04       -8.85
+particle_data[27]     func   3       1.28       11.34       -10.06
+particle_data[28]     func   3       2.06       11.29       -9.23
+particle_data[29]     func   3       1.66       11.36       -9.70
+particle_data[30]     func   3       8.23       11.69       -3.46
+particle_data[31]     func   3       2.58       11.62       -9.04
+particle_data[32]     func   4       8.56       11.28       -2.72
+particle_data[33]     func   3       0.45       11.27       -10.81
+particle_data[34]     func   3       3.16       11.58       -8.42
+particle_data[35]     func   3       4.84       11.83       -6.99
+particle_data[36]     func   4       10.77      11.47       -0.70
+particle_data[37]     func   3       2.98       11.30       -8.31
+particle_data[38]     func   3       2.72       11.37       -8.65
+particle_data[39]     func   3       3.25       11.40       -8.15
+particle_data[40]     func   4       9.62       11.31       -1.69
+particle_data[41]     func   3       0.29       11.36       -11.08
+particle_data[42]     func   4       9.51       11.40       -1.88
+particle_data[43]     func   3       4.80       11.48       -6.69
+particle_data[44]     func   3       10.51      12.06       -1.55
+particle_data[45]     func   3       11.51      12.51       -1.00
+particle_data[46]     func   3       10.61      12.24       -1.63
+particle_data[47]     func   3       8.72       11.84       -3.12
+particle_data[48]     func   4       8.60       11.27       -2.68
+particle_data[49]     func   3       7.90       11.57       -3.67
+particle_data[50]     func   3       0.16       11.62       -11.46
+particle_data[51]     func   3       4.58       12.02       -7.44
+particle_data[52]     func   4       9.86       11.26       -1.40
+particle_data[53]     func   4       10.61      11.30       -0.69
+particle_data[54]     func   4       8.98       11.27       -2.29
+particle_data[55]     func   4       9.81       11.44       -1.63
+particle_data[56]     func   4       10.32      11.29       -0.97
+particle_data[57]     func   4       10.37      11.36       -0.99
+particle_data[58]     func   4       10.68      11.43       -0.75
+particle_data[59]     func   3       3.20       11.57       -8.37
+particle_data[60]     func   4       10.88      11.47       -0.59
+particle_data[61]     func   3       3.21       11.70       -8.49
+particle_data[62]     func   3       2.56       11.42       -8.86
+particle_data[63]     func   3       6.68       11.66       -4.97
+scan_in[1]            shift  2       10.57      11.70       -1.13
+scan_in[32]           shift  4       6.46       11.25       -4.79
+scan_in[33]           shift  3       5.37       12.09       -6.72
 ====================  =====  ======  =========  ==========  ============
 
-Four inputs read at or above zero without their smallest cell: ``particle_data[18]`` (+0.5),
-``scan_in[17]`` (+0.4), ``particle_data[41]`` (+0.2) and ``particle_data[33]`` (+0.1 ps). Top-54 had
-taken that cell off all four, and its sign-off read them at -0.06, +0.96, +0.25 and +0.24 ps at FF,
-where top-55's sign-off reads +12.32, +12.23, +11.76 and +11.66 ps with the cell. So three inputs,
-``particle_data[33]``, ``particle_data[41]`` and ``scan_in[17]``, carry a cell that the sign-off's
-hold at FF did without, by 0.24 to 0.96 ps. The flow keeps them because its 1 ps margin covers the
-0.7 ps by which such a removal landed below its prediction on ``particle_data[18]``. That part of
-the target is unmet, by three cells.
+Every input that keeps a cell reads below zero without it: the largest is ``particle_data[6]`` at
+-0.01 ps, whose cell came back when the routed layout read -0.20 ps without it. Of the 67 inputs,
+eight had their cell tried and put back (measured -0.16 to -1.05 ps), and the others are predicted
+at -1.0 ps or lower, beyond the largest rise that rerouting gave on top-58 (+0.76 ps). So no input
+carries a hold cell that the sign-off's hold at FF was seen to do without. The 69 particle ports
+carry 212 hold cells on 64 of them, port buffers included (217 on top-56, 364 on top-51).
 
 The tree stage's margin
 -----------------------
@@ -194,8 +298,11 @@ Not checked
 
 * The sign-off's figures of top-52 to top-55 are its timing group alone. The whole sign-off of the
   design is the release run.
-* The one-cell tables use the router's timer on the sign-off's SPEF, 0.2 to 0.3 ps below the
-  sign-off on the inputs that both list, and take a cell's removal as its delay on the path; the
-  merged net's new route is not in them. Top-54 measured that for eight inputs.
+* The table above takes a cell's removal as its delay on the path. For the eight inputs that the
+  ECO stage tried, the routed removal was measured; for the other 59 it was not, and their
+  prediction of -1.0 ps or lower stands against the largest rise seen, +0.76 ps on top-58 and
+  +0.8 ps on top-53.
+* The figures of runs top-52 to top-55 were read in the router's timer with both corners loaded,
+  0.2 to 0.3 ps below the sign-off.
 * The tile's own hold margins, and its models from the kit's extraction on a tree that keeps the
   SRAMs' lead, were not examined.

@@ -1,17 +1,19 @@
 Release 1.4: the clean-checkout runs
 ====================================
 
-Release 1.4 holds the design of commit 952b769: spare cells at both levels, two spare inputs and
+Release 1.4 holds the design of commit 78ca226: spare cells at both levels, two spare inputs and
 two spare outputs on the tile's east edge, the metal revision in the ID register, the flow margins
-of ``flow_margins.rst``, and the ECO stage's trim of the inputs' surplus hold cells
+of ``flow_margins.rst``, and the ECO stage's trim of the inputs' surplus hold cells, timed in a
+session for each mode and corner with its last cell tried on the routed layout
 (``input_hold_cells.rst``). Each run below started from a clean clone with an empty build folder.
-The sign-off's figures are those of tile-14 and top-56, and the excerpts of their reports are in
-"Excerpts of the sign-off reports of tile-14 and top-56".
+The sign-off's figures are those of tile-15 and top-59, and the excerpts of their reports are in
+"Excerpts of the sign-off reports of tile-15 and top-59".
 
-Release 1.4 was first built from the design of commit d1a90e5 (runs tile-13 and top-51, release
-commit 35cd525). That build signed off too, but its particle inputs carried delay cells that the
-sign-off's hold did not need, so it was not taken as the base for changes in metal. Its runs are
-listed at the end.
+Release 1.4 was built twice before, from the designs of commits d1a90e5 (runs tile-13 and top-51,
+release commit 35cd525) and 952b769 (tile-14 and top-56, release commit 08d2e9d). Both signed off,
+but their particle inputs carried delay cells that the sign-off's hold did not need: many in the
+first, three in the second. Neither is the base for changes in metal. Their runs are listed at the
+end.
 
 Runs
 ----
@@ -22,22 +24,18 @@ Runs
    * - commit
      - run
      - result
-   * - 952b769
+   * - 78ca226
      - ``make ci``
-     - 29 steps passed, 0 failed, in 20 minutes beside the sign-off run
-   * - 952b769
-     - ``make signoff SIGNOFF_ARGS=--record`` (tile-14, top-56)
+     - 29 steps passed, 0 failed, in 18 minutes beside the sign-off run
+   * - 78ca226
+     - ``make signoff SIGNOFF_ARGS=--record`` (tile-15, top-59)
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 16 project
-       steps passed, 0 failed, in 47 minutes beside ``make ci``
-   * - 08d2e9d
-     - ``signoff run --release`` at each level, ``make check-base-digest`` and ``make handoff``, on
-       the build of 952b769
-     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); the build equals
-       the committed digests; 26 files and the manifest
+       steps passed, 0 failed, in 49 minutes beside ``make ci``
 
 The two clean builds wrote byte-identical final DEFs at both levels, the same as the integration
-build of top-55. The tile's layout and views are those of release 1.4's first build (tile-13),
-and its digest is unchanged.
+build of top-58. The tile's layout and views are those of release 1.4's earlier builds (tile-13
+and tile-14), and its digest is unchanged. At the top, the synthesized netlist and the placed,
+clock-tree and routed DEFs are those of top-56.
 
 Targets
 -------
@@ -55,7 +53,7 @@ Targets
      - tile +19.0 ps, top +19.2 ps, flat +13.2 ps
    * - hold at FF (estimate for the top)
      - 8 ps uncertainty
-     - tile +7.4 ps, top +1.0 ps, flat +4.9 ps
+     - tile +7.4 ps, top +0.03 ps, flat +4.0 ps
      - tile +10.3 ps, top +11.1 ps, flat +10.3 ps
    * - shift mode setup at SS
      - 5.0 ns
@@ -91,7 +89,7 @@ Targets
      - 389.0 ps; 32.3 and 23.2 ps
    * - placed cells, tile / top / all
      - about 330,000 in all
-     - 36,916 / 41,213 / 336,541
+     - 36,916 / 41,207 / 336,535
      - 36,573 / 40,050 / 332,634
    * - coverage and mutants
      - 90% lines and branches; 85% and 70% of mutants
@@ -133,21 +131,21 @@ The worst path of each mode, corner and check, from the sign-off's timing report
    * - top
      - func, SS
      - +16.1 ps, ``u_drain.ready_seen`` to ``u_drain.drain_data[40]``
-     - +16.6 ps, ``particle_data[27]`` to ``u_input.port_data[27]``
+     - +14.7 ps, ``particle_data[50]`` to ``u_input.port_data[50]``
    * - top
      - func, FF
      - +170.8 ps, ``particle_data[67]`` to ``u_input.ready``
-     - +1.0 ps, ``particle_data[27]`` to ``u_input.port_data[27]``
+     - +0.03 ps, ``particle_data[23]`` to ``u_input.port_data[23]``
    * - top
      - shift, SS
-     - +2501.4 ps, ``scan_en`` to ``u_ctrl.u_ahb_slave.ahb_hrdata[18]``
-     - +16.6 ps, as func
+     - +2501.4 ps, ``scan_en`` to ``u_ctrl.u_status_receive.dropped[17]``
+     - +14.7 ps, as func
    * - top
      - shift, FF
      - +2963.8 ps, ``scan_en`` to ``u_ctrl.u_status_receive.dropped[17]``
-     - +1.0 ps, as func
+     - +0.03 ps, as func
 
-The typical corner is timed too: tile +87.5 and +16.6 ps, top +124.0 and +4.6 ps.
+The typical corner is timed too: tile +87.5 and +16.6 ps, top +124.0 and +3.5 ps.
 
 Against release 1.3
 -------------------
@@ -163,24 +161,31 @@ costs each:
   (x = 548.5 um), through an OA332 gate of 78 ps and four repair buffers in series, 119 ps, along
   the middle channel. In release 1.3 the worst path lay elsewhere (into a slot 6 SRAM address,
   +19.2 ps), so this one then had at least that margin.
-* The top's hold (+1.0 against +11.1 ps): the ECO stage takes every input's surplus delay cells
-  off and leaves as little as 1 ps on the kit's extraction (``input_hold_cells.rst``). Away from the
-  particle inputs the top's worst hold at FF is +15.4 ps (``scan_in[35]``).
+* The top's hold (+0.03 against +11.1 ps): the ECO stage takes every input's surplus delay cells
+  off, down to the last cell whose removal the routed layout reads below zero
+  (``input_hold_cells.rst``), so the inputs end within one cell of zero. Away from the particle
+  inputs the worst hold that the sign-off's FF report lists is +15.4 ps (``scan_in[35]``).
 
 Spares
 ------
 
 ``make check-spares-cse_tile`` and ``make check-spares-cse_top`` on the routed layouts::
 
+    check: 21 clusters, 0 tile tie cells read from build/cse_tile/final.def
     check: PASS mix: 21 clusters of 15 cells and a tie cell; by kind ao22 42, buf2 21, buf4 21, flop 42, inv1 42, inv2 21, nand2 42, nor2 42, oa22 21, tie 21, xor2 21
+    check: PASS flop_clocks: 42 spare flops reach their clock port with no clock gate, 42 of them on the tree's leaves (tree built)
     check: PASS flop_chains: 42 spare flops in chains 3 (6 core_clk), 2 (14 core_clk), 1 (4 core_clk), 0 (18 core_clk)
+    check: PASS cluster_spread: every spare within 5.0 um of its cluster's centre
     check: PASS reach: 36580 cells, the farthest 17.0 um from a cluster centre (input494 at 25.7 59.8), 0 beyond the bound of 20.0 um
     check: PASS placement: no spare in a keep-out, over a macro or in one of 4228 slice columns
+    check: PASS wiring: every spare connected to its tie cell, clock, scan enable and chain alone
     check: 94 clusters, 16 tile tie cells read from build/cse_top/final.def
     check: PASS mix: 94 clusters of 15 cells and a tie cell; by kind ao22 188, buf2 94, buf4 94, flop 188, inv1 188, inv2 94, nand2 188, nor2 188, oa22 94, tie 94, xor2 94
     check: PASS flop_clocks: 188 spare flops reach their clock port with no clock gate, 188 of them on the tree's leaves (tree built)
     check: PASS flop_chains: 188 spare flops in chains 35 (2 fabric_clk), 34 (62 core_clk), 32 (90 core_clk), 33 (34 core_clk)
-    check: PASS reach: 39693 cells, the farthest 17.8 um from a cluster centre (rebuffer16003 at 137.4 90.6), 0 beyond the bound of 20.0 um
+    check: PASS cluster_spread: every spare within 5.0 um of its cluster's centre
+    check: PASS reach: 39687 cells, the farthest 17.8 um from a cluster centre (rebuffer16003 at 137.4 90.6), 0 beyond the bound of 20.0 um
+    check: PASS placement: no spare in a keep-out, over a macro or in one of 0 slice columns
     check: PASS wiring: every spare connected to its tie cell, clock, scan enable and chain alone
 
 ``make check-metal-revision`` finds the metal revision at 1, each bit's idle tie cell 0.162 um
@@ -196,8 +201,8 @@ cells marked (``make cse_top-spares-picture``).
 .. image:: ../doc/images/cse_top_spares.png
    :alt: the routed top with its spare clusters marked in yellow
 
-Release 1.4's first build
--------------------------
+Release 1.4's earlier builds
+----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +228,31 @@ Release 1.4's first build
    * - 35cd525
      - ``signoff run --release`` at each level, ``make check-base-digest`` and ``make handoff``
      - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); 26 files
+   * - 952b769
+     - ``make ci``
+     - 29 steps passed, 0 failed, in 20 minutes beside the sign-off run
+   * - 952b769
+     - ``make signoff SIGNOFF_ARGS=--record`` (tile-14, top-56)
+     - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 16 project
+       steps passed, 0 failed, in 47 minutes
+   * - 08d2e9d
+     - ``signoff run --release`` at each level, ``make check-base-digest`` and ``make handoff``, on
+       the build of 952b769
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); the build equals
+       the digests of that commit; 26 files and the manifest
 
-Its top gave +16.1 ps setup and +11.8 ps hold, flat timing +15.3 / +11.2 ps, 41,412 placed cells
-and 200.1 mW.
+The first build's top gave +16.1 ps setup and +11.8 ps hold, flat timing +15.3 / +11.2 ps, 41,412
+placed cells and 200.1 mW. The second's gave +16.1 and +1.0 ps, flat timing +15.8 / +4.9 ps,
+41,213 placed cells and 200.0 mW, with three inputs carrying a cell that the sign-off's hold at FF
+did without (``particle_data[33]``, ``particle_data[41]``, ``scan_in[17]``, by 0.24 to 0.96 ps on
+top-54).
 
 Not checked
 -----------
 
-The base digests were written from the integration build of top-55, whose final DEFs equal those
+The base digests were written from the integration build of top-58, whose final DEFs equal those
 of the release build, and compared with the release build only. The hand-off views were not read
-by a tool other than the sign-off and the project's checks.
+by a tool other than the sign-off and the project's checks. The flat-timing check extracts the top
+with the router's extraction; through the tiles' models it reads ``particle_data[23]``'s hold at
+-0.0 ps at FF, a figure that it reports and does not judge, where the sign-off reads +0.03 ps. Its
+judged flat figure is +4.0 ps.

@@ -13,16 +13,16 @@ cse_tile,synth_cells,33509
 cse_tile,timed_endpoints,42233
 cse_tile,wire_length_um,159865
 cse_top,bench_particles_per_cycle,1
-cse_top,cell_area_um2,5082.38
+cse_top,cell_area_um2,5081.95
 cse_top,core_area_um2,143772
 cse_top,die_area_um2,143772
 cse_top,excepted_endpoints,10196
 cse_top,exceptions,17
-cse_top,hold_slack_ns,0.000975
+cse_top,hold_slack_ns,3e-05
 cse_top,max_delays_ns,6.93
 cse_top,period_ns,0.68
-cse_top,power_mw,200.017
+cse_top,power_mw,200.014
 cse_top,setup_slack_ns,0.01606
 cse_top,synth_cells,18763
 cse_top,timed_endpoints,53312
-cse_top,wire_length_um,614481
+cse_top,wire_length_um,614483
