@@ -4,8 +4,8 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of the charge-spreading engine is the commit that records the clean-checkout runs of
-commit 78ca226, whose design prepares the block for changes made in metal alone: spare cells in
+Release 1.4 of the charge-spreading engine is commit 0523d28. It records the clean-checkout runs
+of commit 78ca226, whose design prepares the block for changes made in metal alone: spare cells in
 clusters at both levels, two spare inputs and two spare outputs on the tile's east edge, and a
 metal revision in bits 3:0 of the ID register, which reads 0x4353_4501 as before. Its flow sets
 the timing margins from the gaps measured against the sign-off (``runs/flow_margins.rst``), and
@@ -14,8 +14,10 @@ mode and corner, with the last cell of each input tried on the routed layout
 (``runs/input_hold_cells.rst``). The whole sign-off of a clean checkout of 78ca226 gave
 ``SIGNOFF PASS cse_tile`` (26 passed) and ``SIGNOFF PASS cse_top`` (28 passed), with every
 project check passing (``make signoff``, runs tile-15 and top-59), and ``make ci`` passes on
-78ca226 (29 steps, 0 failed). The runs are in the run record "Release 1.4: the clean-checkout
-runs".
+78ca226 (29 steps, 0 failed). On that build, checked out at 0523d28, ``signoff run --release``
+gives ``SIGNOFF PASS cse_tile`` (27 passed) and ``SIGNOFF PASS cse_top`` (29 passed), and ``make
+check-base-digest`` finds the build equal to the committed digests. The runs are in the run
+record "Release 1.4: the clean-checkout runs".
 
 Release 1.4 was built twice before: from the design of d1a90e5 (commit 35cd525, runs tile-13 and
 top-51) and from that of 952b769 (commit 08d2e9d, runs tile-14 and top-56). Their particle inputs
@@ -114,9 +116,69 @@ and ``base/cse_top.digest``
 this release first runs ``make check-base-digest`` on its rebuilt base.
 
 You build the views from a checkout of the release commit with ``make signoff`` (or ``make tile
-top``) and then ``make handoff``. The release run on that build (``signoff run --release`` at
-each level, ``make check-base-digest`` and ``make handoff``) and the checksums of the views from
-its manifest are added below once they are run.
+top``) and then ``make handoff``. The checksums below are copied from the manifest that ``make
+handoff`` wrote on that build at 0523d28 (26 files). Against the second build (08d2e9d) the tile's
+files, the top's LEF and the top's constraints are the same; the top's netlists, GDS, parasitics
+and digest are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - sha256
+   * - ``cse_tile/cse_tile.digest``
+     - ``5043ca2cb14cd6575a0a9a22f5cc7f0019924d45b05262365023e77e6fac7b3f``
+   * - ``cse_tile/cse_tile.fast.lib``
+     - ``2ceac79e889facf36355b6b66020c3e2bd8538c720d6ebe5daf68458a2e36664``
+   * - ``cse_tile/cse_tile.fast.spef``
+     - ``feaf78a096381e41f9f5cdb4b3dde1774f62eff124471209647fa06f785c2909``
+   * - ``cse_tile/cse_tile.func.sdc``
+     - ``cd80f974db0ade2f1bf079df9d791c4f0ab449e91adc37fe640e14ec847b0162``
+   * - ``cse_tile/cse_tile.gds``
+     - ``c6e3fd12bbe5f583e1e5bcce41efd6499a2dd9f6de76a7a95e88324dd7441de3``
+   * - ``cse_tile/cse_tile.lef``
+     - ``d3499807b0b1b99b2a602b115ffbdf9c530925148c167f096098952e690f5991``
+   * - ``cse_tile/cse_tile.shift.sdc``
+     - ``bd839f3a90efbc532e94c1cce320abdf96de96dd205490f923d91380624536b2``
+   * - ``cse_tile/cse_tile.slow.lib``
+     - ``46fc1aee1352b31bdefe74df102384f781983bdf2fdc68b02da19b854c7dad9e``
+   * - ``cse_tile/cse_tile.slow.spef``
+     - ``146c758f488ec85fbdbfb281d703edfd3fa26e88c17f512977b57c8889bfcb31``
+   * - ``cse_tile/cse_tile.supply.v``
+     - ``14b3f01b15ed0756f8ef54a826ab88bea0d949237f3c2cf3f134f8471dca687b``
+   * - ``cse_tile/cse_tile.typical.lib``
+     - ``743a350717cc875374218ca43d70c6888946b0e9d6c9eafc9173a478cd908150``
+   * - ``cse_tile/cse_tile.typical.spef``
+     - ``1a9b7f8bace7adbf68f335152e9a621bc0ceae82ee1385ec05d35bed7daa6e0e``
+   * - ``cse_tile/cse_tile.v``
+     - ``b24fed46a9bf4a3092f2fbdca0c319d672595209f9b58ad481c45810d42933dd``
+   * - ``cse_tile/slices/final.slices.rpt``
+     - ``0ef440374ff523ae889fb7f7c878793abebb02d3d4ebf01f6bb54774a455f65b``
+   * - ``cse_tile/slices/slice_report.tcl``
+     - ``f82677f4af17d4f105a28363076d63fab0c093f90cd1d853e966cc11743a0fa4``
+   * - ``cse_tile/slices/slices.tcl``
+     - ``1c12ae579834e7d8a56a96a3f58f2200fcfb1ea7e9b5d5c328442c35fafdc9a2``
+   * - ``cse_tile/slices/slices.tsv``
+     - ``4e67bbf637760b77f28770c8df3315880bd257c2219f9adf64a3b10f2d2a7ea7``
+   * - ``cse_top/cse_top.digest``
+     - ``4eee404f13825e2d53c2fb89a3e360ded6451982eceb5b46fff5ed72e1fc27cd``
+   * - ``cse_top/cse_top.fast.spef``
+     - ``49ee167b57e51ec18d70aa76dc93c902377b7588b251ed96c5e3b67ce8bdfe6b``
+   * - ``cse_top/cse_top.func.sdc``
+     - ``300be4d72d292fd024322244e74b59c8a2341c89ce55badb4a5f4a55205090a7``
+   * - ``cse_top/cse_top.gds``
+     - ``f1f79d404ac26f81468a14f7fdb002ea0b36e127ded2c97bddf6025a4d94bd76``
+   * - ``cse_top/cse_top.lef``
+     - ``d85eb5ecb859771794bab9cc12dc3518236adf1a4f2459618ba0de8c84036904``
+   * - ``cse_top/cse_top.shift.sdc``
+     - ``24fd629f8e0b2b9dea2076125d25abd303edb033aef4618fe92eeddf3e5b761c``
+   * - ``cse_top/cse_top.slow.spef``
+     - ``558565ca08cce06d42abc594685c3dde29c02769ead4634a61c2ce143bb19b2e``
+   * - ``cse_top/cse_top.supply.v``
+     - ``e92f4ed22a2923182891b4b9f1a637cf3e82846073f512d11cc4e2be8f013a26``
+   * - ``cse_top/cse_top.v``
+     - ``3c5292dc39ed558cb726401511f127c955750ee2d07eb1dcf1a459233d7613ed``
 
 Release 1.3
 -----------

@@ -838,3 +838,9 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed), 16 steps
        passed, 0 failed, in 49 minutes (tile-15, top-59)
      - ``release_1_4.rst``, ``release_1_4_excerpts.rst``
+   * - 0523d28
+     - ``signoff run --release``, ``make check-base-digest`` and ``make handoff`` on the build of
+       78ca226
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); the build equals
+       the digests; 26 files and the manifest
+     - ``doc/release.rst``, ``release_1_4.rst``

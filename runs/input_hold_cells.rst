@@ -304,5 +304,9 @@ Not checked
   +0.8 ps on top-53.
 * The figures of runs top-52 to top-55 were read in the router's timer with both corners loaded,
   0.2 to 0.3 ps below the sign-off.
+* The stage's verdict from the sessions was not seen to fail the ECO stage on a layout with
+  negative hold, because no such layout reached it. The same sessions read top-58's first
+  probe layout (``eco.hold_probe.1``, before eight cells came back) at -1.05 ps of hold at FF, with
+  a total of -5.13 ps over its eight failing inputs.
 * The tile's own hold margins, and its models from the kit's extraction on a tree that keeps the
   SRAMs' lead, were not examined.

@@ -31,6 +31,11 @@ Runs
      - ``make signoff SIGNOFF_ARGS=--record`` (tile-15, top-59)
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 16 project
        steps passed, 0 failed, in 49 minutes beside ``make ci``
+   * - 0523d28
+     - ``signoff run --release`` at each level, ``make check-base-digest`` and ``make handoff``, on
+       the build of 78ca226
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed), side by side in
+       29 minutes; the build equals the committed digests; 26 files and the manifest
 
 The two clean builds wrote byte-identical final DEFs at both levels, the same as the integration
 build of top-58. The tile's layout and views are those of release 1.4's earlier builds (tile-13
