@@ -5,7 +5,8 @@ Release 1.4's first build (top-51) left the particle inputs with more delay cell
 needs. ``particle_data[28]`` had six: five from the tree stage's hold repair on estimated wires and
 one from the route stage's repair on the router's extraction. Each repair keeps a margin for the
 error of its own wire model, and each adds whole cells of 11 to 16 ps at FF, so the margins add
-up. Runs top-52 to top-58 take the surplus off at the end of the ECO stage. Top-52 to top-55 start
+up. Runs top-52 to top-58 take the surplus off at the end of the ECO stage, and top-60 measures
+what is left. Top-52 to top-55 start
 from top-51's databases, rebuilt by ``make`` in a build folder of their own; top-52 also rebuilt
 the top from synthesis, and the others rebuilt only the ECO stage and later. Top-57 and top-58
 rebuilt both levels from synthesis on the tree of commit a9a2055 with the ECO stage's changes that
@@ -276,10 +277,98 @@ scan_in[33]           shift  3       5.37       12.09       -6.72
 
 Every input that keeps a cell reads below zero without it: the largest is ``particle_data[6]`` at
 -0.01 ps, whose cell came back when the routed layout read -0.20 ps without it. Of the 67 inputs,
-eight had their cell tried and put back (measured -0.16 to -1.05 ps), and the others are predicted
-at -1.0 ps or lower, beyond the largest rise that rerouting gave on top-58 (+0.76 ps). So no input
-carries a hold cell that the sign-off's hold at FF was seen to do without. The 69 particle ports
+eight had their cell tried and put back in the ECO stage (measured -0.16 to -1.05 ps), and the
+others are predicted at -1.0 ps or lower, beyond the largest rise that rerouting gave on top-58
+(+0.76 ps). Run top-60 below measured all 67 on the routed layout. The 69 particle ports
 carry 212 hold cells on 64 of them, port buffers included (217 on top-56, 364 on top-51).
+
+Every last cell taken off, measured
+-----------------------------------
+
+Run top-60 took top-58's ECO database (the same as top-59's) and, with ``runs/input_hold_removal.tcl``
+in a build folder of its own, took off each of the 67 inputs' cell of the table above at once,
+routed the merged nets again (0 router violations) and timed the routed layout in the ECO stage's
+four OpenROAD sessions on the kit's extraction. The layout was then thrown away. Predicted is the
+hold without the cell on top-58's layout, measured the hold on the rerouted one, the worst of
+both modes at SS and FF:
+
+====================  ==================  =========  ===============  ==============
+port                  cell                hold (ps)  predicted (ps)   measured (ps)
+====================  ==================  =========  ===============  ==============
+particle_data[0]      hold29862           9.74       -2.46            -2.09
+particle_data[1]      hold23696           7.97       -3.62            -3.51
+particle_data[2]      hold23742           4.11       -7.25            -7.14
+particle_data[3]      hold23691           2.81       -8.60            -8.78
+particle_data[4]      hold23607           3.94       -7.76            -7.33
+particle_data[5]      hold23631           0.76       -10.80           -10.91
+particle_data[6]      hold_restored30058  11.37      -0.01            -0.18
+particle_data[7]      hold23650           10.25      -1.07            -1.07
+particle_data[8]      hold29782           8.77       -3.44            -3.18
+particle_data[9]      hold23655           1.68       -10.11           -9.75
+particle_data[10]     hold23579           9.20       -2.06            -2.17
+particle_data[11]     hold_restored30051  11.03      -0.28            -0.22
+particle_data[12]     hold29807           8.87       -3.23            -2.78
+particle_data[13]     hold23759           7.47       -4.05            -3.99
+particle_data[14]     hold23747           7.15       -4.46            -4.49
+particle_data[15]     hold23779           5.31       -6.44            -6.54
+particle_data[16]     hold23534           8.99       -2.32            -2.47
+particle_data[17]     hold23675           1.82       -9.79            -9.56
+particle_data[18]     hold23591           1.48       -10.72           -11.14
+particle_data[19]     hold23531           10.26      -1.21            -0.69
+particle_data[20]     hold23750           3.64       -7.66            -7.60
+particle_data[21]     hold23514           9.66       -1.57            -1.54
+particle_data[22]     hold23685           1.57       -9.74            -9.61
+particle_data[23]     hold23557           0.03       -11.99           -12.49
+particle_data[24]     hold23719           8.13       -3.49            -3.52
+particle_data[25]     hold23700           1.86       -9.52            -9.54
+particle_data[26]     hold23679           3.19       -8.85            -8.74
+particle_data[27]     hold23665           1.28       -10.06           -9.99
+particle_data[28]     hold23709           2.06       -9.23            -9.03
+particle_data[29]     hold23714           1.66       -9.70            -9.66
+particle_data[30]     hold23783           8.23       -3.46            -3.27
+particle_data[31]     hold23739           2.58       -9.04            -8.60
+particle_data[32]     hold23524           8.56       -2.72            -2.44
+particle_data[33]     hold23670           0.45       -10.81           -10.75
+particle_data[34]     hold23546           3.16       -8.42            -8.09
+particle_data[35]     hold23735           4.84       -6.99            -6.67
+particle_data[36]     hold_restored30052  10.77      -0.70            -0.75
+particle_data[37]     hold23705           2.98       -8.31            -8.33
+particle_data[38]     hold23722           2.72       -8.65            -8.50
+particle_data[39]     hold23726           3.25       -8.15            -8.06
+particle_data[40]     hold23549           9.62       -1.69            -1.59
+particle_data[41]     hold23660           0.29       -11.08           -10.98
+particle_data[42]     hold23586           9.51       -1.88            -1.84
+particle_data[43]     hold23763           4.80       -6.69            -6.53
+particle_data[44]     hold29877           10.51      -1.55            -1.70
+particle_data[45]     hold29863           11.51      -1.00            -1.55
+particle_data[46]     hold29864           10.61      -1.63            -1.76
+particle_data[47]     hold29822           8.72       -3.12            -3.28
+particle_data[48]     hold23519           8.60       -2.68            -2.78
+particle_data[49]     hold29805           7.90       -3.67            -3.48
+particle_data[50]     hold23612           0.16       -11.46           -11.04
+particle_data[51]     hold23730           4.58       -7.44            -7.03
+particle_data[52]     hold23569           9.86       -1.40            -1.36
+particle_data[53]     hold_restored30053  10.61      -0.69            -0.77
+particle_data[54]     hold23561           8.98       -2.29            -2.25
+particle_data[55]     hold23509           9.81       -1.63            -1.37
+particle_data[56]     hold_restored30054  10.32      -0.97            -0.99
+particle_data[57]     hold_restored30055  10.37      -0.99            -1.02
+particle_data[58]     hold_restored30056  10.68      -0.75            -0.83
+particle_data[59]     hold23566           3.20       -8.37            -8.11
+particle_data[60]     hold_restored30057  10.88      -0.59            -0.63
+particle_data[61]     hold23577           3.21       -8.49            -8.08
+particle_data[62]     hold23541           2.56       -8.87            -8.83
+particle_data[63]     hold28983           6.68       -4.98            -4.95
+scan_in[1]            hold28291           10.57      -1.13            -0.93
+scan_in[32]           hold23507           6.46       -4.79            -4.75
+scan_in[33]           hold23502           5.37       -6.72            -6.42
+====================  ==================  =========  ===============  ==============
+
+Every input reads below zero without its cell, the largest ``particle_data[6]`` at -0.18 ps, so
+no input of release 1.4 carries a hold cell that these sessions, which time as the sign-off does,
+find unneeded. Rerouting moved the inputs by -0.55 to +0.52 ps against the prediction. The cells
+came off together, so an input's figure also holds its neighbours' new routes; one at a time
+was not run. The sign-off command itself did not time this layout.
 
 The tree stage's margin
 -----------------------
@@ -298,10 +387,9 @@ Not checked
 
 * The sign-off's figures of top-52 to top-55 are its timing group alone. The whole sign-off of the
   design is the release run.
-* The table above takes a cell's removal as its delay on the path. For the eight inputs that the
-  ECO stage tried, the routed removal was measured; for the other 59 it was not, and their
-  prediction of -1.0 ps or lower stands against the largest rise seen, +0.76 ps on top-58 and
-  +0.8 ps on top-53.
+* The table of inputs with and without their smallest cell takes a cell's removal as its delay on
+  the path. Top-60 measured the routed removal of all 67 at once, in the flow's OpenROAD sessions,
+  not in the sign-off command.
 * The figures of runs top-52 to top-55 were read in the router's timer with both corners loaded,
   0.2 to 0.3 ps below the sign-off.
 * The stage's verdict from the sessions was not seen to fail the ECO stage on a layout with
