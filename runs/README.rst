@@ -611,7 +611,8 @@ hold figure of the top at the fast corner, which the table marks.
      - cse_top
      - 0523d28+
      - top-58's ECO database with the last hold cell of all 67 inputs that keep one taken off and
-       the merged nets routed again (``runs/input_hold_removal.tcl``); thrown away
+       the merged nets routed again, by the ECO stage's second round (``runs/input_hold_removal.tcl``);
+       not saved
      - not timed
      - not timed
      - every such input below zero, -0.18 ps at most (OpenROAD sessions)

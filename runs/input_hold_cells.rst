@@ -285,12 +285,14 @@ carry 212 hold cells on 64 of them, port buffers included (217 on top-56, 364 on
 Every last cell taken off, measured
 -----------------------------------
 
-Run top-60 took top-58's ECO database (the same as top-59's) and, with ``runs/input_hold_removal.tcl``
-in a build folder of its own, took off each of the 67 inputs' cell of the table above at once,
-routed the merged nets again (0 router violations) and timed the routed layout in the ECO stage's
-four OpenROAD sessions on the kit's extraction. The layout was then thrown away. Predicted is the
-hold without the cell on top-58's layout, measured the hold on the rerouted one, the worst of
-both modes at SS and FF:
+Run top-60 took top-58's ECO database (the same as top-59's) in a build folder of its own and ran
+the ECO stage's second round on it with a window of 1,000 ps (``runs/input_hold_removal.tcl``). The
+round took each of the 67 inputs' cell of the table above off at once, routed the merged nets
+again (0 router violations), timed the routed layout in the stage's four OpenROAD sessions on the
+kit's extraction and put every cell back; the layout was not saved. A first version of the script,
+with its own copy of the round's choice of cell, gave the same table to the hundredth of a ps.
+Predicted is the hold without the cell on top-58's layout, measured the hold on the rerouted one,
+the worst of both modes at SS and FF:
 
 ====================  ==================  =========  ===============  ==============
 port                  cell                hold (ps)  predicted (ps)   measured (ps)
