@@ -2,8 +2,9 @@
 
 -- FIX_START starts a configuration transfer only while the fabric sees the
 -- core out of reset. FIX_CLEAR drops a scheduled clear_counters once the
--- fabric sees the core in reset. FIX_WAIT starts no transfer while an AHB
--- write waits, so the write is accepted first. FIX_SHADOW qualifies the status shadow with a valid bit. RATIO
+-- fabric sees the core in reset. FIX_WAIT returns the configuration sender to
+-- IDLE for a cycle after every transfer, in which a held AHB write completes.
+-- FIX_SHADOW qualifies the status shadow with a valid bit. RATIO
 -- limits the clocks to one or two core edges per fabric edge, for the wait
 -- bound. Every reset lasts until the other domain has taken RESET_OTHER
 -- edges after the first edge of its own domain in reset. The specification's
@@ -16,7 +17,7 @@ const
   FIX_SHADOW: true;
   RATIO: false;
   RESET_OTHER: 3;
-  WAIT_LIMIT: 10;
+  WAIT_LIMIT: 11;
 
 type
   config_t: 0..1;
@@ -24,9 +25,9 @@ type
   edges_t: 0..RESET_OTHER;
   own_t: 0..2;
   wait_t: 0..WAIT_LIMIT;
-  fabric_state_t: enum { F_IDLE, F_REQ, F_RELEASE };
+  fabric_state_t: enum { F_IDLE, F_LOAD, F_REQ, F_RELEASE };
   status_state_t: enum { S_IDLE, S_REQ, S_RELEASE };
-  ahb_t: enum { AHB_NONE, AHB_CONFIG, AHB_COMMAND };
+  ahb_t: enum { AHB_NONE, AHB_CONFIG, AHB_COMMAND, AHB_CONFIG_DONE, AHB_COMMAND_DONE };
   command_t: enum { CMD_NONE, CMD_PENDING, CMD_EXCUSED, CMD_DONE };
 
   snapshot_t: record
@@ -58,6 +59,7 @@ var
   shadow_valid: boolean;
   ahb: ahb_t;
   ahb_value: config_t;
+  ahb_excused: boolean;
   wait: wait_t;
 
   -- core domain
@@ -73,6 +75,8 @@ var
   status_hold: snapshot_t;
   status_ack_sync1: boolean;
   status_ack_sync2: boolean;
+  fabric_alive1: boolean;
+  fabric_alive2: boolean;
 
   -- clocks and checks
   core_edges: 0..2;
@@ -102,6 +106,9 @@ begin
   if flight = CMD_PENDING then
     flight := CMD_EXCUSED;
   end;
+  if ahb = AHB_COMMAND_DONE then
+    ahb_excused := true;
+  end;
 end;
 
 -- Drop the scheduled command, legal only after a reset
@@ -112,12 +119,23 @@ begin
   flight := CMD_NONE;
 end;
 
+-- Load the status hold register and raise req
+procedure TakeSnapshot();
+begin
+  status_hold.count := counter;
+  status_hold.epoch := epoch;
+  status_hold.junk := false;
+  status_hold_fresh := true;
+  status_state := S_REQ;
+end;
+
 -- One core_clk edge
 procedure CoreEdge(bump: boolean; release: boolean);
 var
   old_req_sync2: boolean;
   old_ack: boolean;
   old_status_ack_sync2: boolean;
+  old_fabric_alive: boolean;
 begin
   if RATIO then
     core_edges := core_edges + 1;
@@ -135,6 +153,8 @@ begin
     status_state := S_IDLE;
     status_ack_sync1 := false;
     status_ack_sync2 := false;
+    fabric_alive1 := false;
+    fabric_alive2 := false;
     if release then
       core_reset := false;
       epoch := !epoch;
@@ -143,6 +163,7 @@ begin
     old_req_sync2 := req_sync2;
     old_ack := ack;
     old_status_ack_sync2 := status_ack_sync2;
+    old_fabric_alive := fabric_alive2;
 
     -- count particles
     if bump then
@@ -163,30 +184,26 @@ begin
     req_sync2 := req_sync1;
     req_sync1 := Req();
 
-    -- status send
+    -- status send while the fabric is seen out of reset
     switch status_state
     case S_IDLE:
       assert !old_status_ack_sync2 "status ack seen while the core sends nothing";
-      status_hold.count := counter;
-      status_hold.epoch := epoch;
-      status_hold.junk := false;
-      status_hold_fresh := true;
-      status_state := S_REQ;
+      if old_fabric_alive then
+        TakeSnapshot();
+      end;
     case S_REQ:
       if old_status_ack_sync2 then
         status_state := S_RELEASE;
       end;
     case S_RELEASE:
-      if !old_status_ack_sync2 then
-        status_hold.count := counter;
-        status_hold.epoch := epoch;
-        status_hold.junk := false;
-        status_hold_fresh := true;
-        status_state := S_REQ;
+      if !old_status_ack_sync2 & old_fabric_alive then
+        TakeSnapshot();
       end;
     end;
     status_ack_sync2 := status_ack_sync1;
     status_ack_sync1 := status_ack;
+    fabric_alive2 := fabric_alive1;
+    fabric_alive1 := !fabric_reset;
   end;
 
   if fabric_reset & fabric_own >= 1 & fabric_other < RESET_OTHER then
@@ -230,6 +247,14 @@ begin
     clear_pending := false;
     command := CMD_NONE;
     wait := 0;
+
+    -- repeat a write whose completing cycle the reset cut
+    if ahb = AHB_CONFIG_DONE then
+      ahb := AHB_CONFIG;
+    elsif ahb = AHB_COMMAND_DONE then
+      ahb := AHB_COMMAND;
+      ahb_excused := false;
+    end;
     if release then
       fabric_reset := false;
       scheduled := true;
@@ -245,46 +270,52 @@ begin
     old_state := fabric_state;
 
     -- configuration send
-    if !old_core_seen2 & old_state = F_REQ then
-      fabric_state := F_RELEASE;
-      scheduled := true;
-      if FIX_CLEAR then
-        clear_pending := false;
-        DropCommand();
+    switch old_state
+    case F_IDLE:
+      assert !old_ack_sync2 "configuration ack seen while the fabric sends nothing";
+      if old_scheduled & (!FIX_START | old_core_seen2) then
+        fabric_state := F_LOAD;
+      end;
+    case F_LOAD:
+      hold_config := master;
+      hold_clear := old_clear_pending;
+      config_hold_fresh := true;
+      if old_clear_pending then
+        flight := command;
       else
-        clear_pending := old_clear_pending | hold_clear;
-        if hold_clear & command = CMD_NONE then
-          command := flight;
-        end;
+        flight := CMD_NONE;
       end;
-    else
-      switch old_state
-      case F_IDLE:
-        assert !old_ack_sync2 "configuration ack seen while the fabric sends nothing";
-      case F_REQ:
-        if old_ack_sync2 then
-          fabric_state := F_RELEASE;
-        end;
-      case F_RELEASE:
-        if !old_ack_sync2 then
-          fabric_state := F_IDLE;
-        end;
-      end;
-      if fabric_state = F_IDLE & !old_ack_sync2 & old_scheduled
-         & (!FIX_START | old_core_seen2)
-         & (!FIX_WAIT | ahb = AHB_NONE) then
-        hold_config := master;
-        hold_clear := old_clear_pending;
-        config_hold_fresh := true;
-        clear_pending := false;
-        if old_clear_pending then
-          flight := command;
-        else
-          flight := CMD_NONE;
-        end;
-        command := CMD_NONE;
+      command := CMD_NONE;
+      clear_pending := false;
+      if !FIX_START | old_core_seen2 then
         scheduled := false;
         fabric_state := F_REQ;
+      else
+        fabric_state := F_IDLE;
+      end;
+    case F_REQ:
+      if !old_core_seen2 then
+        fabric_state := F_RELEASE;
+        scheduled := true;
+        if FIX_CLEAR then
+          clear_pending := false;
+          DropCommand();
+        else
+          clear_pending := old_clear_pending | hold_clear;
+          if hold_clear & command = CMD_NONE then
+            command := flight;
+          end;
+        end;
+      elsif old_ack_sync2 then
+        fabric_state := F_RELEASE;
+      end;
+    case F_RELEASE:
+      if !old_ack_sync2 then
+        if !FIX_WAIT & old_scheduled & old_core_seen2 then
+          fabric_state := F_LOAD;
+        else
+          fabric_state := F_IDLE;
+        end;
       end;
     end;
     if FIX_CLEAR & !old_core_seen2 & clear_pending then
@@ -299,29 +330,46 @@ begin
     end;
 
     -- AHB data phase, held while a transfer is open
-    if ahb != AHB_NONE then
-      if old_state != F_IDLE then
+    switch ahb
+    case AHB_CONFIG, AHB_COMMAND:
+      if ahb = AHB_COMMAND & !old_core_seen2 then
+        ahb := AHB_NONE;
+        undefine ahb_value;
+        wait := 0;
+      elsif old_state != F_IDLE then
         if RATIO then
           assert wait < WAIT_LIMIT "AHB write waited too long";
           wait := wait + 1;
         end;
       else
         if ahb = AHB_CONFIG then
-          master := ahb_value;
-          scheduled := true;
-        elsif old_core_seen2 then
-          clear_pending := true;
-          scheduled := true;
-          if core_reset then
-            command := CMD_EXCUSED;
-          else
-            command := CMD_PENDING;
-          end;
+          ahb := AHB_CONFIG_DONE;
+        else
+          ahb := AHB_COMMAND_DONE;
+          ahb_excused := core_reset;
         end;
-        ahb := AHB_NONE;
-        undefine ahb_value;
         wait := 0;
       end;
+
+    -- commit the write at the end of its completing cycle
+    case AHB_CONFIG_DONE:
+      master := ahb_value;
+      scheduled := true;
+      ahb := AHB_NONE;
+      undefine ahb_value;
+    case AHB_COMMAND_DONE:
+      scheduled := true;
+      if !FIX_CLEAR | old_core_seen2 then
+        clear_pending := true;
+        if ahb_excused then
+          command := CMD_EXCUSED;
+        else
+          command := CMD_PENDING;
+        end;
+      end;
+      ahb := AHB_NONE;
+      ahb_excused := false;
+    else
     end;
 
     -- status receive on a rising synchronized req
@@ -376,6 +424,7 @@ startstate "power up"
   shadow_valid := false;
   ahb := AHB_NONE;
   undefine ahb_value;
+  ahb_excused := false;
   wait := 0;
   core_reset := true;
   core_own := 0;
@@ -389,6 +438,8 @@ startstate "power up"
   undefine status_hold;
   status_ack_sync1 := false;
   status_ack_sync2 := false;
+  fabric_alive1 := false;
+  fabric_alive2 := false;
   core_edges := 0;
   epoch := false;
   seen_epoch := false;
