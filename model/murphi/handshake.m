@@ -1,5 +1,7 @@
 -- Configuration and status handshakes
 
+-- REVISION selects the status sender's rule: 1 for the base, 2 for metal
+-- revision 2, which also withdraws req while the core sees the fabric in reset.
 -- FIX_START starts a configuration transfer only while the fabric sees the
 -- core out of reset. FIX_CLEAR drops a scheduled clear_counters once the
 -- fabric sees the core in reset. FIX_WAIT returns the configuration sender to
@@ -11,6 +13,7 @@
 -- minimum of five periods of the slower clock (6.25 ns) gives at least 4 fabric
 -- edges after a core reset's first edge and 7 core edges after a fabric reset's.
 const
+  REVISION: 2;
   FIX_START: true;
   FIX_CLEAR: true;
   FIX_WAIT: true;
@@ -34,6 +37,7 @@ type
     count: count_t;
     epoch: boolean;
     junk: boolean;
+    stale: boolean;
   end;
 
 var
@@ -120,11 +124,14 @@ begin
 end;
 
 -- Load the status hold register and raise req
+-- A snapshot taken while the fabric is in reset is marked stale as well,
+-- because it is older than the reset's end.
 procedure TakeSnapshot();
 begin
   status_hold.count := counter;
   status_hold.epoch := epoch;
   status_hold.junk := false;
+  status_hold.stale := fabric_reset;
   status_hold_fresh := true;
   status_state := S_REQ;
 end;
@@ -192,7 +199,7 @@ begin
         TakeSnapshot();
       end;
     case S_REQ:
-      if old_status_ack_sync2 then
+      if old_status_ack_sync2 | (REVISION = 2 & !old_fabric_alive) then
         status_state := S_RELEASE;
       end;
     case S_RELEASE:
@@ -421,6 +428,7 @@ startstate "power up"
   shadow.count := 0;
   shadow.epoch := false;
   shadow.junk := true;
+  shadow.stale := false;
   shadow_valid := false;
   ahb := AHB_NONE;
   undefine ahb_value;
@@ -492,6 +500,7 @@ rule "fabric reset asserts"
   fabric_reset := true;
   fabric_own := 0;
   fabric_other := 0;
+  status_hold.stale := true;
   ExcuseCommand();
 end;
 
@@ -529,6 +538,10 @@ invariant "every clear_counters acted on when quiet"
 invariant "status read returns a snapshot of the current core run"
   (!fabric_reset & core_seen2 & (!FIX_SHADOW | shadow_valid))
   -> (!shadow.junk & shadow.epoch = seen_epoch);
+
+invariant "status read returns a snapshot taken after the last fabric reset"
+  (!fabric_reset & core_seen2 & (!FIX_SHADOW | shadow_valid))
+  -> !shadow.stale;
 
 liveness "both sides can always become quiet"
   Quiet();

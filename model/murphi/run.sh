@@ -11,9 +11,15 @@ mkdir -p "$build"
 status=0
 
 # Build one variant of a model with its constants replaced, then run it
+# An expectation of fail:TEXT also needs TEXT in the counterexample, so that a
+# variant failing for another reason is not taken for the fault it stands for.
 check() {
   name=$1
-  expect=$2
+  expect=${2%%:*}
+  reason=
+  case $2 in
+    *:*) reason=${2#*:} ;;
+  esac
   source=$3
   shift 3
   cp "$here/$source" "$build/$name.m"
@@ -44,8 +50,12 @@ check() {
   fi
   if [ $outcome = fail ]; then
     echo "model $name: counterexample: $found"
+    case $found in
+      *"$reason"*) ;;
+      *) outcome="fail for another reason" ;;
+    esac
   fi
-  if [ $outcome = "$expect" ]; then
+  if [ "$outcome" = "$expect" ]; then
     echo "model $name: ok ($outcome as expected, $states, ${seconds} s)"
   else
     echo "model $name: FAIL (expected $expect, got $outcome, exit $result after ${seconds} s, see $build/$name.log)"
@@ -62,6 +72,8 @@ check lane_word_match fail lane.m BAD=3
 # Check the handshakes with free and with bounded clock ratio
 check handshake pass handshake.m
 check handshake_ratio pass handshake.m RATIO=true
+check handshake_revision1 "fail:snapshot taken after the last fabric reset" handshake.m REVISION=1
+check handshake_revision1_ratio "fail:snapshot taken after the last fabric reset" handshake.m REVISION=1 RATIO=true
 check handshake_no_start_rule fail handshake.m FIX_START=false
 check handshake_no_clear_drop fail handshake.m FIX_CLEAR=false
 check handshake_no_shadow_valid fail handshake.m FIX_SHADOW=false
