@@ -9,7 +9,8 @@
 -- FIX_SHADOW qualifies the status shadow with a valid bit. RATIO
 -- limits the clocks to one or two core edges per fabric edge, for the wait
 -- bound. Every reset lasts until the other domain has taken RESET_OTHER
--- edges after the first edge of its own domain in reset. The specification's
+-- edges after the first edge of its own domain in reset, and CORE_RESET_OTHER
+-- or FABRIC_RESET_OTHER changes that for one reset alone. The specification's
 -- minimum of five periods of the slower clock (6.25 ns) gives at least 4 fabric
 -- edges after a core reset's first edge and 7 core edges after a fabric reset's.
 const
@@ -20,12 +21,15 @@ const
   FIX_SHADOW: true;
   RATIO: false;
   RESET_OTHER: 3;
+  CORE_RESET_OTHER: RESET_OTHER;
+  FABRIC_RESET_OTHER: RESET_OTHER;
   WAIT_LIMIT: 11;
 
 type
   config_t: 0..1;
   count_t: 0..1;
-  edges_t: 0..RESET_OTHER;
+  core_reset_edges_t: 0..CORE_RESET_OTHER;
+  fabric_reset_edges_t: 0..FABRIC_RESET_OTHER;
   own_t: 0..2;
   wait_t: 0..WAIT_LIMIT;
   fabric_state_t: enum { F_IDLE, F_LOAD, F_REQ, F_RELEASE };
@@ -44,7 +48,7 @@ var
   -- fabric domain
   fabric_reset: boolean;
   fabric_own: own_t;
-  fabric_other: edges_t;
+  fabric_other: fabric_reset_edges_t;
   master: config_t;
   scheduled: boolean;
   clear_pending: boolean;
@@ -69,7 +73,7 @@ var
   -- core domain
   core_reset: boolean;
   core_own: own_t;
-  core_other: edges_t;
+  core_other: core_reset_edges_t;
   req_sync1: boolean;
   req_sync2: boolean;
   ack: boolean;
@@ -213,7 +217,7 @@ begin
     fabric_alive1 := !fabric_reset;
   end;
 
-  if fabric_reset & fabric_own >= 1 & fabric_other < RESET_OTHER then
+  if fabric_reset & fabric_own >= 1 & fabric_other < FABRIC_RESET_OTHER then
     fabric_other := fabric_other + 1;
   end;
   config_hold_fresh := false;
@@ -401,7 +405,7 @@ begin
     core_seen1 := !core_reset;
   end;
 
-  if core_reset & core_own >= 1 & core_other < RESET_OTHER then
+  if core_reset & core_own >= 1 & core_other < CORE_RESET_OTHER then
     core_other := core_other + 1;
   end;
   status_hold_fresh := false;
@@ -467,7 +471,7 @@ ruleset bump: boolean do
 end;
 
 rule "core edge, reset released"
-  (!RATIO | core_edges < 2) & core_reset & core_own = 2 & core_other = RESET_OTHER
+  (!RATIO | core_edges < 2) & core_reset & core_own = 2 & core_other = CORE_RESET_OTHER
 ==>
   CoreEdge(false, true);
 end;
@@ -479,7 +483,7 @@ rule "fabric edge"
 end;
 
 rule "fabric edge, reset released"
-  (!RATIO | core_edges >= 1) & fabric_reset & fabric_own = 2 & fabric_other = RESET_OTHER
+  (!RATIO | core_edges >= 1) & fabric_reset & fabric_own = 2 & fabric_other = FABRIC_RESET_OTHER
 ==>
   FabricEdge(true);
 end;

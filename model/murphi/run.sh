@@ -79,6 +79,8 @@ check handshake_no_clear_drop fail handshake.m FIX_CLEAR=false
 check handshake_no_shadow_valid fail handshake.m FIX_SHADOW=false
 check handshake_no_write_priority fail handshake.m FIX_WAIT=false RATIO=true
 check handshake_short_reset fail handshake.m RESET_OTHER=2
+check handshake_short_core_reset fail handshake.m CORE_RESET_OTHER=2
+check handshake_short_fabric_reset fail handshake.m FABRIC_RESET_OTHER=2
 
 if [ $status -eq 0 ]; then
   echo "models: PASS"
