@@ -22,6 +22,15 @@ EQUIV_RESET_CYCLES_cse_top := 6
 EQUIV_WALL_cse_top    := 600
 EQUIV_CONTROL_cse_top := control_rule: off
 
+# The top's metal revision 2 compares the changed layout with its patched RTL, as the top.
+EQUIV_TOP_cse_top_m2 := cse_top
+EQUIV_CLOCKS_cse_top_m2 := $(EQUIV_CLOCKS_cse_top)
+EQUIV_RESET_cse_top_m2 := $(EQUIV_RESET_cse_top)
+EQUIV_RESET_CYCLES_cse_top_m2 := $(EQUIV_RESET_CYCLES_cse_top)
+EQUIV_WALL_cse_top_m2 := $(EQUIV_WALL_cse_top)
+EQUIV_CONTROL_cse_top_m2 := $(EQUIV_CONTROL_cse_top)
+equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
+
 quote_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 comma := ,
 
@@ -33,11 +42,11 @@ define run_equiv
 	rm -rf $(3)/$(1) && mkdir -p $(3)/$(1)
 	LIB_SLOW="$(LIB_SLOW)" MACRO_LIBS="$(MACRO_LIBS_$(1))" EQUIV_DB=$(2) EQUIV_NETLIST=$(3)/$(1)/net.v \
 	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit tools/equiv_netlist.tcl > $(3)/$(1).netlist.log 2>&1
-	$(REF_TOOL) --top $(1) $(addprefix --lib ,$(EQUIV_CELL_LIB)) $(addprefix --lib ,$(filter-out %/cse_tile.slow.lib,$(MACRO_LIBS_$(1)))) \
+	$(REF_TOOL) --top $(call equiv_top,$(1)) $(addprefix --lib ,$(EQUIV_CELL_LIB)) $(addprefix --lib ,$(filter-out %/cse_tile.slow.lib,$(MACRO_LIBS_$(1)))) \
 	  $(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out --threads $(THREADS) \
 	  --findings $(3)/$(1)/ref.findings -o $(3)/$(1)/ref.v $(RTL_$(1)) > $(3)/$(1).ref.log 2>&1
 	cp -r $(BUILD)/$(1)/stages $(3)/$(1)/stages
-	sed -e "s|@LEVEL@|$(1)|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_$(1))|" \
+	sed -e "s|@LEVEL@|$(1)|g" -e "s|@TOP@|$(call equiv_top,$(1))|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_$(1))|" \
 	  -e "s|@CLOCKS@|$(call quote_list,$(EQUIV_CLOCKS_$(1)))|" -e "s|@RESET@|$(EQUIV_RESET_$(1))|" \
 	  -e "s|@RESET_CYCLES@|$(EQUIV_RESET_CYCLES_$(1))|" -e "s|@CONTROL@|$(EQUIV_CONTROL_$(1))|" \
 	  -e "s|@LIBS@|$(call quote_list,$(LIB_SLOW) $(realpath $(filter-out %/cse_tile.slow.lib,$(MACRO_LIBS_$(1)))))|" \
