@@ -209,17 +209,17 @@ cse_top-spares-picture: $(BUILD)/cse_top/spares.png
 .PHONY: all tile top ci ci-flow clean FORCE cse_top-spares-picture $(foreach level,$(LEVELS),$(level)-synth $(level)-picture $(addprefix $(level)-,$(STAGES_$(level))))
 FORCE:
 
-all: tile top
+all: tile top m2
 
 tile: $(foreach stage,synth $(STAGES_cse_tile),$(call product,cse_tile,$(stage))) $(BUILD)/cse_tile/place.png
 
 top: $(foreach stage,synth $(STAGES_cse_top),$(call product,cse_top,$(stage))) $(BUILD)/cse_top/place.png \
   $(SRAM_POWER_LIB)
 
-# CI runs every level at full size through its last stage and keeps a summary.
-ci-flow: tile top
+# CI runs every level at full size through its last stage, and the top's metal revision 2, and keeps a summary.
+ci-flow: tile top m2
 	@mkdir -p $(BUILD)/ci
-	@for level in $(LEVELS); do \
+	@for level in $(LEVELS) cse_top_m2; do \
 	  echo "== $$level"; cat $(BUILD)/$$level/reports/*.summary.rpt 2>/dev/null || true; \
 	done | tee $(BUILD)/ci/flow.rpt
 
@@ -291,6 +291,9 @@ include $(wildcard checks/*.mk)
 
 # Hand-off folder, manifest and the checks of the tile's model and slices
 include flow/handoff/handoff.mk
+
+# Metal revision 2 of the top, a change in metal on the released base
+include flow/cse_top_m2/m2.mk
 
 ci:
 	@mkdir -p $(BUILD)/ci
