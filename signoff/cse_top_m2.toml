@@ -9,11 +9,12 @@ synth = "build/cse_top_m2/synth.v"
 def = "build/cse_top_m2/final.def"
 gds = "build/cse_top_m2/final.gds"
 
-# Every cell and fill cell of the base in its place, on its pins and outline, with the layers above M3 unchanged
+# Every cell and fill cell of the base in its place, on its pins and outline, with the layers above M5 unchanged
+# The new wiring lies on M1 to M3, and the wiring that it replaces reached M4 and M5.
 [frozen]
 start = "build/cse_top/final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "metal revision 2 connects spare cells and tie cells and reroutes only the nets that it changes, on M1 to M3"
 
 [[goal]]
