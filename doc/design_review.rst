@@ -404,3 +404,62 @@ added in metal, so without them no fix after release could be made in metal alon
      - A digest of each level's base layers is recorded at release, and a change's script first
        compares the rebuilt base with it and stops on any difference.
      - ``make check-base-digest``; ``make base-digest-moved-case`` in CI
+
+Reading of the control RTL against the interface
+------------------------------------------------
+
+After release 1.4 the control RTL (the AHB-Lite slave, the configuration and status transfers,
+frame control, the particle input and the drain) was read against the interface and the plan,
+working cases through the code. F1 was reproduced in a small simulation of ``cse_ctrl``, and the
+others are shown from the code. F1 and F2 are fixed in metal as revision 2 (release 1.5). The
+others change the documents only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - F1 (medium)
+     - ``fabric_rst_n`` falls in the 2 to 3 fabric cycles before the fabric side sees a status
+       request. ``ack`` then stays 0, the core never withdraws ``req``, and no snapshot starts
+       during the reset. When the fabric side leaves reset, its ``req`` and ``core_alive``
+       synchronizers rise together and the shadow copies a snapshot as old as the reset. In the
+       case run, a fabric reset of 1 us left STATUS at 0x0A (``frame_active``) after the frame had
+       ended, and PARTICLES at 298 with the core at 1,794, a value 1,017 ns old, where the
+       interface allows 0 or a lag of about 28 ns.
+     - Revision 2 withdraws ``req`` while the core sees the fabric side in reset, one term more in
+       ``req``'s next state. In metal, the OA211 gate of that next state takes ``fabric_alive`` on
+       both of its OR inputs, so no cell is used.
+     - Bench run ``status_reset`` (a fabric reset swept over a status round while particles
+       move); the handshake model's revision 1 and revision 2 runs
+   * - F2 (low)
+     - A dropped particle is accepted in the cycle in which the core's ``clear_counters`` pulse
+       lands. All three counters clear at the next edge, so PARTICLES misses the particle, but the
+       ``dropped`` flag is set at that edge and DROPPED counts it one cycle later. DROPPED then
+       reads one more than PARTICLES allows until the next clear.
+     - Revision 2 clears DROPPED in the cycle of the clear and in the next one, from a copy of the
+       clear one cycle late in a spare flip-flop on the ungated ``core_clk`` branch, as DROPPED's
+       own registers are. Feeding DROPPED from the D side of the ``dropped`` flag was not taken,
+       because that flag lies 90 um from the counter, and it would leave the flag's register
+       without a load, which the equivalence would have to take as a removed register.
+     - Bench run ``clear_dropped`` (a clear swept over a dropped transfer, exact counts after it)
+   * - F3
+     - A fabric reset during the two-cycle ERROR response cuts it after its first cycle.
+     - None in metal. The specification prescribes this outcome, and the integration notes say
+       that the AHB-Lite master must share ``fabric_rst_n``.
+     - Integration notes, "Resets"
+   * - F4
+     - After a ``clear_counters`` write completes and ``config_pending`` reads 0, PARTICLES can
+       still return the count from before the clear (56 of 415 timings simulated), within the lag
+       that the interface allows.
+     - The interface gives software the wait that it needs before it reads the counters.
+     - Interface, "Register map"
+   * - F5
+     - The handshake model's README said that no configuration transfer starts while a write is
+       held, but ``cse_cfg_send`` starts one.
+     - The model now follows the RTL: a held write completes in the IDLE cycle, and a transfer
+       may start at that edge with the old configuration. The model was run again.
+     - ``make model``

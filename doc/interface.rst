@@ -276,7 +276,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4353_4501
+     - 0x4353_4502
      - [31:8] 0x43_5345, [7:4] base revision, [3:0] metal revision (see below)
    * - 0x004
      - CONFIG
@@ -317,11 +317,14 @@ Register map
 Writes to ID, STATUS, the counters and unmapped addresses are ignored and get OKAY. Reserved
 bits read 0 and are ignored on write.
 
-The base revision is 0, a constant of the RTL. The metal revision reads 1 in the base layers.
-Each of its bits comes from a tie-high and a tie-low cell placed side by side, and only the M1
-and M2 wiring chooses between them, so a change made in metal alone sets a new metal revision
-and the ID then reads 0x4353_450\ *m*. The tile has no readable register, so a change inside
-the tile is counted in the top's metal revision too.
+The base revision is 0, a constant of the RTL. The metal revision reads 1 in the base layers
+(release 1.4) and 2 in metal revision 2 (release 1.5), which this document describes. Each of its
+bits comes from a tie-high and a tie-low cell placed side by side, and only the wiring of the
+first metals at the pair chooses between them (M1 and M2, and M3 for bit 1, whose pair stands a
+row below the cells that read it), so a change made in metal alone sets a new metal revision and
+the ID then reads 0x4353_450\ *m*. The tile has no readable register, so a change inside the tile
+is counted in the top's metal revision too. Release 1.5's errata table (``doc/release.rst``) lists
+what revision 1 does differently.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +361,14 @@ status snapshot, which the core sends continuously. The fields of one snapshot b
 cycle, but two reads can return different snapshots, and a value can lag the core by up to about
 28 ns. While the shadow holds no snapshot, these fields read 0. That is the case from a fabric
 reset, and from the moment the fabric side sees the core in reset, until the first snapshot that
-follows.
+follows. A snapshot that the shadow takes after a fabric reset was started after that reset, so
+it is never older than the bound above, however long the reset lasted.
+
+A dropped particle is counted in PARTICLES in the cycle after its transfer and in DROPPED one
+cycle later. A ``clear_counters`` that meets a transfer is applied to both counters alike: if the
+transfer is not counted in PARTICLES, it is not counted in DROPPED either. DROPPED therefore never
+exceeds PARTICLES after a clear, and a snapshot holds at most one dropped particle in PARTICLES
+that DROPPED has not yet counted.
 
 A CONFIG write updates the master copy at the edge that completes the write and schedules a
 configuration transfer to the core. The core keeps the received value and applies it at the next
@@ -367,6 +377,12 @@ frame, read STATUS until ``config_pending`` is 0 before you start it. A CONFIG r
 master copy. A COMMAND write with ``clear_counters`` set schedules a transfer that carries the
 command, and the core clears the counters in the cycle after it receives it. A COMMAND write with
 bit 0 clear does nothing.
+
+``config_pending`` falls once the core has received the command, but the shadow can still hold a
+snapshot from before the clear, so a read at that time can return the old counts. To read counts
+that start from the clear, wait at least 30 ns (24 ``fabric_clk`` cycles at 1.25 ns) after you
+first read ``config_pending`` as 0, for example by 12 more reads of STATUS, each of which takes
+two cycles.
 
 Response timing
 ~~~~~~~~~~~~~~~

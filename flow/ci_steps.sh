@@ -6,6 +6,9 @@ log_dir=$build/ci
 mkdir -p "$log_dir"
 step_format='%-26s %s  %4d s  %s\n'
 
+# Patch a copy of the sources for the top's metal revision 2, before the flow starts, which builds the revision too
+step m2-sources make m2-src
+
 # Start the flow at full size beside the testbench checks
 # The layout runs on its own threads while the bench, coverage and mutant checks build and run
 # their simulations, and its result is collected further down.
@@ -16,6 +19,7 @@ flow_pid=$!
 # Testbench, coverage and lock
 step signoff-cse_top-bench signoff run signoff/cse_top.toml --only lock,design,bench,coverage --out "$build/ci/signoff-cse_top-bench"
 step signoff-cse_tile-bench signoff run signoff/cse_tile.toml --only lock,design,bench,coverage --out "$build/ci/signoff-cse_tile-bench"
+step signoff-cse_top_m2-bench signoff run signoff/cse_top_m2.toml --only lock,design,bench --out "$build/ci/signoff-cse_top_m2-bench"
 
 # Mutants
 mutants_start=$SECONDS
@@ -36,7 +40,7 @@ wait_flow() {
 step flow wait_flow
 
 # Equivalence of the last netlists
-step equiv make equiv-cse_tile equiv-cse_top
+step equiv make equiv-cse_tile equiv-cse_top equiv-cse_top_m2
 
 # Early sign-off on the placed layouts
 step early-cse_tile signoff run signoff/cse_tile.toml --early "$build/cse_tile/place.def" --out "$build/ci/early-cse_tile"
