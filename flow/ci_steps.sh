@@ -59,5 +59,6 @@ step top-abstract-case make top-abstract-case
 step metal-revision-case make metal-revision-case
 step base-digest-moved-case make base-digest-moved-case
 step spares-case make spares-case
+step m2-moved-base-case make m2-moved-base-case
 
 steps_end

@@ -96,7 +96,7 @@ m2-views: $(M2_DIR)/views/cse_top.lef
 
 # Design description of the patched sources, for the change's sign-off
 # The runs that the bench patch adds are named here.
-M2_BENCH_RUNS :=
+M2_BENCH_RUNS := +test=status_reset +test=clear_dropped
 $(M2_DIR)/design.json: designs/cse_top.json flow/cse_top_m2/design_json.py $(M2_SRC)/patched
 	@python3 flow/cse_top_m2/design_json.py --base designs/cse_top.json --sources $(M2_SRC) \
 	  $(addprefix --run ,$(M2_BENCH_RUNS)) --out $@
@@ -112,3 +112,24 @@ BLACKBOXES_cse_top_m2 = $(BLACKBOXES_cse_top)
 equiv-cse_top_m2: $(M2_DIR)/synth.v $(M2_DIR)/final.odb
 	@echo "cse_top_m2: equivalence of final.odb with the patched RTL"
 	@$(call run_equiv,cse_top_m2,$(M2_DIR)/final.odb,$(EQUIV_DIR))
+
+# Run the change on a base with one filler moved by a site, which must stop at the digest
+M2_CASE_DIR := $(M2_DIR)/cases/moved_base
+.PHONY: m2-moved-base-case
+m2-moved-base-case:
+	@$(call require,m2-moved-base-case,$(M2_BASE)/final.def $(M2_BASE)/final.odb)
+	@mkdir -p $(M2_CASE_DIR)/base $(M2_CASE_DIR)/eco
+	@python3 tests/cases/base_filler_moved.py $(M2_BASE)/final.def $(M2_CASE_DIR)/base/final.def | tee $(M2_CASE_DIR)/moved.txt
+	@ln -sf $(abspath $(M2_BASE)/final.odb) $(M2_CASE_DIR)/base/final.odb
+	@if $(call level_env,cse_top) BUILD_DIR=$(M2_CASE_DIR)/eco BASE_DIR=$(M2_CASE_DIR)/base BASE_DIGEST=base/cse_top.digest \
+	    METAL_REVISION=$(M2_REVISION) ROUTE_THREADS=8 $(call run_pnr,flow/cse_top_m2/eco.tcl,$(M2_CASE_DIR)/eco.log); then \
+	  echo "m2-moved-base-case: FAIL, the change ran on a base with a filler moved"; exit 1; fi
+	@grep -E '^check-base-digest cse_top: (row|  |FAIL)' $(M2_CASE_DIR)/eco.log | head -5
+	@filler=$$(awk '{print $$2}' $(M2_CASE_DIR)/moved.txt); \
+	if grep -q "the rebuilt base differs" $(M2_CASE_DIR)/eco.log && grep -q "^check-base-digest cse_top:   $$filler " $(M2_CASE_DIR)/eco.log && \
+	    ! test -e $(M2_CASE_DIR)/eco/eco.connect.def; then \
+	  echo "m2-moved-base-case: PASS, the change stopped at the digest and named $$filler"; \
+	else \
+	  tail -3 $(M2_CASE_DIR)/eco.log; echo "m2-moved-base-case: FAIL, the change did not stop at the digest for the moved filler"; exit 1; \
+	fi
+	@rm -f $(M2_CASE_DIR)/base/final.def
