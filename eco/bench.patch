@@ -10,15 +10,16 @@
  
  =================  ==============================================================  ==========
  run                what it covers                                                  findings
-@@ -153,6 +154,16 @@
+@@ -153,6 +154,17 @@
                     periods, in a frame that takes particles and right after a
                     CONFIG write, then a probe of the tile_enable that the core
                     received and a checked frame.
-+``status_reset``   A fabric reset of 50 ns while particles flow, the frame's       F1
++``status_reset``   A fabric reset of 120 ns in which a frame ends, after an        F1
++                   earlier frame has set FRAMES to 1 (8 steps of 1.2 ns). Then
++                   a fabric reset of 50 ns while particles flow, the frame's
 +                   last in its middle, starting in 40 steps of 0.35 ns over a
-+                   status transfer. Then a fabric reset of 120 ns in which a
-+                   frame ends, after an earlier frame has set FRAMES to 1
-+                   (8 steps of 1.5 ns). Reads as in H5 (see below).
++                   status transfer. Both resets align each step on the joint
++                   period of the clocks. Reads as in Age of a count.
 +``clear_dropped``  A COMMAND clear in a stream of one particle a cycle, with a     F2
 +                   dropped particle placed 1 to 16 particles behind the head
 +                   of the queue when the write completes, out of range (16
@@ -27,7 +28,7 @@
  ``random``         Four frames of random size, tags, positions, charges and        all
                     out-of-range particles, random ``drain_ready``, valid gaps
                     and tile_enable.
-@@ -172,12 +183,12 @@
+@@ -172,12 +184,12 @@
  ==========  ===============  ==========
  31:8        code             0x43_5345
  7:4         base revision    0
@@ -42,7 +43,7 @@
  
  ``tests/cases/id_fields_changed.py`` builds the top with every field changed (ID 0x4353_4420),
  runs ``+test=ahb`` and expects failures that name each of the three fields and nothing else::
-@@ -198,6 +209,29 @@
+@@ -198,6 +210,29 @@
  youngest count and the oldest missed transfer that it saw (about 6.8 ns and 14.3 ns with
  seed 1).
  
@@ -72,7 +73,7 @@
  Bank SRAM pins
  --------------
  
-@@ -230,6 +264,26 @@
+@@ -230,6 +265,26 @@
  then keep their values, and the other ten runs fail. From a start of all ones, as in the
  sign-off's mutant runs, all twelve fail.
  
@@ -98,6 +99,16 @@
 +
  Tile testbench
  --------------
+ 
+@@ -321,7 +376,8 @@
+                         in 27 steps of 0.6 ns over one status
+                         transfer. Both resets first align the transfer
+                         on the joint period of the clocks (85 ns).
+-                        Reads as in H4, then the counters after the
++                        Reads as in H4, for a fabric reset alone as in
++                        Age of a count, then the counters after the
+                         reset.
+ ====  ================  ==============================================  ==========================
  
 --- a/tb/cse_ref_pkg.sv
 +++ b/tb/cse_ref_pkg.sv
@@ -143,7 +154,7 @@
 +    logic         kept;
      core_cycle = core_cycle + 1;
  
-+    // last edges at which each snapshot flag was true
++    // note the last edge at which each snapshot flag was true
 +    if (!core_rst_n || core_release_edges < 136) begin
 +      clear_time = $realtime;
 +    end
@@ -307,7 +318,16 @@
        end else begin
          if (value != 32'h0 && (old_gone || value != old_count)) begin
            fail($sformatf("%s: PARTICLES read %08h at %0t, expected %s", what, value, done_time,
-@@ -2323,6 +2424,249 @@
+@@ -1091,7 +1192,7 @@
+     real    oldest_missing;
+ 
+     min_age = core_period_ns + 4.0 * fabric_period_ns;
+-    max_lag = 28.0;
++    max_lag = STATUS_LAG_NS;
+     youngest = 1.0e9;
+     oldest_missing = 0.0;
+     reads = 0;
+@@ -2323,6 +2424,253 @@
      drain_mode = 0;
    endtask
  
@@ -339,7 +359,52 @@
 +
 +    settle();
 +
-+    // particles flowing through the fabric reset, the frame's last in its middle
++    // end a frame in the fabric reset, after an earlier frame has set FRAMES to 1
++    // Fixed tiles keep the length of both frames the same in every step.
++    $display("status_reset: frame end in a fabric reset of %0.1f ns, 8 steps of 1.2 ns",
++             2.4 * LONG_FABRIC_RESET_NS);
++    for (int step = 0; step < 8; step++) begin
++      what = $sformatf("status_reset frame end step %0d", step);
++      errors_before = error_count;
++      align_joint(0.3);
++      reference = $realtime;
++      both_reset(reset_ns(), 0.0);
++      flush_particles();
++      core_wait(3);
++      pulse_start();
++      words.push_back(random_particle(0, 1'b1));
++      push_particles(words);
++      words.delete();
++      wait_frame_end(8000);
++      start_frame();
++      for (int i = 0; i < 40; i++) begin
++        words.push_back(i % 4 == 3 ? outside_particle(i % TILES, i == 39)
++                                   : random_particle(i % TILES, i == 39));
++      end
++      push_particles(words);
++      words.delete();
++      while (frame_state != S_DRAIN || beat_count < BEATS - 110) begin
++        @(negedge core_clk);
++      end
++      reset_start = $realtime + 1.2 * real'(step);
++      fork
++        begin
++          wait_until(reset_start - 12.0);
++          poll_counters(48, 2, 32'h0, what);
++        end
++        begin
++          wait_until(reset_start);
++          fabric_reset(2.4 * LONG_FABRIC_RESET_NS);
++        end
++      join
++      wait_frame_end(2000);
++      settle();
++      check_counters(what);
++      $display("%s: fabric reset %0.2f ns after both resets, %0d failed checks", what,
++               reset_start - reference, error_count - errors_before);
++    end
++
++    // stream particles through the fabric reset, with the frame's last in its middle
 +    $display("status_reset: fabric reset of %0.1f ns in a particle stream, 40 steps of 0.35 ns",
 +             LONG_FABRIC_RESET_NS);
 +    for (int step = 0; step < 40; step++) begin
@@ -363,47 +428,6 @@
 +          fabric_reset(LONG_FABRIC_RESET_NS);
 +        end
 +      join
-+      settle();
-+      check_counters(what);
-+      $display("%s: fabric reset %0.2f ns after both resets, %0d failed checks", what,
-+               reset_start - reference, error_count - errors_before);
-+    end
-+
-+    // The frame ends in the fabric reset, after an earlier frame has set FRAMES to 1
-+    $display("status_reset: frame end in a fabric reset of %0.1f ns, 8 steps of 1.5 ns",
-+             2.4 * LONG_FABRIC_RESET_NS);
-+    for (int step = 0; step < 8; step++) begin
-+      what = $sformatf("status_reset frame end step %0d", step);
-+      errors_before = error_count;
-+      align_joint(0.3);
-+      reference = $realtime;
-+      both_reset(reset_ns(), 0.0);
-+      flush_particles();
-+      core_wait(3);
-+      pulse_start();
-+      words.push_back(random_particle(random_range(0, 7), 1'b1));
-+      push_particles(words);
-+      words.delete();
-+      wait_frame_end(8000);
-+      start_frame();
-+      random_frame(words, 40, 25, 1'b1);
-+      push_particles(words);
-+      words.delete();
-+      while (frame_state != S_DRAIN || beat_count < BEATS - 110) begin
-+        @(negedge core_clk);
-+      end
-+      reset_start = $realtime + 1.5 * real'(step);
-+      fork
-+        begin
-+          wait_until(reset_start - 12.0);
-+          poll_counters(48, 2, 32'h0, what);
-+        end
-+        begin
-+          wait_until(reset_start);
-+          fabric_reset(2.4 * LONG_FABRIC_RESET_NS);
-+        end
-+      join
-+      wait_frame_end(2000);
 +      settle();
 +      check_counters(what);
 +      $display("%s: fabric reset %0.2f ns after both resets, %0d failed checks", what,
@@ -503,7 +527,7 @@
 +      fail($sformatf("%s: FRAMES read %0d after the clear, expected 0", what, frames_read));
 +    end
 +
-+    // The transfer just ahead of the counted ones met the clear.
++    // count a step whose last removed transfer is the dropped one
 +    if (pass != 2 && count < total && transfer_log_dropped[total - count - 1]) begin
 +      met++;
 +      $display("%s: the dropped particle met the clear, PARTICLES %0d DROPPED %0d", what,
@@ -557,7 +581,7 @@
    // ---------------------------------------------------------------- main
  
    initial begin
-@@ -2401,6 +2745,10 @@
+@@ -2401,6 +2749,10 @@
      ahb_other_stall = 1'b0;
      ahb_max_waits_seen = 0;
      core_reset_time = -1.0e9;
@@ -568,7 +592,7 @@
      core_rise_time = 0.0;
      fabric_rise_time = 0.0;
      joint_period_ns = 0.0;
-@@ -2461,6 +2809,8 @@
+@@ -2461,6 +2813,8 @@
        "reset_fabric":  test_reset_fabric();
        "reset_traffic": test_reset_traffic();
        "reset_min":     test_reset_min();
