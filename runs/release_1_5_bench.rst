@@ -20,6 +20,9 @@ m2-bench-3    both of the above                 ``status_reset`` and ``clear_dro
                                                 four-state simulator, seed 1
 m2-bench-4    seven mutants of the patched RTL  all 14 runs of each, in the four-state
                                                 simulator
+m2-bench-5    both, and the patched RTL from a  the two new runs with seeds 2 to 5, and from a
+              random start                      random start with seeds 1 to 3 (one seed in
+                                                the four-state simulator)
 ============  ================================  ===============================================
 
 m2-bench-1 and m2-bench-2 were built with Verilator as ``tb/README.rst`` shows, each in a copy
@@ -126,6 +129,12 @@ steps, and pass on the patched RTL. Both simulators give the same failing lines 
 DROPPED counts of the stream steps. Processes that run at one time draw from the bench's one
 random generator in another order there, so the out-of-range particles fall elsewhere.
 
+In m2-bench-5 release 1.4 fails ``status_reset`` with every seed (69 to 77 checks in 24 to 27
+of the 48 steps) and ``clear_dropped`` with every seed (11 checks, the dropped particle meeting
+the clear in 2 of 32 steps). The patched RTL passes both runs with every seed and from every
+random start, which Verilator takes from ``+verilator+rand+reset+2 +verilator+seed+N`` and the
+four-state simulator from a random two-state start of ``cse_top``.
+
 Mutants
 -------
 
@@ -156,8 +165,7 @@ Not run and open
 ----------------
 
 * Sign-off was not run, so the coverage, the mutants that sign-off draws and the netlist runs
-  of the bench are not measured. The runs used seed 1 only, from a zero start in Verilator and
-  from X in the four-state simulator, and no random start state.
+  of the bench are not measured. The 12 runs of the base used seed 1 only, from a zero start.
 * Both sweeps rest on the joint period of the clocks, which exists at the nominal periods.
   At other periods the steps start at unaligned points and cover the window only by chance.
 * The bench cannot see the status request, so it cannot tell from the patched RTL which steps
