@@ -44,9 +44,9 @@ F1 is a stale status shadow after a fabric reset. When the fabric reset asserts 
 status request is high and not yet acknowledged, release 1.4 keeps the request high for the
 whole reset and starts no snapshot. When the fabric side leaves reset, its request and core
 synchronizers rise together, and the shadow copies the snapshot taken before the reset and marks
-it valid. The old bench missed this for two reasons. Its fabric resets lasted the minimum of
-6.25 ns, so the old snapshot stayed within the 28 ns that the interface allows, and its check
-accepted 0 or the count from before the reset while no particle moved.
+it valid. The old bench read the counters right after a fabric reset only in ``reset_min``, whose
+resets last the minimum of 6.25 ns and move no particle during the reads, and it accepted 0 or
+the count from before the reset there.
 
 F2 is a DROPPED count ahead of PARTICLES. A dropped particle accepted in the cycle in which the
 core's clear lands is left out of PARTICLES, but its drop flag is counted one cycle later. No
@@ -121,12 +121,12 @@ The ID reads fail as, for example::
 
     ERROR [core 149, 101560] ID: ID metal revision [3:0] expected 2 got 1
 
-The bench prints the first 40 messages only, so the lines of stream steps 10 and later are
-counted but not shown.
+The bench prints the first 40 messages only, so the last line of stream step 26 and the lines
+of the later steps are counted but not shown.
 
 In m2-bench-3 the two new runs fail on release 1.4 with the same 74 and 11 checks in the same
 steps, and pass on the patched RTL. Both simulators give the same failing lines except for the
-DROPPED counts of the stream steps. Processes that run at one time draw from the bench's one
+DROPPED counts of the stream steps and the time of the last line of ``clear_dropped``. Processes that run at one time draw from the bench's one
 random generator in another order there, so the out-of-range particles fall elsewhere.
 
 In m2-bench-5 release 1.4 fails ``status_reset`` with every seed (69 to 77 checks in 24 to 27
@@ -176,8 +176,8 @@ Not run and open
 * A counter that reads 0 always passes, because the bench cannot tell an empty shadow from a
   snapshot of zero counts. A STATUS bit that reads 0 is not checked.
 * F1 shows at the ports only when the fabric reset is long enough for the old snapshot to pass
-  the 28 ns bound. With the minimum reset of ``reset_min`` (H5, 6.25 ns) it does not, and that
-  run passes on release 1.4.
+  the 28 ns bound and the core's counts move meanwhile. ``reset_min`` (H5) has neither, and it
+  still passes on release 1.4 with the lag check.
 * The Verilator binary exits 0 after ``BENCH FAIL``, as before this change, and the runs above
   were judged by that line. The four-state simulator exits 1.
 * ``tests/cases/id_fields_changed.py`` still names the ID of release 1.4 (0x4353_4501) in its
