@@ -10,17 +10,19 @@
  
  =================  ==============================================================  ==========
  run                what it covers                                                  findings
-@@ -153,6 +154,17 @@
+@@ -153,6 +154,19 @@
                     periods, in a frame that takes particles and right after a
                     CONFIG write, then a probe of the tile_enable that the core
                     received and a checked frame.
-+``status_reset``   A fabric reset of 120 ns in which a frame ends, after an        F1
++``status_reset``   Runs at the end of ``reset_fabric``, or alone by name. A        F1
++                   fabric reset of 120 ns in which a frame ends, after an
 +                   earlier frame has set FRAMES to 1 (8 steps of 1.2 ns). Then
 +                   a fabric reset of 50 ns while particles flow, the frame's
 +                   last in its middle, starting in 40 steps of 0.35 ns over a
 +                   status transfer. Both resets align each step on the joint
 +                   period of the clocks. Reads as in Age of a count.
-+``clear_dropped``  A COMMAND clear in a stream of one particle a cycle, with a     F2
++``clear_dropped``  Runs at the end of ``clear_start``, or alone by name. A        F2
++                   COMMAND clear in a stream of one particle a cycle, with a
 +                   dropped particle placed 1 to 16 particles behind the head
 +                   of the queue when the write completes, out of range (16
 +                   steps), for disabled tile 5 (16 steps) and in a stream of
@@ -28,7 +30,7 @@
  ``random``         Four frames of random size, tags, positions, charges and        all
                     out-of-range particles, random ``drain_ready``, valid gaps
                     and tile_enable.
-@@ -172,12 +184,12 @@
+@@ -172,12 +186,12 @@
  ==========  ===============  ==========
  31:8        code             0x43_5345
  7:4         base revision    0
@@ -43,7 +45,7 @@
  
  ``tests/cases/id_fields_changed.py`` builds the top with every field changed (ID 0x4353_4420),
  runs ``+test=ahb`` and expects failures that name each of the three fields and nothing else::
-@@ -198,6 +210,29 @@
+@@ -198,6 +212,29 @@
  youngest count and the oldest missed transfer that it saw (about 6.8 ns and 14.3 ns with
  seed 1).
  
@@ -73,7 +75,7 @@
  Bank SRAM pins
  --------------
  
-@@ -230,6 +265,26 @@
+@@ -230,6 +267,28 @@
  then keep their values, and the other ten runs fail. From a start of all ones, as in the
  sign-off's mutant runs, all twelve fail.
  
@@ -94,13 +96,15 @@
 +      drops among the transfers that PARTICLES counts, until the next clear.
 +====  ==========================================================================================
 +
-+On the RTL of release 1.4 the bench fails ``status_reset`` on F1, ``clear_dropped`` on F2, and
++The sign-off takes at most 12 runs, so the two runs of metal revision 2 run inside the
++``reset_fabric`` and ``clear_start`` runs. On the RTL of release 1.4 the bench fails
++``status_reset`` (so ``reset_fabric``) on F1, ``clear_dropped`` (so ``clear_start``) on F2, and
 +``ahb`` and ``reset_fabric`` on the ID's metal revision (1 where 2 is expected).
 +
  Tile testbench
  --------------
  
-@@ -321,7 +376,8 @@
+@@ -321,7 +380,8 @@
                          in 27 steps of 0.6 ns over one status
                          transfer. Both resets first align the transfer
                          on the joint period of the clocks (85 ns).
@@ -592,8 +596,23 @@
      core_rise_time = 0.0;
      fabric_rise_time = 0.0;
      joint_period_ns = 0.0;
-@@ -2461,6 +2813,8 @@
-       "reset_fabric":  test_reset_fabric();
+@@ -2454,13 +2806,21 @@
+       "frames":        test_frames();
+       "drain":         test_drain();
+       "bins":          test_bins();
+-      "clear_start":   test_clear_start();
++      "clear_start":   begin
++        test_clear_start();
++        test_clear_dropped();
++      end
+       "ahb":           test_ahb();
+       "config":        test_config();
+       "reset_core":    test_reset_core();
+-      "reset_fabric":  test_reset_fabric();
++      "reset_fabric":  begin
++        test_reset_fabric();
++        test_status_reset();
++      end
        "reset_traffic": test_reset_traffic();
        "reset_min":     test_reset_min();
 +      "status_reset":  test_status_reset();
