@@ -880,6 +880,18 @@ and any spare pin wired beyond its tie cell, clock, ``scan_en`` and chain. ``mak
 moves a tile cluster into a slice column and wires a spare output onto ``scan_en``, and must see
 the check fail.
 
+A metal change uses some spares, and its run names their list in ``SPARES_USED`` (for metal
+revision 2, ``build/cse_top_m2/reports/eco.spares.rpt``, with a line a spare giving its name, cell
+and origin). A listed spare may then have the change's nets on its gate inputs and output, or on a
+flop's D and QN. Its cell and origin must match the list, and a listed flop must still keep its
+clock, ``scan_en`` and chain. Every other spare is checked as before. The check fails when a
+spare is used but not listed, or listed but unused. The log then counts the spares used and left
+by kind, for each cluster that the change touches and for all clusters together. ``make
+spares-used-case`` runs the check on metal revision 2 with two copies of its list, written by
+``tests/cases/spares_used_list.py``. The first leaves out the flop that the change uses and must
+fail on the list and on the flop's wiring, and the second adds an unused gate and must fail on the
+list alone.
+
 The check's log (``build/checks/spares/LEVEL.final.log``) lists each spare flop with its clock
 and its chain's ports. On the release build of commit 78ca226 (runs tile-15 and top-59) both checks
 pass on the routed layouts. The farthest cell lies 17.0 um from a cluster in the tile and 17.8 um

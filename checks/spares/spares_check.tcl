@@ -345,6 +345,49 @@ proc net_pins {net} {
   concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]
 }
 
+# Read the spares that a metal change uses, as name, cell and origin
+# Only a changed layout's run names the list. A listed spare may then take the change's nets on
+# its gate inputs and outputs, or on a flop's D and QN, and its clock, scan enable and chain are
+# still checked.
+set listed [dict create]
+set list_faults {}
+set list_path [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+if {$list_path ne ""} {
+  if {![file exists $list_path]} {
+    judge used 0 "$list_path is missing"
+  } else {
+    set handle [open $list_path]
+    set lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+    if {[lindex $lines 0] ne "spare\tcell\tx_um\ty_um\tuse"} {
+      lappend list_faults "the list does not begin with its heading: [lindex $lines 0]"
+    }
+    set line_number 1
+    foreach line [lrange $lines 1 end] {
+      incr line_number
+      lassign [split $line "\t"] name cell x y
+      if {![string match spare_* $name] || $cell eq "" || ![string is double -strict $x] || ![string is double -strict $y]} {
+        lappend list_faults "unparsed line $line_number of the list: $line"
+      } elseif {[dict exists $listed $name]} {
+        lappend list_faults "$name is listed twice"
+      } else {
+        dict set listed $name [list $cell $x $y]
+      }
+    }
+    puts "check: [dict size $listed] spares listed as used in $list_path"
+  }
+}
+
+# Note a pin that only a used spare may have, against the list when there is one
+set used_pins [dict create]
+proc use_fault {inst message} {
+  global used_pins listed wiring_faults
+  dict lappend used_pins [$inst getName] $message
+  if {![dict exists $listed [$inst getName]]} {
+    lappend wiring_faults $message
+  }
+}
+
 set wiring_faults {}
 dict for {cluster insts} $clusters {
   set tie_net "NULL"
@@ -375,8 +418,10 @@ dict for {cluster insts} $clusters {
       } elseif {$kind eq "flop"} {
         switch $pin {
           D {
-            if {$net eq "NULL" || $net ne $tie_net} {
+            if {$net eq "NULL"} {
               lappend wiring_faults "$where is not on the cluster's tie net"
+            } elseif {$net ne $tie_net} {
+              use_fault $inst "$where is not on the cluster's tie net"
             }
           }
           SE {
@@ -389,17 +434,19 @@ dict for {cluster insts} $clusters {
             foreach other $loads {
               set master [[[$other getInst] getMaster] getName]
               if {!([[$other getMTerm] getName] eq "SI" || [regexp {^(BUF|HB)} $master])} {
-                lappend wiring_faults "$where drives [[$other getInst] getName]/[[$other getMTerm] getName]"
+                use_fault $inst "$where drives [[$other getInst] getName]/[[$other getMTerm] getName]"
               }
             }
           }
         }
       } elseif {[$iterm isOutputSignal]} {
         if {$net ne "NULL" && [llength [net_pins $net]] > 1} {
-          lappend wiring_faults "$where drives [join [lrange [net_pins $net] 0 2] {, }]"
+          use_fault $inst "$where drives [join [lrange [net_pins $net] 0 2] {, }]"
         }
-      } elseif {$net eq "NULL" || $net ne $tie_net} {
+      } elseif {$net eq "NULL"} {
         lappend wiring_faults "$where is not on the cluster's tie net"
+      } elseif {$net ne $tie_net} {
+        use_fault $inst "$where is not on the cluster's tie net"
       }
     }
   }
@@ -423,7 +470,78 @@ if {$level eq "cse_top"} {
 }
 judge wiring [expr {[llength $wiring_faults] == 0}] \
   [expr {[llength $wiring_faults] ? "[llength $wiring_faults] faults: [first $wiring_faults]" : \
-    "every spare connected to its tie cell, clock, scan enable and chain alone"}]
+    "every [expr {[dict size $listed] ? "other " : ""}]spare connected to its tie cell, clock, scan enable and chain alone"}]
+
+# Compare the spares in use with the list
+if {$list_path ne "" && [file exists $list_path]} {
+  set use_faults $list_faults
+  dict for {name place} $listed {
+    lassign $place cell x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend use_faults "$name is listed but not in the layout"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] origin_x origin_y
+    if {$master ne $cell} {
+      lappend use_faults "$name is listed as $cell but is $master"
+    }
+    if {abs([um $origin_x] - $x) > 0.005 || abs([um $origin_y] - $y) > 0.005} {
+      lappend use_faults [format "%s is listed at %.3f %.3f um but lies at %.3f %.3f" $name $x $y [um $origin_x] [um $origin_y]]
+    }
+    if {![dict exists $used_pins $name]} {
+      lappend use_faults "$name is listed but unused"
+    }
+  }
+  dict for {name messages} $used_pins {
+    if {![dict exists $listed $name]} {
+      lappend use_faults "$name is used but not listed ([lindex $messages 0])"
+    }
+  }
+  judge used [expr {[llength $use_faults] == 0}] \
+    [expr {[llength $use_faults] ? "[llength $use_faults] faults: [first $use_faults]" : \
+      "[dict size $listed] spares used as listed: [join [lsort [dict keys $listed]] {, }]"}]
+}
+
+# Count the spares used and left by cluster and kind
+# Clusters with every spare left are summed in the last rows alone.
+set use_rows {}
+set total_used [dict create]
+set total_left [dict create]
+set untouched 0
+foreach cluster [lsort [dict keys $clusters]] {
+  set used_kinds [dict create]
+  set left_kinds [dict create]
+  foreach inst [dict get $clusters $cluster] {
+    set kind [kind_of $inst]
+    if {$kind eq "tie"} continue
+    set counter [expr {[dict exists $used_pins [$inst getName]] ? "used_kinds" : "left_kinds"}]
+    dict incr $counter $kind
+  }
+  if {[dict size $used_kinds] == 0} {
+    incr untouched
+  }
+  foreach {kind cell count} $mix {
+    set used [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
+    set left [expr {[dict exists $left_kinds $kind] ? [dict get $left_kinds $kind] : 0}]
+    dict incr total_used $kind $used
+    dict incr total_left $kind $left
+    if {[dict size $used_kinds]} {
+      lappend use_rows [list $cluster $kind $used $left]
+    }
+  }
+}
+foreach {kind cell count} $mix {
+  lappend use_rows [list "all [dict size $clusters]" $kind [dict get $total_used $kind] [dict get $total_left $kind]]
+}
+puts "spares: [format {%-10s %-6s %5s %5s} cluster kind used left]"
+foreach row $use_rows {
+  puts "spares: [format {%-10s %-6s %5d %5d} {*}$row]"
+}
+set used_count [tcl::mathop::+ {*}[dict values $total_used]]
+set left_count [tcl::mathop::+ {*}[dict values $total_left]]
+puts "check: $used_count spares used and $left_count left, $untouched of [dict size $clusters] clusters untouched"
 
 # Verdict
 puts "check-spares-$level: [expr {$failed ? "FAIL" : "PASS"}] ($passed passed, $failed failed) on $::env(CHECK_DEF)"
