@@ -237,6 +237,7 @@ model:
 EQUIV_STAGE_cse_tile := finish
 EQUIV_STAGE_cse_top  := finish
 EQUIV_DIR := $(realpath $(BUILD))/equiv
+FLOORPLAN_LOG_DIR ?= $(BUILD)/ci
 
 .PHONY: equiv-cse_tile equiv-cse_top check-floorplan-cse_tile check-floorplan-cse_top
 
@@ -246,12 +247,12 @@ equiv-$(1): $(BUILD)/$(1)/synth.v $(call product,$(1),$(EQUIV_STAGE_$(1)))
 	@echo "$(1): equivalence of $(EQUIV_STAGE_$(1)).odb with the RTL"
 	@$$(call run_equiv,$(1),$(BUILD)/$(1)/$(EQUIV_STAGE_$(1)).odb,$(EQUIV_DIR))
 
-# CHECK_DEF names another layout, such as a bad case from tests/cases.
+# CHECK_DEF names another layout, such as a bad case from tests/cases, and FLOORPLAN_LOG_DIR the log's folder.
 check-floorplan-$(1):
-	@mkdir -p $(BUILD)/ci
+	@mkdir -p $$(FLOORPLAN_LOG_DIR)
 	@$(call level_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$(BUILD)/$(1)/place.def) \
-	  $$(call run_pnr,flow/$(1)/check_floorplan.tcl,$(BUILD)/ci/check_floorplan-$(1).log) && status=0 || status=$$$$?; \
-	  grep '^check:' $(BUILD)/ci/check_floorplan-$(1).log; exit $$$$status
+	  $$(call run_pnr,flow/$(1)/check_floorplan.tcl,$$(FLOORPLAN_LOG_DIR)/check_floorplan-$(1).log) && status=0 || status=$$$$?; \
+	  grep '^check:' $$(FLOORPLAN_LOG_DIR)/check_floorplan-$(1).log; exit $$$$status
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_check_rules,$(level))))

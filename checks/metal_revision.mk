@@ -6,14 +6,15 @@ METAL_DIR := $(BUILD)/checks/metal_revision
 METAL_DEF ?= $(BUILD)/cse_top/final.def
 METAL_NETLIST ?=
 METAL_SCOPE ?= u_ctrl.u_ahb_slave
+METAL_EXPECT ?= 1
 metal_revision = python3 checks/metal_revision/metal_revision.py --lef $(CELL_LEFS)
 
 .PHONY: check-metal-revision metal-revision-case
 
-# Check the routed top, or a netlist alone when METAL_NETLIST names one
+# Check the routed top, or a netlist alone when METAL_NETLIST names one, for the revision METAL_EXPECT
 check-metal-revision:
 	@mkdir -p $(METAL_DIR)
-	@$(metal_revision) --scope "$(METAL_SCOPE)" $(if $(METAL_NETLIST),--netlist $(METAL_NETLIST),--def $(METAL_DEF)) \
+	@$(metal_revision) --scope "$(METAL_SCOPE)" --expect $(METAL_EXPECT) $(if $(METAL_NETLIST),--netlist $(METAL_NETLIST),--def $(METAL_DEF)) \
 	  | tee $(METAL_DIR)/metal_revision.rpt
 
 # Synthesize the slave alone with its keep attributes honoured and passed over, and place the first

@@ -105,7 +105,7 @@ FOUR_STATE_SOURCES_rtl-cse_tile      = $(RTL_cse_tile) $(GATE_MODEL)
 FOUR_STATE_NETLISTS_netlist-cse_tile = $(CHECK_TILE_NETLIST)
 FOUR_STATE_SOURCES_netlist-cse_tile  = $(CHECK_TILE_NETLIST) $(GATE_MODEL) $(CELL_LIBRARY)
 FOUR_STATE_NETLISTS_rtl-cse_top      =
-FOUR_STATE_SOURCES_rtl-cse_top       = $(wildcard rtl/*.sv) $(SRAM_MODEL) $(GATE_MODEL) $(TIE_MODELS)
+FOUR_STATE_SOURCES_rtl-cse_top       = $(FOUR_STATE_TOP_RTL) $(SRAM_MODEL) $(GATE_MODEL) $(TIE_MODELS)
 FOUR_STATE_NETLISTS_netlist-cse_top  = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 FOUR_STATE_SOURCES_netlist-cse_top   = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SRAM_MODEL) $(GATE_MODEL) \
   $(CELL_LIBRARY)
@@ -113,6 +113,9 @@ FOUR_STATE_SOURCES_netlist-cse_top   = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST
 # Control outputs that each level's testbench watches
 FOUR_STATE_OUTPUTS_cse_tile := 4
 FOUR_STATE_OUTPUTS_cse_top  := 38
+
+# The top's RTL run reads a patched copy of the sources where this names it.
+FOUR_STATE_TOP_RTL ?= $(wildcard rtl/*.sv)
 
 four_state_level = $(lastword $(subst -, ,$(1)))
 four_state_sim = $(if $(filter rtl-%,$(1)),run_sim,run_netlist_sim)

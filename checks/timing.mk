@@ -89,6 +89,7 @@ check-slvt: $(filter $(TOP_FROM_LAYOUT).v,$(SLVT_TOP_NETLIST))
 CLOCK_DIR := $(CHECKS_TIMING)/clock_tree
 CLOCK_LAYOUT_cse_tile ?= $(BUILD)/cse_tile/route.odb
 CLOCK_LAYOUT_cse_top ?= $(BUILD)/cse_top/route.odb
+CLOCK_LEVELS ?= cse_tile cse_top
 
 # $(1) level
 clock_session = echo "check-clock-tree: $(1) from $(CLOCK_LAYOUT_$(1))"; \
@@ -101,9 +102,9 @@ clock_session = echo "check-clock-tree: $(1) from $(CLOCK_LAYOUT_$(1))"; \
 check-clock-tree:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/*.result
-	@$(call clock_session,cse_tile) $(call clock_session,cse_top)
-	@python3 checks/clock_tree/summary.py --dir $(CLOCK_DIR) --levels "cse_tile cse_top" \
-	  --input cse_tile=$(CLOCK_LAYOUT_cse_tile) --input cse_top=$(CLOCK_LAYOUT_cse_top)
+	@$(foreach level,$(CLOCK_LEVELS),$(call clock_session,$(level)))
+	@python3 checks/clock_tree/summary.py --dir $(CLOCK_DIR) --levels "$(CLOCK_LEVELS)" \
+	  $(foreach level,$(CLOCK_LEVELS),--input $(level)=$(CLOCK_LAYOUT_$(level)))
 
 # Bad case for the clock tree check
 # The copy of the routed tile has one clock branch built of RVT buffers. The routed tile is read
