@@ -34,6 +34,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$open == 0} {
   set parasitics extracted
+
+  # Give the layers the platform's wire values before extracting
+  # A database built from a DEF, such as that of a metal change, has none, and its clocks then extracted
+  # about 10 ps later at the slow corner than on the same layout's own database.
+  source $::env(PLATFORM_DIR)/setRC.tcl
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 } else {
   set parasitics "estimated from placement, $open nets without wires"
