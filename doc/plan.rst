@@ -740,6 +740,40 @@ layers is therefore committed (every instance's cell type, position and orientat
 spares included), and the change's script first compares the rebuilt database with it and stops
 on any difference.
 
+Checks of a metal change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-m2`` runs the project's own checks of the top on metal revision 2 in
+``build/cse_top_m2``, each by a target of its own (``make check-m2-floorplan`` and so on), and
+keeps their results in ``build/cse_top_m2/checks``, so that those of the base stay as they are.
+It prints one line a check with its verdict and ends with the count. You build the changed top's
+views with ``make m2-views`` first. The base tile is read as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it reads of the change
+   * - floorplan, SRAM pin reach
+     - ``final.def``
+   * - spares
+     - ``final.def`` and the list of spares that the change uses (``reports/eco.spares.rpt``)
+   * - scan shift
+     - the views' netlist, against the base's chain report, since the change keeps every chain
+   * - four-state reset
+     - the patched RTL, and the views' netlist
+   * - flat timing, SLVT share
+     - the views' netlist and parasitics
+   * - clock tree
+     - ``final.odb``, the top alone
+   * - top abstract
+     - the views' ``cse_top.lef``
+   * - metal revision
+     - ``final.def``, which must read 2
+
+Note that the floorplan check judges the layers of the change's new wires from the DEF alone,
+because the layer settings that it reads are those of the base's scripts in ``flow/cse_top``.
+
 Spare cells
 -----------
 
