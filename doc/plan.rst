@@ -745,6 +745,40 @@ layers is therefore committed (every instance's cell type, position and orientat
 spares included), and the change's script first compares the rebuilt database with it and stops
 on any difference.
 
+Checks of a metal change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-m2`` runs the project's own checks of the top on metal revision 2 in
+``build/cse_top_m2``, each by a target of its own (``make check-m2-floorplan`` and so on), and
+keeps their results in ``build/cse_top_m2/checks``, so that those of the base stay as they are.
+It prints one line a check with its verdict and ends with the count. You build the changed top's
+views with ``make m2-views`` first. The base tile is read as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it reads of the change
+   * - floorplan, SRAM pin reach
+     - ``final.def``
+   * - spares
+     - ``final.def`` and the list of spares that the change uses (``reports/eco.spares.rpt``)
+   * - scan shift
+     - the views' netlist, against the base's chain report, since the change keeps every chain
+   * - four-state reset
+     - the patched RTL, and the views' netlist
+   * - flat timing, SLVT share
+     - the views' netlist and parasitics
+   * - clock tree
+     - ``final.odb``, the top alone
+   * - top abstract
+     - the views' ``cse_top.lef``
+   * - metal revision
+     - ``final.def``, which must read 2
+
+Note that the floorplan check judges the layers of the change's new wires from the DEF alone,
+because the layer settings that it reads are those of the base's scripts in ``flow/cse_top``.
+
 Spare cells
 -----------
 
@@ -884,6 +918,18 @@ than 5 um from its cluster's centre, a spare in the keep-out, over a macro or in
 and any spare pin wired beyond its tie cell, clock, ``scan_en`` and chain. ``make spares-case``
 moves a tile cluster into a slice column and wires a spare output onto ``scan_en``, and must see
 the check fail.
+
+A metal change uses some spares, and its run names their list in ``SPARES_USED`` (for metal
+revision 2, ``build/cse_top_m2/reports/eco.spares.rpt``, with a line a spare giving its name, cell
+and origin). A listed spare may then have the change's nets on its gate inputs and output, or on a
+flop's D and QN. Its cell and origin must match the list, and a listed flop must still keep its
+clock, ``scan_en`` and chain. Every other spare is checked as before. The check fails when a
+spare is used but not listed, or listed but unused. The log then counts the spares used and left
+by kind, for each cluster that the change touches and for all clusters together. ``make
+spares-used-case`` runs the check on metal revision 2 with two copies of its list, written by
+``tests/cases/spares_used_list.py``. The first leaves out the flop that the change uses and must
+fail on the list and on the flop's wiring, and the second adds an unused gate and must fail on the
+list alone.
 
 The check's log (``build/checks/spares/LEVEL.final.log``) lists each spare flop with its clock
 and its chain's ports. On the release build of commit 78ca226 (runs tile-15 and top-59) both checks
