@@ -289,11 +289,12 @@ signoff:
 # Own checks that sign-off does not make, one make include each
 include $(wildcard checks/*.mk)
 
-# Hand-off folder, manifest and the checks of the tile's model and slices
-include flow/handoff/handoff.mk
-
 # Metal revision 2 of the top, a change in metal on the released base
 include flow/cse_top_m2/m2.mk
+
+# Hand-off folder, manifest and the checks of the tile's model and slices
+# It follows the revision, whose top it hands off and whose stamp inputs it checks.
+include flow/handoff/handoff.mk
 
 ci:
 	@mkdir -p $(BUILD)/ci

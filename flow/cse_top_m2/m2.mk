@@ -16,8 +16,10 @@ m2_env = $(call level_env,cse_top) BUILD_DIR=$(M2_DIR) BASE_DIR=$(M2_BASE)
 m2: m2-synth m2-views
 
 # Patched copy of the sources
+M2_SOURCES_INPUTS := $(M2_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv)
+
 $(M2_SRC)/sources.sha256: FORCE
-	@$(call stamp,$@,$(M2_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv),)
+	@$(call stamp,$@,$(M2_SOURCES_INPUTS),)
 
 $(M2_SRC)/patched: $(M2_SRC)/sources.sha256
 	@echo "cse_top_m2: patching a copy of rtl/ and tb/"
@@ -30,8 +32,11 @@ $(M2_SRC)/patched: $(M2_SRC)/sources.sha256
 m2-src: $(M2_SRC)/patched
 
 # Synthesis of the patched RTL, which the equivalence compares with the changed netlist
+M2_SYNTH_INPUTS := tools/synth.tcl tools/tools.mk $(M2_RTL) $(SDC_cse_top) $(MACRO_LIBS_cse_top)
+M2_SYNTH_SETTINGS := $(PARAMETERS_cse_top) $(BLACKBOXES_cse_top)
+
 $(M2_DIR)/synth.sha256: $(M2_SRC)/patched $(NEEDS_cse_top) $(SRAM_MACRO_LIB) FORCE
-	@$(call stamp,$@,tools/synth.tcl tools/tools.mk $(M2_RTL) $(SDC_cse_top) $(MACRO_LIBS_cse_top),$(PARAMETERS_cse_top) $(BLACKBOXES_cse_top))
+	@$(call stamp,$@,$(M2_SYNTH_INPUTS),$(M2_SYNTH_SETTINGS))
 
 $(M2_DIR)/synth.v: $(M2_DIR)/synth.sha256
 	@echo "cse_top_m2: synth of the patched RTL"
@@ -46,9 +51,10 @@ m2-synth: $(M2_DIR)/synth.v
 M2_ECO_INPUTS := flow/cse_top_m2/eco.tcl flow/common/held_routing.tcl flow/cse_top_m2/splice_nets.py \
   checks/base_digest/base_digest.py base/cse_top.digest tools/tools.mk tools/pnr_hooks.tcl $(MACRO_LIBS_cse_top) \
   $(M2_BASE)/final.odb $(M2_BASE)/final.def
+M2_ECO_SETTINGS := METAL_REVISION=$(M2_REVISION)
 
 $(M2_DIR)/eco.sha256: $(M2_BASE)/final.odb FORCE
-	@$(call stamp,$@,$(M2_ECO_INPUTS),METAL_REVISION=$(M2_REVISION))
+	@$(call stamp,$@,$(M2_ECO_INPUTS),$(M2_ECO_SETTINGS))
 
 $(M2_DIR)/eco.def: $(M2_DIR)/eco.sha256
 	@echo "cse_top_m2: eco"
@@ -81,9 +87,12 @@ $(M2_DIR)/final.odb: $(M2_DIR)/final.sha256
 m2-final: $(M2_DIR)/final.odb
 
 # Hand-off views of the changed top, by the base's views script
+M2_VIEWS_INPUTS := $(call stage_script,cse_top,views) $(INPUTS_views_cse_top) tools/tools.mk tools/pnr_hooks.tcl \
+  $(SDC_cse_top) $(MACRO_LEFS_cse_top) $(MACRO_LIBS_cse_top) $(M2_DIR)/final.odb
+M2_VIEWS_SETTINGS := $(SETTINGS_views_cse_top)
+
 $(M2_DIR)/views.sha256: $(M2_DIR)/final.odb FORCE
-	@$(call stamp,$@,$(call stage_script,cse_top,views) $(INPUTS_views_cse_top) tools/tools.mk tools/pnr_hooks.tcl \
-	  $(SDC_cse_top) $(MACRO_LEFS_cse_top) $(MACRO_LIBS_cse_top) $(M2_DIR)/final.odb,$(SETTINGS_views_cse_top))
+	@$(call stamp,$@,$(M2_VIEWS_INPUTS),$(M2_VIEWS_SETTINGS))
 
 $(M2_DIR)/views/cse_top.lef: $(M2_DIR)/views.sha256
 	@echo "cse_top_m2: views"
