@@ -1,7 +1,7 @@
 # Hand-off folder and its checks
 
 # The hand-off reads the finished layouts and views as they stand in the build folder and never
-# rebuilds a stage, so run make tile and make top (or make signoff) first.
+# rebuilds a stage, so run make tile, make top and make m2 (or make signoff) first.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_RECORDS := $(HANDOFF_WORK)/records
@@ -11,79 +11,110 @@ HANDOFF_CORNERS_cse_tile := slow typical fast
 HANDOFF_CORNERS_cse_top := slow fast
 handoff_record = python3 flow/handoff/manifest.py record --root $(HANDOFF_DIR) --records $(HANDOFF_RECORDS)
 
+# Build of each level's files
+# The top is handed off from metal revision 2, whose GDS the revision's final stage writes and whose
+# views the base's views script writes. Its abstract is the base's own, as the revision's holds the
+# same lines with its pins in another order (see the abstract comparison below).
+HANDOFF_FROM_cse_tile := cse_tile
+HANDOFF_FROM_cse_top := cse_top_m2
+HANDOFF_LEF_FROM_cse_tile := cse_tile
+HANDOFF_LEF_FROM_cse_top := cse_top
+HANDOFF_FINISH_cse_tile := finish
+HANDOFF_FINISH_cse_top_m2 := final
+HANDOFF_GDS_BY_cse_tile := flow/common/finish.tcl and flow/common/gds_merge.py (make cse_tile-finish)
+HANDOFF_GDS_BY_cse_top_m2 := flow/cse_top_m2/finish.tcl and flow/common/gds_merge.py (make m2-final)
+HANDOFF_VIEWS_BY_cse_tile := flow/cse_tile/views.tcl (make cse_tile-views)
+HANDOFF_VIEWS_BY_cse_top := flow/cse_top/views.tcl (make cse_top-views)
+HANDOFF_VIEWS_BY_cse_top_m2 := flow/cse_top/views.tcl (make m2-views)
+
 # Fail with a message when a build file is missing
 # $(call handoff_require,FILES)
 handoff_require = for file in $(1); do \
-  test -f $$file || { echo "handoff: FAIL, $$file is missing (make tile and make top build it)"; exit 1; }; done
+  test -f $$file || { echo "handoff: FAIL, $$file is missing (make tile, make top and make m2 build it)"; exit 1; }; done
 
 # Tell the run of a flow stage by the stamp of its inputs
-# $(call stage_run,LEVEL,STAGE)
+# $(call stage_run,BUILD,STAGE)
 stage_run = $(1) $(2), stamp $$(head -c 12 $(BUILD)/$(1)/$(2).sha256)
 
 # Copy of a file that a flow stage wrote
-# $(1) level, $(2) name in the hand-off folder, $(3) source, $(4) stage, $(5) generator
+# $(1) level, $(2) name in the hand-off folder, $(3) build, $(4) source, $(5) stage, $(6) generator,
+# $(7) further inputs, such as a comparison that must pass first
 define handoff_copy
-$(HANDOFF_WORK)/stamps/$(2).sha256: FORCE
-	@$$(call handoff_require,$(3) $(BUILD)/$(1)/$(4).sha256)
-	@$$(call stamp,$$@,$(3),$(4))
+$(HANDOFF_WORK)/stamps/$(2).sha256: $(7) FORCE
+	@$$(call handoff_require,$(4) $(BUILD)/$(3)/$(strip $(5)).sha256)
+	@$$(call stamp,$$@,$(4) $(BUILD)/$(3)/$(strip $(5)).sha256 $(7),$(strip $(5)))
 
 $(HANDOFF_DIR)/$(1)/$(2): $(HANDOFF_WORK)/stamps/$(2).sha256
-	@echo "handoff: $(2) from $(3)"
+	@echo "handoff: $(2) from $(4)"
 	@mkdir -p $$(dir $$@)
-	@cp $(3) $$@
-	@$$(handoff_record) $$@ --generator "$(5) (make $(1)-$(4))" --run "$$(call stage_run,$(1),$(4))"
+	@cp $(4) $$@
+	@$$(handoff_record) $$@ --generator "$(strip $(6))" --run "$$(call stage_run,$(3),$(strip $(5)))"
 
 HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(2)
 endef
 
 # Layout, netlist, abstract and parasitics of each level
 $(foreach level,$(HANDOFF_LEVELS), \
-  $(eval $(call handoff_copy,$(level),$(level).gds,$(BUILD)/$(level)/final.gds,finish,flow/common/finish.tcl and flow/common/gds_merge.py)) \
-  $(foreach name,$(level).v $(level).lef $(foreach corner,$(HANDOFF_CORNERS_$(level)),$(level).$(corner).spef), \
-    $(eval $(call handoff_copy,$(level),$(name),$(BUILD)/$(level)/views/$(name),views,flow/$(level)/views.tcl))))
+  $(eval $(call handoff_copy,$(level),$(level).gds,$(HANDOFF_FROM_$(level)),$(BUILD)/$(HANDOFF_FROM_$(level))/final.gds, \
+    $(HANDOFF_FINISH_$(HANDOFF_FROM_$(level))),$(HANDOFF_GDS_BY_$(HANDOFF_FROM_$(level))))) \
+  $(foreach name,$(level).v $(foreach corner,$(HANDOFF_CORNERS_$(level)),$(level).$(corner).spef), \
+    $(eval $(call handoff_copy,$(level),$(name),$(HANDOFF_FROM_$(level)),$(BUILD)/$(HANDOFF_FROM_$(level))/views/$(name),views, \
+      $(HANDOFF_VIEWS_BY_$(HANDOFF_FROM_$(level)))))) \
+  $(eval $(call handoff_copy,$(level),$(level).lef,$(HANDOFF_LEF_FROM_$(level)),$(BUILD)/$(HANDOFF_LEF_FROM_$(level))/views/$(level).lef, \
+    views,$(HANDOFF_VIEWS_BY_$(HANDOFF_LEF_FROM_$(level))), \
+    $(if $(filter-out $(HANDOFF_FROM_$(level)),$(HANDOFF_LEF_FROM_$(level))),$(HANDOFF_WORK)/compare/$(level).lef.txt))))
 
 # Tile models, each written in a session of its own by the views stage
 $(foreach corner,$(HANDOFF_CORNERS_cse_tile), \
-  $(eval $(call handoff_copy,cse_tile,cse_tile.$(corner).lib,$(BUILD)/cse_tile/views/cse_tile.$(corner).lib,views,flow/cse_tile/views.tcl)))
+  $(eval $(call handoff_copy,cse_tile,cse_tile.$(corner).lib,cse_tile,$(BUILD)/cse_tile/views/cse_tile.$(corner).lib,views, \
+    $(HANDOFF_VIEWS_BY_cse_tile))))
 
 # Constraints of each mode and the netlist with supplies
 # Each mode is read in a session of its own at the slow corner, from the project's constraints,
 # and written back whole by the timer. The functional session also writes the netlist with its
-# supply connections.
+# supply connections. The same sessions on the base's top write the files that the revision's are
+# compared with, into the work folder.
 HANDOFF_LAYOUT = $(BUILD)/$(1)/final.odb
-HANDOFF_SPEF = $(BUILD)/$(1)/views/$(1).slow.spef
+HANDOFF_SPEF = $(BUILD)/$(1)/views/$(2).slow.spef
 # A written SDC must stand alone: no line may source a file or name a path on this machine.
 HANDOFF_SDC_FORBIDDEN := ^[[:space:]]*source[[:space:]]|(^|[[:space:]"{[])~?/[[:alnum:]_.-]
 handoff_check_sdc = if grep -nE '$(HANDOFF_SDC_FORBIDDEN)' $(1); then \
   echo "handoff: FAIL, $(1) sources a file or names a machine path"; exit 1; fi
 
-# $(1) level, $(2) mode
+# $(1) level, $(2) mode, $(3) build, $(4) output folder, $(5) session name, $(6) record the files (yes or empty)
 define handoff_mode
-HANDOFF_PRODUCTS_$(1)_$(2) := $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc $(if $(filter func,$(2)),$(HANDOFF_DIR)/$(1)/$(1).supply.v)
+HANDOFF_PRODUCTS_$(5)_$(2) := $(4)/$(1).$(2).sdc $(if $(filter func,$(2)),$(4)/$(1).supply.v)
 
-$(HANDOFF_WORK)/stamps/$(1).$(2).sha256: FORCE
-	@$$(call handoff_require,$(call HANDOFF_LAYOUT,$(1)) $(call HANDOFF_SPEF,$(1)) $(filter $(BUILD)/%,$(MACRO_LIBS_$(1))))
-	@$$(call stamp,$$@,flow/handoff/mode_views.tcl tools/tools.mk constraints/$(1).$(2).sdc $(call HANDOFF_LAYOUT,$(1)) \
-	  $(call HANDOFF_SPEF,$(1)) $(MACRO_LIBS_$(1)),$(notdir $(LIB_SLOW)))
+$(HANDOFF_WORK)/stamps/$(5).$(2).sha256: FORCE
+	@$$(call handoff_require,$(call HANDOFF_LAYOUT,$(3)) $(call HANDOFF_SPEF,$(3),$(1)) $(filter $(BUILD)/%,$(MACRO_LIBS_$(1))))
+	@$$(call stamp,$$@,flow/handoff/mode_views.tcl tools/tools.mk constraints/$(1).$(2).sdc $(call HANDOFF_LAYOUT,$(3)) \
+	  $(call HANDOFF_SPEF,$(3),$(1)) $(MACRO_LIBS_$(1)),$(notdir $(LIB_SLOW)))
 
-$$(HANDOFF_PRODUCTS_$(1)_$(2)) &: $(HANDOFF_WORK)/stamps/$(1).$(2).sha256
-	@echo "handoff: $(1) constraints, $(2) mode"
-	@mkdir -p $(HANDOFF_DIR)/$(1)
-	@LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_LAYOUT=$(call HANDOFF_LAYOUT,$(1)) \
-	  HANDOFF_SPEF=$(call HANDOFF_SPEF,$(1)) HANDOFF_LIBS="$(LIB_SLOW) $(MACRO_LIBS_$(1))" HANDOFF_SDC=constraints/$(1).$(2).sdc \
-	  $$(call run_pnr,flow/handoff/mode_views.tcl,$(HANDOFF_WORK)/$(1).$(2).log) || \
-	  { tail -20 $(HANDOFF_WORK)/$(1).$(2).log; exit 1; }
-	@grep '^handoff:' $(HANDOFF_WORK)/$(1).$(2).log
-	@$$(call handoff_check_sdc,$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc)
-	@$$(handoff_record) $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc --run "handoff $(1) $(2), stamp $$$$(head -c 12 $$<)" \
-	  --generator "flow/handoff/mode_views.tcl from constraints/$(1).$(2).sdc (make handoff)"
-	@if [ $(2) = func ]; then $$(handoff_record) $(HANDOFF_DIR)/$(1)/$(1).supply.v \
-	  --run "handoff $(1) $(2), stamp $$$$(head -c 12 $$<)" --generator "flow/handoff/mode_views.tcl (make handoff)"; fi
+$$(HANDOFF_PRODUCTS_$(5)_$(2)) &: $(HANDOFF_WORK)/stamps/$(5).$(2).sha256
+	@echo "handoff: $(1) constraints, $(2) mode, on the $(3) layout"
+	@mkdir -p $(4)
+	@LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_OUT=$(4) HANDOFF_LAYOUT=$(call HANDOFF_LAYOUT,$(3)) \
+	  HANDOFF_SPEF=$(call HANDOFF_SPEF,$(3),$(1)) HANDOFF_LIBS="$(LIB_SLOW) $(MACRO_LIBS_$(1))" HANDOFF_SDC=constraints/$(1).$(2).sdc \
+	  $$(call run_pnr,flow/handoff/mode_views.tcl,$(HANDOFF_WORK)/$(5).$(2).log) || \
+	  { tail -20 $(HANDOFF_WORK)/$(5).$(2).log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/$(5).$(2).log
+	@$$(call handoff_check_sdc,$(4)/$(1).$(2).sdc)
+	@if [ "$(6)" = yes ]; then \
+	  $$(handoff_record) $(4)/$(1).$(2).sdc --run "handoff $(1) $(2)$(if $(filter-out $(1),$(3)), on $(3)), stamp $$$$(head -c 12 $$<)" \
+	    --generator "flow/handoff/mode_views.tcl from constraints/$(1).$(2).sdc (make handoff)"; fi
+	@if [ "$(6)" = yes ] && [ $(2) = func ]; then \
+	  $$(handoff_record) $(4)/$(1).supply.v --run "handoff $(1) $(2)$(if $(filter-out $(1),$(3)), on $(3)), stamp $$$$(head -c 12 $$<)" \
+	    --generator "flow/handoff/mode_views.tcl (make handoff)"; fi
 
-HANDOFF_FILES += $$(HANDOFF_PRODUCTS_$(1)_$(2))
+$(if $(6),HANDOFF_FILES += $$(HANDOFF_PRODUCTS_$(5)_$(2)))
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_mode,$(level),$(mode),$(HANDOFF_FROM_$(level)),$(HANDOFF_DIR)/$(level),$(level),yes))))
+
+HANDOFF_BASE_DIR := $(HANDOFF_WORK)/base
+$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_mode,cse_top,$(mode),cse_top,$(HANDOFF_BASE_DIR)/cse_top,base.cse_top,)))
 
 # Slice script and its report on the final tile
 SLICE_HANDOFF := $(HANDOFF_DIR)/cse_tile/slices
@@ -131,9 +162,43 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(if $(wildcard base/$(level).digest),$(eval $(call handoff_base_digest,$(level)))))
 
+# Abstract of the revision against the base's
+# The revision's database is read from a DEF, which lists the abstract's pins in another order. Each
+# pin's lines and the lines around the pins are compared with the base's, and the base's own file is
+# handed off when they are the same, so the integrator keeps release 1.4's abstract byte for byte.
+HANDOFF_LEF_BASE := $(BUILD)/$(HANDOFF_LEF_FROM_cse_top)/views/cse_top.lef
+HANDOFF_LEF_CHANGED := $(BUILD)/$(HANDOFF_FROM_cse_top)/views/cse_top.lef
+
+$(HANDOFF_WORK)/stamps/cse_top.lef_compare.sha256: FORCE
+	@$(call handoff_require,$(HANDOFF_LEF_BASE) $(HANDOFF_LEF_CHANGED))
+	@$(call stamp,$@,flow/handoff/lef_compare.py $(HANDOFF_LEF_BASE) $(HANDOFF_LEF_CHANGED),)
+
+$(HANDOFF_WORK)/compare/cse_top.lef.txt: $(HANDOFF_WORK)/stamps/cse_top.lef_compare.sha256
+	@mkdir -p $(dir $@)
+	@python3 flow/handoff/lef_compare.py $(HANDOFF_LEF_BASE) $(HANDOFF_LEF_CHANGED) --report $@.result || \
+	  { echo "handoff: FAIL, the revision's abstract differs from the base's, so hand off its own"; exit 1; }
+	@echo "as the base's own file is handed off, since $$(cat $@.result) (make handoff-lef-compare)" > $@ && rm $@.result
+
+.PHONY: handoff-lef-compare
+handoff-lef-compare:
+	@mkdir -p $(HANDOFF_WORK)/compare
+	@python3 flow/handoff/lef_compare.py $(HANDOFF_LEF_BASE) $(HANDOFF_LEF_CHANGED) --report $(HANDOFF_WORK)/compare/cse_top.lef.check.txt
+
+# Files of the base that the top's are compared with
+HANDOFF_BASE_RELEASE := release 1.4
+HANDOFF_COMPARE := cse_top/cse_top.gds=$(BUILD)/cse_top/final.gds \
+  $(foreach name,cse_top.v cse_top.lef $(foreach corner,$(HANDOFF_CORNERS_cse_top),cse_top.$(corner).spef), \
+    cse_top/$(name)=$(BUILD)/cse_top/views/$(name)) \
+  $(foreach name,$(notdir $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PRODUCTS_base.cse_top_$(mode)))), \
+    cse_top/$(name)=$(HANDOFF_BASE_DIR)/cse_top/$(name)) \
+  cse_top/cse_top.digest=base/cse_top.digest
+# Only the base's files that the hand-off writes itself are prerequisites, so that no flow stage is made.
+HANDOFF_BASE_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PRODUCTS_base.cse_top_$(mode)))
+
 # Stages built from other inputs than the tree's
-# Each stage's stamp is computed again from the files in the tree, as the stage rules compute it.
-# A stage whose stamp differs would be rebuilt by make tile or make top, so its files are stale.
+# Each stage's stamp is computed again from the files in the tree, as the stage rules compute it,
+# and each of the revision's from the lists that its own rules hash. A stage whose stamp differs would
+# be rebuilt by make tile, make top or make m2, so its files are stale.
 # HANDOFF_ALLOW_STALE=1 writes the folder all the same, and the manifest names the stale stages.
 handoff_stage_inputs = $(if $(filter synth,$(2)),tools/synth.tcl tools/tools.mk $(RTL_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)), \
   $(call stage_script,$(1),$(2)) $(stage_common) $(INPUTS_$(2)_$(1)) tools/tools.mk tools/pnr_hooks.tcl $(SDC_$(1)) \
@@ -141,11 +206,18 @@ handoff_stage_inputs = $(if $(filter synth,$(2)),tools/synth.tcl tools/tools.mk 
 # The settings are hashed as the stage rules write them, spaces and all.
 handoff_synth_settings = $(PARAMETERS_$(1)) $(BLACKBOXES_$(1))
 handoff_stage_settings = $(SETTINGS_$(1)) $(SETTINGS_$(2)_$(1)) $(SESSIONS_$(2)_$(1))
+# $(1) name, $(2) stamp, $(3) inputs, $(4) settings
+handoff_stamp_fresh = now=$$({ sha256sum $(3) /dev/null; echo '$(4)'; } 2>/dev/null | sha256sum) || now=unreadable; \
+  test "$$now" = "$$(cat $(2) 2>/dev/null)" || echo "$(1)" >> $@.new;
 # $(1) level, $(2) stage, $(3) earlier stage
-handoff_stage_fresh = now=$$({ sha256sum $(call handoff_stage_inputs,$(1),$(2),$(3)) /dev/null; \
-  echo '$(if $(filter synth,$(2)),$(call handoff_synth_settings,$(1)),$(call handoff_stage_settings,$(1),$(2)))'; } \
-  2>/dev/null | sha256sum) || now=unreadable; \
-  test "$$now" = "$$(cat $(BUILD)/$(1)/$(2).sha256 2>/dev/null)" || echo "$(1) $(2)" >> $@.new;
+handoff_stage_fresh = $(call handoff_stamp_fresh,$(1) $(2),$(BUILD)/$(1)/$(2).sha256,$(call handoff_stage_inputs,$(1),$(2),$(3)),$(if \
+  $(filter synth,$(2)),$(call handoff_synth_settings,$(1)),$(call handoff_stage_settings,$(1),$(2))))
+handoff_m2_fresh = \
+  $(call handoff_stamp_fresh,cse_top_m2 sources,$(M2_SRC)/sources.sha256,$(M2_SOURCES_INPUTS),) \
+  $(call handoff_stamp_fresh,cse_top_m2 synth,$(M2_DIR)/synth.sha256,$(M2_SYNTH_INPUTS),$(M2_SYNTH_SETTINGS)) \
+  $(call handoff_stamp_fresh,cse_top_m2 eco,$(M2_DIR)/eco.sha256,$(M2_ECO_INPUTS),$(M2_ECO_SETTINGS)) \
+  $(call handoff_stamp_fresh,cse_top_m2 final,$(M2_DIR)/final.sha256,$(M2_FINAL_INPUTS),) \
+  $(call handoff_stamp_fresh,cse_top_m2 views,$(M2_DIR)/views.sha256,$(M2_VIEWS_INPUTS),$(M2_VIEWS_SETTINGS))
 
 $(HANDOFF_WORK)/stale.txt: FORCE
 	@mkdir -p $(HANDOFF_WORK)
@@ -153,19 +225,26 @@ $(HANDOFF_WORK)/stale.txt: FORCE
 	@$(foreach level,$(HANDOFF_LEVELS), \
 	  $(call handoff_stage_fresh,$(level),synth,) \
 	  $(foreach pair,$(call stage_pairs,$(level)), \
-	    $(call handoff_stage_fresh,$(level),$(word 2,$(subst :, ,$(pair))),$(word 1,$(subst :, ,$(pair))))))
+	    $(call handoff_stage_fresh,$(level),$(word 2,$(subst :, ,$(pair))),$(word 1,$(subst :, ,$(pair)))))) \
+	  $(handoff_m2_fresh)
 	@if [ -s $@.new ]; then \
 	  echo "handoff: stale, these stages were built from other inputs than the tree's: $$(tr '\n' ' ' < $@.new)"; \
-	  if [ "$(HANDOFF_ALLOW_STALE)" != 1 ]; then rm -f $@.new; echo "handoff: FAIL, rebuild with make tile and make top"; exit 1; fi; \
+	  if [ "$(HANDOFF_ALLOW_STALE)" != 1 ]; then rm -f $@.new; echo "handoff: FAIL, rebuild with make tile, make top and make m2"; exit 1; fi; \
 	else \
-	  echo "handoff: every stage of $(HANDOFF_LEVELS) was built from the tree's inputs"; \
+	  echo "handoff: every stage of $(HANDOFF_LEVELS) and cse_top_m2 was built from the tree's inputs"; \
 	fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Manifest
-$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_WORK)/stale.txt $(HANDOFF_FILES) flow/handoff/manifest.py
+$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_WORK)/stale.txt $(HANDOFF_FILES) $(HANDOFF_BASE_SESSIONS) $(HANDOFF_WORK)/compare/cse_top.lef.txt \
+  flow/handoff/manifest.py signoff/cse_top_m2.toml
 	@python3 flow/handoff/manifest.py write --root $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) --out $@ \
-	  --stale $(HANDOFF_WORK)/stale.txt $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES))
+	  --stale $(HANDOFF_WORK)/stale.txt --change signoff/cse_top_m2.toml --change-level cse_top \
+	  --change-title "Metal revision $(M2_REVISION)" --base-release "$(HANDOFF_BASE_RELEASE)" --tech-lef $(TECH_LEF) \
+	  $(addprefix --compare ,$(HANDOFF_COMPARE)) --note "cse_top/cse_top.lef=$$(cat $(HANDOFF_WORK)/compare/cse_top.lef.txt)" \
+	  --note "cse_top/cse_top.digest=as it is copied from the committed digest of the base, which the revision's eco stage \
+	  checked the rebuilt base's final.def against" \
+	  $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES))
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.rst
@@ -230,6 +309,25 @@ handoff-sdc-case:
 	@if ( $(call handoff_check_sdc,tests/cases/handoff_sdc_sourced.sdc) ); then \
 	  echo "handoff-sdc-case: FAIL, the check passed an SDC that sources a file"; exit 1; fi
 	@echo "handoff-sdc-case: PASS, the check failed on the sourced file"
+
+# An abstract whose two pins have swapped their shapes must fail the abstract comparison, though its
+# sorted lines equal the base's.
+.PHONY: handoff-lef-case
+handoff-lef-case:
+	@$(call handoff_require,$(HANDOFF_LEF_BASE) $(HANDOFF_LEF_CHANGED))
+	@mkdir -p $(HANDOFF_CASES)
+	@python3 tests/cases/handoff_lef_pins_swapped.py $(HANDOFF_LEF_CHANGED) $(HANDOFF_CASES)/cse_top.pins_swapped.lef
+	@if diff -q <(sort $(HANDOFF_LEF_BASE)) <(sort $(HANDOFF_CASES)/cse_top.pins_swapped.lef) > /dev/null; then \
+	  echo "handoff-lef-case: its lines, sorted, equal the base's"; \
+	else echo "handoff-lef-case: FAIL, the case's sorted lines differ from the base's"; exit 1; fi
+	@echo "handoff-lef-case: comparing it with the base's abstract"
+	@if python3 flow/handoff/lef_compare.py $(HANDOFF_LEF_BASE) $(HANDOFF_CASES)/cse_top.pins_swapped.lef \
+	    --report $(HANDOFF_CASES)/lef_case.txt > $(HANDOFF_CASES)/lef_case.log 2>&1; then \
+	  cat $(HANDOFF_CASES)/lef_case.log; echo "handoff-lef-case: FAIL, the comparison passed the swapped pins"; exit 1; fi
+	@grep '^lef-compare: pin .* has other lines than the base' $(HANDOFF_CASES)/lef_case.log && \
+	  grep -q '^lef-compare: FAIL, .* differs from .* in 2 places$$' $(HANDOFF_CASES)/lef_case.log && \
+	  echo "handoff-lef-case: PASS, the comparison failed on the swapped pins" || \
+	  { cat $(HANDOFF_CASES)/lef_case.log; echo "handoff-lef-case: FAIL, the comparison failed for another cause"; exit 1; }
 
 # A model whose bank read data pins lost their arcs must fail the check.
 .PHONY: tile-liberty-case
