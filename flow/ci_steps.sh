@@ -54,6 +54,7 @@ step sram-pin-reach-cases make sram-pin-reach-cases
 step slice-moved-case make slice-moved-case
 step handoff-sdc-case make handoff-sdc-case
 step handoff-lef-case make handoff-lef-case
+step handoff-frozen-case make handoff-frozen-case
 step tile-liberty-case make tile-liberty-case
 step tile-liberty-nominal-case make tile-liberty-nominal-case
 step top-abstract-case make top-abstract-case

@@ -236,15 +236,18 @@ $(HANDOFF_WORK)/stale.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Manifest
-$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_WORK)/stale.txt $(HANDOFF_FILES) $(HANDOFF_BASE_SESSIONS) $(HANDOFF_WORK)/compare/cse_top.lef.txt \
-  flow/handoff/manifest.py signoff/cse_top_m2.toml
-	@python3 flow/handoff/manifest.py write --root $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) --out $@ \
-	  --stale $(HANDOFF_WORK)/stale.txt --change signoff/cse_top_m2.toml --change-level cse_top \
+# $(call handoff_manifest,OUT,CHANGE)
+handoff_manifest = python3 flow/handoff/manifest.py write --root $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) --out $(1) \
+	  --stale $(HANDOFF_WORK)/stale.txt --change $(2) --change-level cse_top \
 	  --change-title "Metal revision $(M2_REVISION)" --base-release "$(HANDOFF_BASE_RELEASE)" --tech-lef $(TECH_LEF) \
 	  $(addprefix --compare ,$(HANDOFF_COMPARE)) --note "cse_top/cse_top.lef=$$(cat $(HANDOFF_WORK)/compare/cse_top.lef.txt)" \
 	  --note "cse_top/cse_top.digest=as it is copied from the committed digest of the base, which the revision's eco stage \
 	  checked the rebuilt base's final.def against" \
 	  $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES))
+
+$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_WORK)/stale.txt $(HANDOFF_FILES) $(HANDOFF_BASE_SESSIONS) $(HANDOFF_WORK)/compare/cse_top.lef.txt \
+  flow/handoff/manifest.py signoff/cse_top_m2.toml
+	@$(call handoff_manifest,$@,signoff/cse_top_m2.toml)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.rst
@@ -309,6 +312,18 @@ handoff-sdc-case:
 	@if ( $(call handoff_check_sdc,tests/cases/handoff_sdc_sourced.sdc) ); then \
 	  echo "handoff-sdc-case: FAIL, the check passed an SDC that sources a file"; exit 1; fi
 	@echo "handoff-sdc-case: PASS, the check failed on the sourced file"
+
+# A change whose frozen layers name a layer that the technology lacks must fail the manifest.
+.PHONY: handoff-frozen-case
+handoff-frozen-case: $(HANDOFF_DIR)/MANIFEST.rst
+	@mkdir -p $(HANDOFF_CASES)
+	@echo "handoff-frozen-case: writing the manifest with tests/cases/handoff_frozen_unknown.toml"
+	@if $(call handoff_manifest,$(HANDOFF_CASES)/MANIFEST.rst,tests/cases/handoff_frozen_unknown.toml) \
+	    > $(HANDOFF_CASES)/frozen_case.log 2>&1; then \
+	  echo "handoff-frozen-case: FAIL, the manifest took an unknown frozen layer"; exit 1; fi
+	@grep '^manifest: frozen layers M10 are no routing or cut layer' $(HANDOFF_CASES)/frozen_case.log && \
+	  echo "handoff-frozen-case: PASS, the manifest failed on the unknown layer" || \
+	  { cat $(HANDOFF_CASES)/frozen_case.log; echo "handoff-frozen-case: FAIL, the manifest failed for another cause"; exit 1; }
 
 # An abstract whose two pins have swapped their shapes must fail the abstract comparison, though its
 # sorted lines equal the base's.

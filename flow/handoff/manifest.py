@@ -6,6 +6,7 @@ import hashlib
 import pathlib
 import subprocess
 import sys
+import textwrap
 import tomllib
 
 FIELDS = ("file", "generator", "run", "commit")
@@ -133,18 +134,20 @@ def change_section(options, files, root):
         return ", ".join(items[:-1]) + " and " + items[-1] if len(items) > 1 else "".join(items)
 
     title = options.change_title
+    layers = (f"The files in ``{level}/`` are those of {title[:1].lower() + title[1:]}, a change in metal alone on the "
+              f"routed top of {options.base_release}. The change alters {spoken(altered)}. It leaves {spoken(kept)} "
+              "as they are" + (f", with the {spoken(also)}" if also else "")
+              + f" (the frozen layers of ``{options.change}``).")
+    method = (f"Each file is compared with the file of {options.base_release} that the rebuilt base holds, or with "
+              "the file that the same hand-off step writes from the base's layout.")
     lines = [
         "",
         title,
         "-" * len(title),
         "",
-        f"The files in ``{level}/`` are those of {title[:1].lower() + title[1:]}, a change in metal alone on the routed",
-        f"top of {options.base_release}. The change alters {spoken(altered)}. It leaves {spoken(kept)}",
-        "as they are" + (f", with the {spoken(also)}" if also else "")
-        + f" (the frozen layers of ``{options.change}``).",
+        *textwrap.wrap(layers, 100),
         "",
-        f"Each file is compared with the file of {options.base_release} that the rebuilt base holds, or with the",
-        "file that the same hand-off step writes from the base's layout.",
+        *textwrap.wrap(method, 100),
         "",
         ".. list-table::",
         "   :header-rows: 1",
