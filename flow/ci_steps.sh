@@ -46,8 +46,9 @@ step equiv make equiv-cse_tile equiv-cse_top equiv-cse_top_m2
 step early-cse_tile signoff run signoff/cse_tile.toml --early "$build/cse_tile/place.def" --out "$build/ci/early-cse_tile"
 step early-cse_top signoff run signoff/cse_top.toml --early "$build/cse_top/place.def" --out "$build/ci/early-cse_top"
 
-# Own checks
+# Own checks, on the base and on the top's metal revision 2
 own_checks
+own_checks_m2
 
 # The own checks on their bad inputs, each of which must fail
 step sram-pin-reach-cases make sram-pin-reach-cases
@@ -62,5 +63,6 @@ step metal-revision-case make metal-revision-case
 step base-digest-moved-case make base-digest-moved-case
 step spares-case make spares-case
 step m2-moved-base-case make m2-moved-base-case
+step spares-used-case make spares-used-case
 
 steps_end

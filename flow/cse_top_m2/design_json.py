@@ -9,19 +9,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="design description of the base")
     parser.add_argument("--sources", required=True, help="folder that holds the patched rtl/ and tb/")
-    parser.add_argument("--run", action="append", default=[], help="bench plusarg of a run added by the patch")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Point the RTL and the bench at the patched copy and add the patch's runs
+    # Point the RTL and the bench at the patched copy
     design = json.load(open(args.base))
     moved = lambda paths: [f"{args.sources}/{path}" if path.startswith(("rtl/", "tb/")) else path for path in paths]
     design["files"] = moved(design["files"])
     design["bench"]["files"] = moved(design["bench"]["files"])
-    for run in args.run:
-        if run in design["bench"]["plusargs"]:
-            raise SystemExit(f"design json: run {run} is in the base already")
-        design["bench"]["plusargs"].append(run)
     with open(args.out, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")

@@ -39,7 +39,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="prefix of the base's session files")
     parser.add_argument("--changed", required=True, help="prefix of the changed top's session files")
-    parser.add_argument("--nets", required=True, help="list of the changed nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

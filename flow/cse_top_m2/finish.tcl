@@ -15,6 +15,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $build/eco.def
 source $::env(PNR_HOOKS)
+
+# Give the layers their wire values, as the base's databases carry them
+# A layout read from a DEF has the LEF's layers alone, so the database would lack the platform's resistance and
+# capacitance, and the grid's M8 and M9 their resistance (flow/cse_top/route.tcl).
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_thread_count $::env(ROUTE_THREADS)
@@ -89,7 +96,7 @@ proc endpoint_sessions {def spef name} {
 set changed_figures [endpoint_sessions $build/final.def $build/final.spef changed]
 set base_figures [endpoint_sessions $::env(BASE_DIR)/final.def $build/base.spef base]
 exec python3 flow/cse_top_m2/endpoint_compare.py --base $build/base --changed $build/changed \
-  --nets $build/eco.changed.nets --out $reports/final.endpoints.rpt
+  --out $reports/final.endpoints.rpt
 puts [exec head -40 $reports/final.endpoints.rpt]
 
 # Write the summary

@@ -104,11 +104,9 @@ $(M2_DIR)/views/cse_top.lef: $(M2_DIR)/views.sha256
 m2-views: $(M2_DIR)/views/cse_top.lef
 
 # Design description of the patched sources, for the change's sign-off
-# The runs that the bench patch adds are named here.
-M2_BENCH_RUNS := +test=status_reset +test=clear_dropped
+# The sign-off takes at most 12 runs, so the bench patch's runs go inside the base's reset_fabric and clear_start.
 $(M2_DIR)/design.json: designs/cse_top.json flow/cse_top_m2/design_json.py $(M2_SRC)/patched
-	@python3 flow/cse_top_m2/design_json.py --base designs/cse_top.json --sources $(M2_SRC) \
-	  $(addprefix --run ,$(M2_BENCH_RUNS)) --out $@
+	@python3 flow/cse_top_m2/design_json.py --base designs/cse_top.json --sources $(M2_SRC) --out $@
 
 m2-src: $(M2_DIR)/design.json
 
