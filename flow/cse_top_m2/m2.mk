@@ -13,7 +13,7 @@ m2_env = $(call level_env,cse_top) BUILD_DIR=$(M2_DIR) BASE_DIR=$(M2_BASE)
 
 .PHONY: m2 m2-src m2-synth m2-eco m2-final m2-views
 
-m2: m2-synth m2-views
+m2: m2-src m2-synth m2-views
 
 # Patched copy of the sources
 M2_SOURCES_INPUTS := $(M2_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv)
