@@ -705,8 +705,8 @@ Metal-only changes
 
 After release, a functional fix must be possible in the metal layers alone, with every cell of the
 base in its place. Each level therefore carries spare cells (`Spare cells`_), the tile has spare
-pins, and the ID register holds a revision that metal can change. Release 1.5 is planned as such
-a change on the routed databases of release 1.4.
+pins, and the ID register holds a revision that metal can change. Release 1.5, metal revision 2 of
+the top, is such a change on the routed top of release 1.4.
 
 Spare tile pins
 ~~~~~~~~~~~~~~~
@@ -731,7 +731,9 @@ base revision, a constant of the RTL (doc/interface.rst). Each metal-revision bi
 ``cse_metal_bit``, which holds a tie-high and a tie-low cell, with the bit's net on one of them.
 Synthesis keeps both cells by their keep attributes. The top's placement puts each pair side by
 side at the bit's loads, beside the AHB-Lite read mux, fixes it there and sets both cells
-dont_touch, so that a change of the M1 and M2 wiring alone flips the bit. Equivalence takes each
+dont_touch, so that a change of the first metals' wiring at the pair alone flips the bit. For bit
+1 the pair stands a row below its loads, so its net crosses the rails between the rows on M3, and
+its flip needs M1 to M3 (metal revision 2). Equivalence takes each
 bit as the constant that it reads. A change inside the tile also changes the top's GDS, so the
 top's metal revision counts changes at both levels.
 
@@ -744,6 +746,23 @@ the new masks no longer fitted the released base. At release a digest of each le
 layers is therefore committed (every instance's cell type, position and orientation, fill and
 spares included), and the change's script first compares the rebuilt database with it and stops
 on any difference.
+
+Making a metal change
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal change is a level of its own in the Makefile (``flow/cse_top_m2/m2.mk`` for metal revision
+2 of the top), after the base's last stage. Its eco stage reads the rebuilt routed database,
+compares it with the digest, finds the cells and nets of each fix by query, connects spares and
+tie cells, and takes the wiring off every net whose pins changed. Every other signal net is then
+held: its wires and vias become special wiring of the same shapes, which the router leaves alone
+and routes beside, and the router routes the changed nets alone, on M2 and M3. Their wiring is
+spliced into the base's DEF, and the final stage checks the result (router violations, opens,
+placement, grid), writes the database, netlist, GDS and parasitics, and times the changed top and
+the base in a session for each mode and corner, endpoint by endpoint. The RTL and testbench
+changes are patches in ``eco/``, applied to a copy of ``rtl/`` and ``tb/``, and synthesis of the
+patched RTL gives the netlist that the equivalence compares with the change's. The change's
+sign-off configuration holds the base layers, pins and outline and every layer that the change
+leaves alone under ``[frozen]``, with goals of no cell added, removed, moved or resized.
 
 Checks of a metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~

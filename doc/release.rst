@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of the charge-spreading engine is metal revision 2 of the top, a change made in metal
+alone on the routed top of release 1.4. Its base layers, pins and outline are release 1.4's, and
+so is the tile, file for file. The change fixes F1 and F2 of the design review ("Reading of the
+control RTL against the interface") and sets the ID's metal revision to 2. The masks M1 to M5 and
+V1 to V4 differ from release 1.4's, and V5 to M9 are the same (``runs/release_1_5.rst``).
+
+The whole sign-off of a clean checkout of commit 4091e57 gave ``SIGNOFF PASS cse_tile`` (26
+passed), ``SIGNOFF PASS cse_top`` (28 passed, the rebuilt base) and ``SIGNOFF PASS cse_top_m2`` (29
+passed, the revision), with every project check passing on both tops (``make signoff``, runs
+tile-17, top-62 and m2-5), and ``make ci`` passes on 4091e57 (45 steps, 0 failed). The tile's and
+the base top's layouts are byte for byte those of release 1.4, and the revision's digest check
+passed before it ran. The release commit is the one that records these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - ID
+     - 0x4353_4501
+     - 0x4353_4502
+   * - top's sign-off setup at SS / hold at FF (estimate)
+     - +16.1 / +0.03 ps
+     - +16.1 / +0.03 ps
+   * - top's hold at SS
+     - +14.7 ps
+     - +14.2 ps
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - spare cells used at the top
+     - 0
+     - 6, in cluster south03
+   * - nets rerouted
+     -
+     - 19
+   * - masks that differ
+     -
+     - M1 to M5, V1 to V4
+   * - power of the workload, IR drop VDD / VSS
+     - 200.0 mW, 1.49% / 1.54%
+     - 200.0 mW, 1.49% / 1.54%
+   * - coverage of the top, lines / branches
+     - 99.4% / 98.3%
+     - 99.4% / 98.3%
+
+Errata of revision 1
+~~~~~~~~~~~~~~~~~~~~
+
+Software tells the revisions apart by the ID register (0x000): bits 3:0 read 1 in revision 1
+(release 1.4, ID 0x4353_4501) and 2 in revision 2 (release 1.5, ID 0x4353_4502).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - id
+     - revision 1
+     - revision 2
+   * - F1
+     - A fabric reset that asserts in the 2 to 3 fabric cycles before the fabric side sees a
+       status request leaves the request open through the reset. When the fabric side leaves
+       reset, STATUS bits 2 to 4 and the counters read a snapshot as old as the reset until the
+       next snapshot arrives, up to about 28 ns later. Work-around: after a fabric reset, wait at
+       least 30 ns (24 ``fabric_clk`` cycles at 1.25 ns) before you read STATUS bits 2 to 4 or the
+       counters.
+     - The core withdraws the request while it sees the fabric side in reset, so the first
+       snapshot after a fabric reset is taken after it, and the fields read 0 until then.
+   * - F2
+     - A dropped particle accepted in the cycle in which a counter clear lands is counted in
+       DROPPED but not in PARTICLES, so DROPPED reads one more than the drops that PARTICLES
+       counts until the next clear. Work-around: none short of sending no particles while a
+       clear is written.
+     - DROPPED clears in the cycle of the clear and in the next one, so the two counters count
+       the same transfers.
+
 Release 1.4
 -----------
 

@@ -182,3 +182,29 @@ Not run and open
   were judged by that line. The four-state simulator exits 1.
 * ``tests/cases/id_fields_changed.py`` still names the ID of release 1.4 (0x4353_4501) in its
   message and uses ``tb/`` as released.
+
+The two runs inside the base's runs
+-----------------------------------
+
+The sign-off takes at most 12 runs, and a first sign-off of the change with the two runs added to
+the base's 12 failed its design check on that count (``bench/runs: 14 runs (at most 12)``). The
+bench patch therefore runs ``status_reset`` at the end of ``reset_fabric`` and ``clear_dropped``
+at the end of ``clear_start``, and both can still be run alone by name. Run m2-bench-6 built the
+patched bench in Verilator as above and ran the two longer runs, seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.4
+     - patched RTL
+   * - ``reset_fabric``
+     - BENCH FAIL, 80 checks (ID metal revision 1, then F1 in ``status_reset``)
+     - BENCH PASS, 133.3 us, 195,983 core cycles, 3.6 s
+   * - ``clear_start``
+     - BENCH FAIL, 11 checks (F2 in ``clear_dropped``)
+     - BENCH PASS, 24.3 us, 35,724 core cycles, 0.6 s
+
+The first F1 line of ``reset_fabric`` on release 1.4 is::
+
+    ERROR [core 95594, 65004060] status_reset frame end step 0: FRAMES read 1 at 65003435, but the core reached 2 54.925 ns before

@@ -26,3 +26,17 @@ cse_top,setup_slack_ns,0.01606
 cse_top,synth_cells,18763
 cse_top,timed_endpoints,53312
 cse_top,wire_length_um,614483
+cse_top_m2,bench_particles_per_cycle,1
+cse_top_m2,cell_area_um2,5081.95
+cse_top_m2,core_area_um2,143772
+cse_top_m2,die_area_um2,143772
+cse_top_m2,excepted_endpoints,10196
+cse_top_m2,exceptions,17
+cse_top_m2,hold_slack_ns,3e-05
+cse_top_m2,max_delays_ns,6.93
+cse_top_m2,period_ns,0.68
+cse_top_m2,power_mw,200.015
+cse_top_m2,setup_slack_ns,0.01606
+cse_top_m2,synth_cells,18746
+cse_top_m2,timed_endpoints,53314
+cse_top_m2,wire_length_um,614565

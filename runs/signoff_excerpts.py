@@ -3,8 +3,8 @@
 #
 # Copies, from the sign-off's folder of each level, the verdict, the three worst setup paths at SS
 # and hold paths at FF of each mode (start, end and slack, as the timer's reports give them), the
-# drop of each rail, and the DRC and LVS items, into one reStructuredText file. The file says that
-# it is generated. Paths in the items are written relative to the build folder (build/...).
+# drop of each rail, the DRC and LVS items, and for a change in metal the frozen items, into one
+# reStructuredText file. The file says that it is generated. Paths in the items are written relative to the build folder (build/...).
 #
 # Usage: signoff_excerpts.py OUT.rst TITLE LEVEL=FOLDER ...
 
@@ -79,6 +79,17 @@ def level_lines(level, folder):
     lines.append("")
     lines.extend(picked)
     lines.append("")
+
+    # Copy the frozen check of a change, with its figures
+    frozen = report["checks"].get("frozen", {})
+    if frozen.get("status") not in (None, "n/a"):
+        lines.append("Frozen items, against the start of the change::")
+        lines.append("")
+        for item in frozen.get("items", []):
+            lines.append(f"    {item['status']:4s}  frozen {item['name']}: {relative_text(item['text'], prefixes)}")
+        names = ("cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted")
+        lines.append("    figures: " + " ".join(f"{name}={report['figures'][name]}" for name in names))
+        lines.append("")
     return lines
 
 
