@@ -10,12 +10,15 @@ so is the tile, file for file. The change fixes F1 and F2 of the design review (
 control RTL against the interface") and sets the ID's metal revision to 2. The masks M1 to M5 and
 V1 to V4 differ from release 1.4's, and V5 to M9 are the same (``runs/release_1_5.rst``).
 
-The whole sign-off of a clean checkout of commit 4091e57 gave ``SIGNOFF PASS cse_tile`` (26
-passed), ``SIGNOFF PASS cse_top`` (28 passed, the rebuilt base) and ``SIGNOFF PASS cse_top_m2`` (29
-passed, the revision), with every project check passing on both tops (``make signoff``, runs
-tile-17, top-62 and m2-5), and ``make ci`` passes on 4091e57 (45 steps, 0 failed). The tile's and
-the base top's layouts are byte for byte those of release 1.4, and the revision's digest check
-passed before it ran. The release commit is the one that records these runs.
+The whole sign-off of a clean checkout of commit 4091e57 gave ``SIGNOFF PASS cse_tile`` (26 passed),
+``SIGNOFF PASS cse_top`` (28 passed, the rebuilt base) and ``SIGNOFF PASS cse_top_m2`` (29 passed,
+the revision), with every project check passing on both tops (``make signoff``, runs tile-17, top-62
+and m2-5), and ``make ci`` passes on 4091e57 (45 steps, 0 failed). The tile's and the base top's
+layouts are byte for byte those of release 1.4, and the revision's digest check passed before it
+ran. Release 1.5 is commit bc0aea1, which records these runs. On that build, checked out at bc0aea1,
+``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29
+passed) and ``SIGNOFF PASS cse_top_m2`` (30 passed), and ``make check-base-digest`` finds the tile
+and the base top equal to the committed digests.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,32 @@ passed before it ran. The release commit is the one that records these runs.
    * - coverage of the top, lines / branches
      - 99.4% / 98.3%
      - 99.4% / 98.3%
+
+``make handoff`` on that build at bc0aea1 wrote 26 files and the manifest, whose last section lists
+the layers that the revision changes and compares each top file with release 1.4's. The 17 tile
+files, the top's LEF (release 1.4's own file, after a pin-by-pin comparison with the revision's)
+and the top's digest keep the checksums that release 1.4 lists below. The other seven are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - sha256
+   * - ``cse_top/cse_top.fast.spef``
+     - ``ab00de627caf08757255b31b547a18cf3bbc749e4e9cf67ec4044526e55d7949``
+   * - ``cse_top/cse_top.func.sdc``
+     - ``5139b2698b6043aaf1254a82663aa71dc4f711032ce285474eae963ac394ca61``
+   * - ``cse_top/cse_top.gds``
+     - ``3eae15c74d870f8ff1b63c8d7a82eb928d41733da11c6d2983807ec9185094de``
+   * - ``cse_top/cse_top.shift.sdc``
+     - ``deb3dc394ad3c4a978f919b96b0cdc45d7a2aa1460930803cbfac288a3e6e1fa``
+   * - ``cse_top/cse_top.slow.spef``
+     - ``22bda686589d81f27b73aeaabc0883cf29ad04c520616a51597a5ca6b4f1a49a``
+   * - ``cse_top/cse_top.supply.v``
+     - ``21cce67405733f4288e2ef37738ff6fc22bac950f6fa236ced5c58f20eb8734d``
+   * - ``cse_top/cse_top.v``
+     - ``8dd10878645aad1dcca36e2e3e9b46d5ba2dabe058e149f8ab6b12c0bf1ac139``
 
 Errata of revision 1
 ~~~~~~~~~~~~~~~~~~~~

@@ -977,3 +977,8 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed), ``SIGNOFF PASS
        cse_top_m2`` (29 passed); 27 steps passed, 0 failed, in 89 minutes (tile-17, top-62, m2-5)
      - ``release_1_5.rst``, ``release_1_5_excerpts.rst``
+   * - bc0aea1
+     - ``signoff run --release``, ``make check-base-digest`` and ``make handoff`` on the build of
+       4091e57
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed) and ``SIGNOFF PASS cse_top_m2`` (30 passed); the build equals the digests; 26 files and the manifest
+     - ``doc/release.rst``, ``release_1_5.rst``

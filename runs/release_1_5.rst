@@ -231,10 +231,19 @@ sources, which only ``make m2-src`` wrote, and CI had called that itself. Commit
      - ``make signoff SIGNOFF_ARGS=--record`` (tile-17, top-62, m2-5)
      - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed), ``SIGNOFF PASS
        cse_top_m2`` (29 passed); 27 steps passed, 0 failed, in 89 minutes
+   * - bc0aea1
+     - ``signoff run --release`` on the build of 4091e57, ``make check-base-digest``, ``make
+       handoff``
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed) and ``SIGNOFF PASS cse_top_m2`` (30 passed); the tile and the base top equal the committed digests; 26 files and the
+       manifest
 
 All three builds wrote the same layouts: the tile's and the base top's final DEFs and GDS are
 byte-identical to release 1.4's (runs tile-15 and top-59), and the revision's DEF, GDS, netlist and
 the synthesized netlist of the patched RTL are byte-identical to the integration build's (m2-3).
+
+The first ``--release`` run of the revision ran beside the tile's and was ended by the kernel,
+out of memory, after its bench check had passed (``Out of memory: Killed process``, 9.1 GB
+resident, with 40 GB in use on the machine). It was run again alone, and so was the top's.
 
 The revision's sign-off (m2-5) reads setup +16.1 ps at SS and hold +0.03 ps at FF, as the base
 (top-62) does, and hold +14.2 ps at SS against the base's +14.7 ps. Its power (200.0 mW), drop
