@@ -36,7 +36,7 @@ module cse_ahb_slave (
 
   // ID: a fixed code, the base revision and the metal revision
   localparam logic [23:0] ID_CODE = 24'h43_5345;
-  localparam logic [3:0]  BASE_REVISION = 4'h0;
+  localparam logic [3:0]  BASE_REVISION = 4'h1;
   localparam logic [3:0]  METAL_REVISION = 4'h1;
 
   state_t      state;

@@ -53,10 +53,8 @@ module cse_input (
     port_data <= particle_data;
   end
 
-  assign accepted = port_valid & port_ready;
-
   // Check range and tile enable
-  assign take      = accepted;
+  assign take      = port_valid & port_ready;
   assign take_data = port_data;
   assign in_range  = (take_data[15:12] <= 4'd12) & (take_data[31:28] <= 4'd12) & (take_data[47:44] <= 4'd4);
   assign keep      = in_range & tile_enable[take_data[66:64]];
@@ -69,11 +67,13 @@ module cse_input (
     if (!rst_n) begin
       bus_valid     <= 1'b0;
       bus_write     <= '0;
+      accepted      <= 1'b0;
       dropped       <= 1'b0;
     end else begin
       bus_valid     <= sent;
       bus_write[0]  <= sent & (take_data[66:64] == 3'd0);
       bus_write[1]  <= sent & (take_data[66:64] == 3'd4);
+      accepted      <= take;
       dropped       <= take & !keep;
     end
   end

@@ -30,13 +30,14 @@ module cse_status_send (
   // Waiting for the fabric to leave reset keeps the first snapshot it copies fresh.
   assign start = ~req & ~ack_sync & fabric_alive;
 
+  // Hold the request until it is acknowledged
+  // The request also falls while the fabric side is in reset, because that side never acknowledges a request
+  // that it saw before its reset, and the next snapshot starts once it leaves reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req <= 1'b0;
-    end else if (start) begin
-      req <= 1'b1;
-    end else if (ack_sync) begin
-      req <= 1'b0;
+    end else begin
+      req <= fabric_alive & ~ack_sync;
     end
   end
 
