@@ -7,7 +7,7 @@ package cse_ref_pkg;
   localparam int TILES = 8;
   localparam int BEATS = 4096;
   localparam logic [23:0] ID_CODE = 24'h43_5345;
-  localparam logic [3:0] BASE_REVISION = 4'h0;
+  localparam logic [3:0] BASE_REVISION = 4'h1;
   localparam logic [3:0] METAL_REVISION = 4'h1;
   localparam logic [63:0] FNV_OFFSET = 64'hCBF2_9CE4_8422_2325;
   localparam logic [63:0] FNV_PRIME = 64'h0000_0100_0000_01B3;

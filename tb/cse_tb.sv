@@ -21,6 +21,8 @@ module cse_tb;
   localparam logic [11:0] A_FRAMES = 12'h018;
   localparam int AHB_MAX_WAITS = 40;
   localparam int BANK_SRAMS = 64;
+  localparam real STATUS_LAG_NS = 28.0;
+  localparam real LONG_FABRIC_RESET_NS = 50.0;
 
   // design ports
   logic         core_clk;
@@ -124,6 +126,14 @@ module cse_tb;
   longint      ready_rise_cycle;
   logic        ready_previous;
   real         transfer_time [int];
+  real         dropped_time [int];
+  real         frame_time [int];
+  real         active_time;
+  real         ready_time;
+  real         clear_time;
+  logic        transfer_log_on;
+  logic        transfer_log_dropped [$];
+  real         transfer_log_time [$];
 
   // configuration as the bench knows it
   logic [7:0]  cfg_master;
@@ -267,7 +277,19 @@ module cse_tb;
 
   always @(posedge core_clk) begin
     logic [127:0] expected;
+    logic         kept;
     core_cycle = core_cycle + 1;
+
+    // note the last edge at which each snapshot flag was true
+    if (!core_rst_n || core_release_edges < 136) begin
+      clear_time = $realtime;
+    end
+    if (frame_state != S_IDLE) begin
+      active_time = $realtime;
+    end
+    if (particle_ready === 1'b1) begin
+      ready_time = $realtime;
+    end
 
     // handshake outputs in reset
     if (core_checks && (!core_rst_n || core_release_edges < 2)) begin
@@ -296,8 +318,15 @@ module cse_tb;
 
     // particle transfer
     if (core_rst_n && particle_valid && particle_ready === 1'b1) begin
-      void'(spread(particle_data, frame_enable));
+      kept = spread(particle_data, frame_enable);
       transfer_time[int'(particles)] = $realtime;
+      if (!kept) begin
+        dropped_time[int'(dropped)] = $realtime;
+      end
+      if (transfer_log_on) begin
+        transfer_log_dropped.push_back(!kept);
+        transfer_log_time.push_back($realtime);
+      end
       particle_taken = 1'b1;
       if (particle_queue.size() > 0) begin
         void'(particle_queue.pop_front());
@@ -354,6 +383,7 @@ module cse_tb;
       end else begin
         frame_state = S_IDLE;
         frames = frames + 1;
+        frame_time[int'(frames)] = $realtime;
         frames_seen++;
         last_digest = frame_digest;
         $display("[core %0d] frame %0d done, %0d beats, digest %016h, particles %0d dropped %0d",
@@ -382,6 +412,8 @@ module cse_tb;
     reset_grid();
     reset_counters();
     transfer_time.delete();
+    dropped_time.delete();
+    frame_time.delete();
     frame_state = S_IDLE;
     frame_open = 1'b0;
     beat_count = 0;
@@ -671,6 +703,8 @@ module cse_tb;
           if (ahb_data_request.address[11:2] == A_COMMAND[11:2] && ahb_data_request.wdata[0]) begin
             reset_counters();
             transfer_time.delete();
+            dropped_time.delete();
+            frame_time.delete();
           end
         end
         ahb_error_first = 1'b0;
@@ -978,10 +1012,60 @@ module cse_tb;
     end
   endtask
 
-  // Read STATUS and PARTICLES back to back and check every value as it completes, while the
-  // caller resets. No particle may be accepted meanwhile. Kind 0 is the power-up (PARTICLES
-  // must read 0), 1 a core reset or both resets (old_count until the fabric side has seen the
-  // reset, then 0 only) and 2 a fabric reset alone (0 or old_count).
+  // Check a counter read from the status shadow. Zero stands for an empty shadow. Any other
+  // value must be a count that the core has reached, at least young_ns before the read
+  // completed, and the core's next count, if it came before that edge, must be at most the
+  // specification's 28 ns old.
+  function automatic void check_snapshot_count(string what, string name, logic [31:0] value,
+                                               real done_time, real young_ns,
+                                               ref real times [int]);
+    int  count;
+    real age;
+    if (value == 32'h0) begin
+      return;
+    end
+    count = int'(value);
+    if (!times.exists(count)) begin
+      fail($sformatf("%s: %s read %0d, not a count that the core has reached", what, name,
+                     count));
+      return;
+    end
+    age = done_time - times[count];
+    if (age < young_ns) begin
+      fail($sformatf("%s: %s read %0d %0.3f ns after the core reached it, before %0.3f ns", what,
+                     name, count, age, young_ns));
+    end
+    if (times.exists(count + 1) && times[count + 1] < done_time) begin
+      age = done_time - times[count + 1];
+      if (age > STATUS_LAG_NS) begin
+        fail($sformatf("%s: %s read %0d at %0t, but the core reached %0d %0.3f ns before", what,
+                       name, count, done_time, count + 1, age));
+      end
+    end
+  endfunction
+
+  // Check the snapshot bits of STATUS. A bit that reads 1 must have been true at the core at
+  // most the specification's 28 ns before the read completed.
+  function automatic void check_snapshot_status(string what, logic [31:0] value, real done_time);
+    if (value[2] && done_time - clear_time > STATUS_LAG_NS) begin
+      fail($sformatf("%s: STATUS %08h shows clear_busy %0.3f ns after the clear ended", what,
+                     value, done_time - clear_time));
+    end
+    if (value[3] && done_time - active_time > STATUS_LAG_NS) begin
+      fail($sformatf("%s: STATUS %08h shows frame_active %0.3f ns after the frame ended", what,
+                     value, done_time - active_time));
+    end
+    if (value[4] && done_time - ready_time > STATUS_LAG_NS) begin
+      fail($sformatf("%s: STATUS %08h shows particle_ready %0.3f ns after it fell", what, value,
+                     done_time - ready_time));
+    end
+  endfunction
+
+  // Read STATUS and the counters back to back and check every value as it completes, while the
+  // caller resets. Kind 0 is the power-up (PARTICLES must read 0) and 1 a core reset or both
+  // resets (old_count until the fabric side has seen the reset, then 0 only). No particle may
+  // be accepted during either. Kind 2 is a fabric reset alone, which may meet moving particles,
+  // and reads STATUS, PARTICLES, DROPPED and FRAMES in turn, each 0 or within the lag bound.
   task automatic poll_counters(int pairs, int kind, logic [31:0] old_count, string what);
     int          pending_seq [$];
     logic [11:0] pending_address [$];
@@ -1005,7 +1089,16 @@ module cse_tb;
     checked = 0;
     while (checked < 2 * pairs) begin
       while (issued < 2 * pairs && issued - checked < 3) begin
-        address = issued % 2 == 0 ? A_STATUS : A_PARTICLES;
+        if (kind == 2) begin
+          case (issued % 4)
+            0: address = A_STATUS;
+            1: address = A_PARTICLES;
+            2: address = A_DROPPED;
+            default: address = A_FRAMES;
+          endcase
+        end else begin
+          address = issued % 2 == 0 ? A_STATUS : A_PARTICLES;
+        end
         ahb_push(1'b0, address, 32'h0, 3'd2, 2'b10, 3'd0, seq);
         pending_seq.push_back(seq);
         pending_address.push_back(address);
@@ -1051,11 +1144,19 @@ module cse_tb;
         if (!value[0] && seen_in_reset) begin
           seen_out_after = 1'b1;
         end
-      end else if (kind == 2) begin
-        if (value != 32'h0 && value != old_count) begin
-          fail($sformatf("%s: PARTICLES read %08h, expected 0 or %08h", what, value,
-                         old_count));
+        if (kind == 2) begin
+          check_snapshot_status(what, value, done_time);
         end
+      end else if (kind == 2) begin
+        case (address)
+          A_PARTICLES: check_snapshot_count(what, "PARTICLES", value, done_time,
+                                            core_period_ns + 4.0 * fabric_period_ns,
+                                            transfer_time);
+          A_DROPPED: check_snapshot_count(what, "DROPPED", value, done_time,
+                                          core_period_ns + 4.0 * fabric_period_ns, dropped_time);
+          default: check_snapshot_count(what, "FRAMES", value, done_time, 4.0 * fabric_period_ns,
+                                        frame_time);
+        endcase
       end else begin
         if (value != 32'h0 && (old_gone || value != old_count)) begin
           fail($sformatf("%s: PARTICLES read %08h at %0t, expected %s", what, value, done_time,
@@ -1091,7 +1192,7 @@ module cse_tb;
     real    oldest_missing;
 
     min_age = core_period_ns + 4.0 * fabric_period_ns;
-    max_lag = 28.0;
+    max_lag = STATUS_LAG_NS;
     youngest = 1.0e9;
     oldest_missing = 0.0;
     reads = 0;
@@ -2323,6 +2424,253 @@ module cse_tb;
     drain_mode = 0;
   endtask
 
+  // Keep the particle queue short so that particles flow until the given time, then offer one
+  // with last.
+  task automatic stream_until(real stop_ns, int outside_percent);
+    logic [71:0] words [$];
+    while ($realtime < stop_ns) begin
+      if (particle_queue.size() < 2) begin
+        random_frame(words, 1, outside_percent, 1'b0);
+        push_particles(words);
+        words.delete();
+      end
+      @(negedge core_clk);
+    end
+    words.push_back(random_particle(random_range(0, 7), 1'b1));
+    push_particles(words);
+  endtask
+
+  // Both resets put the status transfer into a known phase on the joint period of the clocks,
+  // so that the fabric reset of each step starts at a known point of the transfer. The status
+  // shadow must then read 0 or a snapshot within the lag bound.
+  task automatic test_status_reset();
+    logic [71:0] words [$];
+    real         reference;
+    real         reset_start;
+    string       what;
+    int          errors_before;
+
+    settle();
+
+    // end a frame in the fabric reset, after an earlier frame has set FRAMES to 1
+    // Fixed tiles keep the length of both frames the same in every step.
+    $display("status_reset: frame end in a fabric reset of %0.1f ns, 8 steps of 1.2 ns",
+             2.4 * LONG_FABRIC_RESET_NS);
+    for (int step = 0; step < 8; step++) begin
+      what = $sformatf("status_reset frame end step %0d", step);
+      errors_before = error_count;
+      align_joint(0.3);
+      reference = $realtime;
+      both_reset(reset_ns(), 0.0);
+      flush_particles();
+      core_wait(3);
+      pulse_start();
+      words.push_back(random_particle(0, 1'b1));
+      push_particles(words);
+      words.delete();
+      wait_frame_end(8000);
+      start_frame();
+      for (int i = 0; i < 40; i++) begin
+        words.push_back(i % 4 == 3 ? outside_particle(i % TILES, i == 39)
+                                   : random_particle(i % TILES, i == 39));
+      end
+      push_particles(words);
+      words.delete();
+      while (frame_state != S_DRAIN || beat_count < BEATS - 110) begin
+        @(negedge core_clk);
+      end
+      reset_start = $realtime + 1.2 * real'(step);
+      fork
+        begin
+          wait_until(reset_start - 12.0);
+          poll_counters(48, 2, 32'h0, what);
+        end
+        begin
+          wait_until(reset_start);
+          fabric_reset(2.4 * LONG_FABRIC_RESET_NS);
+        end
+      join
+      wait_frame_end(2000);
+      settle();
+      check_counters(what);
+      $display("%s: fabric reset %0.2f ns after both resets, %0d failed checks", what,
+               reset_start - reference, error_count - errors_before);
+    end
+
+    // stream particles through the fabric reset, with the frame's last in its middle
+    $display("status_reset: fabric reset of %0.1f ns in a particle stream, 40 steps of 0.35 ns",
+             LONG_FABRIC_RESET_NS);
+    for (int step = 0; step < 40; step++) begin
+      what = $sformatf("status_reset stream step %0d", step);
+      errors_before = error_count;
+      align_joint(0.3);
+      reference = $realtime;
+      both_reset(reset_ns(), 0.0);
+      flush_particles();
+      core_wait(3);
+      pulse_start();
+      reset_start = reference + 150.0 + 0.35 * real'(step);
+      fork
+        stream_until(reset_start + 20.0, 25);
+        begin
+          wait_until(reset_start - 12.0);
+          poll_counters(40, 2, 32'h0, what);
+        end
+        begin
+          wait_until(reset_start);
+          fabric_reset(LONG_FABRIC_RESET_NS);
+        end
+      join
+      settle();
+      check_counters(what);
+      $display("%s: fabric reset %0.2f ns after both resets, %0d failed checks", what,
+               reset_start - reference, error_count - errors_before);
+    end
+  endtask
+
+  // One step of clear_dropped: a stream of 48 particles at one a cycle, a COMMAND clear while it
+  // flows, and a dropped particle placed offset particles behind the head of the queue when the
+  // write completes. PARTICLES decides which transfers the clear removed, and DROPPED must count
+  // the drops among the others exactly. The core acts on the clear 3.6 to 4.2 fabric cycles
+  // after the write, and the check takes 2 to 6.
+  task automatic clear_against_drop(int pass, int offset, logic [7:0] mask, inout int met);
+    logic [71:0] drop_word;
+    int          tile;
+    int          seq;
+    real         write_time;
+    logic [31:0] particles_read;
+    logic [31:0] dropped_read;
+    logic [31:0] frames_read;
+    int          total;
+    int          counted_min;
+    int          counted_max;
+    int          expected_dropped;
+    int          count;
+    longint      target;
+    string       what;
+
+    what = $sformatf("clear_dropped pass %0d offset %0d", pass, offset);
+    align_joint(0.3 + 0.34 * real'(pass));
+    transfer_log_dropped.delete();
+    transfer_log_time.delete();
+    transfer_log_on = 1'b1;
+
+    // fill the queue in tile rotation over the enabled tiles
+    tile = 0;
+    for (int i = 0; i < 48; i++) begin
+      while (!mask[tile]) begin
+        tile = (tile + 1) % TILES;
+      end
+      particle_queue.push_back(pass == 2 ? outside_particle(tile, 1'b0)
+                                         : random_particle(tile, 1'b0));
+      tile = (tile + 1) % TILES;
+    end
+    target = accepted_total + 49;
+    core_wait(8);
+
+    // clear, then place the dropped particle
+    ahb_push(1'b1, A_COMMAND, 32'h1, 3'd2, 2'b10, 3'd0, seq);
+    while (ahb_completed <= seq) begin
+      #(0.005);
+    end
+    if (ahb_result_error[seq % 256]) begin
+      fail($sformatf("%s: COMMAND got ERROR", what));
+    end
+    write_time = ahb_result_time[seq % 256];
+    drop_word = pass == 1 ? random_particle(5, 1'b0) : outside_particle(random_range(0, 7), 1'b0);
+    if (offset < particle_queue.size()) begin
+      particle_queue.insert(offset, drop_word);
+    end else begin
+      fail($sformatf("%s: only %0d particles queued at the clear", what, particle_queue.size()));
+      particle_queue.push_back(drop_word);
+    end
+    wait_accepted(target, 400);
+    transfer_log_on = 1'b0;
+
+    // read the counters once the core is quiet
+    fabric_wait(48);
+    ahb_read(A_PARTICLES, particles_read);
+    ahb_read(A_DROPPED, dropped_read);
+    ahb_read(A_FRAMES, frames_read);
+    total = transfer_log_time.size();
+    counted_min = 0;
+    counted_max = 0;
+    for (int i = 0; i < total; i++) begin
+      counted_min += int'(transfer_log_time[i] >= write_time + 6.0 * fabric_period_ns);
+      counted_max += int'(transfer_log_time[i] >= write_time + 2.0 * fabric_period_ns);
+    end
+    count = int'(particles_read);
+    expected_dropped = 0;
+    if (count < counted_min || count > counted_max) begin
+      fail($sformatf("%s: PARTICLES read %0d, expected %0d to %0d of the %0d transfers", what,
+                     count, counted_min, counted_max, total));
+      count = counted_min;
+    end
+    for (int i = total - count; i < total; i++) begin
+      expected_dropped += int'(transfer_log_dropped[i]);
+    end
+    if (dropped_read > particles_read) begin
+      fail($sformatf("%s: DROPPED %0d above PARTICLES %0d", what, dropped_read, particles_read));
+    end
+    if (dropped_read != 32'(expected_dropped)) begin
+      fail($sformatf("%s: DROPPED read %0d, expected %0d, the drops among the last %0d transfers",
+                     what, dropped_read, expected_dropped, count));
+    end
+    if (frames_read != 32'h0) begin
+      fail($sformatf("%s: FRAMES read %0d after the clear, expected 0", what, frames_read));
+    end
+
+    // count a step whose last removed transfer is the dropped one
+    if (pass != 2 && count < total && transfer_log_dropped[total - count - 1]) begin
+      met++;
+      $display("%s: the dropped particle met the clear, PARTICLES %0d DROPPED %0d", what,
+               particles_read, dropped_read);
+    end
+
+    // take the counts that the design has shown as the model's
+    particles = 32'(count);
+    dropped = 32'(expected_dropped);
+    frames = 32'h0;
+    transfer_time.delete();
+    dropped_time.delete();
+    frame_time.delete();
+  endtask
+
+  // A COMMAND clear meets a dropped transfer at each offset of a sweep, first out of range, then
+  // for a disabled tile, then in a stream of dropped particles alone.
+  task automatic test_clear_dropped();
+    logic [7:0] mask;
+    int         met;
+    int         met_before;
+    string      kind;
+
+    settle();
+    met = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      mask = pass == 1 ? 8'hDF : 8'hFF;
+      case (pass)
+        0: kind = "one particle out of range";
+        1: kind = "one particle for disabled tile 5";
+        default: kind = "every particle out of range";
+      endcase
+      $display("clear_dropped: pass %0d, tile_enable %02h, %s", pass, mask, kind);
+      write_config(mask);
+      settle();
+      start_frame();
+      met_before = met;
+      for (int offset = 1; offset <= (pass == 2 ? 4 : 16); offset++) begin
+        clear_against_drop(pass, offset, mask, met);
+      end
+      if (pass != 2 && met == met_before) begin
+        fail($sformatf("clear_dropped: in pass %0d no dropped particle met the clear", pass));
+      end
+      finish_frame(10);
+      check_counters($sformatf("clear_dropped pass %0d", pass));
+    end
+    $display("clear_dropped: the dropped particle met the clear in %0d of 32 steps", met);
+    write_config(8'hFF);
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -2401,6 +2749,10 @@ module cse_tb;
     ahb_other_stall = 1'b0;
     ahb_max_waits_seen = 0;
     core_reset_time = -1.0e9;
+    active_time = -1.0e9;
+    ready_time = -1.0e9;
+    clear_time = 0.0;
+    transfer_log_on = 1'b0;
     core_rise_time = 0.0;
     fabric_rise_time = 0.0;
     joint_period_ns = 0.0;
@@ -2454,13 +2806,21 @@ module cse_tb;
       "frames":        test_frames();
       "drain":         test_drain();
       "bins":          test_bins();
-      "clear_start":   test_clear_start();
+      "clear_start":   begin
+        test_clear_start();
+        test_clear_dropped();
+      end
       "ahb":           test_ahb();
       "config":        test_config();
       "reset_core":    test_reset_core();
-      "reset_fabric":  test_reset_fabric();
+      "reset_fabric":  begin
+        test_reset_fabric();
+        test_status_reset();
+      end
       "reset_traffic": test_reset_traffic();
       "reset_min":     test_reset_min();
+      "status_reset":  test_status_reset();
+      "clear_dropped": test_clear_dropped();
       "random":        test_random();
       default:         fail({"unknown test ", test_name});
     endcase
