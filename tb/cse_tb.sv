@@ -22,7 +22,11 @@ module cse_tb;
   localparam int AHB_MAX_WAITS = 40;
   localparam int BANK_SRAMS = 64;
   localparam real STATUS_LAG_NS = 28.0;
+  localparam real NOMINAL_CORE_NS = 0.680;
+  localparam real NOMINAL_FABRIC_NS = 1.250;
   localparam real LONG_FABRIC_RESET_NS = 50.0;
+  localparam int MEET_REACH = 4;
+  localparam int MEET_SPAN = 2 * MEET_REACH + 1;
 
   // design ports
   logic         core_clk;
@@ -93,6 +97,7 @@ module cse_tb;
   real         core_period_ns;
   real         fabric_period_ns;
   real         fabric_phase_ns;
+  real         fabric_restart_time;
   real         reset_percent;
   real         watchdog_us;
   int          bank_pin_errors;
@@ -265,6 +270,10 @@ module cse_tb;
     #(0.01);
     #(fabric_phase_ns);
     forever begin
+      // hold the clock low for align_clocks
+      if (!fabric_clk && fabric_restart_time > $realtime) begin
+        #(fabric_restart_time - $realtime);
+      end
       fabric_clk = ~fabric_clk;
       if (fabric_clk) begin
         fabric_rise_time = $realtime;
@@ -1012,6 +1021,39 @@ module cse_tb;
     end
   endtask
 
+  // Hold the fabric clock low once, so that its next rise comes phase_ns after a core rise,
+  // and return at that rise. Every edge of both clocks after it then follows from the periods
+  // and the phase alone, whatever the clocks did before.
+  task automatic align_clocks(real phase_ns);
+    real target;
+    @(posedge core_clk);
+    while (near_edge(fabric_rise_time, fabric_period_ns)) begin
+      #(0.01);
+    end
+    target = core_rise_time + phase_ns;
+    while (target < fabric_rise_time + fabric_period_ns + 0.05) begin
+      target = target + core_period_ns;
+    end
+    fabric_restart_time = target;
+    @(posedge fabric_clk);
+    if ($realtime < target - 0.002 || $realtime > target + 0.002) begin
+      fail($sformatf("align_clocks: fabric clock rose at %0t, not at %0.3f ns", $realtime,
+                     target));
+    end
+  endtask
+
+  // The lag bound of the interface holds at the nominal periods. Every part of the lag is a
+  // whole number of cycles of one clock, so the bench scales the bound with the clock that
+  // is slowed the most.
+  function automatic real lag_bound_ns();
+    real scale;
+    scale = core_period_ns / NOMINAL_CORE_NS;
+    if (fabric_period_ns / NOMINAL_FABRIC_NS > scale) begin
+      scale = fabric_period_ns / NOMINAL_FABRIC_NS;
+    end
+    return STATUS_LAG_NS * (scale > 1.0 ? scale : 1.0);
+  endfunction
+
   // Check a counter read from the status shadow. Zero stands for an empty shadow. Any other
   // value must be a count that the core has reached, at least young_ns before the read
   // completed, and the core's next count, if it came before that edge, must be at most the
@@ -1037,7 +1079,7 @@ module cse_tb;
     end
     if (times.exists(count + 1) && times[count + 1] < done_time) begin
       age = done_time - times[count + 1];
-      if (age > STATUS_LAG_NS) begin
+      if (age > lag_bound_ns()) begin
         fail($sformatf("%s: %s read %0d at %0t, but the core reached %0d %0.3f ns before", what,
                        name, count, done_time, count + 1, age));
       end
@@ -1047,15 +1089,15 @@ module cse_tb;
   // Check the snapshot bits of STATUS. A bit that reads 1 must have been true at the core at
   // most the specification's 28 ns before the read completed.
   function automatic void check_snapshot_status(string what, logic [31:0] value, real done_time);
-    if (value[2] && done_time - clear_time > STATUS_LAG_NS) begin
+    if (value[2] && done_time - clear_time > lag_bound_ns()) begin
       fail($sformatf("%s: STATUS %08h shows clear_busy %0.3f ns after the clear ended", what,
                      value, done_time - clear_time));
     end
-    if (value[3] && done_time - active_time > STATUS_LAG_NS) begin
+    if (value[3] && done_time - active_time > lag_bound_ns()) begin
       fail($sformatf("%s: STATUS %08h shows frame_active %0.3f ns after the frame ended", what,
                      value, done_time - active_time));
     end
-    if (value[4] && done_time - ready_time > STATUS_LAG_NS) begin
+    if (value[4] && done_time - ready_time > lag_bound_ns()) begin
       fail($sformatf("%s: STATUS %08h shows particle_ready %0.3f ns after it fell", what, value,
                      done_time - ready_time));
     end
@@ -1192,7 +1234,7 @@ module cse_tb;
     real    oldest_missing;
 
     min_age = core_period_ns + 4.0 * fabric_period_ns;
-    max_lag = STATUS_LAG_NS;
+    max_lag = lag_bound_ns();
     youngest = 1.0e9;
     oldest_missing = 0.0;
     reads = 0;
@@ -2440,26 +2482,81 @@ module cse_tb;
     push_particles(words);
   endtask
 
-  // Both resets put the status transfer into a known phase on the joint period of the clocks,
-  // so that the fabric reset of each step starts at a known point of the transfer. The status
-  // shadow must then read 0 or a snapshot within the lag bound.
+  // One stream step of status_reset: both resets from a fabric rise phase_ns after a core rise,
+  // then a long fabric reset offset_ns into a status transfer while particles flow, with the
+  // frame's last in its middle. Returns whether a check failed.
+  task automatic status_reset_step(real phase_ns, real offset_ns, string what, output logic failed);
+    real reference;
+    real reset_start;
+    real reset_length;
+    int  errors_before;
+
+    errors_before = error_count;
+    reset_length = LONG_FABRIC_RESET_NS * lag_bound_ns() / STATUS_LAG_NS;
+    align_clocks(phase_ns);
+    #(0.3);
+    reference = $realtime;
+    both_reset(reset_ns(), 0.0);
+    flush_particles();
+    core_wait(3);
+    pulse_start();
+    reset_start = reference + reset_ns() + 200.0 * core_period_ns + offset_ns;
+    fork
+      stream_until(reset_start + 0.4 * reset_length, 25);
+      begin
+        wait_until(reset_start - 12.0);
+        poll_counters(40, 2, 32'h0, what);
+      end
+      begin
+        wait_until(reset_start);
+        fabric_reset(reset_length);
+      end
+    join
+    settle();
+    check_counters(what);
+    failed = error_count != errors_before;
+    $display("%s: fabric reset of %0.1f ns from %0.2f ns after both resets, %0d failed checks",
+             what, reset_length, reset_start - reference, error_count - errors_before);
+  endtask
+
+  // A fabric reset that starts anywhere in a status transfer must leave the shadow at 0 or at a
+  // snapshot within the lag bound. Each group sets the phase of the clocks itself before every
+  // step, so its steps differ only in when the fabric reset starts, and they sweep a span longer
+  // than a status transfer can last at the group's periods.
   task automatic test_status_reset();
     logic [71:0] words [$];
     real         reference;
     real         reset_start;
+    real         span;
+    real         phase;
     string       what;
     int          errors_before;
+    int          failed_steps;
+    logic        failed;
+    real         run_core;
+    real         run_fabric;
+    real         group_core [4];
+    real         group_fabric [4];
+    real         group_phase [4] = '{0.1, 0.55, 0.3, 0.3};
+    int          group_failed [4];
+
+    run_core = core_period_ns;
+    run_fabric = fabric_period_ns;
+    group_core = '{run_core, run_core, run_core, 1.5};
+    group_fabric = '{run_fabric, run_fabric, 2.0, run_fabric};
 
     settle();
 
     // end a frame in the fabric reset, after an earlier frame has set FRAMES to 1
     // Fixed tiles keep the length of both frames the same in every step.
-    $display("status_reset: frame end in a fabric reset of %0.1f ns, 8 steps of 1.2 ns",
+    $display("status_reset: frame end in a fabric reset of %0.1f ns, 10 steps of 1.2 ns",
              2.4 * LONG_FABRIC_RESET_NS);
-    for (int step = 0; step < 8; step++) begin
+    failed_steps = 0;
+    for (int step = 0; step < 10; step++) begin
       what = $sformatf("status_reset frame end step %0d", step);
       errors_before = error_count;
-      align_joint(0.3);
+      align_clocks(0.2 * core_period_ns);
+      #(0.3);
       reference = $realtime;
       both_reset(reset_ns(), 0.0);
       flush_particles();
@@ -2493,38 +2590,29 @@ module cse_tb;
       wait_frame_end(2000);
       settle();
       check_counters(what);
+      failed_steps += int'(error_count != errors_before);
       $display("%s: fabric reset %0.2f ns after both resets, %0d failed checks", what,
                reset_start - reference, error_count - errors_before);
     end
+    $display("status_reset: frame end, %0d of 10 steps failed", failed_steps);
 
-    // stream particles through the fabric reset, with the frame's last in its middle
-    $display("status_reset: fabric reset of %0.1f ns in a particle stream, 40 steps of 0.35 ns",
-             LONG_FABRIC_RESET_NS);
-    for (int step = 0; step < 40; step++) begin
-      what = $sformatf("status_reset stream step %0d", step);
-      errors_before = error_count;
-      align_joint(0.3);
-      reference = $realtime;
-      both_reset(reset_ns(), 0.0);
-      flush_particles();
-      core_wait(3);
-      pulse_start();
-      reset_start = reference + 150.0 + 0.35 * real'(step);
-      fork
-        stream_until(reset_start + 20.0, 25);
-        begin
-          wait_until(reset_start - 12.0);
-          poll_counters(40, 2, 32'h0, what);
-        end
-        begin
-          wait_until(reset_start);
-          fabric_reset(LONG_FABRIC_RESET_NS);
-        end
-      join
-      settle();
-      check_counters(what);
-      $display("%s: fabric reset %0.2f ns after both resets, %0d failed checks", what,
-               reset_start - reference, error_count - errors_before);
+    // stream particles through the fabric reset in each group of periods and phase
+    for (int group = 0; group < 4; group++) begin
+      set_periods(group_core[group], group_fabric[group]);
+      span = 1.1 * 2.0 * (3.0 * core_period_ns + 3.0 * fabric_period_ns);
+      phase = group_phase[group] * core_period_ns;
+      $display("status_reset: group %0d, core %0.3f ns, fabric %0.3f ns, phase %0.3f ns, 18 steps of %0.3f ns",
+               group, core_period_ns, fabric_period_ns, phase, span / 18.0);
+      group_failed[group] = 0;
+      for (int step = 0; step < 18; step++) begin
+        what = $sformatf("status_reset group %0d step %0d", group, step);
+        status_reset_step(phase, span * real'(step) / 18.0, what, failed);
+        group_failed[group] += int'(failed);
+      end
+    end
+    set_periods(run_core, run_fabric);
+    for (int group = 0; group < 4; group++) begin
+      $display("status_reset: group %0d, %0d of 18 steps failed", group, group_failed[group]);
     end
   endtask
 
@@ -2532,8 +2620,11 @@ module cse_tb;
   // flows, and a dropped particle placed offset particles behind the head of the queue when the
   // write completes. PARTICLES decides which transfers the clear removed, and DROPPED must count
   // the drops among the others exactly. The core acts on the clear 3.6 to 4.2 fabric cycles
-  // after the write, and the check takes 2 to 6.
-  task automatic clear_against_drop(int pass, int offset, logic [7:0] mask, inout int met);
+  // after the write, and the check takes 2 to 6. The step also finds the cycle in which the
+  // clear landed, from the last transfer that PARTICLES left out, and marks in met the cycle
+  // offset of the dropped transfer from it.
+  task automatic clear_against_drop(int pass, int offset, real phase_ns, logic [7:0] mask,
+                                    ref int met [MEET_SPAN]);
     logic [71:0] drop_word;
     int          tile;
     int          seq;
@@ -2547,10 +2638,13 @@ module cse_tb;
     int          expected_dropped;
     int          count;
     longint      target;
+    int          removed;
+    int          drop_index;
+    int          meet;
     string       what;
 
     what = $sformatf("clear_dropped pass %0d offset %0d", pass, offset);
-    align_joint(0.3 + 0.34 * real'(pass));
+    align_clocks(phase_ns);
     transfer_log_dropped.delete();
     transfer_log_time.delete();
     transfer_log_on = 1'b1;
@@ -2578,7 +2672,7 @@ module cse_tb;
     end
     write_time = ahb_result_time[seq % 256];
     drop_word = pass == 1 ? random_particle(5, 1'b0) : outside_particle(random_range(0, 7), 1'b0);
-    if (offset < particle_queue.size()) begin
+    if (offset <= particle_queue.size()) begin
       particle_queue.insert(offset, drop_word);
     end else begin
       fail($sformatf("%s: only %0d particles queued at the clear", what, particle_queue.size()));
@@ -2620,11 +2714,28 @@ module cse_tb;
       fail($sformatf("%s: FRAMES read %0d after the clear, expected 0", what, frames_read));
     end
 
-    // count a step whose last removed transfer is the dropped one
-    if (pass != 2 && count < total && transfer_log_dropped[total - count - 1]) begin
-      met++;
-      $display("%s: the dropped particle met the clear, PARTICLES %0d DROPPED %0d", what,
-               particles_read, dropped_read);
+    // find the dropped transfer's cycle against the clear's
+    // The clear's cycle is that of the last transfer left out, when the first one counted came
+    // in the next cycle.
+    removed = total - count - 1;
+    drop_index = -1;
+    for (int i = 0; i < total; i++) begin
+      if (transfer_log_dropped[i] && drop_index < 0) begin
+        drop_index = i;
+      end
+    end
+    if (pass != 2 && removed >= 0 && removed + 1 < total && drop_index >= 0) begin
+      if (transfer_log_time[removed + 1] - transfer_log_time[removed] < 1.5 * core_period_ns) begin
+        meet = int'($floor((transfer_log_time[drop_index] - transfer_log_time[removed])
+                           / core_period_ns + 0.5));
+        if (meet >= -MEET_REACH && meet <= MEET_REACH) begin
+          met[meet + MEET_REACH]++;
+        end
+        $display("%s: dropped transfer at cycle %0d from the clear's, PARTICLES %0d DROPPED %0d",
+                 what, meet, particles_read, dropped_read);
+      end else begin
+        $display("%s: a gap in the stream at the clear, offset not known", what);
+      end
     end
 
     // take the counts that the design has shown as the model's
@@ -2637,37 +2748,49 @@ module cse_tb;
   endtask
 
   // A COMMAND clear meets a dropped transfer at each offset of a sweep, first out of range, then
-  // for a disabled tile, then in a stream of dropped particles alone.
+  // for a disabled tile, then in a stream of dropped particles alone. Each pass starts its steps
+  // at its own phase of the clocks, and it must meet the clear at every cycle offset from
+  // MEET_REACH before the dropped transfer to MEET_REACH after it.
   task automatic test_clear_dropped();
     logic [7:0] mask;
-    int         met;
-    int         met_before;
+    int         met [MEET_SPAN];
+    real        phase;
     string      kind;
+    string      offsets;
 
     settle();
-    met = 0;
     for (int pass = 0; pass < 3; pass++) begin
       mask = pass == 1 ? 8'hDF : 8'hFF;
+      phase = (pass == 0 ? 0.15 : pass == 1 ? 0.6 : 0.35) * core_period_ns;
       case (pass)
         0: kind = "one particle out of range";
         1: kind = "one particle for disabled tile 5";
         default: kind = "every particle out of range";
       endcase
-      $display("clear_dropped: pass %0d, tile_enable %02h, %s", pass, mask, kind);
+      $display("clear_dropped: pass %0d, tile_enable %02h, %s, phase %0.3f ns", pass, mask, kind,
+               phase);
       write_config(mask);
       settle();
       start_frame();
-      met_before = met;
-      for (int offset = 1; offset <= (pass == 2 ? 4 : 16); offset++) begin
-        clear_against_drop(pass, offset, mask, met);
+      met = '{default: 0};
+      for (int offset = 0; offset <= (pass == 2 ? 3 : 12); offset++) begin
+        clear_against_drop(pass, offset, phase, mask, met);
       end
-      if (pass != 2 && met == met_before) begin
-        fail($sformatf("clear_dropped: in pass %0d no dropped particle met the clear", pass));
+      if (pass != 2) begin
+        offsets = "";
+        for (int meet = -MEET_REACH; meet <= MEET_REACH; meet++) begin
+          offsets = {offsets, $sformatf(" %0d", met[meet + MEET_REACH])};
+          if (met[meet + MEET_REACH] == 0) begin
+            fail($sformatf("clear_dropped: pass %0d never met the clear %0d cycles from the dropped transfer",
+                           pass, meet));
+          end
+        end
+        $display("clear_dropped: pass %0d, steps at offsets %0d to %0d:%s", pass, -MEET_REACH,
+                 MEET_REACH, offsets);
       end
       finish_frame(10);
       check_counters($sformatf("clear_dropped pass %0d", pass));
     end
-    $display("clear_dropped: the dropped particle met the clear in %0d of 32 steps", met);
     write_config(8'hFF);
   endtask
 
@@ -2755,6 +2878,7 @@ module cse_tb;
     transfer_log_on = 1'b0;
     core_rise_time = 0.0;
     fabric_rise_time = 0.0;
+    fabric_restart_time = 0.0;
     joint_period_ns = 0.0;
     for (int n = 1; n <= 4000; n++) begin
       real ratio;
