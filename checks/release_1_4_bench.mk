@@ -1,0 +1,32 @@
+# The checks of F1 and F2 on release 1.4's RTL
+
+RELEASE_1_4_DIR := $(BUILD)/checks/release_1_4_bench
+RELEASE_1_4_PATCH ?= tests/cases/release_1_4_rtl.patch
+RELEASE_1_4_RUNS := status_reset clear_dropped ahb
+RELEASE_1_4_TIME_LIMIT := 600
+
+# Write the file list and plusargs of one run, then simulate it and keep its exit status
+# $(call release_1_4_run,FOLDER,RTL,RUN)
+release_1_4_run = mkdir -p $(1)/$(3) && \
+  printf '%s\n' tb/cse_ref_pkg.sv $(2) $(wildcard tb/models/*.sv) tb/cse_tb.sv +test=$(3) +period_ns=0.680 \
+    > $(1)/$(3)/files.f && \
+  echo "release 1.4 bench: $(3) on $(notdir $(1))" && status=0 && \
+  { timeout $(RELEASE_1_4_TIME_LIMIT) $(call run_sim,$(1)/$(3)/files.f,cse_tb) > $(1)/$(3)/sim.log 2>&1 || status=$$?; } && \
+  echo $$status > $(1)/$(3)/status
+
+.PHONY: check-release-1-4-bench
+
+# Copy rtl/ and patch it back to release 1.4, run the new checks on that copy and on rtl/, and judge both
+check-release-1-4-bench:
+	@$(call require,release 1.4 bench,$(RELEASE_1_4_PATCH))
+	@rm -rf $(RELEASE_1_4_DIR) && mkdir -p $(RELEASE_1_4_DIR)/release_1_4 $(RELEASE_1_4_DIR)/current
+	@echo "release 1.4 bench: copying rtl/ and applying $(RELEASE_1_4_PATCH)"
+	@cp -r rtl $(RELEASE_1_4_DIR)/release_1_4/rtl
+	@patch -p1 -s -d $(RELEASE_1_4_DIR)/release_1_4 < $(RELEASE_1_4_PATCH) || \
+	  { echo "check-release-1-4-bench: FAIL, $(RELEASE_1_4_PATCH) does not apply to rtl/"; exit 1; }
+	@for run in $(RELEASE_1_4_RUNS); do \
+	  $(call release_1_4_run,$(RELEASE_1_4_DIR)/release_1_4,$(RELEASE_1_4_DIR)/release_1_4/rtl/*.sv,$$run); \
+	  $(call release_1_4_run,$(RELEASE_1_4_DIR)/current,rtl/*.sv,$$run); \
+	done
+	@python3 checks/release_1_4_bench/verdict.py --dir $(RELEASE_1_4_DIR)
+
