@@ -30,3 +30,14 @@ check-release-1-4-bench:
 	done
 	@python3 checks/release_1_4_bench/verdict.py --dir $(RELEASE_1_4_DIR)
 
+# Mutants of the lines that base revision 1 changed, each in a copy of rtl/ through every bench run
+# until one fails. A list from tests/cases replaces the mutants on the command line.
+CHANGED_LINE_MUTANTS ?= tests/cases/changed_line_mutants.json
+CHANGED_LINE_DIR := $(BUILD)/checks/changed_line_mutants
+
+.PHONY: check-changed-line-mutants
+
+check-changed-line-mutants:
+	@$(call require,changed-line mutants,$(CHANGED_LINE_MUTANTS))
+	@python3 checks/release_1_4_bench/mutants.py --mutants $(CHANGED_LINE_MUTANTS) --out $(CHANGED_LINE_DIR) \
+	  --simulate '$(call run_sim,FILES,cse_tb)' $(CHANGED_LINE_OPTIONS)
