@@ -1086,8 +1086,8 @@ module cse_tb;
     end
   endfunction
 
-  // Check the snapshot bits of STATUS. A bit that reads 1 must have been true at the core at
-  // most the specification's 28 ns before the read completed.
+  // Check the snapshot bits of STATUS. A bit that reads 1 must have been true at the core within
+  // the lag bound before the read completed.
   function automatic void check_snapshot_status(string what, logic [31:0] value, real done_time);
     if (value[2] && done_time - clear_time > lag_bound_ns()) begin
       fail($sformatf("%s: STATUS %08h shows clear_busy %0.3f ns after the clear ended", what,
@@ -2483,9 +2483,10 @@ module cse_tb;
   endtask
 
   // One stream step of status_reset: both resets from a fabric rise phase_ns after a core rise,
-  // then a long fabric reset offset_ns into a status transfer while particles flow, with the
-  // frame's last in its middle. Returns whether a check failed.
-  task automatic status_reset_step(real phase_ns, real offset_ns, string what, output logic failed);
+  // then a long fabric reset offset_ns later in the step while particles flow, with the frame's
+  // last in its middle. Returns whether a check failed.
+  task automatic status_reset_step(real phase_ns, real offset_ns, string what,
+                                   output logic failed);
     real reference;
     real reset_start;
     real reset_length;
