@@ -1,8 +1,7 @@
 -- Configuration and status handshakes
 
--- REVISION selects the status sender's rule: 1 for the base, 2 for metal
--- revision 2, which also withdraws req while the core sees the fabric in reset.
--- FIX_START starts a configuration transfer only while the fabric sees the
+-- FIX_WITHDRAW withdraws the status req while the core sees the fabric in
+-- reset. FIX_START starts a configuration transfer only while the fabric sees the
 -- core out of reset. FIX_CLEAR drops a scheduled clear_counters once the
 -- fabric sees the core in reset. FIX_WAIT returns the configuration sender to
 -- IDLE for a cycle after every transfer, in which a held AHB write completes.
@@ -14,7 +13,7 @@
 -- minimum of five periods of the slower clock (6.25 ns) gives at least 4 fabric
 -- edges after a core reset's first edge and 7 core edges after a fabric reset's.
 const
-  REVISION: 2;
+  FIX_WITHDRAW: true;
   FIX_START: true;
   FIX_CLEAR: true;
   FIX_WAIT: true;
@@ -203,7 +202,7 @@ begin
         TakeSnapshot();
       end;
     case S_REQ:
-      if old_status_ack_sync2 | (REVISION = 2 & !old_fabric_alive) then
+      if old_status_ack_sync2 | (FIX_WITHDRAW & !old_fabric_alive) then
         status_state := S_RELEASE;
       end;
     case S_RELEASE:

@@ -72,8 +72,8 @@ check lane_word_match fail lane.m BAD=3
 # Check the handshakes with free and with bounded clock ratio
 check handshake pass handshake.m
 check handshake_ratio pass handshake.m RATIO=true
-check handshake_revision1 "fail:snapshot taken after the last fabric reset" handshake.m REVISION=1
-check handshake_revision1_ratio "fail:snapshot taken after the last fabric reset" handshake.m REVISION=1 RATIO=true
+check handshake_no_withdraw "fail:snapshot taken after the last fabric reset" handshake.m FIX_WITHDRAW=false
+check handshake_no_withdraw_ratio "fail:snapshot taken after the last fabric reset" handshake.m FIX_WITHDRAW=false RATIO=true
 check handshake_no_start_rule fail handshake.m FIX_START=false
 check handshake_no_clear_drop fail handshake.m FIX_CLEAR=false
 check handshake_no_shadow_valid fail handshake.m FIX_SHADOW=false
