@@ -276,7 +276,7 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4353_4502
+     - 0x4353_4511
      - [31:8] 0x43_5345, [7:4] base revision, [3:0] metal revision (see below)
    * - 0x004
      - CONFIG
@@ -317,14 +317,35 @@ Register map
 Writes to ID, STATUS, the counters and unmapped addresses are ignored and get OKAY. Reserved
 bits read 0 and are ignored on write.
 
-The base revision is 0, a constant of the RTL. The metal revision reads 1 in the base layers
-(release 1.4) and 2 in metal revision 2 (release 1.5), which this document describes. Each of its
-bits comes from a tie-high and a tie-low cell placed side by side, and only the wiring of the
-first metals at the pair chooses between them (M1 and M2, and M3 for bit 1, whose pair stands a
-row below the cells that read it), so a change made in metal alone sets a new metal revision and
-the ID then reads 0x4353_450\ *m*. The tile has no readable register, so a change inside the tile
-is counted in the top's metal revision too. Release 1.5's errata table (``doc/release.rst``) lists
-what revision 1 does differently.
+This document describes base revision 1, metal revision 1 (release 1.6), whose ID reads
+0x4353_4511.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 60
+
+   * - ID bits
+     - field
+     - value
+     - source
+   * - 31:8
+     - code
+     - 0x43_5345
+     - constant of the RTL
+   * - 7:4
+     - base revision
+     - 1
+     - constant of the RTL; 0 in releases 1.4 and 1.5
+   * - 3:0
+     - metal revision
+     - 1
+     - a tie-high and a tie-low cell side by side for each bit, with the bit's net on one of them
+
+Only the wiring of the first metals at a tie pair chooses the bit, so a change made in metal alone
+sets a new metal revision, and the ID then reads 0x4353_451\ *m*. The tile has no readable
+register, so a change inside the tile is counted in the top's metal revision too. The errata
+table in ``doc/release.rst`` lists what the earlier revisions do differently, and bits 7:0 of the
+ID tell them apart.
 
 .. list-table::
    :header-rows: 1
@@ -361,14 +382,21 @@ status snapshot, which the core sends continuously. The fields of one snapshot b
 cycle, but two reads can return different snapshots, and a value can lag the core by up to about
 28 ns. While the shadow holds no snapshot, these fields read 0. That is the case from a fabric
 reset, and from the moment the fabric side sees the core in reset, until the first snapshot that
-follows. A snapshot that the shadow takes after a fabric reset was started after that reset, so
-it is never older than the bound above, however long the reset lasted.
+follows.
 
-A dropped particle is counted in PARTICLES in the cycle after its transfer and in DROPPED one
-cycle later. A ``clear_counters`` that meets a transfer is applied to both counters alike: if the
-transfer is not counted in PARTICLES, it is not counted in DROPPED either. DROPPED therefore never
-exceeds PARTICLES after a clear, and a snapshot holds at most one dropped particle in PARTICLES
-that DROPPED has not yet counted.
+The core takes a snapshot and requests its transfer only while it sees the fabric side out of
+reset, through a synchronizer of its own. It withdraws the request as soon as it sees the fabric
+side in reset, so that side never copies a snapshot taken before its reset ended, and it starts
+the next snapshot once it sees the fabric side leave reset. A snapshot that the shadow takes
+after a fabric reset was therefore started after that reset, so it is never older than the bound
+above, however long the reset lasted.
+
+PARTICLES and DROPPED count from the same register stage of the particle input. A transfer is
+counted in PARTICLES, and a dropped one in DROPPED too, at the second rising edge after the edge of
+the transfer, one cycle later than in release 1.4 for PARTICLES. A ``clear_counters`` that lands
+at that edge wins over both counts, so the two counters miss the same transfers at a clear, and
+every snapshot holds PARTICLES and DROPPED of the same transfers. DROPPED therefore never
+exceeds PARTICLES until PARTICLES wraps.
 
 A CONFIG write updates the master copy at the edge that completes the write and schedules a
 configuration transfer to the core. The core keeps the received value and applies it at the next
