@@ -80,19 +80,21 @@ and the top's digest keep the checksums that release 1.4 lists below. The other 
    * - ``cse_top/cse_top.v``
      - ``8dd10878645aad1dcca36e2e3e9b46d5ba2dabe058e149f8ab6b12c0bf1ac139``
 
-Errata of revision 1
-~~~~~~~~~~~~~~~~~~~~
+Errata
+~~~~~~
 
-Software tells the revisions apart by the ID register (0x000): bits 3:0 read 1 in revision 1
-(release 1.4, ID 0x4353_4501) and 2 in revision 2 (release 1.5, ID 0x4353_4502).
+Software tells the revisions apart by bits 7:0 of the ID register (0x000): 0x01 in base 0, metal
+revision 1 (release 1.4), 0x02 in base 0, metal revision 2 (release 1.5), and 0x11 in base
+revision 1, metal revision 1 (release 1.6).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 47 47
+   :widths: 6 32 31 31
 
    * - id
-     - revision 1
-     - revision 2
+     - base 0, metal revision 1 (ID 0x4353_4501)
+     - base 0, metal revision 2 (ID 0x4353_4502)
+     - base revision 1, metal revision 1 (ID 0x4353_4511)
    * - F1
      - A fabric reset that asserts in the 2 to 3 fabric cycles before the fabric side sees a
        status request leaves the request open through the reset. When the fabric side leaves
@@ -102,6 +104,8 @@ Software tells the revisions apart by the ID register (0x000): bits 3:0 read 1 i
        counters.
      - The core withdraws the request while it sees the fabric side in reset, so the first
        snapshot after a fabric reset is taken after it, and the fields read 0 until then.
+     - Fixed as in metal revision 2, in the RTL. No term of the request's next state is
+       redundant, so every stuck-at fault of it can be tested by scan.
    * - F2
      - A dropped particle accepted in the cycle in which a counter clear lands is counted in
        DROPPED but not in PARTICLES, so DROPPED reads one more than the drops that PARTICLES
@@ -109,6 +113,9 @@ Software tells the revisions apart by the ID register (0x000): bits 3:0 read 1 i
        clear is written.
      - DROPPED clears in the cycle of the clear and in the next one, so the two counters count
        the same transfers.
+     - Fixed in the RTL. PARTICLES and DROPPED count each transfer at the same edge, the second
+       after it, so a clear makes both miss the same transfers. PARTICLES counts one cycle later
+       than in base 0.
 
 Release 1.4
 -----------
