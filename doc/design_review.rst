@@ -434,7 +434,9 @@ others change the documents only.
        ``req``'s next state. In metal, the OA211 gate of that next state takes ``fabric_alive`` on
        both of its OR inputs, so no cell is used.
      - Bench run ``reset_fabric``, whose ``status_reset`` part sweeps a fabric reset over a
-       status round while particles move; the handshake model's revision 1 and revision 2 runs
+       status round while particles move; the handshake model's runs with and without
+       ``FIX_WITHDRAW``; ``make check-stuck-at`` on ``req``'s next state and ``make
+       stuck-at-case`` on revision 2's gate
    * - F2 (low)
      - A dropped particle is accepted in the cycle in which the core's ``clear_counters`` pulse
        lands. All three counters clear at the next edge, so PARTICLES misses the particle, but the
@@ -446,7 +448,8 @@ others change the documents only.
        because that flag lies 90 um from the counter, and it would leave the flag's register
        without a load, which the equivalence would have to take as a removed register.
      - Bench run ``clear_start``, whose ``clear_dropped`` part sweeps a clear over a dropped
-       transfer and checks exact counts after it
+       transfer and checks exact counts after it; ``make check-stuck-at`` on ``accepted``'s next
+       state
    * - F3
      - A fabric reset during the two-cycle ERROR response cuts it after its first cycle.
      - None in metal. The specification prescribes this outcome, and the integration notes say
