@@ -49,7 +49,7 @@ repair_on_routes 3 10
 source flow/cse_top/port_hold_trim.tcl
 
 # Judge the layout on the kit's extraction, in a session for each mode and corner
-# The trimmed inputs are left with as little as a few hundredths of a ps of hold on those wires, where the router's
+# The trimmed inputs are left with as little as the ports' 2.1 ps margin on those wires, where the router's
 # extraction can read them up to 9 ps worse and a session with both corners 0.22 ps worse.
 set kit_judged 1
 source flow/common/route_check.tcl

@@ -118,10 +118,10 @@ proc trim_input_hold {block margin name} {
 }
 
 # Last round: one more cell an input, tried on the routed layout
-# Each input whose hold without its smallest remaining cell is predicted at least -window loses that cell. The
-# merged nets are routed again and timed, and a cell comes back wherever the input's hold is then below zero. Cells
-# that came back are timed again after their own routing, up to rounds times.
-proc probe_input_hold {block window rounds name} {
+# Each input whose hold without its smallest remaining cell is predicted at least margin - window loses that cell.
+# The merged nets are routed again and timed, and a cell comes back wherever the input's hold is then below margin.
+# Every tried input, put back or not, is timed again after each round of putting back, up to rounds times.
+proc probe_input_hold {block margin window rounds name} {
   set sessions [time_layout $name]
   set removed {}
   set predicted [dict create]
@@ -137,7 +137,7 @@ proc probe_input_hold {block window rounds name} {
       }
     }
     lassign $best cell without
-    if {$without >= -$window} {
+    if {$without >= $margin - $window} {
       lappend removed [list $port_name $cell]
       dict set predicted $port_name $without
     }
@@ -146,30 +146,31 @@ proc probe_input_hold {block window rounds name} {
   set records [remove_hold_cells $block $removed $name]
 
   set report [open $::reports/$::stage.$name.rpt w]
-  puts $report [format "%-20s %-14s %-22s %10s %10s  %s" port cell master predicted measured result]
+  puts $report [format "%-20s %-14s %-22s %10s %10s %10s  %s" port cell master predicted measured final result]
   set kept $records
   set restored {}
   set measures [dict create]
-  for {set round 1} {[llength $kept]} {incr round} {
+  for {set round 1} {[llength $records]} {incr round} {
     set sessions [time_layout $name.$round]
     set failing {}
     set passing {}
-    foreach record $kept {
+    foreach record $records {
       set port [lindex $record 0]
       set measured [hold_without $sessions $port {}]
       if {$measured eq ""} {
         error "no session times the hold of $port after its cell [lindex $record 1] came off"
       }
-      if {$measured < 0} {
+      dict set measures $port $measured
+      if {$record ni $kept} continue
+      if {$measured < $margin} {
         lappend failing $record
       } else {
         lappend passing $record
       }
-      dict set measures $port $measured
     }
     if {![llength $failing]} break
     if {$round > $rounds} {
-      error "hold probe: [llength $failing] inputs still fail after $rounds rounds of putting cells back"
+      error "hold probe: [llength $failing] inputs still below $margin ps after $rounds rounds of putting cells back"
     }
     foreach record $failing {
       lappend restored [concat $record [dict get $measures [lindex $record 0]] $round]
@@ -179,16 +180,33 @@ proc probe_input_hold {block window rounds name} {
   }
   foreach record $kept {
     lassign $record port cell master
-    puts $report [format "%-20s %-14s %-22s %10.2f %10.2f  %s" $port $cell $master [dict get $predicted $port] \
-      [dict get $measures $port] "off"]
+    puts $report [format "%-20s %-14s %-22s %10.2f %10.2f %10.2f  %s" $port $cell $master \
+      [dict get $predicted $port] [dict get $measures $port] [dict get $measures $port] "off"]
   }
   foreach record $restored {
     lassign $record port cell master x y load measured round
-    puts $report [format "%-20s %-14s %-22s %10.2f %10.2f  %s" $port $cell $master [dict get $predicted $port] \
-      $measured "back after round $round"]
+    puts $report [format "%-20s %-14s %-22s %10.2f %10.2f %10.2f  %s" $port $cell $master \
+      [dict get $predicted $port] $measured [dict get $measures $port] "back after round $round"]
   }
   close $report
   puts "hold probe, $name: [llength $kept] cells stay off, [llength $restored] came back"
+  return $sessions
+}
+
+# Check every input against the margin on the last timed layout
+proc check_input_hold {sessions margin} {
+  set short {}
+  foreach port [all_inputs] {
+    set port_name [get_full_name $port]
+    set hold [hold_without $sessions $port_name {}]
+    if {$hold ne "" && $hold < $margin} {
+      lappend short [format "%s %.2f ps" $port_name $hold]
+    }
+  }
+  if {[llength $short]} {
+    error "input hold below the ports' $margin ps margin: [join $short {, }]"
+  }
+  puts "hold trim: every timed input keeps at least $margin ps of hold"
 }
 
 # Trim in two rounds
@@ -196,10 +214,15 @@ proc probe_input_hold {block window rounds name} {
 # margin for its own error, so an input can end with a cell or two more than it needs. The kit's extraction is
 # read instead of the router's, which misjudges an input's hold by up to 9 ps either way, and each mode and corner
 # is timed by OpenROAD in a session of its own, as the sign-off times them; a session with both corners read the
-# inputs' hold 0.22 ps lower on top-56's layout, from its compromise of a reference register. The first round may
-# take several cells from a chain and keeps 2 ps, because routing the merged nets again moved an input's hold by
-# -2.1 to +0.8 ps on top-53. The second tries one more cell on each input predicted at -1 ps or better, since one
-# merged cell moved an input's hold by -0.3 to +0.8 ps on top-57, and puts back each that the routed layout then
-# reads below zero.
-trim_input_hold $block 2.0 hold_trim
-probe_input_hold $block 1.0 3 hold_probe
+# inputs' hold 0.22 ps lower on top-56's layout, from its compromise of a reference register.
+#
+# Every input keeps 2.1 ps of hold above the uncertainty, so that a later reroute or metal change near a port can
+# take that much (top-53) and still pass. The first round predicts and may take several cells from a chain, so it
+# keeps another 2.1 ps for routing the merged nets again, which moved an input's hold by -2.1 to +0.8 ps on
+# top-53. The second tries one more cell on each input predicted within 1 ps of the margin, since one merged cell
+# moved an input's hold by -0.3 to +0.8 ps on top-57, and puts back each that the routed layout then reads below
+# the margin. Its last timing is that of the saved layout.
+set port_hold_margin 2.1
+trim_input_hold $block [expr {$port_hold_margin + 2.1}] hold_trim
+set final_sessions [probe_input_hold $block $port_hold_margin 1.0 3 hold_probe]
+check_input_hold $final_sessions $port_hold_margin
