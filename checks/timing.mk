@@ -44,7 +44,7 @@ $(TOP_FROM_LAYOUT).v $(TOP_FROM_LAYOUT).spef $(TOP_FROM_LAYOUT).source &: $(TOP_
 	    rm -f $(TOP_FROM_LAYOUT).v $(TOP_FROM_LAYOUT).spef $(TOP_FROM_LAYOUT).source; }
 
 # Flat timing
-FLAT_DIR := $(CHECKS_TIMING)/flat_timing
+FLAT_DIR ?= $(CHECKS_TIMING)/flat_timing
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_TILE_NETLIST ?= $(TILE_VIEWS)/cse_tile.v
@@ -52,11 +52,16 @@ FLAT_TILE_SPEF_slow ?= $(TILE_VIEWS)/cse_tile.slow.spef
 FLAT_TILE_SPEF_fast ?= $(TILE_VIEWS)/cse_tile.fast.spef
 FLAT_LIBS_slow := $(LIB_SLOW) $(SRAM_MACRO_LIB)
 FLAT_LIBS_fast := $(LIB_FAST) $(SRAM_MACRO_LIB)
+FLAT_SDC_func ?= constraints/cse_top.func.sdc
+FLAT_SDC_shift ?= constraints/cse_top.shift.sdc
+
+# Every port keeps this much hold beyond the uncertainty, in both views
+FLAT_PORT_HOLD_PS := 2.1
 
 # $(1) view (flat or model), $(2) mode, $(3) corner
 flat_session = echo "check-flat-timing: $(1) view, $(2) mode, $(3) corner"; \
   FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(FLAT_DIR)/$(1).$(2).$(3) \
-  FLAT_LIBS="$(FLAT_LIBS_$(3)) $(if $(filter model,$(1)),$(TILE_MODEL_$(3)))" FLAT_SDC=constraints/cse_top.$(2).sdc \
+  FLAT_LIBS="$(FLAT_LIBS_$(3)) $(if $(filter model,$(1)),$(TILE_MODEL_$(3)))" FLAT_SDC=$(FLAT_SDC_$(2)) \
   FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_SPEF_$(3)) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(3)) FLAT_TILES="$(TILE_COPIES)" FLAT_TREE=$(TOP_TREE) \
   $(call run_pnr,checks/flat_timing/flat_timing.tcl,$(FLAT_DIR)/$(1).$(2).$(3).log) || \
@@ -64,14 +69,37 @@ flat_session = echo "check-flat-timing: $(1) view, $(2) mode, $(3) corner"; \
 
 check-flat-timing: $(TOP_FROM_LAYOUT_FILES)
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*.result
+	@rm -f $(FLAT_DIR)/*.result $(FLAT_DIR)/*.ports
 	@$(foreach view,flat model,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  $(call flat_session,$(view),$(mode),$(corner)))))
 	@python3 checks/flat_timing/summary.py --dir $(FLAT_DIR) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
 	  --input top_netlist=$(TOP_NETLIST) --input top_spef_slow=$(TOP_SPEF_slow) --input top_spef_fast=$(TOP_SPEF_fast) \
 	  --input tile_netlist=$(FLAT_TILE_NETLIST) --input tile_spef_slow=$(FLAT_TILE_SPEF_slow) \
 	  --input tile_spef_fast=$(FLAT_TILE_SPEF_fast) --input tile_model_slow=$(TILE_MODEL_slow) \
-	  --input tile_model_fast=$(TILE_MODEL_fast) --top-source "$(TOP_SOURCE)"
+	  --input tile_model_fast=$(TILE_MODEL_fast) --input sdc_func=$(FLAT_SDC_func) --input sdc_shift=$(FLAT_SDC_shift) \
+	  --top-source "$(TOP_SOURCE)" --port-hold-margin $(FLAT_PORT_HOLD_PS)
+
+# Bad case for the ports' hold
+# One input's least delay is cut by FLAT_CASE_BY ps in a copy of the functional constraints, which leaves the port
+# below the margin and above zero. The check must fail on that port and on no other.
+FLAT_CASE_DIR := $(CHECKS_TIMING)/cases/flat_port_hold
+FLAT_CASE_PORT ?= particle_data[23]
+FLAT_CASE_BY ?= 1.5
+.PHONY: flat-port-hold-case
+
+flat-port-hold-case:
+	@mkdir -p $(FLAT_CASE_DIR)
+	@python3 tests/cases/flat_port_hold_short.py constraints/cse_top.func.sdc $(FLAT_CASE_DIR)/cse_top.func.sdc \
+	  --port '$(FLAT_CASE_PORT)' --by $(FLAT_CASE_BY)
+	@if $(MAKE) --no-print-directory check-flat-timing FLAT_MODES=func FLAT_DIR=$(FLAT_CASE_DIR) \
+	  FLAT_SDC_func=$(FLAT_CASE_DIR)/cse_top.func.sdc > $(FLAT_CASE_DIR)/check.log 2>&1; then \
+	  echo "flat-port-hold-case: FAIL, the check passed on the cut budget"; exit 1; fi
+	@grep '^fault' $(FLAT_CASE_DIR)/check.log
+	@if grep '^fault' $(FLAT_CASE_DIR)/check.log | grep -vqF ': $(FLAT_CASE_PORT) hold'; then \
+	  echo "flat-port-hold-case: FAIL, the check also failed for another reason"; exit 1; fi
+	@grep -qF ': $(FLAT_CASE_PORT) hold' $(FLAT_CASE_DIR)/check.log || \
+	  { echo "flat-port-hold-case: FAIL, no fault names $(FLAT_CASE_PORT)"; exit 1; }
+	@echo "flat-port-hold-case: PASS, the check failed on $(FLAT_CASE_PORT) alone"
 
 # SLVT share
 SLVT_DIR := $(CHECKS_TIMING)/slvt_share

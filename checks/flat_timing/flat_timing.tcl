@@ -5,7 +5,7 @@ set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
 set out     $::env(FLAT_OUT)
 set tiles   $::env(FLAT_TILES)
-file delete $out.result
+file delete $out.result $out.ports
 puts "flat timing: $view view, $mode mode, $corner corner"
 
 # Read the corner's libraries
@@ -103,5 +103,50 @@ if {$view eq "flat"} {
 }
 puts $result "end"
 close $result
+
+# Time each port's worst hold path
+# An input is timed from the port and an output to it. A port that no hold check reaches is written with what
+# it has instead: a clock, setup paths only, a net that reaches no cell, a constant from the mode, or no
+# constrained path.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set ports [open $out.ports.new w]
+set judged 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$name in $clock_ports} {
+    puts $ports "$name\t$direction\tclock"
+    continue
+  }
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths $side $port -path_delay min -sort_by_slack -group_path_count 1]
+  if {[llength $paths]} {
+    puts $ports [format "%s\t%s\t%.2f\t%s" $name $direction [get_property [lindex $paths 0] slack] \
+      [get_full_name [get_property [lindex $paths 0] [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]]]
+    incr judged
+    continue
+  }
+  if {[llength [find_timing_paths $side $port -path_delay max -group_path_count 1]]} {
+    puts $ports "$name\t$direction\tsetup_only"
+    continue
+  }
+  set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
+  if {![llength $pins]} {
+    puts $ports "$name\t$direction\tunconnected"
+  } elseif {[sta::pin_sim_logic_value [lindex $pins 0]] in {0 1}} {
+    puts $ports "$name\t$direction\tconstant"
+  } else {
+    puts $ports "$name\t$direction\tunconstrained"
+  }
+}
+puts $ports "end"
+close $ports
+puts "flat timing: hold timed on $judged ports"
+file rename -force $out.ports.new $out.ports
 file rename -force $out.result.new $out.result
 puts [exec cat $out.result]
