@@ -80,25 +80,23 @@ check-flat-timing: $(TOP_FROM_LAYOUT_FILES)
 	  --top-source "$(TOP_SOURCE)" --port-hold-margin $(FLAT_PORT_HOLD_PS)
 
 # Bad case for the ports' hold
-# One input's least delay is cut by FLAT_CASE_BY ps in a copy of the functional constraints, which leaves the port
-# below the margin and above zero. The check must fail on that port and on no other.
+# One input's least delay is cut in a copy of the functional constraints, so that the model view at the fast corner
+# of the last passing check reads it at 1 ps, below the margin and above zero. The check must fail on that port
+# and on no other.
 FLAT_CASE_DIR := $(CHECKS_TIMING)/cases/flat_port_hold
 FLAT_CASE_PORT ?= particle_data[23]
-FLAT_CASE_BY ?= 1.5
 .PHONY: flat-port-hold-case
 
 flat-port-hold-case:
 	@mkdir -p $(FLAT_CASE_DIR)
 	@python3 tests/cases/flat_port_hold_short.py constraints/cse_top.func.sdc $(FLAT_CASE_DIR)/cse_top.func.sdc \
-	  --port '$(FLAT_CASE_PORT)' --by $(FLAT_CASE_BY)
+	  --port '$(FLAT_CASE_PORT)' --ports $(FLAT_DIR)/model.func.fast.ports --to 1.0
 	@if $(MAKE) --no-print-directory check-flat-timing FLAT_MODES=func FLAT_DIR=$(FLAT_CASE_DIR) \
 	  FLAT_SDC_func=$(FLAT_CASE_DIR)/cse_top.func.sdc > $(FLAT_CASE_DIR)/check.log 2>&1; then \
 	  echo "flat-port-hold-case: FAIL, the check passed on the cut budget"; exit 1; fi
-	@grep '^fault' $(FLAT_CASE_DIR)/check.log
+	@grep '^fault' $(FLAT_CASE_DIR)/check.log || { tail -5 $(FLAT_CASE_DIR)/check.log; exit 1; }
 	@if grep '^fault' $(FLAT_CASE_DIR)/check.log | grep -vqF ': $(FLAT_CASE_PORT) hold'; then \
 	  echo "flat-port-hold-case: FAIL, the check also failed for another reason"; exit 1; fi
-	@grep -qF ': $(FLAT_CASE_PORT) hold' $(FLAT_CASE_DIR)/check.log || \
-	  { echo "flat-port-hold-case: FAIL, no fault names $(FLAT_CASE_PORT)"; exit 1; }
 	@echo "flat-port-hold-case: PASS, the check failed on $(FLAT_CASE_PORT) alone"
 
 # SLVT share
