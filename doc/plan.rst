@@ -642,10 +642,10 @@ from a reference 46 ps later. No setup margin is kept on outputs.
      - 10 ps
      - hold at FF up to 7.3 ps better on estimated wires (99th percentile)
    * - inputs' hold kept by the trim's first round
-     - 2 ps
+     - 4.2 ps, the ports' 2.1 ps and 2.1 ps more
      - hold moved by up to 2.1 ps when the merged nets were routed again (top-53)
    * - inputs tried by the trim's second round on the routed layout
-     - predicted -1 ps or better; none kept
+     - predicted 1.1 ps or better; 2.1 ps kept as measured
      - one merged cell moved hold by -0.30 to +0.76 ps (top-58)
 
 If you change the extraction rules, the clock tree or the drain's clock gating, measure both gaps
@@ -665,13 +665,43 @@ the router's extraction misjudges an input's hold by up to 9 ps either way. Open
 it, in a session for each mode and corner, as the sign-off does: with both corners in one session
 the port budgets count from a reference register that is a compromise between them, which read the
 particle inputs' hold 0.22 ps below the sign-off at FF. A first round takes cells out of each
-chain, largest first, while hold in every session stays at least 2 ps, the largest change (2.1 ps)
-that routing the merged nets made. A second round takes one more cell off each input predicted at
--1 ps or better, routes and times the layout, and puts back each cell whose input then reads
-below zero; the largest rise that routing one merged net gave was 0.76 ps. The cell at the port
+chain, largest first, while hold in every session stays at least 4.2 ps, the ports' margin
+(`Port hold margin`_) and the largest change (2.1 ps) that routing the merged nets made. A second
+round takes one more cell off each input predicted at 1.1 ps or better, routes and times the
+layout, and puts back each cell whose input then reads below the margin; the largest rise that
+routing one merged net gave was 0.76 ps. Every tried input is timed again after each round of
+putting back, and the stage stops if any timed input ends below the margin. The cell at the port
 stays as its buffer. ``runs/input_hold_cells.rst`` gives each input's hold with and without its
 smallest remaining cell. The top's hand-off parasitics and the ECO stage's own verdict come from
 the same extraction and sessions.
+
+Port hold margin
+~~~~~~~~~~~~~~~~
+
+Every port of both levels keeps at least 2.1 ps of hold slack beyond the 8 ps hold uncertainty,
+at FF at the sign-off and in the project's flat timing, through the tiles' models and flat. A
+metal change can add delay near a port only from the spares beside it, so the hold that a port
+has at release must already cover what a later change of the wiring around it can take. Two such
+losses have been measured. Routing the trimmed inputs' nets again moved an input's hold by up to
+-2.1 ps (top-53), and metal revision 2 moved the clock nets' coupling and with it the particle
+inputs' reference register, which took 0.48 ps of hold at SS from ``particle_data[50]`` (the
+revision's final stage, ``runs/release_1_5.rst``). The margin is the larger of the two.
+
+The trim's prediction error is not added to the margin. A prediction of an input's hold
+without a cell was up to 0.7 ps too high at the sign-off when one cell came off (top-54), and
+2.1 ps when several did (top-53), because the merged nets are routed again. The first round
+predicts and keeps those 2.1 ps on top of the margin. The second round measures each input on
+the routed layout, extracted and timed as the sign-off does, and puts a cell back wherever that
+measurement is below the margin, so the figure that the margin is judged on is a measured one.
+These sessions and the sign-off read top-58's ``particle_data[23]`` alike (+0.03 ps).
+
+The tile's ports need no cells for the margin: at the sign-off their worst hold at FF is +7.40 ps
+(``particle_valid`` to ``idle``) and that of its outputs +47.0 ps (run porthold-1). The top's
+worst port reads +2.40 ps at FF (``particle_data[24]``, run porthold-4), and
+``runs/input_hold_cells.rst`` lists the inputs that keep a cell for the margin, with their setup.
+Flat timing judges the ports at the same margin, but its timer may take another register as the
+budgets' reference than the sign-off does, and on the build of porthold-3 it read every particle
+input 0.46 ps higher, so the sign-off's figure is the one that the margin is met by.
 
 Register file abstract
 ~~~~~~~~~~~~~~~~~~~~~~
