@@ -384,6 +384,111 @@ margin covers the rest, and the route stage repairs the two on the extracted wir
 stage's own 10 ps margin covers the router's extraction, which read two of the 447 endpoints more
 than 9.5 ps better than the sign-off (9.6 ps at most).
 
+The ports' hold margin
+----------------------
+
+Release 1.6 keeps 2.1 ps of hold beyond the uncertainty on every port of both levels
+(``doc/plan.rst``, section "Port hold margin"). The ECO stage's first round now keeps 4.2 ps
+predicted, its second round tries inputs predicted at 1.1 ps or better and puts a cell back
+wherever the routed layout reads the input below 2.1 ps, and the stage stops if any timed input
+ends below 2.1 ps. The runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - porthold-1
+     - ``signoff run signoff/cse_tile.toml --only slack`` on the tile of release 1.5, which base
+       revision 1 leaves unchanged
+     - PASS; setup +8.1 ps at SS, hold +7.40 ps at FF from ``particle_valid`` to ``idle``, output
+       hold +47.0 ps at FF
+   * - porthold-2
+     - the flat timing check with its port judgement, on release 1.5's top
+     - FAIL: the model view reads 15 inputs below 2.1 ps, ``particle_data[23]`` at -0.01 ps
+   * - porthold-3
+     - the top of base revision 1 (commit 86113b3) built from synthesis to its views with the new
+       trim (commit c050954)
+     - first round 97 cells off; second round 24 tried, 14 stay off, 10 back; stage verdict hold
+       +2.4 ps at FF, setup +30.5 ps at SS
+   * - porthold-4
+     - ``signoff run signoff/cse_top.toml --only slack`` on porthold-3
+     - PASS; hold +2.40 ps at FF, setup +38.49 ps at SS
+   * - porthold-5
+     - the flat timing check on porthold-3, and its two bad cases
+     - PASS, worst port +2.86 ps through the models and +8.39 ps flat; the port hold case fails on
+       ``particle_data[23]`` alone, the heavy-wire case on flat setup (-275.7 ps at SS)
+   * - porthold-6
+     - each input's hold at FF and setup at SS on porthold-4's SPEF (``runs/input_hold_setup.tcl``)
+     - the table below
+
+In the second round of porthold-3 routing one merged net again moved an input's hold by -0.34 to
++0.31 ps against the prediction (``eco.hold_probe.1``, the worst of the four sessions). The ten inputs whose cell came back read +1.15 to +1.90 ps
+without it, and +12.66 to +13.63 ps with it once routed again. The inputs carry 264 hold cells,
+port buffers counted, where release 1.5's build carried 229; that count also holds the rebuild of
+the top from base revision 1's RTL, which gave ``particle_data[64]`` and ``[65]`` three cells
+each where they had none.
+
+The sign-off's report of porthold-4 at FF::
+
+    hold/func/FF 0.002403 ns (at least 0), particle_data[24] to u_input.port_data[24]$_DFF_P_/D
+    output_hold/func/FF 0.04936 ns (at least 0), u_ctrl.u_ahb_slave.ahb_hresp$_DFF_P_/QN to ahb_hresp
+    setup/func/SS 0.03849 ns (at least 0), drain_ready to u_drain.drain_data[25]$_DFFE_PP_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (top-62)
+     - porthold-4
+   * - top hold at FF, worst path
+     - +0.03 ps, ``particle_data[23]``
+     - +2.40 ps, ``particle_data[24]``
+   * - top hold at SS
+     - +14.70 ps
+     - +37.48 ps, ``particle_data[65]``
+   * - top setup at SS, worst path
+     - +16.1 ps, ``u_drain.ready_seen`` to ``drain_data[40]``'s register
+     - +38.49 ps, ``drain_ready`` to ``drain_data[25]``'s register
+   * - flat timing, worst port through the models at FF
+     - -0.01 ps (porthold-2)
+     - +2.86 ps (porthold-5)
+
+The sign-off's hold report at FF lists five paths a clock: the core clock's all start at particle
+inputs (+2.40 to +2.70 ps), and the fabric clock's worst is ``scan_in[35]`` at +14.1 ps. The worst setup path runs from ``drain_ready``
+through ``hold29221``, a delay cell that stands as the port's buffer (30.7 ps at SS), and a
+second delay cell, ``hold23423`` (31.2 ps), to the drain's output registers. ``drain_ready`` has
++29.33 ps of hold at FF. The trim leaves the cell at each port as its buffer and never takes the
+one cell of a chain, so these two are not the trim's.
+
+The table lists every input whose hold at FF without its smallest remaining cell is -1 ps or
+better, the inputs whose last cell release 1.5's trim would have tried. Ten are the cells that
+came back in the second round, and ``scan_in[32]`` was not tried at -0.74 ps. Their setup at SS
+lies between +86.5 and +88.4 ps, or 3.5 ns in the shift mode. The figures come from porthold-4's
+SPEF in OpenROAD, one session a mode and corner (``runs/input_hold_setup.tcl``), and the table
+from ``runs/input_cells_back.py``, which compares each input's cells with the ECO stage's session
+table of release 1.5's build at FF. It was made by::
+
+    python3 runs/input_cells_back.py --before RELEASE_1_5/eco.verdict.func.fast.inputs.tsv \
+        --hold func.fast.tsv shift.fast.tsv --setup func.slow.tsv shift.slow.tsv
+
+=================  =====  ==================  =====  =============  ==================  ===============  ==============
+port               mode   cells, release 1.5  cells  hold, FF (ps)  smallest cell (ps)  without it (ps)  setup, SS (ps)
+=================  =====  ==================  =====  =============  ==================  ===============  ==============
+particle_data[35]  func   3                   5      +13.63         11.53               +2.10            +86.63
+particle_data[61]  func   3                   5      +13.53         11.58               +1.95            +86.53
+particle_data[56]  func   4                   5      +13.24         11.39               +1.85            +87.24
+particle_data[18]  func   3                   5      +12.99         11.30               +1.69            +86.57
+particle_data[51]  func   3                   5      +12.88         11.24               +1.64            +87.66
+particle_data[30]  func   3                   4      +13.26         11.68               +1.58            +88.44
+particle_data[55]  func   4                   5      +12.83         11.28               +1.55            +87.95
+particle_data[39]  func   3                   5      +12.70         11.22               +1.48            +88.04
+particle_data[9]   func   3                   5      +12.72         11.26               +1.46            +88.24
+particle_data[34]  func   3                   5      +12.66         11.30               +1.36            +88.40
+scan_in[32]        shift  4                   5      +10.54         11.28               -0.74            +3499.22
+=================  =====  ==================  =====  =============  ==================  ===============  ==============
+
 Not checked
 -----------
 
@@ -400,3 +505,12 @@ Not checked
   a total of -5.13 ps over its eight failing inputs.
 * The tile's own hold margins, and its models from the kit's extraction on a tree that keeps the
   SRAMs' lead, were not examined.
+* The ports' margin was met on one build of the top (porthold-3). The sign-off of porthold-4 is its
+  slack group alone, and no whole sign-off or ``make signoff`` ran on it.
+* The margin covers the losses on record, which come from one reroute of the trimmed inputs and
+  one metal revision. No metal change has yet been made on base revision 1 to measure another.
+* The flat timing check's port figures rest on its timer's choice of reference register, which
+  read the particle inputs 0.46 ps above the sign-off on porthold-3 and 0.04 ps below on release
+  1.5's top.
+* The tile was not rebuilt: porthold-1 times the tile of release 1.5, before its clock tree gives
+  the spare flip-flops their own branch.
