@@ -39,8 +39,15 @@ proc time_sessions {def spef name} {
     error "timing sessions failed: [join $failed {; }]"
   }
 
+  return [read_sessions [lmap {session out pipe} $pipes { list $session $out }]]
+}
+
+# Read the figures that the sessions wrote
+# outs is a list of {MODE/CORNER PREFIX}. Returns the figures as time_sessions does.
+proc read_sessions {outs} {
   set found [dict create]
-  foreach {session out pipe} $pipes {
+  foreach item $outs {
+    lassign $item session out
     set inputs [dict create]
     set handle [open $out.inputs.tsv]
     foreach line [split [string trim [read $handle]] \n] {
@@ -51,6 +58,9 @@ proc time_sessions {def spef name} {
           error "unparsed field '$field' in $out.inputs.tsv"
         }
         dict set cells $cell $delay
+      }
+      if {![string is double -strict [lindex $fields 1]]} {
+        error "unparsed line '$line' in $out.inputs.tsv"
       }
       dict set inputs [lindex $fields 0] [dict create slack [lindex $fields 1] cells $cells]
     }
@@ -101,4 +111,20 @@ proc session_slacks {sessions} {
     lappend slacks $check [tcl::mathfunc::min {*}[lmap {session figures} $sessions { dict get $figures $check }]]
   }
   return $slacks
+}
+
+# Check every timed input against a margin
+proc check_input_hold {sessions margin} {
+  set ports [lsort -unique [concat {*}[lmap {session figures} $sessions { dict keys [dict get $figures inputs] }]]]
+  set short {}
+  foreach port $ports {
+    set hold [hold_without $sessions $port {}]
+    if {$hold < $margin} {
+      lappend short [format "%s %.2f ps" $port $hold]
+    }
+  }
+  if {[llength $short]} {
+    error "input hold below the ports' $margin ps margin: [join $short {, }]"
+  }
+  puts "hold trim: all [llength $ports] timed inputs keep at least $margin ps of hold"
 }

@@ -193,22 +193,6 @@ proc probe_input_hold {block margin window rounds name} {
   return $sessions
 }
 
-# Check every input against the margin on the last timed layout
-proc check_input_hold {sessions margin} {
-  set short {}
-  foreach port [all_inputs] {
-    set port_name [get_full_name $port]
-    set hold [hold_without $sessions $port_name {}]
-    if {$hold ne "" && $hold < $margin} {
-      lappend short [format "%s %.2f ps" $port_name $hold]
-    }
-  }
-  if {[llength $short]} {
-    error "input hold below the ports' $margin ps margin: [join $short {, }]"
-  }
-  puts "hold trim: every timed input keeps at least $margin ps of hold"
-}
-
 # Trim in two rounds
 # Repair adds delay cells on estimated wires in the tree stage and again on the router's extraction, each with a
 # margin for its own error, so an input can end with a cell or two more than it needs. The kit's extraction is
