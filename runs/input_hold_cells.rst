@@ -422,6 +422,11 @@ ends below 2.1 ps. The runs:
    * - porthold-6
      - each input's hold at FF and setup at SS on porthold-4's SPEF (``runs/input_hold_setup.tcl``)
      - the table below
+   * - porthold-7
+     - the ECO stage again, with its input check moved beside the sessions' reader (commit
+       f32f6e7), and that check's bad case
+     - the same ``eco.def``; the case fails the check on ``particle_data[24]`` at 1 ps, and
+       release 1.5's session tables fail it on 14 inputs
 
 In the second round of porthold-3 routing one merged net again moved an input's hold by -0.34 to
 +0.31 ps against the prediction (``eco.hold_probe.1``, the worst of the four sessions). The ten inputs whose cell came back read +1.15 to +1.90 ps
@@ -429,6 +434,17 @@ without it, and +12.66 to +13.63 ps with it once routed again. The inputs carry 
 port buffers counted, where release 1.5's build carried 229; that count also holds the rebuild of
 the top from base revision 1's RTL, which gave ``particle_data[64]`` and ``[65]`` three cells
 each where they had none.
+
+The stage's stop on an input below the margin is seen failing by
+``tests/cases/eco_input_hold_short.py``, which copies a layout's four session tables, checks them
+as written and again with one input's hold set to 1 ps in every session::
+
+    python3 tests/cases/eco_input_hold_short.py build/cse_top/eco.verdict build/checks_timing/cases/eco_input_hold
+
+On porthold-3 it printed::
+
+    eco_input_hold_short: tables as written: hold trim: all 133 timed inputs keep at least 2.1 ps of hold
+    eco_input_hold_short: particle_data[24] at 1 ps: check failed: input hold below the ports' 2.1 ps margin: particle_data[24] 1.00 ps
 
 The sign-off's report of porthold-4 at FF::
 
