@@ -9,7 +9,7 @@ TARGET = "build/cases/id_fields_changed"
 CHANGES = [
     ("localparam logic [23:0] ID_CODE = 24'h43_5345;",
      "localparam logic [23:0] ID_CODE = 24'h43_5344;"),
-    ("localparam logic [3:0]  BASE_REVISION = 4'h0;",
+    ("localparam logic [3:0]  BASE_REVISION = 4'h1;",
      "localparam logic [3:0]  BASE_REVISION = 4'h2;"),
     ("localparam logic [3:0]  METAL_REVISION = 4'h1;",
      "localparam logic [3:0]  METAL_REVISION = 4'h0;"),
@@ -27,7 +27,7 @@ def main():
     os.makedirs(TARGET, exist_ok=True)
     with open(f"{TARGET}/cse_ahb_slave.sv", "w") as handle:
         handle.write(slave)
-    print(f"id_fields_changed: ID 4353_4420 instead of 4353_4501 in {TARGET}/cse_ahb_slave.sv")
+    print(f"id_fields_changed: ID 4353_4420 instead of 4353_4511 in {TARGET}/cse_ahb_slave.sv")
 
     # Build the top bench on the copy
     rtl = sorted(f"rtl/{name}" for name in os.listdir("rtl") if name != "cse_ahb_slave.sv")
