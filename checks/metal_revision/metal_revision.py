@@ -24,6 +24,7 @@ class Design:
         self.cells = {}
         self.places = {}
         self.nets = {}
+        self.rows = []
         self.units = None
 
 
@@ -71,6 +72,12 @@ def read_def(path, wanted):
         if section is None:
             if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 design.units = int(words[3])
+            elif words[0] == "ROW":
+                # ROW name site x y orient DO columns BY 1 STEP step 0
+                if len(words) < 12 or words[6] != "DO" or words[10] != "STEP":
+                    raise CheckError(f"unparsed row: {line.strip()[:80]}")
+                x, y, columns, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                design.rows.append((words[1], y, x, x + columns * step))
             elif words[0] in ("COMPONENTS", "NETS"):
                 section = words[0]
             continue
@@ -110,8 +117,8 @@ def read_def(path, wanted):
                     design.nets[net] = connections
                 net = None
                 in_header = False
-    if design.units is None or not design.cells:
-        raise CheckError(f"{path} has no units or no components")
+    if design.units is None or not design.cells or not design.rows:
+        raise CheckError(f"{path} has no units, rows or components")
     return design
 
 
@@ -160,6 +167,15 @@ def net_of(design, instance, pin):
     return None, []
 
 
+def row_of(design, name):
+    # Name the row whose origin line and span hold the cell's origin
+    x, y, _ = design.places[name]
+    for row, row_y, low, high in design.rows:
+        if y == row_y and low <= x < high:
+            return row, y
+    return None, y
+
+
 def check_bit(design, directions, scope, index, distance, faults):
     # Find the bit's two cells, the one that drives the read logic and the one that drives nothing
     prefix = (scope + "." if scope else "") + BIT.format(index)
@@ -186,7 +202,7 @@ def check_bit(design, directions, scope, index, distance, faults):
             if direction is None:
                 raise CheckError(f"no direction for pin {other_pin} of {design.cells.get(instance)} ({instance})")
             if direction == "INPUT" and not instance.startswith(prefix + "."):
-                loads.append(f"{instance}/{other_pin}")
+                loads.append((instance, other_pin))
             elif direction == "INPUT":
                 others.append(f"{instance}/{other_pin}")
             else:
@@ -214,7 +230,7 @@ def check_bit(design, directions, scope, index, distance, faults):
     if not loads:
         faults.append(f"bit {index}: net {net} of {name} reaches no read logic")
     print(f"check-metal-revision: bit {index} = {value}, {name} drives {len(loads)} "
-          f"load{'s' if len(loads) != 1 else ''} on net {net} ({', '.join(loads[:3])})")
+          f"load{'s' if len(loads) != 1 else ''} on net {net} ({', '.join(f'{cell}/{pin}' for cell, pin in loads[:3])})")
 
     # Measure the distance between the origins of the two cells
     if distance is not None:
@@ -228,6 +244,33 @@ def check_bit(design, directions, scope, index, distance, faults):
                   f"at ({x2 / design.units:.3f}, {y2 / design.units:.3f})")
             if apart > distance:
                 faults.append(f"bit {index}: {opposite_name} lies {apart:.3f} um from {name}, over {distance} um")
+
+    # Find the rows of the pair and of the cells that read the bit
+    # A reader in another row than the pair puts the bit's net across the rails, so that only M3 and above can
+    # move it to the other cell.
+    if distance is not None:
+        readers = sorted({cell for cell, _ in loads})
+        unplaced = [cell for cell in [name, found[opposite][0]] + readers if cell not in design.places]
+        if unplaced:
+            faults.append(f"bit {index}: {', '.join(unplaced[:4])} not placed")
+            return value
+        pair_rows = {row_of(design, cell) for cell in (name, found[opposite][0])}
+        reader_rows = {cell: row_of(design, cell) for cell in readers}
+        for row, y in pair_rows | set(reader_rows.values()):
+            if row is None:
+                faults.append(f"bit {index}: a cell at y {y / design.units:.3f} um stands on no row")
+        if len(pair_rows) != 1:
+            faults.append(f"bit {index}: its two tie cells stand in different rows")
+            return value
+        (pair_row, pair_y), = pair_rows
+        print(f"check-metal-revision: bit {index}, its pair stands in {pair_row} (y {pair_y / design.units:.3f} um), "
+              f"its readers in {', '.join(sorted({row or '?' for row, _ in reader_rows.values()}))}")
+        for cell, (row, y) in reader_rows.items():
+            if row != pair_row:
+                rows_apart = abs(y - pair_y) / design.units
+                faults.append(f"bit {index}: {cell} reads the bit in {row} (y {y / design.units:.3f} um), "
+                              f"{rows_apart:.3f} um {'above' if y > pair_y else 'below'} the pair's {pair_row} "
+                              f"(y {pair_y / design.units:.3f} um)")
     return value
 
 
@@ -283,7 +326,7 @@ def main():
         print(f"check-metal-revision: FAIL, {count} in {path} ({scope}, {seconds:.1f} s)")
         return 1
     if options.def_path:
-        scope += f", each pair within {options.distance} um"
+        scope += f", each pair within {options.distance} um and in its readers' row"
     print(f"check-metal-revision: PASS, metal revision {revision} in {path} ({scope}, {seconds:.1f} s)")
     return 0
 

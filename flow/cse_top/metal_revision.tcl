@@ -1,8 +1,10 @@
 # Metal revision cells
 
-# Place each bit's tie-high and tie-low cells side by side at the bit's loads
-# Only the bit's own cell drives anything, so the placer leaves the other one anywhere. Both are
-# held with dont_touch from here on, so that no repair removes the idle cell or buffers the bit.
+# Place each bit's tie-high and tie-low cells side by side in one row with the cells that read the bit
+# A metal change then moves the bit's net to the other tie cell on M1 and M2 alone, since no wire has to cross
+# the rails between rows. The pair and its readers are fixed there and held with dont_touch from here on, so
+# that legalization leaves them in that row and no repair removes the idle cell, buffers the bit or resizes
+# a reader out of its place.
 set block [ord::get_db_block]
 set metal_bits 0
 foreach high [$block getInsts] {
@@ -13,32 +15,38 @@ foreach high [$block getInsts] {
     error "metal revision: [$high getName] has no tie-low cell beside it"
   }
 
-  # Find the loads of the bit
-  set loads {}
+  # Find the cells that read the bit
+  set readers {}
   foreach cell [list $high $low] {
     foreach iterm [$cell getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
-        if {[$load getInst] ne $cell} {
-          lappend loads [$load getInst]
+        set reader [$load getInst]
+        if {$reader ne $cell && $reader ni $readers} {
+          lappend readers $reader
         }
       }
     }
   }
-  if {[llength $loads] == 0} {
+  if {[llength $readers] == 0} {
     error "metal revision: neither cell of ${prefix} drives a load"
+  }
+  foreach reader $readers {
+    if {[$reader getPlacementStatus] in {FIRM LOCKED FIXED}} {
+      error "metal revision: [$reader getName] reads ${prefix} and is already fixed"
+    }
   }
   set x 0
   set y 0
-  foreach load $loads {
-    lassign [$load getLocation] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
+  foreach reader $readers {
+    lassign [$reader getLocation] reader_x reader_y
+    set x [expr {$x + $reader_x}]
+    set y [expr {$y + $reader_y}]
   }
-  set x [expr {$x / [llength $loads]}]
-  set y [expr {$y / [llength $loads]}]
+  set x [expr {$x / [llength $readers]}]
+  set y [expr {$y / [llength $readers]}]
 
-  # Put the pair on the row under that point
+  # Take the row under that point
   set row_found ""
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -52,10 +60,14 @@ foreach high [$block getInsts] {
   }
   set box [$row_found getBBox]
   set site_w [[$row_found getSite] getWidth]
+  set group [concat [list $high $low] $readers]
+  set group_w 0
+  foreach cell $group {
+    set group_w [expr {$group_w + [[$cell getMaster] getWidth]}]
+  }
   set x [expr {[$box xMin] + ($x - [$box xMin]) / $site_w * $site_w}]
-  set pair_w [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
 
-  # Step past taps and other fixed cells in that row
+  # Step past taps, other bits and other fixed cells in that row
   set fixed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} continue
@@ -69,24 +81,29 @@ foreach high [$block getInsts] {
     set moved 0
     foreach span $fixed {
       lassign $span fixed_low fixed_high
-      if {$x < $fixed_high && $x + $pair_w > $fixed_low} {
+      if {$x < $fixed_high && $x + $group_w > $fixed_low} {
         set x [expr {[$box xMin] + ($fixed_high - [$box xMin] + $site_w - 1) / $site_w * $site_w}]
         set moved 1
       }
     }
   }
+  if {$x + $group_w > [$box xMax]} {
+    error "metal revision: no room for ${prefix} and its readers in [$row_found getName]"
+  }
 
-  # Fix the pair there, so that legalization keeps the two cells together
-  foreach cell [list $high $low] {
+  # Fix the pair and then its readers there, side by side
+  foreach cell $group {
     $cell setOrient [$row_found getOrient]
     $cell setLocation $x [$box yMin]
     $cell setPlacementStatus FIRM
     $cell setDoNotTouch 1
     set x [expr {$x + [[$cell getMaster] getWidth]}]
   }
+  puts "place: metal revision ${prefix} in [$row_found getName] with [llength $readers] reader(s):\
+    [join [lmap reader $readers {$reader getName}] {, }]"
   incr metal_bits
 }
 if {$metal_bits != 4} {
   error "metal revision: found $metal_bits bits, expected 4"
 }
-puts "place: $metal_bits metal revision bits, each a tie-high and a tie-low cell side by side"
+puts "place: $metal_bits metal revision bits, each a tie-high and a tie-low cell in the row of its readers"

@@ -11,33 +11,17 @@ initialize_floorplan -site asap7sc7p5t -utilization 40 -aspect_ratio 1 -core_spa
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 place_pins -hor_layers M4 -ver_layers M5
 global_placement -density 0.6
-detailed_placement
 
-# Put each bit's unused cell beside its used one, as the layout does
-set block [ord::get_db_block]
-set unused {}
-foreach bit {0 1 2 3} {
-  set high [$block findInst "g_metal_revision\[$bit\].u_bit.u_tie_high"]
-  set low [$block findInst "g_metal_revision\[$bit\].u_bit.u_tie_low"]
-  if {$high eq "NULL" || $low eq "NULL"} {
-    error "bit $bit lacks a tie cell"
-  }
-  set high_net [[$high findITerm H] getNet]
-  if {$high_net ne "NULL" && [llength [$high_net getITerms]] > 1} {
-    lassign [list $high $low] used free
-  } else {
-    lassign [list $low $high] used free
-  }
-  lassign [$used getLocation] x y
-  $free setOrient [$used getOrient]
-  $free setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
-  lappend unused $free
-}
+# Fix each bit's pair in the row of its readers, as the layout does, and legalize the rest
+source flow/cse_top/metal_revision.tcl
+detailed_placement
 write_def $::env(CASE_OUT).beside.def
 
-# Move bit 2's unused cell 3 um to the east
-set free [lindex $unused 2]
-lassign [$free getLocation] x y
+# Move bit 2's unused cell to 3 um east of its tie-low cell, in the same row
+set block [ord::get_db_block]
+set free [$block findInst "g_metal_revision\[2\].u_bit.u_tie_high"]
+lassign [[$block findInst "g_metal_revision\[2\].u_bit.u_tie_low"] getLocation] x y
+$free setPlacementStatus PLACED
 $free setLocation [expr {$x + 3 * [$block getDefUnits]}] $y
 write_def $::env(CASE_OUT).apart.def
-puts "metal_revision_placed: [$free getName] moved 3 um east of its place beside the used cell"
+puts "metal_revision_placed: [$free getName] moved 3 um east of its tie-low cell"
