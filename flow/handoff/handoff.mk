@@ -1,7 +1,7 @@
 # Hand-off folder and its checks
 
 # The hand-off reads the finished layouts and views as they stand in the build folder and never
-# rebuilds a stage, so run make tile, make top and make m2 (or make signoff) first.
+# rebuilds a stage, so run make tile and make top (or make signoff) first.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_RECORDS := $(HANDOFF_WORK)/records
@@ -12,25 +12,23 @@ HANDOFF_CORNERS_cse_top := slow fast
 handoff_record = python3 flow/handoff/manifest.py record --root $(HANDOFF_DIR) --records $(HANDOFF_RECORDS)
 
 # Build of each level's files
-# The top is handed off from metal revision 2, whose GDS the revision's final stage writes and whose
-# views the base's views script writes. Its abstract is the base's own, as the revision's holds the
-# same lines with its pins in another order (see the abstract comparison below).
+# A metal change of a level names its own build here, and its abstract is compared with the base's
+# (lef_compare.py) before the base's is handed off in its place.
 HANDOFF_FROM_cse_tile := cse_tile
-HANDOFF_FROM_cse_top := cse_top_m2
+HANDOFF_FROM_cse_top := cse_top
 HANDOFF_LEF_FROM_cse_tile := cse_tile
 HANDOFF_LEF_FROM_cse_top := cse_top
 HANDOFF_FINISH_cse_tile := finish
-HANDOFF_FINISH_cse_top_m2 := final
+HANDOFF_FINISH_cse_top := finish
 HANDOFF_GDS_BY_cse_tile := flow/common/finish.tcl and flow/common/gds_merge.py (make cse_tile-finish)
-HANDOFF_GDS_BY_cse_top_m2 := flow/cse_top_m2/finish.tcl and flow/common/gds_merge.py (make m2-final)
+HANDOFF_GDS_BY_cse_top := flow/common/finish.tcl and flow/common/gds_merge.py (make cse_top-finish)
 HANDOFF_VIEWS_BY_cse_tile := flow/cse_tile/views.tcl (make cse_tile-views)
 HANDOFF_VIEWS_BY_cse_top := flow/cse_top/views.tcl (make cse_top-views)
-HANDOFF_VIEWS_BY_cse_top_m2 := flow/cse_top/views.tcl (make m2-views)
 
 # Fail with a message when a build file is missing
 # $(call handoff_require,FILES)
 handoff_require = for file in $(1); do \
-  test -f $$file || { echo "handoff: FAIL, $$file is missing (make tile, make top and make m2 build it)"; exit 1; }; done
+  test -f $$file || { echo "handoff: FAIL, $$file is missing (make tile and make top build it)"; exit 1; }; done
 
 # Tell the run of a flow stage by the stamp of its inputs
 # $(call stage_run,BUILD,STAGE)
@@ -72,8 +70,7 @@ $(foreach corner,$(HANDOFF_CORNERS_cse_tile), \
 # Constraints of each mode and the netlist with supplies
 # Each mode is read in a session of its own at the slow corner, from the project's constraints,
 # and written back whole by the timer. The functional session also writes the netlist with its
-# supply connections. The same sessions on the base's top write the files that the revision's are
-# compared with, into the work folder.
+# supply connections.
 HANDOFF_LAYOUT = $(BUILD)/$(1)/final.odb
 HANDOFF_SPEF = $(BUILD)/$(1)/views/$(2).slow.spef
 # A written SDC must stand alone: no line may source a file or name a path on this machine.
@@ -111,10 +108,6 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
   $(eval $(call handoff_mode,$(level),$(mode),$(HANDOFF_FROM_$(level)),$(HANDOFF_DIR)/$(level),$(level),yes))))
-
-HANDOFF_BASE_DIR := $(HANDOFF_WORK)/base
-$(foreach mode,$(HANDOFF_MODES), \
-  $(eval $(call handoff_mode,cse_top,$(mode),cse_top,$(HANDOFF_BASE_DIR)/cse_top,base.cse_top,)))
 
 # Slice script and its report on the final tile
 SLICE_HANDOFF := $(HANDOFF_DIR)/cse_tile/slices
@@ -162,10 +155,10 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(if $(wildcard base/$(level).digest),$(eval $(call handoff_base_digest,$(level)))))
 
-# Abstract of the revision against the base's
-# The revision's database is read from a DEF, which lists the abstract's pins in another order. Each
-# pin's lines and the lines around the pins are compared with the base's, and the base's own file is
-# handed off when they are the same, so the integrator keeps release 1.4's abstract byte for byte.
+# Abstract of a metal change against the base's
+# A database read from a DEF lists the abstract's pins in another order. Each pin's lines and the
+# lines around the pins are compared with the base's, and the base's own file is handed off when
+# they are the same, so that the integrator keeps the base's abstract byte for byte.
 HANDOFF_LEF_BASE := $(BUILD)/$(HANDOFF_LEF_FROM_cse_top)/views/cse_top.lef
 HANDOFF_LEF_CHANGED := $(BUILD)/$(HANDOFF_FROM_cse_top)/views/cse_top.lef
 
@@ -176,7 +169,7 @@ $(HANDOFF_WORK)/stamps/cse_top.lef_compare.sha256: FORCE
 $(HANDOFF_WORK)/compare/cse_top.lef.txt: $(HANDOFF_WORK)/stamps/cse_top.lef_compare.sha256
 	@mkdir -p $(dir $@)
 	@python3 flow/handoff/lef_compare.py $(HANDOFF_LEF_BASE) $(HANDOFF_LEF_CHANGED) --report $@.result || \
-	  { echo "handoff: FAIL, the revision's abstract differs from the base's, so hand off its own"; exit 1; }
+	  { echo "handoff: FAIL, the change's abstract differs from the base's, so hand off its own"; exit 1; }
 	@echo "as the base's own file is handed off, since $$(cat $@.result) (make handoff-lef-compare)" > $@ && rm $@.result
 
 .PHONY: handoff-lef-compare
@@ -184,21 +177,9 @@ handoff-lef-compare:
 	@mkdir -p $(HANDOFF_WORK)/compare
 	@python3 flow/handoff/lef_compare.py $(HANDOFF_LEF_BASE) $(HANDOFF_LEF_CHANGED) --report $(HANDOFF_WORK)/compare/cse_top.lef.check.txt
 
-# Files of the base that the top's are compared with
-HANDOFF_BASE_RELEASE := release 1.4
-HANDOFF_COMPARE := cse_top/cse_top.gds=$(BUILD)/cse_top/final.gds \
-  $(foreach name,cse_top.v cse_top.lef $(foreach corner,$(HANDOFF_CORNERS_cse_top),cse_top.$(corner).spef), \
-    cse_top/$(name)=$(BUILD)/cse_top/views/$(name)) \
-  $(foreach name,$(notdir $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PRODUCTS_base.cse_top_$(mode)))), \
-    cse_top/$(name)=$(HANDOFF_BASE_DIR)/cse_top/$(name)) \
-  cse_top/cse_top.digest=base/cse_top.digest
-# Only the base's files that the hand-off writes itself are prerequisites, so that no flow stage is made.
-HANDOFF_BASE_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PRODUCTS_base.cse_top_$(mode)))
-
 # Stages built from other inputs than the tree's
-# Each stage's stamp is computed again from the files in the tree, as the stage rules compute it,
-# and each of the revision's from the lists that its own rules hash. A stage whose stamp differs would
-# be rebuilt by make tile, make top or make m2, so its files are stale.
+# Each stage's stamp is computed again from the files in the tree, as the stage rules compute it. A
+# stage whose stamp differs would be rebuilt by make tile or make top, so its files are stale.
 # HANDOFF_ALLOW_STALE=1 writes the folder all the same, and the manifest names the stale stages.
 handoff_stage_inputs = $(if $(filter synth,$(2)),tools/synth.tcl tools/tools.mk $(RTL_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)), \
   $(call stage_script,$(1),$(2)) $(stage_common) $(INPUTS_$(2)_$(1)) tools/tools.mk tools/pnr_hooks.tcl $(SDC_$(1)) \
@@ -212,42 +193,27 @@ handoff_stamp_fresh = now=$$({ sha256sum $(3) /dev/null; echo '$(4)'; } 2>/dev/n
 # $(1) level, $(2) stage, $(3) earlier stage
 handoff_stage_fresh = $(call handoff_stamp_fresh,$(1) $(2),$(BUILD)/$(1)/$(2).sha256,$(call handoff_stage_inputs,$(1),$(2),$(3)),$(if \
   $(filter synth,$(2)),$(call handoff_synth_settings,$(1)),$(call handoff_stage_settings,$(1),$(2))))
-handoff_m2_fresh = \
-  $(call handoff_stamp_fresh,cse_top_m2 sources,$(M2_SRC)/sources.sha256,$(M2_SOURCES_INPUTS),) \
-  $(call handoff_stamp_fresh,cse_top_m2 synth,$(M2_DIR)/synth.sha256,$(M2_SYNTH_INPUTS),$(M2_SYNTH_SETTINGS)) \
-  $(call handoff_stamp_fresh,cse_top_m2 eco,$(M2_DIR)/eco.sha256,$(M2_ECO_INPUTS),$(M2_ECO_SETTINGS)) \
-  $(call handoff_stamp_fresh,cse_top_m2 final,$(M2_DIR)/final.sha256,$(M2_FINAL_INPUTS),) \
-  $(call handoff_stamp_fresh,cse_top_m2 views,$(M2_DIR)/views.sha256,$(M2_VIEWS_INPUTS),$(M2_VIEWS_SETTINGS))
-
 $(HANDOFF_WORK)/stale.txt: FORCE
 	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $@.new && touch $@.new
 	@$(foreach level,$(HANDOFF_LEVELS), \
 	  $(call handoff_stage_fresh,$(level),synth,) \
 	  $(foreach pair,$(call stage_pairs,$(level)), \
-	    $(call handoff_stage_fresh,$(level),$(word 2,$(subst :, ,$(pair))),$(word 1,$(subst :, ,$(pair)))))) \
-	  $(handoff_m2_fresh)
+	    $(call handoff_stage_fresh,$(level),$(word 2,$(subst :, ,$(pair))),$(word 1,$(subst :, ,$(pair))))))
 	@if [ -s $@.new ]; then \
 	  echo "handoff: stale, these stages were built from other inputs than the tree's: $$(tr '\n' ' ' < $@.new)"; \
-	  if [ "$(HANDOFF_ALLOW_STALE)" != 1 ]; then rm -f $@.new; echo "handoff: FAIL, rebuild with make tile, make top and make m2"; exit 1; fi; \
+	  if [ "$(HANDOFF_ALLOW_STALE)" != 1 ]; then rm -f $@.new; echo "handoff: FAIL, rebuild with make tile and make top"; exit 1; fi; \
 	else \
-	  echo "handoff: every stage of $(HANDOFF_LEVELS) and cse_top_m2 was built from the tree's inputs"; \
+	  echo "handoff: every stage of $(HANDOFF_LEVELS) was built from the tree's inputs"; \
 	fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Manifest
-# $(call handoff_manifest,OUT,CHANGE)
 handoff_manifest = python3 flow/handoff/manifest.py write --root $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) --out $(1) \
-	  --stale $(HANDOFF_WORK)/stale.txt --change $(2) --change-level cse_top \
-	  --change-title "Metal revision $(M2_REVISION)" --base-release "$(HANDOFF_BASE_RELEASE)" --tech-lef $(TECH_LEF) \
-	  $(addprefix --compare ,$(HANDOFF_COMPARE)) --note "cse_top/cse_top.lef=$$(cat $(HANDOFF_WORK)/compare/cse_top.lef.txt)" \
-	  --note "cse_top/cse_top.digest=as it is copied from the committed digest of the base, which the revision's eco stage \
-	  checked the rebuilt base's final.def against" \
-	  $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES))
+	  --stale $(HANDOFF_WORK)/stale.txt $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES))
 
-$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_WORK)/stale.txt $(HANDOFF_FILES) $(HANDOFF_BASE_SESSIONS) $(HANDOFF_WORK)/compare/cse_top.lef.txt \
-  flow/handoff/manifest.py signoff/cse_top_m2.toml
-	@$(call handoff_manifest,$@,signoff/cse_top_m2.toml)
+$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_WORK)/stale.txt $(HANDOFF_FILES) flow/handoff/manifest.py
+	@$(call handoff_manifest,$@)
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.rst
@@ -314,11 +280,14 @@ handoff-sdc-case:
 	@echo "handoff-sdc-case: PASS, the check failed on the sourced file"
 
 # A change whose frozen layers name a layer that the technology lacks must fail the manifest.
+# The manifest of a metal change lists the layers that it alters and leaves, and compares each file of the
+# changed level with the base's.
 .PHONY: handoff-frozen-case
 handoff-frozen-case: $(HANDOFF_DIR)/MANIFEST.rst
 	@mkdir -p $(HANDOFF_CASES)
 	@echo "handoff-frozen-case: writing the manifest with tests/cases/handoff_frozen_unknown.toml"
-	@if $(call handoff_manifest,$(HANDOFF_CASES)/MANIFEST.rst,tests/cases/handoff_frozen_unknown.toml) \
+	@if $(call handoff_manifest,$(HANDOFF_CASES)/MANIFEST.rst) --change tests/cases/handoff_frozen_unknown.toml \
+	    --change-level cse_top --change-title "Trial metal change" --tech-lef $(TECH_LEF) \
 	    > $(HANDOFF_CASES)/frozen_case.log 2>&1; then \
 	  echo "handoff-frozen-case: FAIL, the manifest took an unknown frozen layer"; exit 1; fi
 	@grep '^manifest: frozen layers M10 are no routing or cut layer' $(HANDOFF_CASES)/frozen_case.log && \
@@ -326,7 +295,7 @@ handoff-frozen-case: $(HANDOFF_DIR)/MANIFEST.rst
 	  { cat $(HANDOFF_CASES)/frozen_case.log; echo "handoff-frozen-case: FAIL, the manifest failed for another cause"; exit 1; }
 
 # An abstract whose two pins have swapped their shapes must fail the abstract comparison, though its
-# sorted lines equal the base's.
+# sorted lines equal the base's. The swap is made on the abstract that the top hands off.
 .PHONY: handoff-lef-case
 handoff-lef-case:
 	@$(call handoff_require,$(HANDOFF_LEF_BASE) $(HANDOFF_LEF_CHANGED))
