@@ -209,17 +209,17 @@ cse_top-spares-picture: $(BUILD)/cse_top/spares.png
 .PHONY: all tile top ci ci-flow clean FORCE cse_top-spares-picture $(foreach level,$(LEVELS),$(level)-synth $(level)-picture $(addprefix $(level)-,$(STAGES_$(level))))
 FORCE:
 
-all: tile top m2
+all: tile top trial
 
 tile: $(foreach stage,synth $(STAGES_cse_tile),$(call product,cse_tile,$(stage))) $(BUILD)/cse_tile/place.png
 
 top: $(foreach stage,synth $(STAGES_cse_top),$(call product,cse_top,$(stage))) $(BUILD)/cse_top/place.png \
   $(SRAM_POWER_LIB)
 
-# CI runs every level at full size through its last stage, and the top's metal revision 2, and keeps a summary.
-ci-flow: tile top m2
+# CI runs every level at full size through its last stage, and the top's trial metal change, and keeps a summary.
+ci-flow: tile top trial
 	@mkdir -p $(BUILD)/ci
-	@for level in $(LEVELS) cse_top_m2; do \
+	@for level in $(LEVELS) cse_top_trial; do \
 	  echo "== $$level"; cat $(BUILD)/$$level/reports/*.summary.rpt 2>/dev/null || true; \
 	done | tee $(BUILD)/ci/flow.rpt
 
@@ -290,11 +290,10 @@ signoff:
 # Own checks that sign-off does not make, one make include each
 include $(wildcard checks/*.mk)
 
-# Metal revision 2 of the top, a change in metal on the released base
-include flow/cse_top_m2/m2.mk
+# Trial metal change of the top, on the routed base, never released
+include flow/cse_top_trial/trial.mk
 
 # Hand-off folder, manifest and the checks of the tile's model and slices
-# It follows the revision, whose top it hands off and whose stamp inputs it checks.
 include flow/handoff/handoff.mk
 
 ci:

@@ -35,31 +35,43 @@ spares-case:
 	  echo "spares-case: PASS, the check failed on the moved cluster and the wired spare" || \
 	  { tail -5 $(SPARES_DIR)/case.log; echo "spares-case: FAIL, the check failed for another cause"; exit 1; }
 
-# Check metal revision 2 against its list of used spares with the flop left out, and with an unused
-# gate added. Both must fail on the list, and the first on the flop's wiring too.
+# Check the trial metal change against its list of used spares, which is empty, with one spare's input
+# wired into the logic and with an unused gate added to the list. Both must fail on the list, and the first
+# on the spare's wiring too. Items that fail on the trial's own run as well are no part of the case, so each
+# case must fail on exactly those items and its own.
 SPARES_CASE_DIR := $(SPARES_DIR)/cases
-SPARES_USED_CASES := dropped added
-SPARES_USED_EDIT_dropped := --drop spare_south03_flop_0
-SPARES_USED_FAULT_dropped := spare_south03_flop_0 is used but not listed
-SPARES_USED_FAILED_dropped := 2
-SPARES_USED_EDIT_added := --add spare_south03_nand2_1 NAND2x1_ASAP7_75t_R 112.48 6.75
-SPARES_USED_FAULT_added := spare_south03_nand2_1 is listed but unused
-SPARES_USED_FAILED_added := 1
+SPARES_USED_CASES := unlisted added
+SPARES_USED_EDIT_unlisted := tests/cases/spare_input_wired.tcl
+SPARES_USED_LIST_unlisted :=
+SPARES_USED_FAULT_unlisted := spare_[a-z0-9]*_nand2_0 is used but not listed
+SPARES_USED_ITEMS_unlisted := used wiring
+SPARES_USED_EDIT_added :=
+SPARES_USED_LIST_added := --add spare_c00_nand2_1 NAND2x1_ASAP7_75t_R 421.47 244.62
+SPARES_USED_FAULT_added := spare_c00_nand2_1 is listed but unused
+SPARES_USED_ITEMS_added := used
+spares_failed_items = grep -o '^check: FAIL [a-z_]*' $(1) | cut -d' ' -f3 | sort -u
 
 # $(1) case
-spares_used_run = echo "spares-used-case: spares check on metal revision 2 with the $(1) list"; \
-  python3 tests/cases/spares_used_list.py $(M2_DIR)/reports/eco.spares.rpt $(SPARES_CASE_DIR)/$(1).rpt \
-    $(SPARES_USED_EDIT_$(1)) || exit 1; \
-  if $(call level_env,cse_top) CHECK_DEF=$(M2_DIR)/final.def SLICE_PLAN=$(SPARES_PLAN) \
+spares_used_run = echo "spares-used-case: spares check on the trial metal change with the $(1) case"; \
+  python3 tests/cases/spares_used_list.py $(TRIAL_DIR)/reports/eco.spares.rpt $(SPARES_CASE_DIR)/$(1).rpt \
+    $(SPARES_USED_LIST_$(1)) || exit 1; \
+  if $(call level_env,cse_top) CHECK_DEF=$(TRIAL_DIR)/final.def SLICE_PLAN=$(SPARES_PLAN) SPARES_EDIT=$(SPARES_USED_EDIT_$(1)) \
       SPARES_USED=$(SPARES_CASE_DIR)/$(1).rpt $(call run_pnr,checks/spares/spares_check.tcl,$(SPARES_CASE_DIR)/$(1).log); then \
-    echo "spares-used-case: FAIL, the check passed with the $(1) list"; exit 1; fi; \
-  grep -E '^check(: FAIL|-spares)' $(SPARES_CASE_DIR)/$(1).log | cut -c1-200; \
+    echo "spares-used-case: FAIL, the check passed with the $(1) case"; exit 1; fi; \
+  grep -E '^(spare_input_wired|check(: FAIL|-spares))' $(SPARES_CASE_DIR)/$(1).log | cut -c1-200; \
+  expected=$$( { $(call spares_failed_items,$(SPARES_CASE_DIR)/reference.log); printf '%s\n' $(SPARES_USED_ITEMS_$(1)); } | sort -u); \
   grep -q '^check: FAIL used: .*$(SPARES_USED_FAULT_$(1))' $(SPARES_CASE_DIR)/$(1).log && \
-    grep -q '^check-spares-cse_top: FAIL ([0-9]* passed, $(SPARES_USED_FAILED_$(1)) failed)' $(SPARES_CASE_DIR)/$(1).log || \
-    { tail -5 $(SPARES_CASE_DIR)/$(1).log; echo "spares-used-case: FAIL, the check failed on the $(1) list for another cause"; exit 1; };
+    test "$$($(call spares_failed_items,$(SPARES_CASE_DIR)/$(1).log))" = "$$expected" || \
+    { tail -5 $(SPARES_CASE_DIR)/$(1).log; echo "spares-used-case: FAIL, the check failed on the $(1) case for another cause"; exit 1; };
 
 spares-used-case:
-	@$(call require,spares-used-case,$(M2_DIR)/final.def $(M2_DIR)/reports/eco.spares.rpt)
+	@$(call require,spares-used-case,$(TRIAL_DIR)/final.def $(TRIAL_DIR)/reports/eco.spares.rpt)
 	@mkdir -p $(SPARES_CASE_DIR)
+	@echo "spares-used-case: spares check on the trial metal change with its own list"
+	@$(call level_env,cse_top) CHECK_DEF=$(TRIAL_DIR)/final.def SLICE_PLAN=$(SPARES_PLAN) SPARES_USED=$(TRIAL_DIR)/reports/eco.spares.rpt \
+	  $(call run_pnr,checks/spares/spares_check.tcl,$(SPARES_CASE_DIR)/reference.log) || \
+	  echo "spares-used-case: the trial's own run fails on: $$($(call spares_failed_items,$(SPARES_CASE_DIR)/reference.log) | tr '\n' ' ')"
+	@grep -q '^check-spares-cse_top: ' $(SPARES_CASE_DIR)/reference.log || \
+	  { echo "spares-used-case: FAIL, the trial's own run stopped before its verdict"; exit 1; }
 	@$(foreach case,$(SPARES_USED_CASES),$(call spares_used_run,$(case)))
-	@echo "spares-used-case: PASS, the check failed on the list without the used flop and on the list with an unused gate"
+	@echo "spares-used-case: PASS, the check failed on the spare used but not listed and on the list with an unused gate"

@@ -6,9 +6,6 @@ log_dir=$build/ci
 mkdir -p "$log_dir"
 step_format='%-26s %s  %4d s  %s\n'
 
-# Patch a copy of the sources for the top's metal revision 2, before the flow starts, which builds the revision too
-step m2-sources make m2-src
-
 # Start the flow at full size beside the testbench checks
 # The layout runs on its own threads while the bench, coverage and mutant checks build and run
 # their simulations, and its result is collected further down.
@@ -19,7 +16,6 @@ flow_pid=$!
 # Testbench, coverage and lock
 step signoff-cse_top-bench signoff run signoff/cse_top.toml --only lock,design,bench,coverage --out "$build/ci/signoff-cse_top-bench"
 step signoff-cse_tile-bench signoff run signoff/cse_tile.toml --only lock,design,bench,coverage --out "$build/ci/signoff-cse_tile-bench"
-step signoff-cse_top_m2-bench signoff run signoff/cse_top_m2.toml --only lock,design,bench --out "$build/ci/signoff-cse_top_m2-bench"
 
 # Mutants
 mutants_start=$SECONDS
@@ -40,15 +36,15 @@ wait_flow() {
 step flow wait_flow
 
 # Equivalence of the last netlists
-step equiv make equiv-cse_tile equiv-cse_top equiv-cse_top_m2
+step equiv make equiv-cse_tile equiv-cse_top
 
 # Early sign-off on the placed layouts
 step early-cse_tile signoff run signoff/cse_tile.toml --early "$build/cse_tile/place.def" --out "$build/ci/early-cse_tile"
 step early-cse_top signoff run signoff/cse_top.toml --early "$build/cse_top/place.def" --out "$build/ci/early-cse_top"
 
-# Own checks, on the base and on the top's metal revision 2
+# Own checks, on the base and on the top's trial metal change
 own_checks
-own_checks_m2
+own_checks_trial
 
 # The own checks on their bad inputs, each of which must fail
 step sram-pin-reach-cases make sram-pin-reach-cases
@@ -62,7 +58,7 @@ step top-abstract-case make top-abstract-case
 step metal-revision-case make metal-revision-case
 step base-digest-moved-case make base-digest-moved-case
 step spares-case make spares-case
-step m2-moved-base-case make m2-moved-base-case
+step trial-moved-base-case make trial-moved-base-case
 step spares-used-case make spares-used-case
 
 steps_end

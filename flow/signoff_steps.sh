@@ -7,8 +7,8 @@ mkdir -p "$log_dir"
 step_summary=$log_dir/summary.txt
 : > "$step_summary"
 
-# Build every level to GDS and its views, and the top's metal revision 2 on the rebuilt base
-step build make tile top m2 "$build/views/fakeregfile_128x64.power.lib"
+# Build every level to GDS and its views, and the top's trial metal change on the rebuilt base
+step build make tile top trial "$build/views/fakeregfile_128x64.power.lib"
 
 # Sign-off, the tile whole and then the top
 # An open run exits 0, so a level counts as passed only on the verdict SIGNOFF PASS. SIGNOFF_ARGS
@@ -20,11 +20,10 @@ signed_off() {
 }
 step signoff-cse_tile signed_off cse_tile
 step signoff-cse_top signed_off cse_top
-step signoff-cse_top_m2 signed_off cse_top_m2
 
-# Own checks, on the base and on metal revision 2
+# Own checks, on the base and on the trial metal change, whose sign-off is its frozen check
 own_checks
 step tile-liberty make check-tile-liberty
-own_checks_m2
+own_checks_trial
 
 steps_end

@@ -49,18 +49,13 @@ own_checks() {
   step metal-revision make check-metal-revision
 }
 
-# Project checks on metal revision 2 of the top, with results of their own
-own_checks_m2() {
-  step m2-floorplan make check-m2-floorplan
-  step m2-spares make check-m2-spares
-  step m2-scan-shift make check-m2-scan-shift
-  step m2-four-state make check-m2-four-state
-  step m2-flat-timing make check-m2-flat-timing
-  step m2-slvt-share make check-m2-slvt-share
-  step m2-clock-tree make check-m2-clock-tree
-  step m2-sram-pin-reach make check-m2-sram-pin-reach
-  step m2-top-abstract make check-m2-top-abstract
-  step m2-metal-revision make check-m2-metal-revision
+# Project checks on the top's trial metal change, with results of their own, and its frozen layers
+own_checks_trial() {
+  step trial-floorplan make check-trial-floorplan
+  step trial-spares make check-trial-spares
+  step trial-sram-pin-reach make check-trial-sram-pin-reach
+  step trial-metal-revision make check-trial-metal-revision
+  step trial-frozen make trial-frozen
 }
 
 # Count the steps and fail when any failed

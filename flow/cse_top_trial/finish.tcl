@@ -1,4 +1,4 @@
-# Metal revision 2: check, write and time the changed top
+# Trial metal change: check, write and time the changed top
 
 set level   $::env(LEVEL)
 set build   $::env(BUILD_DIR)
@@ -56,8 +56,8 @@ puts [exec cat $build/gds.log]
 set ::env(QT_QPA_PLATFORM) offscreen
 exec env PICTURE_DEF=$build/final.def PICTURE_PNG=$build/final.png \
   openroad -threads $::env(THREADS) -no_splash -exit flow/cse_top/picture.tcl >& $build/final_picture.log
-source flow/cse_top_m2/change_shapes.tcl
-puts [exec python3 flow/cse_top_m2/change_picture.py $build/change.shapes $build/change.png]
+source flow/cse_top_trial/change_shapes.tcl
+puts [exec python3 flow/cse_top_trial/change_picture.py $build/change.shapes $build/change.png]
 
 # Time the changed top and the base in a session for each mode and corner
 # Both are extracted with the kit's rules, as the sign-off extracts, and every endpoint's slack is kept, so that
@@ -74,7 +74,7 @@ proc endpoint_sessions {def spef name} {
     set out $::build/$name.$mode.$corner
     lappend pipes $mode/$corner $out [open "|env CORNER_DEF=$def CORNER_SPEF=$spef CORNER=$corner CORNER_SDC=$sdc \
       CORNER_SCAN_FREE=$scan_free CORNER_OUT=$out CORNER_NETS=$::build/eco.changed.nets openroad -threads 2 -no_splash -exit \
-      flow/cse_top_m2/endpoint_timing.tcl >& $out.log" w]
+      flow/cse_top_trial/endpoint_timing.tcl >& $out.log" w]
   }
   set figures [dict create]
   foreach {session out pipe} $pipes {
@@ -95,7 +95,7 @@ proc endpoint_sessions {def spef name} {
 }
 set changed_figures [endpoint_sessions $build/final.def $build/final.spef changed]
 set base_figures [endpoint_sessions $::env(BASE_DIR)/final.def $build/base.spef base]
-exec python3 flow/cse_top_m2/endpoint_compare.py --base $build/base --changed $build/changed \
+exec python3 flow/cse_top_trial/endpoint_compare.py --base $build/base --changed $build/changed \
   --out $reports/final.endpoints.rpt
 puts [exec head -40 $reports/final.endpoints.rpt]
 
