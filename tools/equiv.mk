@@ -22,13 +22,6 @@ EQUIV_RESET_CYCLES_cse_top := 6
 EQUIV_WALL_cse_top    := 600
 EQUIV_CONTROL_cse_top := control_rule: off
 
-# The top's metal revision 2 compares the changed layout with its patched RTL, as the top.
-EQUIV_TOP_cse_top_m2 := cse_top
-EQUIV_CLOCKS_cse_top_m2 := $(EQUIV_CLOCKS_cse_top)
-EQUIV_RESET_cse_top_m2 := $(EQUIV_RESET_cse_top)
-EQUIV_RESET_CYCLES_cse_top_m2 := $(EQUIV_RESET_CYCLES_cse_top)
-EQUIV_WALL_cse_top_m2 := $(EQUIV_WALL_cse_top)
-EQUIV_CONTROL_cse_top_m2 := $(EQUIV_CONTROL_cse_top)
 equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
 
 quote_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
