@@ -729,13 +729,17 @@ Metal revision
 Bits 3:0 of the ID register are the metal revision and read 1 in the base, and bits 7:4 are the
 base revision, a constant of the RTL (doc/interface.rst). Each metal-revision bit is an instance of
 ``cse_metal_bit``, which holds a tie-high and a tie-low cell, with the bit's net on one of them.
-Synthesis keeps both cells by their keep attributes. The top's placement puts each pair side by
-side at the bit's loads, beside the AHB-Lite read mux, fixes it there and sets both cells
-dont_touch, so that a change of the first metals' wiring at the pair alone flips the bit. For bit
-1 the pair stands a row below its loads, so its net crosses the rails between the rows on M3, and
-its flip needs M1 to M3 (metal revision 2). Equivalence takes each
-bit as the constant that it reads. A change inside the tile also changes the top's GDS, so the
-top's metal revision counts changes at both levels.
+Synthesis keeps both cells by their keep attributes. Right after global placement, the top's
+placement fixes each pair side by side with the cell that reads the bit, beside the AHB-Lite read
+mux, in that cell's row. It sets the pair and the reader dont_touch, so that legalization and
+repair leave all three where they are. The bit's net then runs within one row, and a change of
+the M1 and M2 wiring alone flips the bit. Base revision 0 placed the pair at the readers' mean
+position before legalization, which left bits 1 and 3 a row below their readers and bit 2 two
+rows below, so metal revision 2 needed M3 to cross the rails for bit 1. The metal-revision check
+(``checks/metal_revision``) fails when a pair and its readers stand in different rows, and
+release 1.4's placement is its bad case. Equivalence takes each bit as the constant that it
+reads. A change inside the tile also changes the top's GDS, so the top's metal revision counts
+changes at both levels.
 
 Base digest
 ~~~~~~~~~~~
@@ -750,28 +754,42 @@ on any difference.
 Making a metal change
 ~~~~~~~~~~~~~~~~~~~~~
 
-A metal change is a level of its own in the Makefile (``flow/cse_top_m2/m2.mk`` for metal revision
-2 of the top), after the base's last stage. Its eco stage reads the rebuilt routed database,
-compares it with the digest, finds the cells and nets of each fix by query, connects spares and
-tie cells, and takes the wiring off every net whose pins changed. Every other signal net is then
-held: its wires and vias become special wiring of the same shapes, which the router leaves alone
-and routes beside, and the router routes the changed nets alone, on M2 and M3. Their wiring is
-spliced into the base's DEF, and the final stage checks the result (router violations, opens,
-placement, grid), writes the database, netlist, GDS and parasitics, and times the changed top and
-the base in a session for each mode and corner, endpoint by endpoint. The RTL and testbench
-changes are patches in ``eco/``, applied to a copy of ``rtl/`` and ``tb/``, and synthesis of the
-patched RTL gives the netlist that the equivalence compares with the change's. The change's
-sign-off configuration holds the base layers, pins and outline and every layer that the change
-leaves alone under ``[frozen]``, with goals of no cell added, removed, moved or resized.
+A metal change is a level of its own in the Makefile, after the base's last stage. Base revision 1
+has one that is never released, the trial change of the top (``flow/cse_top_trial``, ``make
+trial``). It flips all four metal-revision bits, so that the ID reads metal revision 14, and it
+shows on every build that the base takes a change in M1 and M2 alone.
+
+The change's eco stage reads the rebuilt routed database and compares it with the digest
+(``base/cse_top.digest``, or the file that ``TRIAL_DIGEST`` names), and stops on any difference.
+It then finds the cells and nets of each edit by query, connects spares and tie cells, and takes
+the wiring off every net whose pins changed. Every other signal net is held: its wires and vias
+become special wiring of the same shapes, which the router leaves alone and routes beside. The
+router then routes the changed nets alone, on the layers that the change may alter (M1 and M2 for
+the trial), and their wiring is spliced into the base's DEF. The final stage checks the result
+(router violations, opens, placement, grid), writes the database, netlist and GDS, draws the
+changed area, and times the changed top and the base in a session for each mode and corner,
+endpoint by endpoint.
+
+A released change also carries its RTL and testbench changes as patches that make applies to a
+copy of ``rtl/`` and ``tb/``, and synthesis of the patched RTL gives the netlist that its
+equivalence compares with the change's. Release 1.5's commit (bc0aea1) holds metal revision 2
+in that form. The trial changes nothing but the four bits, so it needs no patch. Its equivalence
+would compare its netlist with the base's RTL with ``METAL_REVISION`` set to 14, and it is not
+run.
+
+The change's sign-off configuration (``signoff/cse_top_trial.toml``) holds the base layers, pins
+and outline and every layer that the change leaves alone under ``[frozen]`` (V2 to M9 for the
+trial), with goals of no cell added, removed, moved or resized. ``make trial-frozen`` runs the
+sign-off's frozen check on it.
 
 Checks of a metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-m2`` runs the project's own checks of the top on metal revision 2 in
-``build/cse_top_m2``, each by a target of its own (``make check-m2-floorplan`` and so on), and
-keeps their results in ``build/cse_top_m2/checks``, so that those of the base stay as they are.
-It prints one line a check with its verdict and ends with the count. You build the changed top's
-views with ``make m2-views`` first. The base tile is read as it stands.
+``make check-trial`` runs the project's own checks of the top that read a layout on the trial in
+``build/cse_top_trial``, each by a target of its own (``make check-trial-floorplan`` and so on),
+and keeps their results in ``build/cse_top_trial/checks``, so that those of the base stay as they
+are. It prints one line a check with its verdict and ends with the count. The trial writes no
+views, so the checks that read a netlist or parasitics are run on the base alone.
 
 .. list-table::
    :header-rows: 1
@@ -781,19 +799,10 @@ views with ``make m2-views`` first. The base tile is read as it stands.
    * - floorplan, SRAM pin reach
      - ``final.def``
    * - spares
-     - ``final.def`` and the list of spares that the change uses (``reports/eco.spares.rpt``)
-   * - scan shift
-     - the views' netlist, against the base's chain report, since the change keeps every chain
-   * - four-state reset
-     - the patched RTL, and the views' netlist
-   * - flat timing, SLVT share
-     - the views' netlist and parasitics
-   * - clock tree
-     - ``final.odb``, the top alone
-   * - top abstract
-     - the views' ``cse_top.lef``
+     - ``final.def`` and the list of spares that the change uses (``reports/eco.spares.rpt``,
+       empty for the trial)
    * - metal revision
-     - ``final.def``, which must read 2
+     - ``final.def``, which must read 14
 
 Note that the floorplan check judges the layers of the change's new wires from the DEF alone,
 because the layer settings that it reads are those of the base's scripts in ``flow/cse_top``.
