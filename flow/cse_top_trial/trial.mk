@@ -1,11 +1,9 @@
 # Trial metal change of the top
-#
-# The trial flips every metal-revision bit on the routed top of the tree's own build, with every other net held,
-# and is never released. It needs no RTL change: its own checks expect the revision that it sets, and the
-# sign-off judges its frozen layers alone.
 
 TRIAL_DIR := $(BUILD)/cse_top_trial
 TRIAL_BASE := $(BUILD)/cse_top
+# Every bit of metal revision 1 flipped. No RTL patch is needed, because the trial's own checks expect this
+# revision and its sign-off judges the frozen layers alone.
 TRIAL_REVISION := 14
 # The new wiring may use M1, V1 and M2, and every layer from V2 up stays as the base has it.
 TRIAL_BOTTOM_LAYER := M1
