@@ -116,6 +116,34 @@ Not covered
 
 The trial's netlist is not compared with any RTL. It differs from the base's RTL in bits 3:0 of
 the ID alone, which the metal-revision check reads from the layout. Nothing of the trial was run
-through the rest of the sign-off, the testbench or a gate-level simulation. No base was built
-without the readers fixed in place, so what that costs the base's timing is not measured. The
-tile has never been taken through a metal change.
+through the rest of the sign-off, the testbench or a gate-level simulation. The tile has never
+been taken through a metal change.
+
+The base with the pairs fixed in their readers' rows
+----------------------------------------------------
+
+The top of commit 86113b3, built the same way without the change to the place stage, put all four
+readers in other rows than their pairs (ROW_23, ROW_25, ROW_27 and ROW_25 against ROW_24 and
+ROW_26), so base revision 1 needed the fix as much as base 0. Its spares check fails on reach
+too (1 cell at 20.1 um, ``hold29433`` at 551.0, 112.7 um), so that fault is not the change's.
+
+The two builds differ in the top's setup, by the ECO stage's summaries:
+
+==================================  ===============  ==============================
+Figure at the slow corner           86113b3          6b076ea (pairs in their rows)
+==================================  ===============  ==============================
+placement, ideal clocks             +26.7 ps         +27.0 ps
+clock tree stage                    +4.7 ps          +16.6 ps
+routing stage                       +32.6 ps         +15.1 ps
+ECO stage, ``func`` session         +30.5 ps         +9.6 ps
+worst path after the ECO stage      ``drain_ready``  ``drain_data[124]`` register
+                                    to ``drain_data  to its port (+5.0 ps)
+                                    [25]`` (+29.9)
+core clock mean insertion (route)   375.6 ps         385.5 ps
+cells after the ECO stage           40,868           41,257
+==================================  ===============  ==============================
+
+The fixed cells change the input of every later stage, and the order of the two builds turns over
+from the clock tree stage to routing, so this pair of builds cannot tell the twelve cells' own
+cost from the spread between builds. The drain output paths that set +9.6 ps are the ones that
+review row G4 names. Hold at the fast corner was +1.2 ps against +0.8 ps.
