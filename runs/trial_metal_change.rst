@@ -144,6 +144,6 @@ cells after the ECO stage           40,868           41,257
 ==================================  ===============  ==============================
 
 The fixed cells change the input of every later stage, and the order of the two builds turns over
-from the clock tree stage to routing, so this pair of builds cannot tell the twelve cells' own
-cost from the spread between builds. The drain output paths that set +9.6 ps are the ones that
-review row G4 names. Hold at the fast corner was +1.2 ps against +0.8 ps.
+from the clock tree stage to routing, so this pair of builds cannot tell what fixing the four
+readers costs from the spread between builds. The drain output paths that set +9.6 ps are those
+that review row G4 names. Hold at the fast corner was +1.2 ps against +0.8 ps.
