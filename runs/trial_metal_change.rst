@@ -129,19 +129,33 @@ too (1 cell at 20.1 um, ``hold29433`` at 551.0, 112.7 um), so that fault is not 
 
 The two builds differ in the top's setup, by the ECO stage's summaries:
 
-==================================  ===============  ==============================
-Figure at the slow corner           86113b3          6b076ea (pairs in their rows)
-==================================  ===============  ==============================
-placement, ideal clocks             +26.7 ps         +27.0 ps
-clock tree stage                    +4.7 ps          +16.6 ps
-routing stage                       +32.6 ps         +15.1 ps
-ECO stage, ``func`` session         +30.5 ps         +9.6 ps
-worst path after the ECO stage      ``drain_ready``  ``drain_data[124]`` register
-                                    to ``drain_data  to its port (+5.0 ps)
-                                    [25]`` (+29.9)
-core clock mean insertion (route)   375.6 ps         385.5 ps
-cells after the ECO stage           40,868           41,257
-==================================  ===============  ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the slow corner
+     - 86113b3
+     - 6b076ea (pairs in their rows)
+   * - placement, ideal clocks
+     - +26.7 ps
+     - +27.0 ps
+   * - clock tree stage
+     - +4.7 ps
+     - +16.6 ps
+   * - routing stage
+     - +32.6 ps
+     - +15.1 ps
+   * - ECO stage, ``func`` session
+     - +30.5 ps
+     - +9.6 ps
+   * - worst path after the ECO stage
+     - input ``drain_ready`` to the register of ``drain_data[25]``, +29.9 ps
+     - register of ``drain_data[124]`` to its port, +5.0 ps
+   * - core clock mean insertion after routing
+     - 375.6 ps
+     - 385.5 ps
+   * - cells after the ECO stage
+     - 40,868
+     - 41,257
 
 The fixed cells change the input of every later stage, and the order of the two builds turns over
 from the clock tree stage to routing, so this pair of builds cannot tell what fixing the four
