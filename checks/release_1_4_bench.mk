@@ -41,3 +41,27 @@ check-changed-line-mutants:
 	@$(call require,changed-line mutants,$(CHANGED_LINE_MUTANTS))
 	@python3 checks/release_1_4_bench/mutants.py --mutants $(CHANGED_LINE_MUTANTS) --out $(CHANGED_LINE_DIR) \
 	  --simulate '$(call run_sim,FILES,cse_tb)' $(CHANGED_LINE_OPTIONS)
+
+.PHONY: release-1-4-bench-case changed-line-mutants-case
+
+# A release 1.4 copy that keeps the F2 fix must fail the check for want of the F2 message
+release-1-4-bench-case:
+	@echo "release-1-4-bench-case: release 1.4 with F2 kept"
+	@if $(MAKE) --no-print-directory check-release-1-4-bench \
+	    RELEASE_1_4_PATCH=tests/cases/release_1_4_rtl_f2_kept.patch > $(BUILD)/checks/release_1_4_bench_case.log 2>&1; then \
+	  tail -5 $(BUILD)/checks/release_1_4_bench_case.log; \
+	  echo "release-1-4-bench-case: FAIL, the check passed with F2 kept"; exit 1; fi
+	@grep -q 'no F2 failure' $(BUILD)/checks/release_1_4_bench_case.log || \
+	  { tail -5 $(BUILD)/checks/release_1_4_bench_case.log; \
+	    echo "release-1-4-bench-case: FAIL, the check failed for another reason"; exit 1; }
+	@echo "release-1-4-bench-case: PASS, the check failed for want of the F2 message"
+
+# A list that holds a mutant that no run can kill must fail the mutant check
+changed-line-mutants-case:
+	@echo "changed-line-mutants-case: the list with a surviving mutant"
+	@if $(MAKE) --no-print-directory check-changed-line-mutants \
+	    CHANGED_LINE_MUTANTS=tests/cases/changed_line_mutants_equivalent.json \
+	    > $(BUILD)/checks/changed_line_mutants_case.log 2>&1; then \
+	  tail -5 $(BUILD)/checks/changed_line_mutants_case.log; \
+	  echo "changed-line-mutants-case: FAIL, the check passed"; exit 1; fi
+	@echo "changed-line-mutants-case: PASS, the check failed on the surviving mutant"

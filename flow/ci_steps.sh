@@ -60,5 +60,10 @@ step base-digest-moved-case make base-digest-moved-case
 step spares-case make spares-case
 step trial-moved-base-case make trial-moved-base-case
 step spares-used-case make spares-used-case
+step stuck-at-case make stuck-at-case
+step release-1-4-bench-case make release-1-4-bench-case
+step changed-line-mutants-case make changed-line-mutants-case
+step flat-port-hold-case make flat-port-hold-case
+step eco-input-hold-case python3 tests/cases/eco_input_hold_short.py "$build/cse_top/eco.verdict" "$build/checks_timing/cases/eco_input_hold"
 
 steps_end

@@ -47,6 +47,9 @@ own_checks() {
   step sram-pin-reach make check-sram-pin-reach
   step top-abstract make check-top-abstract
   step metal-revision make check-metal-revision
+  step stuck-at make check-stuck-at
+  step release-1-4-bench make check-release-1-4-bench
+  step changed-line-mutants make check-changed-line-mutants
 }
 
 # Project checks on the top's trial metal change, with results of their own, and its frozen layers
