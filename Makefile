@@ -102,7 +102,7 @@ SDC_cse_top         := constraints/cse_top.func.sdc
 STAGES_cse_top      := floorplan pdn scan place cts route eco finish views
 INPUTS_scan_cse_top := flow/common/scan_swap.tcl
 INPUTS_pdn_cse_top := flow/cse_top/middle_channel.tcl
-INPUTS_place_cse_top := flow/common/spares.tcl flow/common/scan_stitch.tcl flow/cse_top/middle_channel.tcl \
+INPUTS_place_cse_top := flow/common/spares.tcl flow/common/scan_stitch.tcl flow/cse_top/middle_channel.tcl flow/cse_top/drain_slices.tcl \
   flow/common/supply_connect.tcl flow/cse_top/metal_revision.tcl
 TOP_TIMING_SCRIPTS := flow/common/fast_scene.tcl flow/common/clock_latency.tcl flow/common/clock_report.tcl flow/common/timing_summary.tcl
 INPUTS_cts_cse_top  := $(TOP_TIMING_SCRIPTS) $(SRAM_TREE_LIB)

@@ -86,8 +86,12 @@ foreach inst [$block getInsts] {
 # Route signals on M2 to M7 and clocks from M4, leaving M8 and M9 to the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Place the cells
+# Place the cells around the drain's output slices
+source flow/cse_top/drain_slices.tcl
 global_placement -timing_driven -density 0.60
+foreach inst $::drain_slice_insts {
+  $inst setPlacementStatus PLACED
+}
 source flow/cse_top/metal_revision.tcl
 
 # Add the spare cells ahead of the chains
