@@ -90,10 +90,16 @@ CLOCK_DIR := $(CHECKS_TIMING)/clock_tree
 CLOCK_LAYOUT_cse_tile ?= $(BUILD)/cse_tile/route.odb
 CLOCK_LAYOUT_cse_top ?= $(BUILD)/cse_top/route.odb
 CLOCK_LEVELS ?= cse_tile cse_top
+# The tile's slice registers, which no spare flop may share a clock buffer with
+CLOCK_SLICES_cse_tile ?= $(BUILD)/cse_tile/slices.tsv
+# Levels whose spare flops must keep a branch of their own within the others' spread; the others
+# only report them.
+CLOCK_SPARE_LEVELS ?= cse_tile
 
 # $(1) level
 clock_session = echo "check-clock-tree: $(1) from $(CLOCK_LAYOUT_$(1))"; \
   $(call level_env,$(1)) CLOCK_LEVEL=$(1) CLOCK_LAYOUT=$(CLOCK_LAYOUT_$(1)) CLOCK_SDC=constraints/$(1).func.sdc \
+  CLOCK_SLICES=$(CLOCK_SLICES_$(1)) CLOCK_SPARE_RULES=$(if $(filter $(1),$(CLOCK_SPARE_LEVELS)),1,0) \
   CLOCK_DIR=$(CLOCK_DIR) CLOCK_SKEW_PERCENT=5 CLOCK_SKEW_PS=30 \
   CLOCK_TILE_MODEL_slow=$(TILE_MODEL_slow) CLOCK_TILE_MODEL_fast=$(TILE_MODEL_fast) \
   $(call run_pnr,checks/clock_tree/clock_tree.tcl,$(CLOCK_DIR)/$(1).log) || \
@@ -110,7 +116,7 @@ check-clock-tree:
 # The copy of the routed tile has one clock branch built of RVT buffers. The routed tile is read
 # as it stands and never rebuilt from here.
 CASES_DIR := $(CHECKS_TIMING)/cases
-.PHONY: clock-slow-branch-case
+.PHONY: clock-slow-branch-case clock-spare-late-case
 
 clock-slow-branch-case:
 	@mkdir -p $(CASES_DIR)
@@ -118,3 +124,13 @@ clock-slow-branch-case:
 	  $(call run_pnr,tests/cases/clock_slow_branch.tcl,$(CASES_DIR)/clock_slow_branch.log) || \
 	  { tail -3 $(CASES_DIR)/clock_slow_branch.log; exit 1; }
 	@grep '^clock_slow_branch:' $(CASES_DIR)/clock_slow_branch.log
+
+# Bad case for the spare flops' balance
+# The copy of the routed tile has the leaf buffer of one spare cluster in RVT, so that its spare
+# flops come after every other register.
+clock-spare-late-case:
+	@mkdir -p $(CASES_DIR)
+	@CASE_LAYOUT=$(BUILD)/cse_tile/route.odb CASE_OUT=$(CASES_DIR)/cse_tile.spare_late.odb \
+	  $(call run_pnr,tests/cases/clock_spare_late.tcl,$(CASES_DIR)/clock_spare_late.log) || \
+	  { tail -3 $(CASES_DIR)/clock_spare_late.log; exit 1; }
+	@grep '^clock_spare_late:' $(CASES_DIR)/clock_spare_late.log

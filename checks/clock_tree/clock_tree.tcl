@@ -136,6 +136,69 @@ foreach {direction ports} [list -from [all_inputs] -to [all_outputs]] {
   }
 }
 
+# Find the spare flops and the registers that they must not share a buffer with
+# Spare flops are named spare_<cluster>_flop_<n>. The slice plan, where a level has one, adds the
+# registers of its slice columns to those on port paths.
+proc plain_name {inst} {
+  regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+  return $name
+}
+set block [ord::get_db_block]
+set slice_registers [dict create]
+if {[info exists ::env(CLOCK_SLICES)] && $::env(CLOCK_SLICES) ne ""} {
+  set plan [open $::env(CLOCK_SLICES)]
+  gets $plan
+  while {[gets $plan line] >= 0} {
+    dict set slice_registers [lindex [split $line \t] 0] 1
+  }
+  close $plan
+  if {![dict size $slice_registers]} {
+    error "the slice plan $::env(CLOCK_SLICES) names no register"
+  }
+}
+# Judge the spare flops' rules, or only report them at a level that does not take them yet
+set spare_judged [expr {[info exists ::env(CLOCK_SPARE_RULES)] && $::env(CLOCK_SPARE_RULES) eq "1"}]
+set spare_findings {}
+proc spare_fault {text} {
+  global spare_judged faults spare_findings
+  if {$spare_judged} {
+    lappend faults $text
+  } else {
+    lappend spare_findings $text
+  }
+}
+
+proc is_spare {inst} {
+  regexp {^spare_.*_flop_\d+$} [$inst getName]
+}
+proc is_kept {inst} {
+  global port_registers slice_registers
+  set name [string map {\\ {}} [$inst getName]]
+  expr {[dict exists $port_registers $name] || [dict exists $slice_registers [plain_name $inst]]}
+}
+
+# Trace a register's clock pin back to the port through buffers, inverters and gates
+proc clock_cells {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} break
+    set cell [$driver getInst]
+    lappend cells $cell
+    set iterm NULL
+    foreach pin [$cell getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+        set iterm $pin
+        break
+      }
+    }
+  }
+  return $cells
+}
+
 set result [open $reports/$level.result.new w]
 puts $result "parasitics $parasitics"
 set faults {}
@@ -160,6 +223,69 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     lappend faults "$clock has no registers"
     continue
   }
+  set spares {}
+  set others {}
+  foreach pin $flops {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[is_spare $inst]} {
+      lappend spares $pin
+    } else {
+      lappend others $pin
+    }
+  }
+
+  # Find the buffers that clock a spare and a kept register on one net
+  # A buffer's own output net is judged, so that a spare never loads a leaf of a port, slice or
+  # bank-port register. The last cell that a spare shares with any kept register is reported too.
+  if {[llength $spares]} {
+    set spare_drivers [dict create]
+    set spare_paths [dict create]
+    foreach pin $spares {
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      set cells [clock_cells $inst]
+      if {[llength $cells]} {
+        dict lappend spare_drivers [lindex $cells 0] [$inst getName]
+      }
+      foreach cell $cells {
+        dict set spare_paths $cell 1
+      }
+    }
+    set shared {}
+    set split ""
+    set split_depth -1
+    foreach pin $others {
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {![is_kept $inst]} continue
+      set cells [clock_cells $inst]
+      if {[llength $cells] && [dict exists $spare_drivers [lindex $cells 0]]} {
+        dict set shared [lindex $cells 0] [$inst getName] 1
+      }
+      set depth [llength $cells]
+      foreach cell $cells {
+        if {[dict exists $spare_paths $cell]} {
+          if {$depth > $split_depth} {
+            set split $cell
+            set split_depth $depth
+          }
+          break
+        }
+        incr depth -1
+      }
+    }
+    if {$split eq ""} {
+      puts $result "line spare flops: no cell of their branch clocks a kept register; it leaves at the $clock port"
+    } else {
+      puts $result [format "line spare flops: their branch leaves the kept registers' tree below %s, %d cells from the %s port" \
+        [$split getName] $split_depth $clock]
+    }
+    dict for {cell kept} $shared {
+      set names [lmap name [dict keys $kept] { string map {\\ {}} $name }]
+      spare_fault [format "%s: %s drives %d spare flops and %d kept registers, such as %s and %s" $clock [$cell getName] \
+        [llength [dict get $spare_drivers $cell]] [llength $names] [lindex [dict get $spare_drivers $cell] 0] [lindex $names 0]]
+    }
+    puts $result [format "figure spare_shared_buffers %s %d" $clock [dict size $shared]]
+  }
+
   set clock_srams [lmap pin $sram_pins { expr {[clocked_by $pin $clock] ? $pin : [continue]} }]
   set clock_tiles [lmap pin $tile_pins { expr {[clocked_by $pin $clock] ? $pin : [continue]} }]
 
@@ -189,6 +315,26 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
           $clock $scene $worst_pin $worst $bound]
       }
       puts $result [format "figure port_skew %s %s %.1f %.1f" $clock $scene $worst $bound]
+    }
+
+    # Hold each spare flop within the spread of the other registers
+    if {[llength $spares]} {
+      set spare_values [spread $spares $clock $scene]
+      lassign [spread $others $clock $scene] low other_mean high
+      puts $result "line [figures {spare flops} $spare_values]"
+      puts $result "line [figures {other registers} [spread $others $clock $scene]]"
+      set outside 0
+      foreach pin $spares value [lindex $spare_values 3] {
+        if {$value < $low || $value > $high} {
+          incr outside
+          spare_fault [format "%s %s: spare flop %s at %.1f ps, outside the other registers' %.1f to %.1f ps" \
+            $clock $scene [get_full_name $pin] $value $low $high]
+        }
+      }
+      set inside [expr {min([lindex $spare_values 0] - $low, $high - [lindex $spare_values 2])}]
+      puts $result [format "line %-28s %d of %d outside the others' spread, %+.1f ps inside at the nearer edge" \
+        {  spare flops against it} $outside [llength $spares] $inside]
+      puts $result [format "figure spare_inside %s %s %.1f" $clock $scene $inside]
     }
 
     # Report the SRAM and tile clock pins
@@ -232,6 +378,9 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 }
 
 # Record the verdict
+foreach finding $spare_findings {
+  puts $result "line not judged at this level: $finding"
+}
 foreach fault $faults {
   puts $result "fault $fault"
 }
