@@ -2,6 +2,70 @@
 
 source flow/common/clock_latency.tcl
 
+# Spare flop procedures
+# Spare flops are named spare_<cluster>_flop_<n>. Their margin is how far inside the other registers'
+# spread of arrivals they lie at the nearer edge, at the worse corner, and it is below zero when a
+# spare lies outside that spread.
+proc spare_pins {clock} {
+  lmap entry [clock_latencies $clock slow] {
+    expr {[regexp {^spare_.*_flop_\d+/} [lindex $entry 0]] ? [get_pins [lindex $entry 0]] : [continue]}
+  }
+}
+
+proc other_spread {clock} {
+  set spread {}
+  foreach scene {slow fast} {
+    set values {}
+    foreach entry [clock_latencies $clock $scene] {
+      if {![regexp {^spare_.*_flop_\d+/} [lindex $entry 0]]} {
+        lappend values [lindex $entry 1]
+      }
+    }
+    dict set spread $scene [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $spread
+}
+
+proc spare_margin {clock pins spread} {
+  set margins {}
+  foreach scene {slow fast} {
+    set values [lmap pin $pins { pin_latency $pin $clock $scene }]
+    lassign [dict get $spread $scene] low high
+    lappend margins [expr {min([tcl::mathfunc::min {*}$values] - $low, $high - [tcl::mathfunc::max {*}$values])}]
+  }
+  tcl::mathfunc::min {*}$margins
+}
+
+# Balance the spares by swapping cells of their branch
+# Choices maps each cell to the masters that it may take, and spread holds the other registers'
+# spread at each corner. Each round tries every choice of every cell and keeps the one swap that
+# widens the margin most; the rounds end when none does.
+proc balance_spares {clock choices spread} {
+  set db [ord::get_db]
+  set pins [spare_pins $clock]
+  set margin [spare_margin $clock $pins $spread]
+  while {1} {
+    set best {}
+    dict for {inst masters} $choices {
+      set name [[$inst getMaster] getName]
+      foreach trial $masters {
+        if {$trial eq $name} continue
+        $inst swapMaster [$db findMaster $trial]
+        set trial_margin [spare_margin $clock $pins $spread]
+        $inst swapMaster [$db findMaster $name]
+        if {$trial_margin > $margin + 0.05 && ($best eq "" || $trial_margin > [lindex $best 2])} {
+          set best [list $inst $trial $trial_margin]
+        }
+      }
+    }
+    if {$best eq ""} {
+      return $margin
+    }
+    lassign $best inst trial margin
+    $inst swapMaster [$db findMaster $trial]
+  }
+}
+
 # Report insertion delay and skew at each corner
 set report [open $reports/$stage.clock.rpt w]
 set clock_summary {}
@@ -23,6 +87,18 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     puts $report "  latest   [lindex $latest 0]"
     puts $line
     lappend clock_summary $line
+
+    # Spare flops against the other registers
+    set spares [lmap entry $latencies { expr {[regexp {^spare_.*_flop_\d+/} [lindex $entry 0]] ? [lindex $entry 1] : [continue]} }]
+    set others [lmap entry $latencies { expr {[regexp {^spare_.*_flop_\d+/} [lindex $entry 0]] ? [continue] : [lindex $entry 1]} }]
+    if {[llength $spares] && [llength $others]} {
+      set line [format "%s %s: %d spare flops at %.1f to %.1f ps, the other registers at %.1f to %.1f ps" $clock $scene \
+        [llength $spares] [tcl::mathfunc::min {*}$spares] [tcl::mathfunc::max {*}$spares] [tcl::mathfunc::min {*}$others] \
+        [tcl::mathfunc::max {*}$others]]
+      puts $report $line
+      puts $line
+      lappend clock_summary $line
+    }
 
     # Macros' clock pins beside the registers
     set macro_latencies [lsort -real -index 1 [clock_latencies $clock $scene macros]]
