@@ -10,6 +10,36 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Move the spare flops onto a net of their own
+# On the ungated branch they shared leaf buffers with the port registers and drew that branch out to
+# ten levels across the tile. The tree builder keeps a dont_touch buffer, builds a subtree on its
+# output and joins it to the tree where its latency fits, as it does with a clock gate.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_net [[$block findBTerm core_clk] getNet]
+set spare_clock [odb::dbNet_create $block spare_core_clk]
+$spare_clock setSigType CLOCK
+set spare_root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] spare_clock_root]
+[$spare_root findITerm A] connect $clock_net
+[$spare_root findITerm Y] connect $spare_clock
+set spare_flops 0
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_*_flop_* [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    $iterm connect $spare_clock
+    incr spare_flops
+  }
+}
+if {$spare_flops == 0} {
+  error "no spare flop on core_clk"
+}
+set pin_box [[$block findBTerm core_clk] getBBox]
+$spare_root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2000}]
+$spare_root setPlacementStatus PLACED
+set_dont_touch [get_cells spare_clock_root]
+detailed_placement
+puts "spare clock: $spare_flops spare flops behind spare_clock_root"
+
 # Build the tree through both clock gates
 # Sign-off keeps every register on a port path within 30 ps of the mean clock arrival, so the
 # tree builder may not spend skew on data paths beyond a bound well inside that. Left to
@@ -17,6 +47,79 @@ estimate_parasitics -placement
 # tree is built from the SLVT buffers.
 set tree_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx$size _ASAP7_75t_SL }]
 clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
+
+# Build the spares' subtree again with a leaf at each cluster
+# The builder's own subtree strung each leaf across several clusters, 60 to 100 um apart, and
+# spread the spares over 6 ps at SS, more than the other registers' whole spread. With clusters
+# of at most two sinks within 5 um its leaves serve one cluster each, and its skew fell to 2 ps.
+clock_tree_synthesis -clk_nets spare_core_clk -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
+  -sink_clustering_size 2 -sink_clustering_max_diameter 5
+estimate_parasitics -placement
+source flow/common/clock_report.tcl
+puts [format "spare clock: the builder joined the spares' subtree at %s, %.1f ps at SS" \
+  [[[$block findITerm spare_clock_root/A] getNet] getName] [pin_latency [get_pins spare_clock_root/A] core_clk slow]]
+
+# Feed the spares' subtree from the clock port through a chain of its own
+# The builder's join point lies some buffers down the ungated branch, and those buffers also lead
+# to the port registers. The chain takes their place, so that the two branches share no cell, and
+# grows until the spares reach the middle of the other registers' spread at SS. Its stages start
+# as LVT BUFx4f, about 18 ps at SS and 10 ps at FF each.
+set spread [other_spread core_clk]
+set middle [expr {[tcl::mathop::+ {*}[dict get $spread slow]] / 2.0}]
+set spare_pins [spare_pins core_clk]
+unset_dont_touch [get_cells spare_clock_root]
+set chain_net $clock_net
+set chain {}
+while {[llength $chain] < 20} {
+  set link [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] spare_clock_chain[llength $chain]]
+  set link_net [odb::dbNet_create $block spare_clock_chain[llength $chain]]
+  $link_net setSigType CLOCK
+  [$link findITerm A] connect $chain_net
+  [$link findITerm Y] connect $link_net
+  $link setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 4000}]
+  $link setPlacementStatus PLACED
+  lappend chain $link
+  set chain_net $link_net
+  [$block findITerm spare_clock_root/A] disconnect
+  [$block findITerm spare_clock_root/A] connect $chain_net
+  detailed_placement
+  estimate_parasitics -placement
+  set spares [lmap pin $spare_pins { pin_latency $pin core_clk slow }]
+  if {[tcl::mathop::+ {*}$spares] / [llength $spares] >= $middle} {
+    break
+  }
+}
+puts "spare clock: [llength $chain] chain stages from the clock port"
+
+# Connect the supplies of the new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Balance the spares by the chain's cells
+# The spares' leaves make their subtree slower at SS against FF than the main tree, so the chain
+# needs cells of both kinds: the SLVT BUFx4f and BUFx6f are faster than LVT by 3.5 ps at SS and
+# 1 ps at FF, and BUFx5 and BUFx8 in SLVT slower by 1 to 3 ps at both corners.
+set choices [dict create]
+foreach link $chain {
+  set masters {}
+  foreach size {3 4 4f 5 6f 8 12} {
+    foreach flavour {SL L R} {
+      lappend masters BUFx${size}_ASAP7_75t_$flavour
+    }
+  }
+  dict set choices $link $masters
+}
+set margin [balance_spares core_clk $choices $spread]
+detailed_placement
+estimate_parasitics -placement
+foreach link $chain {
+  set_dont_touch [get_cells [$link getName]]
+}
+set_dont_touch [get_cells spare_clock_root]
+puts [format "spare clock: chain %s, the spares %.1f ps inside the other registers' spread" \
+  [join [lmap link $chain { regsub {_ASAP7_75t} [[$link getMaster] getName] {} }] { }] \
+  $margin]
 
 # Time the ports against the tree
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
