@@ -41,12 +41,12 @@ detailed_placement
 puts "spare clock: $spare_flops spare flops behind spare_clock_root"
 
 # Build the tree through both clock gates
-# Sign-off keeps every register on a port path within 30 ps of the mean clock arrival, so the
-# tree builder may not spend skew on data paths beyond a bound well inside that. Left to
-# itself it took RVT buffers, and the insertion delay rose from about 230 to 320 ps, so the
-# tree is built from the SLVT buffers.
+# Left to itself the tree builder took RVT buffers, and the insertion delay rose from about 230
+# to 320 ps, so the tree is built from the SLVT buffers. Its skew limit counts a reserve for
+# routing, which at 20 ps took the whole limit; at 40 ps the mean insertion fell from 228 to
+# 205 ps at SS and the registers still spread over less than 35 ps.
 set tree_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx$size _ASAP7_75t_SL }]
-clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
+clock_tree_synthesis -max_skew 40 -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 
 # Build the spares' subtree again with a leaf at each cluster
 # The builder's own subtree strung each leaf across several clusters, 60 to 100 um apart, and
@@ -100,14 +100,14 @@ global_connect
 # The spares' leaves make their subtree slower at SS against FF than the main tree, so the chain
 # needs cells of both kinds: the SLVT BUFx4f and BUFx6f are faster than LVT by 3.5 ps at SS and
 # 1 ps at FF, and BUFx5 and BUFx8 in SLVT slower by 1 to 3 ps at both corners.
+set masters {}
+foreach size {3 4 4f 5 6f 8 12} {
+  foreach flavour {SL L R} {
+    lappend masters BUFx${size}_ASAP7_75t_$flavour
+  }
+}
 set choices [dict create]
 foreach link $chain {
-  set masters {}
-  foreach size {3 4 4f 5 6f 8 12} {
-    foreach flavour {SL L R} {
-      lappend masters BUFx${size}_ASAP7_75t_$flavour
-    }
-  }
   dict set choices $link $masters
 }
 set margin [balance_spares core_clk $choices $spread]
@@ -120,6 +120,42 @@ set_dont_touch [get_cells spare_clock_root]
 puts [format "spare clock: chain %s, the spares %.1f ps inside the other registers' spread" \
   [join [lmap link $chain { regsub {_ASAP7_75t} [[$link getMaster] getName] {} }] { }] \
   $margin]
+
+# Clock the ungated registers later at SS
+# The particle port's registers hang on the ungated branch, whose SLVT buffers with short wires
+# brought them to the mean arrival at SS and FF alike, and their input paths then set both the
+# tile's setup and its hold. The buffers that lead to them alone, to no clock gate and no spare,
+# are taken in LVT, 3.5 ps slower a stage at SS and 1 ps at FF, which puts the port registers
+# about 21 ps after the mean at SS and 6 ps after it at FF, inside the 30 ps that the clock-tree
+# check allows.
+set shared_cells [dict create]
+set port_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set gate [string match ICG* $master]
+  if {!$gate && (![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]])} continue
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL" && $driver ne ""} {
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set gate 1
+      break
+    }
+    lappend cells $cell
+    set iterm [$cell findITerm A]
+  }
+  foreach cell $cells {
+    dict set [expr {$gate ? "shared_cells" : "port_cells"}] $cell 1
+  }
+}
+set slowed 0
+foreach cell [dict keys $port_cells] {
+  if {[dict exists $shared_cells $cell]} continue
+  $cell swapMaster [$db findMaster [regsub {_SL$} [[$cell getMaster] getName] _L]]
+  incr slowed
+}
+puts "port branch: $slowed clock buffers of the ungated registers in LVT"
 
 # Time the ports against the tree
 # The port budgets count from the mean clock arrival at the registers, which exists only now.

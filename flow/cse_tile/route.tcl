@@ -30,7 +30,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 12
+# Hold gets 12.5 ps here, 0.5 ps above the tree stage's margin: with the port registers clocked
+# later at SS, 12 ps left a scan hop in the front end at +10.0 ps at sign-off, and 13 ps cost the
+# particle inputs 6 ps of setup.
+repair_timing -hold -hold_margin 12.5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route.incremental_congestion.rpt
 estimate_parasitics -global_routing
