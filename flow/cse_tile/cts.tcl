@@ -13,13 +13,14 @@ estimate_parasitics -placement
 # Move the spare flops onto a net of their own
 # On the ungated branch they shared leaf buffers with the port registers and drew that branch out to
 # ten levels across the tile. The tree builder keeps a dont_touch buffer, builds a subtree on its
-# output and joins it to the tree where its latency fits, as it does with a clock gate.
+# output and joins it to the tree where its latency fits, as it does with a clock gate. The new
+# cells and nets are not named spare_*, which the spares check takes for spare cells.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_net [[$block findBTerm core_clk] getNet]
-set spare_clock [odb::dbNet_create $block spare_core_clk]
+set spare_clock [odb::dbNet_create $block core_clk_spares]
 $spare_clock setSigType CLOCK
-set spare_root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] spare_clock_root]
+set spare_root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_root_spares]
 [$spare_root findITerm A] connect $clock_net
 [$spare_root findITerm Y] connect $spare_clock
 set spare_flops 0
@@ -36,9 +37,9 @@ if {$spare_flops == 0} {
 set pin_box [[$block findBTerm core_clk] getBBox]
 $spare_root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2000}]
 $spare_root setPlacementStatus PLACED
-set_dont_touch [get_cells spare_clock_root]
+set_dont_touch [get_cells clock_root_spares]
 detailed_placement
-puts "spare clock: $spare_flops spare flops behind spare_clock_root"
+puts "spare clock: $spare_flops spare flops behind clock_root_spares"
 
 # Build the tree through both clock gates
 # Left to itself the tree builder took RVT buffers, and the insertion delay rose from about 230
@@ -52,12 +53,12 @@ clock_tree_synthesis -max_skew 40 -buf_list $tree_buffers -root_buf BUFx24_ASAP7
 # The builder's own subtree strung each leaf across several clusters, 60 to 100 um apart, and
 # spread the spares over 6 ps at SS, more than the other registers' whole spread. With clusters
 # of at most two sinks within 5 um its leaves serve one cluster each, and its skew fell to 2 ps.
-clock_tree_synthesis -clk_nets spare_core_clk -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets core_clk_spares -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 2 -sink_clustering_max_diameter 5
 estimate_parasitics -placement
 source flow/common/clock_report.tcl
 puts [format "spare clock: the builder joined the spares' subtree at %s, %.1f ps at SS" \
-  [[[$block findITerm spare_clock_root/A] getNet] getName] [pin_latency [get_pins spare_clock_root/A] core_clk slow]]
+  [[[$block findITerm clock_root_spares/A] getNet] getName] [pin_latency [get_pins clock_root_spares/A] core_clk slow]]
 
 # Feed the spares' subtree from the clock port through a chain of its own
 # The builder's join point lies some buffers down the ungated branch, and those buffers also lead
@@ -67,12 +68,12 @@ puts [format "spare clock: the builder joined the spares' subtree at %s, %.1f ps
 set spread [other_spread core_clk]
 set middle [expr {[tcl::mathop::+ {*}[dict get $spread slow]] / 2.0}]
 set spare_pins [spare_pins core_clk]
-unset_dont_touch [get_cells spare_clock_root]
+unset_dont_touch [get_cells clock_root_spares]
 set chain_net $clock_net
 set chain {}
 while {[llength $chain] < 20} {
-  set link [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] spare_clock_chain[llength $chain]]
-  set link_net [odb::dbNet_create $block spare_clock_chain[llength $chain]]
+  set link [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] clock_chain_spares[llength $chain]]
+  set link_net [odb::dbNet_create $block clock_chain_spares[llength $chain]]
   $link_net setSigType CLOCK
   [$link findITerm A] connect $chain_net
   [$link findITerm Y] connect $link_net
@@ -80,8 +81,8 @@ while {[llength $chain] < 20} {
   $link setPlacementStatus PLACED
   lappend chain $link
   set chain_net $link_net
-  [$block findITerm spare_clock_root/A] disconnect
-  [$block findITerm spare_clock_root/A] connect $chain_net
+  [$block findITerm clock_root_spares/A] disconnect
+  [$block findITerm clock_root_spares/A] connect $chain_net
   detailed_placement
   estimate_parasitics -placement
   set spares [lmap pin $spare_pins { pin_latency $pin core_clk slow }]
@@ -116,7 +117,7 @@ estimate_parasitics -placement
 foreach link $chain {
   set_dont_touch [get_cells [$link getName]]
 }
-set_dont_touch [get_cells spare_clock_root]
+set_dont_touch [get_cells clock_root_spares]
 puts [format "spare clock: chain %s, the spares %.1f ps inside the other registers' spread" \
   [join [lmap link $chain { regsub {_ASAP7_75t} [[$link getMaster] getName] {} }] { }] \
   $margin]
