@@ -243,6 +243,29 @@ other register at SS. Ten leaf buffers drive spares beside registers on port pat
 (``fabric_clk``). The top's spares therefore do not meet the tile's rule, and the top's flow was
 not changed.
 
+What the wider tile tree costs the top
+--------------------------------------
+
+The 40 ps skew limit and the late port registers widen the tile's own spread of arrivals from 8.7
+to 34.2 ps at SS and from 6.3 to 17.1 ps at FF, and its timing model's earliest and latest
+register move apart with it (45 ps at SS at the top, against 20 ps with release 1.4's tile). The
+top's clock-tree check, which the top's flow passed before, now fails its slot rule at FF::
+
+    slot 2: tile pin 129.0, its registers 237.8 to 260.1, bank SRAMs 233.0 to 241.3 ps, banks lead by -3.5 ps (latest to earliest) and 12.3 ps (mean to mean)
+    fault: cse_top: core_clk fast: a bank SRAM of slot 2 is clocked at 241.3 ps, not ahead of its tile's earliest register at 237.8 ps
+    fault: cse_top: core_clk fast: a bank SRAM of slot 6 is clocked at 241.2 ps, not ahead of its tile's earliest register at 237.8 ps
+
+The tile's earliest registers now come about 9 ps before its mean at FF, where the top's 35 ps
+SRAM advance was set against a tile whose registers spread over 6 ps. This is not met: either the
+tile's skew limit comes down (which gives back part of the setup), or the top's advance is set
+again from the new tile model, which is the top's flow.
+
+The project's flat timing of that top also fails hold at FF by 2.5 ps on the top's particle inputs
+(``particle_data[34]`` to ``u_input.port_data[34]``, flat view, both modes), where the tile model's
+view reads +0.1 ps. Flat timing takes the inputs' reference register among all registers, the
+tiles' included, so the tile's new spread moves it. The same top also holds base revision 1's RTL
+changes, and no build separated the two causes.
+
 Not checked
 -----------
 
