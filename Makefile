@@ -34,9 +34,11 @@ SRAM_POWER_LIB := $(BUILD)/views/fakeregfile_128x64.power.lib
 SRAM_MACRO_LIB := $(BUILD)/views/fakeregfile_128x64.macro.lib
 SRAM_TREE_LIB := $(BUILD)/views/fakeregfile_128x64.tree.lib
 # The top clocks every SRAM this much ahead of the registers that it faces. With 30 ps, a bank SRAM of one slot
-# came 6.7 ps after its tile's earliest register at the fast corner (top-17). At 35 ps the SRAMs' read data still
-# reach the tile no sooner than its budget's 160 ps after the clock (constraints/cse_tile.func.sdc).
-SRAM_ADVANCE_NS := 0.035
+# came 6.7 ps after its tile's earliest register at the fast corner (top-17). Base revision 1's tile tree spreads its
+# registers over 34 ps at SS, its earliest about 10 ps before its mean, and at 35 ps the SRAMs of five slots came up to
+# 9.3 ps after their tile's earliest register. At 45 ps the SRAMs' read data still reach the tile no sooner than its
+# budget's 150 ps after the clock (constraints/cse_tile.func.sdc).
+SRAM_ADVANCE_NS := 0.045
 
 export PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEFS THREADS
 
