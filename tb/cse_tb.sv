@@ -185,6 +185,7 @@ module cse_tb;
   real          ahb_result_time [256];
   real          joint_period_ns;
   real          core_reset_time;
+  real          core_release_time;
   real          core_rise_time;
   real          fabric_rise_time;
 
@@ -2329,6 +2330,106 @@ module cse_tb;
     check_counters(what);
   endtask
 
+  // Read PARTICLES back to back while the caller resets both sides, and fail on any count read
+  // after the fabric side has seen the core reset. No particle is offered until the next start,
+  // so any such count is a snapshot from before the reset.
+  task automatic poll_particles_after_reset(int reads, string what, output int stale);
+    int          pending_seq [$];
+    int          issued;
+    int          checked;
+    int          seq;
+    int          slot;
+    logic [31:0] value;
+    real         start_time;
+    real         done_time;
+
+    start_time = $realtime;
+    stale = 0;
+    issued = 0;
+    checked = 0;
+    while (checked < reads) begin
+      while (issued < reads && issued - checked < 3) begin
+        ahb_push(1'b0, A_PARTICLES, 32'h0, 3'd2, 2'b10, 3'd0, seq);
+        pending_seq.push_back(seq);
+        issued++;
+      end
+      seq = pending_seq.pop_front();
+      ahb_wait(seq);
+      checked++;
+      slot = seq % 256;
+      value = ahb_result_data[slot];
+      done_time = ahb_result_time[slot];
+      if (ahb_result_error[slot] || $isunknown(value)) begin
+        fail($sformatf("%s: read of PARTICLES returned %08h%s", what, value,
+                       ahb_result_error[slot] ? " with ERROR" : ""));
+      end else if (value != 32'h0 && core_reset_time >= start_time
+                   && done_time > core_reset_time + 6.0 * fabric_period_ns) begin
+        stale++;
+        fail($sformatf("%s: PARTICLES read %0d at %0t, %0.3f ns after core_rst_n rose, a count from before the reset",
+                       what, value, done_time, done_time - core_release_time));
+      end
+    end
+  endtask
+
+  // Release both resets close together, the fabric reset from 3 ns before to 3 ns after the core
+  // reset in steps of 0.25 ns, with the core at 1.5 ns. The fabric side must take no snapshot
+  // from before the reset, even when it leaves reset in the core's first cycles out of reset.
+  task automatic release_together();
+    logic [71:0] words [$];
+    real         run_core_ns;
+    real         run_fabric_ns;
+    real         offset;
+    real         length;
+    string       what;
+    int          stale;
+    int          failed_steps;
+
+    run_core_ns = core_period_ns;
+    run_fabric_ns = fabric_period_ns;
+    set_periods(SLOW_CORE_NS, run_fabric_ns);
+    settle();
+    length = reset_ns() + 3.0;
+    $display("reset_min: both resets released together at core %0.3f ns, fabric %0.3f ns, 25 steps",
+             core_period_ns, fabric_period_ns);
+    failed_steps = 0;
+    for (int step = 0; step < 25; step++) begin
+      offset = -3.0 + 0.25 * real'(step);
+      what = $sformatf("release together step %0d (fabric %0.2f ns after core)", step, offset);
+
+      // count at least five particles, in an open frame
+      flush_particles();
+      core_wait(3);
+      start_frame();
+      random_frame(words, 5, 0, 1'b0);
+      push_particles(words);
+      words.delete();
+      wait_accepted(accepted_total + 5, 2000);
+      fabric_wait(40);
+      if (particles == 0) begin
+        fail($sformatf("%s: no particle counted before the reset", what));
+      end
+
+      // reset both from one phase of the clocks and release them offset ns apart
+      align_clocks(0.3 * core_period_ns);
+      #(0.4);
+      fork
+        poll_particles_after_reset(24, what, stale);
+        begin
+          core_reset(length);
+          core_release_time = $realtime;
+        end
+        fabric_reset(length + offset);
+      join
+      failed_steps += int'(stale != 0);
+      flush_particles();
+      settle();
+    end
+    $display("reset_min: release together, %0d of 25 steps read a count from before the reset",
+             failed_steps);
+    set_periods(run_core_ns, run_fabric_ns);
+    settle();
+  endtask
+
   task automatic test_reset_min();
     logic [71:0] words [$];
     real         run_core_ns;
@@ -2440,6 +2541,9 @@ module cse_tb;
     set_periods(run_core_ns, run_fabric_ns);
     settle();
     check_counters("after the slower clocks");
+
+    release_together();
+    checked_frame("after the resets released together");
   endtask
 
   task automatic test_random();
@@ -2873,6 +2977,7 @@ module cse_tb;
     ahb_other_stall = 1'b0;
     ahb_max_waits_seen = 0;
     core_reset_time = -1.0e9;
+    core_release_time = -1.0e9;
     active_time = -1.0e9;
     ready_time = -1.0e9;
     clear_time = 0.0;
