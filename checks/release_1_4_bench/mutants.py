@@ -12,6 +12,9 @@ import time
 # Runs that meet the changed lines first, so that most mutants fail early
 FIRST_RUNS = ["+test=reset_fabric", "+test=clear_start", "+test=ahb"]
 
+# RTL files that an equivalence proof reads beside its harness
+PROOF_SOURCES = ["cse_sync.sv", "cse_reset_sync.sv", "cse_status_send.sv", "cse_status_receive.sv"]
+
 
 def bench_runs():
     design = json.load(open("designs/cse_top.json"))
@@ -40,6 +43,35 @@ def simulate(folder, rtl, run, command, limit):
     return name, "passes" if passed else f"fails: {first}", time.time() - start
 
 
+def prove(folder, mutant, limit):
+    # Prove the mutant equal to rtl/ at the register slave, and say whether the proof passed
+    source = pathlib.Path(mutant["file"])
+    proof = pathlib.Path(__file__).parent / mutant["proof"]
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in PROOF_SOURCES:
+        shutil.copy(pathlib.Path("rtl") / name, folder / name)
+    shutil.copy(proof.with_suffix(".sv"), folder)
+    shutil.copy(proof.with_suffix(".sby"), folder / "proof.sby")
+    text = source.read_text().replace(mutant["old"], mutant["new"], 1)
+    module = f"module {source.stem} ("
+    if text.count(module) != 1:
+        return f"'{module}' is not found once in the mutant of {source}"
+    (folder / f"{source.stem}_mutant.sv").write_text(text.replace(module, f"module {source.stem}_mutant (", 1))
+    log = folder / "proof.log"
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=limit).returncode
+    except subprocess.TimeoutExpired:
+        return f"the proof did not finish in {limit} s"
+    lines = log.read_text(errors="replace").splitlines()
+    if status == 0 and any(line.endswith("DONE (PASS, rc=0)") for line in lines):
+        return None
+    failed = [line.split("summary: ")[-1].strip() for line in lines if "failed assertion" in line]
+    done = [line.split("] ")[-1] for line in lines if "DONE (" in line]
+    return f"exit {status}, {(done or ['no verdict'])[0]}, {(failed or ['no assertion named'])[0]}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mutants", required=True)
@@ -47,6 +79,7 @@ def main():
     parser.add_argument("--simulate", required=True, help="command line with FILES for the file list")
     parser.add_argument("--every-run", action="store_true", help="do not stop at the first failing run")
     parser.add_argument("--limit", type=int, default=600)
+    parser.add_argument("--proof-limit", type=int, default=900)
     args = parser.parse_args()
     mutants = json.load(open(args.mutants))
     runs = bench_runs()
@@ -65,15 +98,30 @@ def main():
 
     # each mutant in its own copy of rtl/
     survivors = []
+    unproved = []
     rows = []
     for number, mutant in enumerate(mutants):
         folder = args.out / f"mutant_{number:02d}"
-        shutil.copytree("rtl", folder / "rtl")
         source = pathlib.Path(mutant["file"])
         text = source.read_text()
         if text.count(mutant["old"]) != 1:
             print(f"changed-line mutants: FAIL, '{mutant['old']}' is not found once in {source}")
             return 1
+
+        # A mutant listed as equivalent is proved, not simulated
+        if "proof" in mutant:
+            print(f"mutant {number} ({mutant['name']}): proving it equivalent with {mutant['proof']}")
+            start = time.time()
+            fault = prove(folder / "proof", mutant, args.proof_limit)
+            if fault:
+                unproved.append(mutant["name"])
+                print(f"mutant {number} ({mutant['name']}): not proved equivalent: {fault}")
+            else:
+                print(f"mutant {number} ({mutant['name']}): proved equivalent ({time.time() - start:.1f} s)")
+            rows.append(f"{number}\t{mutant['file']}\t{mutant['name']}\t{'not proved' if fault else 'proved equivalent'}")
+            continue
+
+        shutil.copytree("rtl", folder / "rtl")
         (folder / "rtl" / source.name).write_text(text.replace(mutant["old"], mutant["new"], 1))
         killed_by = []
         for run in runs:
@@ -83,21 +131,20 @@ def main():
                 print(f"mutant {number} ({mutant['name']}): {name} {verdict} ({seconds:.1f} s)")
                 if not args.every_run:
                     break
-        if not killed_by and "unobservable" in mutant:
-            print(f"mutant {number} ({mutant['name']}): survives every run, unobservable at the ports because "
-                  f"{mutant['unobservable']}")
-        elif not killed_by:
+        if not killed_by:
             survivors.append(mutant["name"])
             print(f"mutant {number} ({mutant['name']}): survives every run")
         rows.append(f"{number}\t{mutant['file']}\t{mutant['name']}\t{' '.join(killed_by) or 'survives'}")
     (args.out / "mutants.tsv").write_text("number\tfile\tmutant\tfailing runs\n" + "\n".join(rows) + "\n")
 
-    if survivors:
-        print(f"changed-line mutants: FAIL, {len(survivors)} of {len(mutants)} survive: {', '.join(survivors)}")
+    if survivors or unproved:
+        print(f"changed-line mutants: FAIL, {len(survivors)} of {len(mutants)} survive"
+              f"{': ' + ', '.join(survivors) if survivors else ''}, {len(unproved)} not proved equivalent"
+              f"{': ' + ', '.join(unproved) if unproved else ''}")
         return 1
-    unobservable = sum(1 for mutant in mutants if "unobservable" in mutant)
-    print(f"changed-line mutants: PASS, {len(mutants) - unobservable} of {len(mutants)} killed, "
-          f"{unobservable} listed as unobservable")
+    proved = sum(1 for mutant in mutants if "proof" in mutant)
+    print(f"changed-line mutants: PASS, {len(mutants) - proved} of {len(mutants)} killed, "
+          f"{proved} proved equivalent")
     return 0
 
 
