@@ -153,8 +153,10 @@ through the 12 runs in the simulator. b1-bench-4 ran every run of each:
      - ``reset_fabric``, ``reset_core``, ``reset_min``
    * - request without ``ack_sync``, with OR, with either operand inverted
      - all 12
-   * - request reset to 1, request without reset
-     - none, unobservable (below)
+   * - request reset to 1
+     - ``reset_min`` (from b1-mut-2, below)
+   * - request without reset
+     - none, proved equivalent (b1-mut-1, below)
    * - ``cse_input``: ``accepted`` stuck at 0 or 1, reset to 1
      - all 12
    * - ``take`` with OR, without ``port_ready``
@@ -168,15 +170,110 @@ through the 12 runs in the simulator. b1-bench-4 ran every run of each:
    * - ``cse_ahb_slave``: each bit of the base revision inverted
      - ``ahb``, ``reset_fabric``
 
-The two mutants of the request's reset survive because the core reset clears ``fabric_alive``,
-through its synchronizer, at the same edge as it clears the request. From the next edge the
-request is 0 without its own reset term, and the fabric side keeps its shadow invalid for as long
-as it sees the core in reset, so a request held over the reset is never shown. The reset term is
-therefore redundant in function, which is not a proof, and the list marks both as unobservable.
-A mutant with its operands swapped (``tests/cases/changed_line_mutants_equivalent.json``)
-survives, and the check fails on it::
+In b1-bench-4 the two mutants of the request's reset survived every run, and the list marked
+them as unobservable by an argument, not a proof. They were then worked out cycle by cycle,
+and each was settled in its own way.
 
-    changed-line mutants: FAIL, 1 of 1 survive: req with its operands swapped
+With the request reset to 1, the request is high for the whole core reset and falls at the
+first edge after the core leaves reset. A fabric side that is out of reset copies it while it
+sees the core in reset, so the shadow stays invalid and the mutant shows nothing, which is what
+the argument above covered. The argument missed both resets released together. If the fabric
+side leaves reset and takes its first sample of the request in the core's first cycle out of
+reset, its synchronizers see the request high and the core out of reset at the same edge. The
+shadow then copies the hold register and is marked valid, but the core has not yet started a
+snapshot (it needs two more edges to see the fabric side alive), so the copy is the snapshot from
+before the reset. A read returns the old counts until the next transfer. The copy is taken two
+fabric periods after that first sample, and the core loads its first snapshot three core periods
+after it leaves reset, so the old snapshot is shown only where the core period is above two
+thirds of the fabric period. At the nominal periods the core loads first and nothing is shown,
+so the test runs at a 1.5 ns core clock and the nominal fabric clock.
+
+``reset_min`` now ends with ``release_together``. It counts particles in an open frame, sets the
+clock phase with ``align_clocks``, asserts both resets and releases the fabric reset from 3 ns
+before to 3 ns after the core reset, in 25 steps of 0.25 ns, while it reads PARTICLES back to
+back. Any non-zero count read after the fabric side has seen the core reset fails, because no
+particle is offered again before the next start. With the request reset to 1, steps 9 to 13
+(the fabric reset released 0.75 ns before to 0.25 ns after the core reset) read the count from
+before the reset::
+
+    ERROR [core 145587, 129760385] release together step 9 (fabric -0.75 ns after core): PARTICLES read 5 at 129759760, 9.100 ns after core_rst_n rose, a count from before the reset
+
+On ``rtl/`` every step reads 0 (``reset_min: release together, 0 of 25 steps read a count from
+before the reset``). The section adds 14.5 us to ``reset_min``.
+
+Without its reset term the request holds, at the first edge of a core reset, the value that it
+would have taken without the reset, so it can be high for one core cycle more than in
+``rtl/``. From the second edge it equals ``rtl/``'s request, because the reset has cleared
+``fabric_alive``. The fabric side can copy the hold register in that cycle, but it sees the core
+in reset by then and keeps the shadow invalid, and its acknowledge is back at 0 before the core
+leaves reset as long as the reset has its minimum length. No test can see that, so it was proved.
+
+``checks/release_1_4_bench/status_equivalence.sv`` holds two copies of the status pair, one of
+them with the mutant, beside one copy of each reset synchronizer and of each view of the other
+side's reset. The clocks and resets are free inputs, every register without a reset starts at
+any value in each copy on its own, and the status inputs are free. The environment is assumed to
+power up in both resets and to hold each reset for at least four rising edges of each clock and
+three of each clock after the other clock's second edge in the reset. Five periods of the slower
+clock give both counts for periodic clocks at any ratio of the periods, and an edge in the step in
+which a reset falls is not counted. The proof asserts, at every step from each clock's first edge
+in the power-up reset, that the two copies give the register slave the same shadow valid bit and
+the same masked snapshot, which is all that the slave reads of the pair. The SymbiYosys job
+``status_equivalence.sby`` proves it unbounded with ABC's PDR engine.
+
+The mutant runner proves a mutant that carries a ``proof`` field instead of simulating it, and
+fails when the proof does not end in a pass (a counterexample, an undecided result or the
+900 s limit). The list now carries the proof for the request without reset and no longer has an
+``unobservable`` field. ``tests/cases/changed_line_mutants_false_equivalence.json`` claims the
+request reset to 1 as equivalent, and the check fails on it with the counterexample above (both
+resets released together, the shadow valid with a hold register that the core never loaded).
+
+=========  ====================================================================================
+run        what
+=========  ====================================================================================
+b1-mut-1   the proof on ``rtl/`` against itself, the request without reset and the request reset
+           to 1, run by hand while the harness was written
+b1-mut-2   ``make check-changed-line-mutants CHANGED_LINE_OPTIONS=--every-run``, the 12 runs on
+           ``rtl/`` and every run of each mutant, with the new ``reset_min``
+b1-mut-3   ``make check-changed-line-mutants`` with
+           ``CHANGED_LINE_MUTANTS=tests/cases/changed_line_mutants_false_equivalence.json``
+b1-so-3    ``signoff run signoff/cse_top.toml --only lock,design,bench``
+=========  ====================================================================================
+
+In b1-mut-1 the proof of ``rtl/`` against itself passed in 24 s and that of the request without
+reset in 17 s. The request reset to 1 failed at step 21 of the counterexample in 2 s. An earlier
+form of the assumptions, with four edges of each clock and nothing after the other clock's
+second edge, failed the request without reset with a fabric clock that stopped for about six
+core cycles after the reset. Such a stop is outside the specification's periodic clocks, and the
+assumption of three edges after the other clock's second edge excludes it.
+
+b1-mut-2 took 5.0 minutes. The 12 runs passed on ``rtl/``. The request reset to 1 failed only
+``reset_min``, every other mutant failed the same runs as in b1-bench-4, and the request without
+reset was proved in 27.6 s::
+
+    mutant 5 (req reset to 1): reset_min fails: ERROR [core 145587, 129760385] release together step 9 (fabric -0.75 ns after core): PARTICLES read 5 at 129759760, 9.100 ns after core_rst_n rose, a count from before the reset (1.9 s)
+    mutant 6 (req without reset): proved equivalent (27.6 s)
+    changed-line mutants: PASS, 19 of 20 killed, 1 proved equivalent
+
+b1-mut-3 failed as it should, in 13 s::
+
+    mutant 0 (req reset to 1, listed as equivalent): not proved equivalent: exit 2, DONE (FAIL, rc=2), failed assertion status_equivalence._witness_.check_assert_status_equivalence_sv_196_185 at status_equivalence.sv:196.7-196.34 step 22
+    changed-line mutants: FAIL, 0 of 1 survive, 1 not proved equivalent: req reset to 1, listed as equivalent
+
+The operand swap of ``tests/cases/changed_line_mutants_equivalent.json`` carries no proof, so it
+still survives and still fails the check.
+
+The proof covers the status pair, with the register slave trusted to read it only through the
+shadow's valid bit and mask, as its RTL does. The step from the specification's five periods to
+the edge counts of the proof is argued above, not proved. Only ``release_together`` kills the
+request reset to 1, and only at a core period above two thirds of the fabric period.
+
+b1-so-3 built the bench in Verilator from the sources of this record and passed design and bench
+(``bench/runs: 12 runs (at most 12)``). The 12 runs took 9.2 s of simulation in all, and
+``reset_min`` read 0 in every step of ``release_together``. The lock check had nothing to compare
+(N/A). Coverage and the sign-off's own mutants were not run again::
+
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        16 of 16 items passed, 169 s
 
 Sign-off
 --------
@@ -219,6 +316,7 @@ Not run and open
   release 1.5.
 * The F2 offsets are measured only where the stream had no gap at the clear. Every step of
   b1-bench-1 to b1-bench-3 had none.
-* The two surviving request mutants are argued unobservable, not proved.
+* The request without reset is proved equivalent only under the edge counts that stand for the
+  minimum reset length (see Mutants).
 * ``tests/cases/id_fields_changed.py`` looks for ``BASE_REVISION = 4'h0`` and no longer applies
   to base revision 1's ``rtl/cse_ahb_slave.sv``. It was not changed here.
