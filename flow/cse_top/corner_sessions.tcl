@@ -13,8 +13,9 @@ set ::corner_sessions [list \
   shift slow $::env(SHIFT_SDC) 0]
 
 # Run the sessions side by side on a layout and its parasitics
-# Returns {MODE/CORNER {inputs {PORT {slack S cells {CELL DELAY ...}}} setup WNS hold WNS}}, in ps.
-proc time_sessions {def spef name} {
+# Returns {MODE/CORNER {inputs {PORT {slack S cells {CELL DELAY ...}}} setup WNS hold WNS}}, in ps. With a window,
+# each session also lists the hold paths through the inputs' hold cells (flow/cse_top/corner_timing.tcl).
+proc time_sessions {def spef name {window ""}} {
   set count [expr {[llength $::corner_sessions] / 4}]
   set threads [expr {max(1, $::env(ROUTE_THREADS) / $count)}]
   set pipes {}
@@ -26,6 +27,11 @@ proc time_sessions {def spef name} {
     set ::env(CORNER_SDC) $sdc
     set ::env(CORNER_SCAN_FREE) $scan_free
     set ::env(CORNER_OUT) $out
+    if {$window ne ""} {
+      set ::env(CORNER_HOLD_WINDOW) $window
+    } else {
+      unset -nocomplain ::env(CORNER_HOLD_WINDOW)
+    }
     lappend pipes $mode/$corner $out [open "|openroad -threads $threads -no_splash -exit \
       flow/cse_top/corner_timing.tcl >& $out.log" w]
   }
@@ -39,7 +45,55 @@ proc time_sessions {def spef name} {
     error "timing sessions failed: [join $failed {; }]"
   }
 
+  unset -nocomplain ::env(CORNER_HOLD_WINDOW)
+
   return [read_sessions [lmap {session out pipe} $pipes { list $session $out }]]
+}
+
+# Read the hold paths that the sessions of a layout listed
+# Returns {cells {CELL {PORT ...}} setup {CELL SLACK} paths {{SESSION SLACK START END {CELL DELAY ...}} ...}}, in
+# ps, where setup is the worst setup slack through the cell in any session.
+proc read_hold_paths {name} {
+  set cells [dict create]
+  set setup [dict create]
+  set paths {}
+  foreach {mode corner sdc scan_free} $::corner_sessions {
+    set session $mode/$corner
+    set out $::build/$::stage.$name.$mode.$corner
+    set handle [open $out.hold_cells.tsv]
+    foreach line [split [string trim [read $handle]] \n] {
+      set fields [lassign [split $line \t] cell slack]
+      if {![llength $fields] || ![string is double -strict $slack]} {
+        error "unparsed line '$line' in $out.hold_cells.tsv"
+      }
+      if {[dict exists $cells $cell]} {
+        lappend fields {*}[dict get $cells $cell]
+        set slack [expr {min($slack, [dict get $setup $cell])}]
+      }
+      dict set cells $cell [lsort -dictionary -unique $fields]
+      dict set setup $cell $slack
+    }
+    close $handle
+    set handle [open $out.hold_paths.tsv]
+    foreach line [split [string trim [read $handle]] \n] {
+      if {$line eq ""} continue
+      set fields [split $line \t]
+      lassign $fields slack start end
+      if {![string is double -strict $slack] || [llength $fields] < 4} {
+        error "unparsed line '$line' in $out.hold_paths.tsv"
+      }
+      set delays [dict create]
+      foreach field [lrange $fields 3 end] {
+        if {![regexp {^(.+)=(-?[0-9.]+)$} $field -> cell delay]} {
+          error "unparsed field '$field' in $out.hold_paths.tsv"
+        }
+        dict set delays $cell $delay
+      }
+      lappend paths [list $session $slack $start $end $delays]
+    }
+    close $handle
+  }
+  return [dict create cells $cells setup $setup paths $paths]
 }
 
 # Read the figures that the sessions wrote
