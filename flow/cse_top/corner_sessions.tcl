@@ -182,3 +182,12 @@ proc check_input_hold {sessions margin} {
   }
   puts "hold trim: all [llength $ports] timed inputs keep at least $margin ps of hold"
 }
+
+# Check that the trim left no hold path worse than before it, or than the ports' margin
+proc check_trimmed_hold {sessions before margin} {
+  set after [dict get [session_slacks $sessions] hold]
+  if {$after < min($before, $margin)} {
+    error [format "hold trim: worst hold %.2f ps after the trim, %.2f ps before it" $after $before]
+  }
+  puts [format "hold trim: worst hold %.2f ps after the trim, %.2f ps before it" $after $before]
+}

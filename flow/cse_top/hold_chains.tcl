@@ -1,4 +1,4 @@
-# Hold cell chains behind the input ports
+# Hold cells behind the input ports
 
 # Measure a path's cell delays
 # Each output pin's arrival less that of the output pin or port before it, so a cell's delay includes the wire
@@ -35,4 +35,63 @@ proc hold_chain {block name} {
     set net [[$inst findITerm Y] getNet]
   }
   return $chain
+}
+
+# Index the listed hold paths by cell
+# Returns {CELL {INDEX ...}}, the indices of the paths through each cell in every session.
+proc paths_by_cell {listed} {
+  set by_cell [dict create]
+  set index 0
+  foreach path [dict get $listed paths] {
+    lassign $path session slack start end delays
+    foreach cell [dict keys $delays] {
+      dict lappend by_cell $cell $index
+    }
+    incr index
+  }
+  return $by_cell
+}
+
+# Hold left on a cell's paths with it and the taken cells out
+# loss holds the delay already taken off each path, by its index.
+proc hold_left {listed by_cell loss cell} {
+  set left ""
+  foreach index [dict get $by_cell $cell] {
+    lassign [lindex [dict get $listed paths] $index] session slack start end delays
+    set after [expr {$slack - [dict get $delays $cell] - ([dict exists $loss $index] ? [dict get $loss $index] : 0)}]
+    if {$left eq "" || $after < $left} {
+      set left $after
+    }
+  }
+  return $left
+}
+
+# Choose hold cells to take out while every path through them keeps floor
+# Cells are tried in order of their worst setup slack, so that the cells on the tightest setup paths come off
+# first, and each is taken when every listed path through it, in every session, still has floor once it and the
+# cells already taken are out. A cell with no listed path is left, since its hold is not judged. With single set,
+# at most one cell an input is taken. Returns a list of {cell left}.
+proc choose_hold_cells {listed candidates floor single} {
+  set by_cell [paths_by_cell $listed]
+  set order [lsort -real -index 1 [lsort -dictionary -index 0 [lmap cell $candidates {
+    expr {[dict exists $by_cell $cell] ? [list $cell [dict get $listed setup $cell]] : [continue]}
+  }]]]
+
+  set loss [dict create]
+  set ports_taken {}
+  set chosen {}
+  foreach item $order {
+    set cell [lindex $item 0]
+    set ports [dict get $listed cells $cell]
+    if {$single && [llength [lmap port $ports { expr {$port in $ports_taken ? $port : [continue]} }]]} continue
+    set left [hold_left $listed $by_cell $loss $cell]
+    if {$left < $floor} continue
+    foreach index [dict get $by_cell $cell] {
+      set delay [dict get [lindex [dict get $listed paths] $index 4] $cell]
+      dict set loss $index [expr {([dict exists $loss $index] ? [dict get $loss $index] : 0) + $delay}]
+    }
+    lappend ports_taken {*}$ports
+    lappend chosen [list $cell $left]
+  }
+  return $chosen
 }
