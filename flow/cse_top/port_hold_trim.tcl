@@ -90,6 +90,7 @@ proc remove_hold_cells {block actions name} {
   foreach record $records {
     foreach load [lindex $record 5] {
       lassign $load inst pin
+      if {$inst in $removed} continue
       set net [[[$block findInst $inst] findITerm $pin] getNet]
       if {$net ne "NULL"} {
         lappend touched $net
@@ -154,7 +155,7 @@ proc trim_input_hold {block margin name} {
     puts $report [format "%-18s %-8s %10.2f  %s" $cell [lindex $action 1] $left [dict get $listed cells $cell]]
   }
   close $report
-  puts "hold trim, $name: [llength $chosen] of [dict size [dict get $listed cells]] hold cells behind the inputs \
+  puts "hold trim, $name: [llength $chosen] of [dict size [dict get $listed cells]] hold cells behind the inputs\
     taken off, [llength [lsearch -all -index 1 $actions swap]] of them made port buffers"
   remove_hold_cells $block $actions $name
 }
