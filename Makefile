@@ -37,9 +37,10 @@ SRAM_TREE_LIB := $(BUILD)/views/fakeregfile_128x64.tree.lib
 # came 6.7 ps after its tile's earliest register at the fast corner (top-17). Base revision 1's tile tree spreads its
 # registers over 34 ps at SS, its earliest about 10 ps before its mean, and at 35 ps the SRAMs of five slots came up to
 # 9.3 ps after their tile's earliest register, and at 45 ps those of six slots up to 6.9 ps after it at FF, with the
-# SRAMs 27 to 35 ps ahead of their tile's mean. At 55 ps the SRAMs' read data still reach the tile no sooner than its
-# budget's 140 ps after the clock (constraints/cse_tile.func.sdc).
-SRAM_ADVANCE_NS := 0.055
+# SRAMs 27 to 35 ps ahead of their tile's mean; at 55 ps one slot's still came 0.1 ps after it at FF, because the
+# tile pins themselves spread over 15 ps. At 60 ps the SRAMs' read data still reach the tile no sooner than its
+# budget's 135 ps after the clock (constraints/cse_tile.func.sdc).
+SRAM_ADVANCE_NS := 0.060
 
 export PLATFORM_DIR LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEFS THREADS
 

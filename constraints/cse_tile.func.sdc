@@ -21,23 +21,23 @@ set_load 4 [all_outputs]
 
 # Port budgets
 # Each budget is the top's share of a register-to-register path at 680 ps less 20 ps of
-# uncertainty, with the SRAM clock 55 ps ahead of the tile's registers. The spare time of a
+# uncertainty, with the SRAM clock 60 ps ahead of the tile's registers. The spare time of a
 # path is split about evenly between the top and the tile.
-#   bank outputs: top wire and bank mux 90 + SRAM setup 50 + early SRAM clock 55 = 195,
-#     tile clock to output 120, so 195 + 345 / 2 = 367, rounded to 360; the SRAM write path has
-#     about 270 ps to spare, so the top takes the 7 ps.
-#   bank read data: SRAM clock to output 218 + 10% = 240, less 55, plus a top wire of 40 = 225,
-#     tile input wire and setup 80, so 225 + 355 / 2 = 402, rounded to 410.
+#   bank outputs: top wire and bank mux 90 + SRAM setup 50 + early SRAM clock 60 = 200,
+#     tile clock to output 120, so 200 + 340 / 2 = 370, rounded to 360; the SRAM write path has
+#     about 270 ps to spare, so the top takes the 10 ps.
+#   bank read data: SRAM clock to output 218 + 10% = 240, less 60, plus a top wire of 40 = 220,
+#     tile input wire and setup 80, so 220 + 360 / 2 = 400, rounded to 410.
 #   particle port: feeder SRAM output 210 + feeder mux 40 + wire 40 = 290, tile 100, so 420.
-#   particle_ready: top wire 40 + feeder pop and SRAM read address 120 + setup 50 + early clock 55
-#     = 265, tile 120, so 402, rounded to 390.
+#   particle_ready: top wire 40 + feeder pop and SRAM read address 120 + setup 50 + early clock 60
+#     = 270, tile 120, so 405, rounded to 390.
 #   idle: top wire 60 + flush logic 60 + setup 20 = 140, tile 120, so 340.
 #   core_rst_n: reset stage register 60 + wire 60 = 120, tile reset tree and setup 180, so 300.
 #   scan ports: top port budget 170 (25% of the period) + top wire 150 = 320; scan_en and
 #     scan_in need 240 in the tile (370), scan_out 120 (430).
-# Hold: the SRAM's 50 ps hold less its 55 ps early clock is covered by the top's shortest wire
+# Hold: the SRAM's 50 ps hold less its 60 ps early clock is covered by the top's shortest wire
 # and mux, so bank outputs have no minimum outside; bank read data arrive no sooner than
-# 218 - 10% - 55 = 141 after the clock. Every other port has a register on the far side.
+# 218 - 10% - 60 = 136 after the clock. Every other port has a register on the far side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -46,7 +46,7 @@ set bank_outputs [get_ports {bank_rd_en[*] bank_rd_addr[*] bank_wr_en[*] bank_wr
 set_output_delay {*}$outside -max 360 $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 set_input_delay {*}$outside -max 410 [get_ports {bank_rd_data[*]}]
-set_input_delay {*}$outside -min 140 [get_ports {bank_rd_data[*]}]
+set_input_delay {*}$outside -min 135 [get_ports {bank_rd_data[*]}]
 
 # Particle port
 set particle_inputs [get_ports {particle_valid particle_data[*]}]

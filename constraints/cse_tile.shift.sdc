@@ -30,7 +30,7 @@ set bank_outputs [get_ports {bank_rd_en[*] bank_rd_addr[*] bank_wr_en[*] bank_wr
 set_output_delay {*}$outside -max 360 $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 set_input_delay {*}$outside -max 410 [get_ports {bank_rd_data[*]}]
-set_input_delay {*}$outside -min 140 [get_ports {bank_rd_data[*]}]
+set_input_delay {*}$outside -min 135 [get_ports {bank_rd_data[*]}]
 
 # Particle port
 set particle_inputs [get_ports {particle_valid particle_data[*]}]

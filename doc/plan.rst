@@ -575,16 +575,17 @@ about the tiles' own insertion delay. The clock gates' branches are balanced wit
 balances on estimated wires only, so the skew grows on the routed wires (15.4 ps at the tree
 stage and 32.3 ps routed at the slow corner, run top-43).
 
-The tree clocks every SRAM about 55 ps ahead of the top's registers, because the SRAM's 50 ps
+The tree clocks every SRAM about 60 ps ahead of the top's registers, because the SRAM's 50 ps
 hold would otherwise need a delay cell on each of about 3,800 SRAM inputs at the fast corner. The
 tree builder is given that advance as an insertion delay of the SRAM's clock pins, in a copy of
 the SRAM's timing view that only the tree stage reads. An advance of 30 ps left one slot's SRAMs
 6.7 ps after the earliest register of its tile at the fast corner. Base revision 1's tile tree
 spreads its registers over 34 ps at SS, so 35 ps left the SRAMs of five slots up to 9.3 ps after
-their tile's earliest register, and 45 ps those of six slots up to 6.9 ps after it at FF. The
-advance is 55 ps, with the tile's read-data hold budget at 140 ps after the clock (218 ps less
-10% and the advance). The top's share of the write path then exceeds the tile's 360 ps budget by
-7 ps, which the write path's 270 ps of spare time covers.
+their tile's earliest register, 45 ps those of six slots up to 6.9 ps after it at FF, and 55 ps
+one slot's by 0.1 ps, because the tile pins themselves arrive over 15 ps. The advance is 60 ps,
+with the tile's read-data hold budget at 135 ps after the clock (218 ps less 10% and the
+advance). The top's share of the write path then exceeds the tile's 360 ps budget by 10 ps,
+which the write path's 270 ps of spare time covers.
 
 The port budgets count from the register nearest the mean clock arrival. The platform's Liberty
 of the SRAM does not mark it as a macro, so the layout tool counted its clock pins among the

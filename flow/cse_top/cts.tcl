@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # The core_clk port sits at the middle of the south edge, so the builder's root beside it is already at the die's
 # middle and each branch runs about half the die's width. Every macro clock pin counts with the insertion delay of
 # its view. A tile's view gives that of its registers, so the top's registers are balanced against the tiles'
-# registers, not against the tile pins. The SRAM's view for this stage gives its clock pins 55 ps, so the SRAMs are
+# registers, not against the tile pins. The SRAM's view for this stage gives its clock pins 60 ps, so the SRAMs are
 # clocked that much ahead of the registers that they face, and their 50 ps hold time costs fewer delay cells at the
 # fast corner. The trees take SLVT buffers, as the tile's own tree does, so that the top's registers and the tiles'
 # track between the corners.
