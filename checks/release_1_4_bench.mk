@@ -42,7 +42,7 @@ check-changed-line-mutants:
 	@python3 checks/release_1_4_bench/mutants.py --mutants $(CHANGED_LINE_MUTANTS) --out $(CHANGED_LINE_DIR) \
 	  --simulate '$(call run_sim,FILES,cse_tb)' $(CHANGED_LINE_OPTIONS)
 
-.PHONY: release-1-4-bench-case changed-line-mutants-case
+.PHONY: release-1-4-bench-case changed-line-mutants-case changed-line-false-equivalence-case
 
 # A release 1.4 copy that keeps the F2 fix must fail the check for want of the F2 message
 release-1-4-bench-case:
@@ -65,3 +65,13 @@ changed-line-mutants-case:
 	  tail -5 $(BUILD)/checks/changed_line_mutants_case.log; \
 	  echo "changed-line-mutants-case: FAIL, the check passed"; exit 1; fi
 	@echo "changed-line-mutants-case: PASS, the check failed on the surviving mutant"
+
+# A mutant claimed equivalent whose proof fails must fail the mutant check
+changed-line-false-equivalence-case:
+	@echo "changed-line-false-equivalence-case: a mutant claimed equivalent that is not"
+	@if $(MAKE) --no-print-directory check-changed-line-mutants \
+	    CHANGED_LINE_MUTANTS=tests/cases/changed_line_mutants_false_equivalence.json \
+	    > $(BUILD)/checks/changed_line_false_equivalence_case.log 2>&1; then \
+	  tail -5 $(BUILD)/checks/changed_line_false_equivalence_case.log; \
+	  echo "changed-line-false-equivalence-case: FAIL, the check passed"; exit 1; fi
+	@echo "changed-line-false-equivalence-case: PASS, the check failed on the false claim"

@@ -64,6 +64,9 @@ step stuck-at-case make stuck-at-case
 step release-1-4-bench-case make release-1-4-bench-case
 step changed-line-mutants-case make changed-line-mutants-case
 step flat-port-hold-case make flat-port-hold-case
+step changed-line-false-equivalence-case make changed-line-false-equivalence-case
+step clock-spare-late-case make clock-spare-late-case
+step eco-hold-trim-branch-case tclsh tests/cases/eco_hold_trim_branch.tcl "$build/checks_timing/cases/eco_hold_trim_branch"
 step eco-input-hold-case python3 tests/cases/eco_input_hold_short.py "$build/cse_top/eco.verdict" "$build/checks_timing/cases/eco_input_hold"
 
 steps_end
