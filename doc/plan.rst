@@ -101,11 +101,10 @@ in which ``particle_valid`` and ``particle_ready`` are both high.
 
 A particle is in range when the integer parts lie in the tile's home region: 0 to 12 for x and y,
 0 to 4 for z. A particle out of range, or tagged for a tile that the configuration disables, is
-dropped: it is not spread, and it is counted in DROPPED, one cycle after PARTICLES counts it. A
-clear of the counters therefore clears DROPPED in its own cycle and in the next one (metal revision
-2), so that a transfer that meets the clear is counted in neither. A dropped particle's last flag
-still ends the frame. Every frame must end with a transfer that has last set, so an empty frame is
-sent as one particle with charge 0 and last.
+dropped: it is not spread, and it is counted in DROPPED at the same edge at which PARTICLES counts
+it, so that a transfer that meets a clear of the counters is counted in neither. A dropped
+particle's last flag still ends the frame. Every frame must end with a transfer that has last set,
+so an empty frame is sent as one particle with charge 0 and last.
 
 The input register at the west edge checks the range and passes each particle onto a pipelined
 broadcast bus, which carries it east along the middle channel. Each tile's feeder takes the
@@ -423,10 +422,11 @@ Status transfer
 
 The core starts a snapshot when its req is 0, its synchronized ack is 0 and it sees the fabric
 side out of reset. It loads the hold register with STATUS bits 2 to 4 and the three counters, sets
-req, and clears req when the synchronized ack is 1 or when it sees the fabric side in reset. The
-second condition is metal revision 2's: a fabric reset in the few fabric cycles before the fabric
-side sees req leaves ack at 0, and in revision 1 the core then kept req high through the reset, so
-the fabric side copied a snapshot as old as the reset when it left it. The fabric side copies the hold register into
+req, and clears req when the synchronized ack is 1 or when it sees the fabric side in reset. A
+fabric reset in the few fabric cycles before the fabric side sees req leaves ack at 0, and without
+the second condition the core keeps req high through the reset, so the fabric side copies a
+snapshot as old as the reset when it leaves it (F1 of release 1.4, mended in metal in release 1.5
+and in the RTL from base revision 1). The fabric side copies the hold register into
 its shadow on the rising edge of its synchronized req. The shadow has a valid bit. A fabric reset
 clears it, and so does every cycle in which the fabric side sees the core in reset, and the next
 snapshot sets it. Until then STATUS bits 2 to 4 and the counters read 0. The transfer repeats
