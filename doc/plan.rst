@@ -562,9 +562,35 @@ feeders is zero, the bus head is empty and every tile has shown ``idle``.
 Clock and hold targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's tree has an insertion delay of about 230 ps at the slow corner and 147 ps at the fast
-corner, with about 11 ps of skew, counted from its port's driver (about 210 and 140 ps from the
-clock pin).
+The tile's tree is built from SLVT buffers with a skew limit of 40 ps. The tree builder keeps part
+of its limit back for routing, and at 20 ps that reserve took the whole limit, with a mean
+insertion of 228 ps at the slow corner. At 40 ps the mean insertion is 205 ps at SS and 128 ps at
+FF, and the registers spread over 34 ps and 17 ps (run tile-34, ``runs/tile_spare_branch.rst``),
+against 8.7 ps and 6.3 ps in release 1.5's tile. These are the clock-tree check's figures. The
+insertion from the clock pin, which the tile's timing models carry, was not read again for base
+revision 1.
+
+The buffers that lead to ungated registers alone, and to no clock gate or spare flop, are LVT, which
+is about 3.5 ps a stage slower than SLVT at SS and 1 ps at FF. The particle port's registers
+(``in_data``, ``idle`` and ``particle_ready``) hang on that branch, and their input paths set both
+the tile's setup and its hold. They are therefore clocked after the mean arrival, by 17 to 24 ps
+at SS, where the input paths need the time, and by 3 to 8 ps at FF. In release 1.4 they arrived
+1.3 to 5.3 ps before the mean at SS and within 1.8 ps of it at FF. The clock-tree check allows a
+port register 30 ps from the mean, and the sign-off allows 34 ps (``in_data[20]`` is the farthest,
+at 23.6 ps at SS on tile-34). The route stage repairs the tile's hold to 12.5 ps, because at 12 ps
+a scan hop in the front end ended at +10.0 ps at the sign-off, and at 13 ps the extra hold cells on
+the particle inputs cost 6 ps of setup.
+
+The 42 spare flops have a branch of their own. A chain of five to seven buffers
+(``clock_chain_spares<n>``) leaves the tree at the ``core_clk`` port and drives a kept buffer
+(``clock_root_spares``), whose subtree has a leaf for each cluster, so no clock cell drives both a
+spare and a port, bank-port or slice register. The chain's cells are chosen on the placement wires
+and the branch's flavours again on the extracted routes, so that every spare arrives inside the
+other registers' spread at SS and at FF (9.3 ps and 7.3 ps inside the nearer edge on tile-34).
+``make check-clock-tree`` reports the spares apart and fails the tile on a shared clock cell or a
+spare outside the spread. The top's spares stay on the ungated branches, where ten leaf buffers
+also clock port registers, so the top does not meet the tile's rule, and the check lists the top's
+spares without judging them.
 
 The core clock enters at the middle of the south edge, in the gap between the two middle tiles.
 The tree builder builds one tree of SLVT buffers, like the tile's own, from a root beside the port,
