@@ -763,8 +763,9 @@ Metal-only changes
 
 After release, a functional fix must be possible in the metal layers alone, with every cell of the
 base in its place. Each level therefore carries spare cells (`Spare cells`_), the tile has spare
-pins, and the ID register holds a revision that metal can change. Release 1.5, metal revision 2 of
-the top, is such a change on the routed top of release 1.4.
+pins, and the ID register holds a revision that metal can change. Base revision 1 has no released
+metal change, and its trial change of the top (`Making a metal change`_) shows that the base takes
+one. Release 1.5 was metal revision 2 of base 0, a change on the routed top of release 1.4.
 
 Spare tile pins
 ~~~~~~~~~~~~~~~
@@ -868,8 +869,8 @@ because the layer settings that it reads are those of the base's scripts in ``fl
 Spare cells
 -----------
 
-Release 1.5 will change the metal alone, on the routed databases of this release, so both levels
-carry spare cells that a fix can wire up. The spares stand in clusters, each with its own tie-low
+A fix after release is made in the metal alone, on the released routed databases, so both levels
+carry spare cells that it can wire up. The spares stand in clusters, each with its own tie-low
 cell, and every standard cell of a level lies within 20 um of a cluster's centre, so that the wire
 from the cell to a spare stays a short one on M2 to M4.
 
@@ -1005,17 +1006,18 @@ and any spare pin wired beyond its tie cell, clock, ``scan_en`` and chain. ``mak
 moves a tile cluster into a slice column and wires a spare output onto ``scan_en``, and must see
 the check fail.
 
-A metal change uses some spares, and its run names their list in ``SPARES_USED`` (for metal
-revision 2, ``build/cse_top_m2/reports/eco.spares.rpt``, with a line a spare giving its name, cell
-and origin). A listed spare may then have the change's nets on its gate inputs and output, or on a
-flop's D and QN. Its cell and origin must match the list, and a listed flop must still keep its
-clock, ``scan_en`` and chain. Every other spare is checked as before. The check fails when a
-spare is used but not listed, or listed but unused. The log then counts the spares used and left
-by kind, for each cluster that the change touches and for all clusters together. ``make
-spares-used-case`` runs the check on metal revision 2 with two copies of its list, written by
-``tests/cases/spares_used_list.py``. The first leaves out the flop that the change uses and must
-fail on the list and on the flop's wiring, and the second adds an unused gate and must fail on the
-list alone.
+A metal change uses some spares, and its run names their list in ``SPARES_USED`` (a line a spare
+giving its name, cell and origin, in the change's ``reports/eco.spares.rpt``). A listed spare may
+then have the change's nets on its gate inputs and output, or on a flop's D and QN. Its cell and
+origin must match the list, and a listed flop must still keep its clock, ``scan_en`` and chain.
+Every other spare is checked as before. The check fails when a spare is used but not listed, or
+listed but unused. The log then counts the spares used and left by kind, for each cluster that the
+change touches and for all clusters together. The trial change uses no spare, so its list is
+empty. ``make spares-used-case`` runs the check on the trial with two lists written by
+``tests/cases/spares_used_list.py``. In the first the list stays empty while one spare gate's input
+is moved from its tie onto ``scan_en``, and the check must fail on the list and on that spare's
+wiring. The second adds an unused gate to the list and must fail on the list alone. Each case must
+fail on exactly its own items and those that already fail on the trial's own run.
 
 The check's log (``build/checks/spares/LEVEL.final.log``) lists each spare flop with its clock
 and its chain's ports. On the release build of commit 78ca226 (runs tile-15 and top-59) both checks
