@@ -715,7 +715,304 @@ hold figure of the top at the fast corner, which the table marks.
      - 0
      - 143,772 die, no cell changed
 
-Runs tile-10 and top-30 to top-43 are listed in their records rather than in this table.
+   * - tile-18
+     - cse_tile
+     - 86113b3
+     - GDS of release 1.4's tile, timed again; the clock-tree check fails on three leaf buffers
+       shared with port registers and two early spares
+     - +8.1 (sign-off timing)
+     - 0
+     - +7.4 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-19
+     - cse_tile
+     - 86113b3+
+     - GDS, the spare flops on a branch of their own, balanced on placement wires
+     - +3.8 (sign-off timing)
+     - 0
+     - +8.6 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-20
+     - cse_tile
+     - 2d2c0ad+, committed as a9014f4
+     - GDS, the spares' branch balanced again on the routed wires
+     - +4.1 (sign-off timing)
+     - 0
+     - +8.7 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-21
+     - cse_tile
+     - 2d2c0ad+
+     - GDS, tile-20 with the ungated registers' buffers in LVT
+     - +6.6 (sign-off timing)
+     - 0
+     - +9.6 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-22
+     - cse_tile
+     - 2d2c0ad+
+     - GDS, tile-20 with the 40 ps skew limit
+     - +13.0 (sign-off timing)
+     - 0
+     - +9.7 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-23
+     - cse_tile
+     - 2d2c0ad+
+     - GDS, the 40 ps limit and the LVT buffers, route hold margin 12 ps
+     - +21.5 (sign-off timing)
+     - 0
+     - +10.0 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-24
+     - cse_tile
+     - 2d2c0ad+
+     - GDS, tile-22 with the tree builder's useful-skew option; byte for byte tile-22's layout
+     - +13.0 (sign-off timing)
+     - 0
+     - +9.7 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-25
+     - cse_tile
+     - 2d2c0ad+
+     - GDS, as tile-23 with a route hold margin of 14 ps
+     - +14.5 (sign-off timing)
+     - 0
+     - +12.5 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-26
+     - cse_tile
+     - 2d2c0ad+
+     - GDS, as tile-23 with 13 ps
+     - +15.2 (sign-off timing)
+     - 0
+     - +12.0 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-27
+     - cse_tile
+     - 2d2c0ad+
+     - GDS, tile-26 with the useful-skew option; byte for byte tile-26's layout
+     - +15.2 (sign-off timing)
+     - 0
+     - +12.0 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-28
+     - cse_tile
+     - 2d2c0ad+, committed as 94f85c4
+     - GDS, as tile-23 with 12.5 ps, the committed flow
+     - +22.4 (sign-off timing)
+     - 0
+     - +10.4 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-29
+     - cse_tile
+     - 2d2c0ad+
+     - GDS, as tile-23 with 13.5 ps
+     - +15.3 (sign-off timing)
+     - 0
+     - +12.3 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-30
+     - cse_tile
+     - 94f85c4
+     - GDS in the project's build folder; the sign-off stopped in the clock check when the disk
+       filled
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - tile-31
+     - cse_tile
+     - 1e407d2
+     - GDS, release 1.3 built again with today's tools; its recorded figures
+     - +19.0 (sign-off timing)
+     - 0
+     - +10.3 (sign-off timing)
+     - not read
+     - not read
+     - 33,805 cells (synthesis)
+   * - tile-32
+     - cse_tile
+     - ad123da
+     - GDS, tile-12's commit built again; its recorded figures
+     - +15.7 (sign-off timing)
+     - 0
+     - +10.3 (sign-off timing)
+     - not read
+     - not read
+     - 33,509 cells (synthesis)
+   * - tile-33
+     - cse_tile
+     - ad123da+
+     - GDS, tile-32 without the spare pins' four budget lines; not kept
+     - +6.4 (sign-off timing)
+     - 0
+     - +10.8 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - tile-34
+     - cse_tile
+     - f52210d
+     - GDS, the committed flow with the spares' branch cells renamed; the sign-off's slack, clock
+       and electrical checks pass
+     - +22.4 (sign-off timing)
+     - 0
+     - +10.4 (sign-off timing)
+     - not read
+     - not read
+     - not read
+   * - porthold-1
+     - cse_tile
+     - not recorded
+     - release 1.5's tile, before base revision 1 changed its tree; the sign-off's slack check
+     - +8.1 (sign-off timing)
+     - 0
+     - +7.40 (sign-off timing); outputs +47.0
+     - not read
+     - not read
+     - not read
+   * - porthold-3
+     - cse_top
+     - 86113b3 with the trim of c050954
+     - views (GDS), base revision 1's RTL, the input trim keeping the ports' 2.1 ps
+     - +30.5 (flow)
+     - 0
+     - +2.4 (flow, estimate)
+     - not read
+     - not read
+     - not read
+   * - porthold-4
+     - cse_top
+     - c050954
+     - the sign-off's slack check on porthold-3
+     - +38.5 (sign-off timing)
+     - 0
+     - +2.40 (sign-off timing, estimate)
+     - not read
+     - not read
+     - not read
+   * - porthold-7
+     - cse_top
+     - f32f6e7
+     - the ECO stage of porthold-3 again, its input check moved; the same ``eco.def``
+     - as porthold-3
+     - as porthold-3
+     - as porthold-3
+     - not read
+     - not read
+     - not read
+   * - trial base
+     - cse_top
+     - 6b076ea
+     - views (GDS), release 1.5's tile; each pair in its reader's row, the base of the trial
+     - +9.6 (flow, ECO stage)
+     - not read
+     - +1.2 (flow, estimate)
+     - not read
+     - not read
+     - 41,257 cells
+   * - trial
+     - cse_top_trial
+     - 141fe7b+
+     - eco and final on the trial base, all four metal-revision bits flipped; the frozen check
+       passes (17 of 17)
+     - +9.61 (flow, the base's)
+     - not read
+     - +0.78 (flow, the base's)
+     - not read
+     - 0 (router)
+     - no cell added, removed, moved or resized
+   * - top-63
+     - cse_top
+     - 9d96e72+
+     - views (GDS), release 1.5's top with top-49's gap of 1.188 um after each tile
+     - +46.9 (sign-off timing), drain path +55.2
+     - 0
+     - +0.24 (sign-off timing, estimate)
+     - not read
+     - not read
+     - not read
+   * - top-64
+     - cse_top
+     - 9d96e72+
+     - views (GDS), release 1.5's top without the outputs' 46 ps hold margin
+     - +45.2 (sign-off timing), drain path +45.7
+     - 0
+     - +0.43 (sign-off timing, estimate)
+     - not read
+     - not read
+     - not read
+   * - top-65
+     - cse_top
+     - 86113b3+
+     - eco (stopped); the output FIFO reads two candidate entries from registered pointers in the
+       RTL; not kept
+     - +8.4 (flow, route); -5.0 (flow, ECO, ``particle_data[67]``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - top-66
+     - cse_top
+     - 86113b3+; its ECO again on 8b09241
+     - views (GDS), the drain's output FIFO in bit slices, release 1.5's tile
+     - +5.2 (sign-off timing), ``particle_data[67]``
+     - 0
+     - +0.20; +2.5 with the ports' margin (sign-off timing, estimate)
+     - not read
+     - not read
+     - not read
+   * - top-67
+     - cse_top
+     - ef726d9
+     - views (GDS), the FIFO slices on base revision 1's tile
+     - +16.7 (sign-off timing), ``drain_ready`` to ``drain_data[100]``
+     - 0
+     - +2.2 (sign-off timing, estimate)
+     - not read
+     - not read
+     - not read
+   * - top-68
+     - cse_top
+     - 8f0aacd
+     - views (GDS), base revision 1's tile without the FIFO slices
+     - +14.0 (sign-off timing), ``particle_data[67]``
+     - 0
+     - +2.5 (sign-off timing, estimate)
+     - not read
+     - not read
+     - not read
+
+Runs tile-10, top-30 to top-43, porthold-2, porthold-5 and porthold-6 are listed in their records
+rather than in this table.
 
 The records below explain the runs that decided something.
 
@@ -762,7 +1059,8 @@ The records below explain the runs that decided something.
 * ``input_hold_cells.rst``: the surplus hold cells on the inputs, their trim in the ECO stage on
   the kit's extraction, the port reference in a session with both corners, the last cell tried on
   the routed layout, each input with and without its smallest cell, all of them measured on the
-  routed layout, and the tree stage's hold margin (top-52 to top-58, top-60).
+  routed layout, and the tree stage's hold margin (top-52 to top-58, top-60), and the ports' hold
+  margin of 2.1 ps with the inputs that keep a cell for it (porthold-1 to porthold-7).
 * ``release_1_4.rst`` and ``release_1_4_excerpts.rst`` (generated by ``signoff_excerpts.py``): the
   clean-checkout runs of release 1.4 (tile-15, top-59), and of its earlier builds (tile-13, top-51;
   tile-14, top-56).
@@ -773,6 +1071,14 @@ The records below explain the runs that decided something.
   metal revision 2, its fixes, the spares that it uses, its routing with every other net held,
   the masks that it changes, its timing against the base, and the clean-checkout runs of release
   1.5 (m2-1 to m2-5, tile-16, tile-17, top-61, top-62).
+* ``release_1_6_bench.rst``: the testbench of base revision 1, its F1 and F2 checks on release
+  1.4's RTL and on base revision 1, and the mutants of the changed lines (b1-bench-1 to b1-bench-4,
+  b1-so-1, b1-so-2).
+* ``trial_metal_change.rst``: the trial metal change on base revision 1's routed top, its frozen
+  check, and the metal-revision pairs in their readers' rows (trial base, trial).
+* ``tile_spare_branch.rst``: the tile's spare flops on a clock branch of their own, the tile tree's
+  skew limit and LVT buffers, its port registers against the mean, the 3.3 ps of tile-12 traced to
+  the spare pins, and the top's spares (tile-18 to tile-34).
 
 The trunk's excerpts are made on the build of release 1.1, from the top of the repository::
 
@@ -799,6 +1105,46 @@ figures are the flow's own, from the route and ECO reports. Its clock report aft
 tile-4 and top-2 were the clean build that CI made before the top was routed: scan_en is held by
 case analysis in the sign-off modes, the tile's views include the typical corner, and the stage
 checks run.
+
+Runs tile-19 to tile-29 were built on trees that held the flow changes of commits 0582dba, a9014f4
+and 94f85c4 before they were committed. Tile-20 and tile-28 are the layouts that a9014f4 and
+94f85c4 make. Their figures, and those of tile-31 to tile-34, come from ``signoff run --only
+slack`` on each layout.
+
+Runs top-63 to top-68 looked for the cause of release 1.4's worst setup path, which ran 144 um
+from the drain's ``ready_seen`` register to ``drain_data[40]``'s register (+16.1 ps at the sign-off,
+top-62). Between top-49 (+33.0 ps) and top-50 (+16.1 ps) two changes came in together: the gap
+after each tile fell from 1.188 to 0.756 um, and the outputs' hold was timed from a reference 46 ps
+later. Top-63 and top-64 each undo one of them on release 1.5's top, by one line
+(``tile_gap`` in ``flow/cse_top/floorplan.tcl``, ``output_hold_margin`` in
+``constraints/cse_top.func.sdc``). Both recover the setup, so neither change is the cause. The
+placer had spread the drain's output FIFO 155 um along the middle channel, with its control at the
+west end, and commit e07aee7 therefore places the FIFO in bit slices beside the drain ports
+(``flow/cse_top/drain_slices.tcl``). The slices change no RTL, so the FIFO pops as before and its
+depth stands.
+
+Top-65 tried to shorten the path in the RTL instead, by reading two candidate entries from
+registered pointers. Its route stage read +8.4 ps on ``rd_next`` to ``drain_data[43]`` and its ECO
+stage failed setup by 5.0 ps on ``particle_data[67]``, so it was not kept. Top-66 puts the slices
+on release 1.5's tile. Its worst path is ``particle_data[67]``, on which six surplus hold cells sit
+on a branch that the input trim did not read. Its slack check ran twice on the same routed layout,
+first after release 1.5's input trim (hold +0.20 ps) and again after the ECO stage ran with the
+ports' 2.1 ps margin (commit 8b09241, hold +2.5 ps), with setup +5.2 ps both times. Top-67 puts the
+slices on base revision 1's tile, and its worst path runs from ``drain_ready`` through three hold
+cells (88 ps at SS) to ``drain_data[100]``'s register. Top-68 is the same build without the slices.
+Both top-67 (+16.7 ps) and top-68 (+14.0 ps) miss the top's setup target of +19.2 ps, release
+1.3's, and neither has had a whole sign-off.
+
+Top-66 to top-68 were built on branch commits that main does not hold. Top-66 has the slices of
+e07aee7 on 86113b3, and for its second ECO stage on main's d2dfa94. Top-67 is e07aee7 with the tile
+of 94f85c4, and top-68 is its parent 75ad7b2 with the same tile. All three clock the SRAMs 35 ps
+ahead of the registers. Commit ce48ef5 raised the advance to 45 ps, because with base revision 1's
+tile the bank SRAMs of five slots came up to 9.3 ps after their tile's earliest register.
+
+The trial base is the top of commit 6b076ea on release 1.5's tile, and the trial is the metal
+change on it. The trial's timing is its final stage's endpoint comparison, which found the base's
+worst slack in every mode and corner unchanged. Porthold-3's figures are the ECO stage's verdict
+from its timing sessions, and porthold-4 times the same layout with the sign-off's slack check.
 
 Clean-clone runs
 ----------------
