@@ -467,3 +467,69 @@ others change the documents only.
      - The model now follows the RTL: a held write completes in the IDLE cycle, and a transfer
        may start at that edge with the old configuration. The model was run again.
      - ``make model``
+
+Review of the base revision 1 plan
+----------------------------------
+
+One reader, with the statement of work, the plan and the run records of releases 1.4 and 1.5,
+read the plan's section "Base revision 1" and the changes to "Metal-only changes" against the
+recorded runs. Each finding was checked against those records, and the fix column gives what the
+plan and the release's targets took from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - G1
+     - The ports' hold margin was taken from the largest gain that a reroute gave (+0.76 ps). The
+       losses on record are larger: -2.1 ps when the trimmed inputs' nets were routed again
+       (top-53), and -0.48 ps in metal revision 2. A port trimmed to +0.8 ps and moved as in
+       top-53 ends at -1.3 ps.
+     - The margin is at least the largest loss on record, 2.1 ps, and the setup of every input
+       that gets a delay cell back is recorded.
+     - The sign-off's hold at FF at both levels (porthold-1, tile +7.40 ps; porthold-4, top
+       +2.40 ps); ``make check-flat-timing``, which judges every port at 2.1 ps, and its bad case
+       ``make flat-port-hold-case`` (porthold-5); the ECO stage's input check and
+       ``tests/cases/eco_input_hold_short.py`` (porthold-7)
+   * - G2
+     - The tile target of release 1.3's +19.0 ps setup assumed that the spare flip-flops cost all
+       10.9 ps. The build with spare pins and no spare cells (tile-12) read +15.7 / +10.3 ps, so
+       the flops cost 7.6 ps and 3.3 ps went before any spare cell was placed.
+     - The target is at least +15.7 / +10.3 ps, and the 3.3 ps is named with its cause.
+     - The tile's sign-off setup and hold (tile-34, +22.4 / +10.4 ps from the slack check); the
+       rebuilds tile-31 to tile-33, which trace the 3.3 ps to the spare pins;
+       ``make check-clock-tree``
+   * - G3
+     - A branch of its own for 21 clusters across the tile, unbalanced, is the kind that put the
+       port registers 36 ps early at SS and 21 ps late at FF. A later fix that registers a signal
+       in a spare, or a scan chain crossing between branches at FF, then fails in metal.
+     - Each spare flip-flop arrives within the spread of the level's other registers at SS and
+       FF.
+     - ``make check-clock-tree``, which reports the spares apart and fails on release 1.4's tile
+       (tile-18) and on ``make clock-spare-late-case``; tile-34 has every spare inside the
+       spread. The top's spares are listed without a verdict.
+   * - G4
+     - The drain fix was chosen before its cause was known. ``ready_seen`` reaches ``drain_data``
+       only through the FIFO's pop and head select over all entries, so a copy beside the outputs
+       need not shorten it, and between top-49 (+33.0 ps) and top-50 (+16.1 ps) both the tile's
+       clock gap and the outputs' 46 ps hold margin changed.
+     - Builds that undo each of the two changes isolate the cause first. A change to when the
+       FIFO pops re-derives its depth and reruns the drain stall tests.
+     - The isolating builds top-63 and top-64; the top's sign-off setup (top-67, +16.7 ps from the
+       slack check). The bit slices leave the FIFO's pop as it was, so the bench run ``drain``
+       (b1-so-1) covers the stalls as before.
+   * - G5
+     - With ``eco/`` emptied, nothing shows that base revision 1 can take a metal change. The
+       tie-pair check reads placement only, and revision 2 needed M3 for bit 1.
+     - A trial change, never released, flips the metal-revision bits on the routed top with V2
+       and above frozen, and the sign-off's frozen check must pass on it.
+     - ``make trial-frozen`` (17 of 17 items); ``make check-trial``; ``make metal-revision-case``,
+       ``make trial-moved-base-case`` and ``make spares-used-case``
+
+The same reading asked that the new tests fail on release 1.4's RTL by the F1 and F2 checks
+themselves and not only by the changed ID, and that the time of CI be taken with nothing else
+running. The tile has not been through a metal change, and that stays open.
