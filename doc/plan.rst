@@ -101,11 +101,10 @@ in which ``particle_valid`` and ``particle_ready`` are both high.
 
 A particle is in range when the integer parts lie in the tile's home region: 0 to 12 for x and y,
 0 to 4 for z. A particle out of range, or tagged for a tile that the configuration disables, is
-dropped: it is not spread, and it is counted in DROPPED, one cycle after PARTICLES counts it. A
-clear of the counters therefore clears DROPPED in its own cycle and in the next one (metal revision
-2), so that a transfer that meets the clear is counted in neither. A dropped particle's last flag
-still ends the frame. Every frame must end with a transfer that has last set, so an empty frame is
-sent as one particle with charge 0 and last.
+dropped: it is not spread, and it is counted in DROPPED at the same edge at which PARTICLES counts
+it, so that a transfer that meets a clear of the counters is counted in neither. A dropped
+particle's last flag still ends the frame. Every frame must end with a transfer that has last set,
+so an empty frame is sent as one particle with charge 0 and last.
 
 The input register at the west edge checks the range and passes each particle onto a pipelined
 broadcast bus, which carries it east along the middle channel. Each tile's feeder takes the
@@ -423,10 +422,11 @@ Status transfer
 
 The core starts a snapshot when its req is 0, its synchronized ack is 0 and it sees the fabric
 side out of reset. It loads the hold register with STATUS bits 2 to 4 and the three counters, sets
-req, and clears req when the synchronized ack is 1 or when it sees the fabric side in reset. The
-second condition is metal revision 2's: a fabric reset in the few fabric cycles before the fabric
-side sees req leaves ack at 0, and in revision 1 the core then kept req high through the reset, so
-the fabric side copied a snapshot as old as the reset when it left it. The fabric side copies the hold register into
+req, and clears req when the synchronized ack is 1 or when it sees the fabric side in reset. A
+fabric reset in the few fabric cycles before the fabric side sees req leaves ack at 0, and without
+the second condition the core keeps req high through the reset, so the fabric side copies a
+snapshot as old as the reset when it leaves it (F1 of release 1.4, mended in metal in release 1.5
+and in the RTL from base revision 1). The fabric side copies the hold register into
 its shadow on the rising edge of its synchronized req. The shadow has a valid bit. A fabric reset
 clears it, and so does every cycle in which the fabric side sees the core in reset, and the next
 snapshot sets it. Until then STATUS bits 2 to 4 and the counters read 0. The transfer repeats
@@ -562,9 +562,35 @@ feeders is zero, the bus head is empty and every tile has shown ``idle``.
 Clock and hold targets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's tree has an insertion delay of about 230 ps at the slow corner and 147 ps at the fast
-corner, with about 11 ps of skew, counted from its port's driver (about 210 and 140 ps from the
-clock pin).
+The tile's tree is built from SLVT buffers with a skew limit of 40 ps. The tree builder keeps part
+of its limit back for routing, and at 20 ps that reserve took the whole limit, with a mean
+insertion of 228 ps at the slow corner. At 40 ps the mean insertion is 205 ps at SS and 128 ps at
+FF, and the registers spread over 34 ps and 17 ps (run tile-34, ``runs/tile_spare_branch.rst``),
+against 8.7 ps and 6.3 ps in release 1.5's tile. These are the clock-tree check's figures. The
+insertion from the clock pin, which the tile's timing models carry, was not read again for base
+revision 1.
+
+The buffers that lead to ungated registers alone, and to no clock gate or spare flop, are LVT, which
+is about 3.5 ps a stage slower than SLVT at SS and 1 ps at FF. The particle port's registers
+(``in_data``, ``idle`` and ``particle_ready``) hang on that branch, and their input paths set both
+the tile's setup and its hold. They are therefore clocked after the mean arrival, by 17 to 24 ps
+at SS, where the input paths need the time, and by 3 to 8 ps at FF. In release 1.4 they arrived
+1.3 to 5.3 ps before the mean at SS and within 1.8 ps of it at FF. The clock-tree check allows a
+port register 30 ps from the mean, and the sign-off allows 34 ps (``in_data[20]`` is the farthest,
+at 23.6 ps at SS on tile-34). The route stage repairs the tile's hold to 12.5 ps, because at 12 ps
+a scan hop in the front end ended at +10.0 ps at the sign-off, and at 13 ps the extra hold cells on
+the particle inputs cost 6 ps of setup.
+
+The 42 spare flops have a branch of their own. A chain of five to seven buffers
+(``clock_chain_spares<n>``) leaves the tree at the ``core_clk`` port and drives a kept buffer
+(``clock_root_spares``), whose subtree has a leaf for each cluster, so no clock cell drives both a
+spare and a port, bank-port or slice register. The chain's cells are chosen on the placement wires
+and the branch's flavours again on the extracted routes, so that every spare arrives inside the
+other registers' spread at SS and at FF (9.3 ps and 7.3 ps inside the nearer edge on tile-34).
+``make check-clock-tree`` reports the spares apart and fails the tile on a shared clock cell or a
+spare outside the spread. The top's spares stay on the ungated branches, where ten leaf buffers
+also clock port registers, so the top does not meet the tile's rule, and the check lists the top's
+spares without judging them.
 
 The core clock enters at the middle of the south edge, in the gap between the two middle tiles.
 The tree builder builds one tree of SLVT buffers, like the tile's own, from a root beside the port,
@@ -740,8 +766,9 @@ Metal-only changes
 
 After release, a functional fix must be possible in the metal layers alone, with every cell of the
 base in its place. Each level therefore carries spare cells (`Spare cells`_), the tile has spare
-pins, and the ID register holds a revision that metal can change. Release 1.5, metal revision 2 of
-the top, is such a change on the routed top of release 1.4.
+pins, and the ID register holds a revision that metal can change. Base revision 1 has no released
+metal change, and its trial change of the top (`Making a metal change`_) shows that the base takes
+one. Release 1.5 was metal revision 2 of base 0, a change on the routed top of release 1.4.
 
 Spare tile pins
 ~~~~~~~~~~~~~~~
@@ -845,8 +872,8 @@ because the layer settings that it reads are those of the base's scripts in ``fl
 Spare cells
 -----------
 
-Release 1.5 will change the metal alone, on the routed databases of this release, so both levels
-carry spare cells that a fix can wire up. The spares stand in clusters, each with its own tie-low
+A fix after release is made in the metal alone, on the released routed databases, so both levels
+carry spare cells that it can wire up. The spares stand in clusters, each with its own tie-low
 cell, and every standard cell of a level lies within 20 um of a cluster's centre, so that the wire
 from the cell to a spare stays a short one on M2 to M4.
 
@@ -982,17 +1009,18 @@ and any spare pin wired beyond its tie cell, clock, ``scan_en`` and chain. ``mak
 moves a tile cluster into a slice column and wires a spare output onto ``scan_en``, and must see
 the check fail.
 
-A metal change uses some spares, and its run names their list in ``SPARES_USED`` (for metal
-revision 2, ``build/cse_top_m2/reports/eco.spares.rpt``, with a line a spare giving its name, cell
-and origin). A listed spare may then have the change's nets on its gate inputs and output, or on a
-flop's D and QN. Its cell and origin must match the list, and a listed flop must still keep its
-clock, ``scan_en`` and chain. Every other spare is checked as before. The check fails when a
-spare is used but not listed, or listed but unused. The log then counts the spares used and left
-by kind, for each cluster that the change touches and for all clusters together. ``make
-spares-used-case`` runs the check on metal revision 2 with two copies of its list, written by
-``tests/cases/spares_used_list.py``. The first leaves out the flop that the change uses and must
-fail on the list and on the flop's wiring, and the second adds an unused gate and must fail on the
-list alone.
+A metal change uses some spares, and its run names their list in ``SPARES_USED`` (a line a spare
+giving its name, cell and origin, in the change's ``reports/eco.spares.rpt``). A listed spare may
+then have the change's nets on its gate inputs and output, or on a flop's D and QN. Its cell and
+origin must match the list, and a listed flop must still keep its clock, ``scan_en`` and chain.
+Every other spare is checked as before. The check fails when a spare is used but not listed, or
+listed but unused. The log then counts the spares used and left by kind, for each cluster that the
+change touches and for all clusters together. The trial change uses no spare, so its list is
+empty. ``make spares-used-case`` runs the check on the trial with two lists written by
+``tests/cases/spares_used_list.py``. In the first the list stays empty while one spare gate's input
+is moved from its tie onto ``scan_en``, and the check must fail on the list and on that spare's
+wiring. The second adds an unused gate to the list and must fail on the list alone. Each case must
+fail on exactly its own items and those that already fail on the trial's own run.
 
 The check's log (``build/checks/spares/LEVEL.final.log``) lists each spare flop with its clock
 and its chain's ports. On the release build of commit 78ca226 (runs tile-15 and top-59) both checks
