@@ -59,29 +59,32 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # sign-off's from its late one, which makes the flow 0.5 to 52 ps stricter on them.
 set input_margin [expr {[info exists ::flow_scan_free] ? 8 : 0}]
 
-# The layout flow also times the core clock's outputs for hold 46 ps later. The budgets count from the register nearest
+# The layout flow also times the core clock's inputs for hold 12 ps earlier. The budgets count from the register nearest
 # the mean arrival, which the sign-off takes among the top's registers and the project's flat timing among all, where
-# the tiles' registers dominate. At the fast corner the flat choice lies in a tile 46.3 ps after the top's mean (285.3
-# against 239.0 ps), and without this margin flat timing read the drain outputs' hold at -2.1 ps.
-set output_hold_margin [expr {[info exists ::flow_scan_free] ? 46 : 0}]
+# the tiles' registers dominate. On base revision 1's integration build, whose tiles have a tree of their own and whose
+# SRAMs lead by 60 ps, flat timing read every core input's hold 11.0 ps below the top's own view at the fast corner
+# (drain_ready -10.6 against +0.4 ps), so the flat choice lies about 11 ps before the top's mean. The outputs' hold
+# therefore needs no margin; release 1.4's 46 ps, set when the flat choice lay 46.3 ps after the top's mean, is gone.
+set input_hold_margin [expr {[info exists ::flow_scan_free] ? 12 : 0}]
+set output_hold_margin 0
 
 # Particle stream
 set particle_inputs [get_ports {particle_valid particle_data[*]}]
 set_input_delay {*}$core_outside -max [expr {340 + $input_margin}] $particle_inputs
-set_input_delay {*}$core_outside -min 0 $particle_inputs
+set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] $particle_inputs
 set_output_delay {*}$core_outside -max 340 [get_ports particle_ready]
 set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] [get_ports particle_ready]
 
 # Drain stream
 set drain_outputs [get_ports {drain_valid drain_data[*] drain_last}]
 set_input_delay {*}$core_outside -max [expr {300 + $input_margin}] [get_ports drain_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports drain_ready]
+set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] [get_ports drain_ready]
 set_output_delay {*}$core_outside -max 300 $drain_outputs
 set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] $drain_outputs
 
 # Frame control
 set_input_delay {*}$core_outside -max [expr {270 + $input_margin}] [get_ports start]
-set_input_delay {*}$core_outside -min 0 [get_ports start]
+set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] [get_ports start]
 set_output_delay {*}$core_outside -max 270 [get_ports done]
 set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] [get_ports done]
 
