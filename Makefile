@@ -209,8 +209,14 @@ $(BUILD)/cse_top/spares.png: $(BUILD)/cse_top/final.def $(BUILD)/cse_top/final.p
 
 cse_top-spares-picture: $(BUILD)/cse_top/spares.png
 
+# The routed tile's clock tree with the spares' branch, kept in doc/images
+doc/images/cse_tile_clock.png: $(BUILD)/cse_tile/final.def flow/cse_tile/clock_picture.py
+	@$(or $(PYTHON_EXE),python3) flow/cse_tile/clock_picture.py $(BUILD)/cse_tile/final.def $@ $(CELL_LEFS)
+
+tile-clock-picture: doc/images/cse_tile_clock.png
+
 # Targets
-.PHONY: all tile top ci ci-flow clean FORCE cse_top-spares-picture $(foreach level,$(LEVELS),$(level)-synth $(level)-picture $(addprefix $(level)-,$(STAGES_$(level))))
+.PHONY: all tile top ci ci-flow clean FORCE cse_top-spares-picture tile-clock-picture $(foreach level,$(LEVELS),$(level)-synth $(level)-picture $(addprefix $(level)-,$(STAGES_$(level))))
 FORCE:
 
 all: tile top trial
