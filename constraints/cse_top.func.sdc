@@ -59,7 +59,7 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # sign-off's from its late one, which makes the flow 0.5 to 52 ps stricter on them.
 set input_margin [expr {[info exists ::flow_scan_free] ? 8 : 0}]
 
-# The layout flow also times the core clock's inputs for hold 12 ps earlier. The budgets count from the register nearest
+# The layout flow also times the core clock's inputs, scan inputs included, for hold 12 ps earlier. The budgets count from the register nearest
 # the mean arrival, which the sign-off takes among the top's registers and the project's flat timing among all, where
 # the tiles' registers dominate. On base revision 1's integration build, whose tiles have a tree of their own and whose
 # SRAMs lead by 60 ps, flat timing read every core input's hold 11.0 ps below the top's own view at the fast corner
@@ -115,7 +115,7 @@ set_input_delay {*}$fabric_outside -max $fabric_scan_budget -add_delay [get_port
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[35]}]
