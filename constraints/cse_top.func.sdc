@@ -54,12 +54,16 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # extracted wires. Its extraction puts less capacitance on the drain's long clock trunks than the sign-off's, so the
 # mean arrival, which the drain's registers dominate, comes 12.9 ps earlier at the slow corner and the input
 # registers only about 8 ps earlier. On the release 1.3 layout the flow read the core inputs' setup up to 7.7 ps
-# better than the sign-off (particle_data[31]), and never better on the sign-off's parasitics. The outputs need no
-# margin, because the flow's timer counts their required time from the reference register's early arrival and the
-# sign-off's from its late one, which makes the flow 0.5 to 52 ps stricter on them.
+# better than the sign-off (particle_data[31]), and never better on the sign-off's parasitics. The outputs were left
+# without a margin while the flow read them 0.5 to 52 ps stricter than the sign-off; that no longer holds (below).
 set input_margin [expr {[info exists ::flow_scan_free] ? 8 : 0}]
 
-# The layout flow also times the core clock's inputs, scan inputs included, for hold 12 ps earlier. The budgets count from the register nearest
+# The layout flow times the core clock's outputs 20 ps tighter as well. On base revision 1's integration build flat
+# timing read their setup 19.9 ps below the top's own view at the slow corner (drain_valid -0.6 against +19.3 ps).
+set output_margin [expr {[info exists ::flow_scan_free] ? 20 : 0}]
+
+# The layout flow also times the core clock's inputs, scan inputs included, for hold 12 ps earlier. The budgets count
+# from the register nearest
 # the mean arrival, which the sign-off takes among the top's registers and the project's flat timing among all, where
 # the tiles' registers dominate. On base revision 1's integration build, whose tiles have a tree of their own and whose
 # SRAMs lead by 60 ps, flat timing read every core input's hold 11.0 ps below the top's own view at the fast corner
@@ -72,20 +76,20 @@ set output_hold_margin 0
 set particle_inputs [get_ports {particle_valid particle_data[*]}]
 set_input_delay {*}$core_outside -max [expr {340 + $input_margin}] $particle_inputs
 set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] $particle_inputs
-set_output_delay {*}$core_outside -max 340 [get_ports particle_ready]
+set_output_delay {*}$core_outside -max [expr {340 + $output_margin}] [get_ports particle_ready]
 set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] [get_ports particle_ready]
 
 # Drain stream
 set drain_outputs [get_ports {drain_valid drain_data[*] drain_last}]
 set_input_delay {*}$core_outside -max [expr {300 + $input_margin}] [get_ports drain_ready]
 set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] [get_ports drain_ready]
-set_output_delay {*}$core_outside -max 300 $drain_outputs
+set_output_delay {*}$core_outside -max [expr {300 + $output_margin}] $drain_outputs
 set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] $drain_outputs
 
 # Frame control
 set_input_delay {*}$core_outside -max [expr {270 + $input_margin}] [get_ports start]
 set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] [get_ports start]
-set_output_delay {*}$core_outside -max 270 [get_ports done]
+set_output_delay {*}$core_outside -max [expr {270 + $output_margin}] [get_ports done]
 set_output_delay {*}$core_outside -min [expr {-$output_hold_margin}] [get_ports done]
 
 # AHB-Lite slave

@@ -441,6 +441,21 @@ if {$level eq "cse_tile"} {
       [expr {([$die yMin] + $strip_top) / 2}]
   }
 
+  # Spread clusters along the north strip too, beside the keep-out
+  # The tree builder puts buffers of the top's clock in the strip above the north tiles after the clusters are placed.
+  # On base revision 1's integration build one lay 21.2 um from every cluster.
+  set strip_bottom [$die yMin]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_tile\d+$} [$inst getName]]} {
+      set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  set count [channel_count [$die dx] [expr {[$die yMax] - $strip_bottom}]]
+  for {set n 0} {$n < $count} {incr n} {
+    place_cluster [format north%02d $n] [expr {[$die xMin] + ($n + 0.5) * [$die dx] / $count}] \
+      [expr {($strip_bottom + [$die yMax]) / 2}]
+  }
+
   # Put a cluster at the bus slave, at the centre of the registers that fabric_clk drives, with flops on that clock
   set sum_x 0
   set sum_y 0
