@@ -73,7 +73,7 @@ set chain_net $clock_net
 set chain {}
 while {[llength $chain] < 20} {
   set link [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] clock_chain_spares[llength $chain]]
-  set link_net [odb::dbNet_create $block clock_chain_spares[llength $chain]]
+  set link_net [odb::dbNet_create $block core_clk_spares_chain[llength $chain]]
   $link_net setSigType CLOCK
   [$link findITerm A] connect $chain_net
   [$link findITerm Y] connect $link_net
