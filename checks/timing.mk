@@ -95,8 +95,12 @@ flat-port-hold-case:
 	  FLAT_SDC_func=$(FLAT_CASE_DIR)/cse_top.func.sdc > $(FLAT_CASE_DIR)/check.log 2>&1; then \
 	  echo "flat-port-hold-case: FAIL, the check passed on the cut budget"; exit 1; fi
 	@grep '^fault' $(FLAT_CASE_DIR)/check.log || { tail -5 $(FLAT_CASE_DIR)/check.log; exit 1; }
-	@if grep '^fault' $(FLAT_CASE_DIR)/check.log | grep -vqF ': $(FLAT_CASE_PORT) hold'; then \
+	@# A session's hold slack may fail as well, where the flat view reads the port below zero and its path is the worst
+	@if grep '^fault' $(FLAT_CASE_DIR)/check.log | grep -vF ': $(FLAT_CASE_PORT) hold' | grep -v ': hold slack ' | grep -q .; then \
 	  echo "flat-port-hold-case: FAIL, the check also failed for another reason"; exit 1; fi
+	@if grep '^fault' $(FLAT_CASE_DIR)/check.log | grep -q ': hold slack ' && \
+	  grep -E '^  flat [a-z]+ fast hold ' $(FLAT_CASE_DIR)/check.log | grep -vqF ' $(FLAT_CASE_PORT) -> '; then \
+	  echo "flat-port-hold-case: FAIL, a session's hold fails on a path from another port"; exit 1; fi
 	@echo "flat-port-hold-case: PASS, the check failed on $(FLAT_CASE_PORT) alone"
 
 # SLVT share
