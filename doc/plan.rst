@@ -645,14 +645,17 @@ with OpenROAD's. On the same routed layout the two differ for three reasons, whi
   start of a stage there are no wires and no fast corner yet.
 * The router's timer takes an output's required time from the reference register's early arrival
   in setup and its late arrival in hold, where the sign-off takes the other one. The flow is
-  therefore stricter on every output.
+  therefore stricter on every output than the sign-off, though not than flat timing.
 
-The flow keeps two margins, each set from the largest gap measured on release 1.3's layout, and a
-third for flat timing. The budgets count from the register nearest the mean clock arrival, which
+The flow keeps two margins, each set from the largest gap measured on release 1.3's layout, and
+two more for flat timing. The budgets count from the register nearest the mean clock arrival, which
 the sign-off takes among the top's registers and the project's flat timing among all registers,
-where the tiles' dominate. With the spare flops in the tiles, flat timing read the drain outputs'
-hold at -2.1 ps on the first integration build of release 1.4, so the flow times the outputs' hold
-from a reference 46 ps later. No setup margin is kept on outputs.
+where the tiles' dominate. On release 1.4 that flat reference lay 46.3 ps after the top's mean at
+FF, and the flow timed the outputs' hold 46 ps later. Base revision 1's tiles have a tree of their
+own and the SRAMs lead by 60 ps, and on its integration build (top-71 to top-73) flat timing read
+every core input's hold 11.0 ps below the top's own view at FF and the outputs' setup 19.9 ps below
+it at SS. The flow therefore times the core inputs' hold, scan inputs included, 12 ps earlier and
+the core outputs' setup 20 ps tighter, and keeps no hold margin on outputs.
 
 .. list-table::
    :header-rows: 1
@@ -666,9 +669,15 @@ from a reference 46 ps later. No setup margin is kept on outputs.
    * - hold repair on the routed layout
      - 10 ps
      - hold at FF up to 9.5 ps better in the flow (``u_drain.slot_data[0][84]/D``)
+   * - hold of the core-clock inputs (``input_hold_margin``)
+     - 12 ps earlier
+     - flat timing read every core input's hold 11.0 ps below the top's view at FF (top-71)
+   * - setup of the core-clock outputs (``output_margin``)
+     - 20 ps tighter
+     - flat timing read ``drain_valid`` at -0.6 ps against +19.3 ps in the top's view (top-73)
    * - hold of the core-clock outputs (``output_hold_margin``)
-     - 46 ps later
-     - flat timing's reference register, in a tile, 46.3 ps after the top's mean at FF
+     - none
+     - 46 ps on release 1.4, when flat timing's reference lay 46.3 ps after the top's mean at FF
    * - hold repair in the tree stage
      - 10 ps
      - hold at FF up to 7.3 ps better on estimated wires (99th percentile)

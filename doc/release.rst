@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of the charge-spreading engine is base revision 1 of both levels, a new set of all
+masks. Its RTL holds metal revision 2's fixes of F1 and F2 as ordinary source, and the ID reads
+0x4353_4511 (base revision 1, metal revision 1). The tile's spare flip-flops have a clock branch of
+their own, the drain's output FIFO is placed in bit slices beside its ports, the SRAMs are clocked
+60 ps ahead of the registers that they face, and the ports keep a hold margin of 2.1 ps beyond the
+uncertainty (``runs/release_1_6.rst``). Every mask differs from release 1.5's, and so does every
+hand-off file.
+
+The whole sign-off of a clean checkout of commit 1f0fabd gave ``SIGNOFF PASS cse_tile`` (26 passed)
+and ``SIGNOFF PASS cse_top`` (28 passed), with every project check passing, the trial metal
+change's frozen check included (``make signoff``, 24 steps passed, 0 failed, in 59 minutes, runs
+tile-35 and top-75). A first clean sign-off, of bcbe61f, failed the tile's netlist checks because a
+cell and a net of the spares' clock chain had one name; 1f0fabd renames the nets, and its layouts
+are otherwise byte for byte those of bcbe61f. Release 1.6 is the commit that records these runs. On
+that build ``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27 passed) and ``SIGNOFF PASS cse_top`` (29 passed),
+``make check-base-digest`` finds the build equal to the committed digests, and ``make handoff``
+writes 26 files and the manifest. Release 1.5 stays buildable from its release commit bc0aea1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4 and 1.5
+     - release 1.6
+   * - ID
+     - 0x4353_4501
+     - 0x4353_4501 / 0x4353_4502
+     - 0x4353_4511
+   * - tile's sign-off setup at SS / hold at FF
+     - +19.0 / +10.3 ps
+     - +8.1 / +7.4 ps
+     - +22.4 / +10.4 ps
+   * - top's sign-off setup at SS / hold at FF (estimate)
+     - +19.2 / +11.1 ps
+     - +16.1 / +0.03 ps
+     - +27.3 / +4.5 ps
+   * - top's worst setup path
+     - not kept here
+     - ``ready_seen`` to ``drain_data[40]``
+     - ``drain_ready`` to ``drain_data[108]``
+   * - flat timing, setup / hold
+     - +13.2 / +10.3 ps
+     - +15.8 / +4.0 ps
+     - +14.8 / +2.9 ps
+   * - tile's insertion / skew at SS
+     - not kept here
+     - 222 / 8.7 ps
+     - 204.6 / 33.4 ps
+   * - top's insertion delay at SS, mean of its registers
+     - 389.0 ps
+     - 376.5 ps
+     - 414.4 ps
+   * - IR drop of the top
+     - 1.42% / 1.48% (VDD / VSS)
+     - 1.49% / 1.54% (VDD / VSS)
+     - 1.55% (worst rail)
+   * - power of the workload, top
+     - 199.3 mW
+     - 200.0 mW
+     - 201.5 mW
+   * - placed cells, tile / top
+     - 36,573 / 40,050
+     - 36,916 / 41,207
+     - 37,012 / 42,473
+   * - spare clusters, tile / top
+     - none
+     - 21 / 94
+     - 21 / 113
+   * - SLVT share, tile / top / flat
+     - 11.5% / 11.1% / 11.5%
+     - 5.1% / 12.8% / 6.05%
+     - 5.07% / 10.36% / 5.74%
+   * - coverage of the top, lines / branches
+     - not kept here
+     - 99.4% / 98.3%
+     - 99.4% / 98.3%
+
 Release 1.5
 -----------
 

@@ -1010,6 +1010,86 @@ hold figure of the top at the fast corner, which the table marks.
      - not read
      - not read
      - not read
+   * - top-69
+     - cse_top
+     - e9349f6
+     - views (GDS), SRAM advance 45 ps; clock-tree check fails (6.9 ps at FF)
+     - +6.5 (flow, ECO stage)
+     - 0
+     - not read
+     - not read
+     - 0 (router)
+     - not read
+   * - top-70
+     - cse_top
+     - bf6daca
+     - views (GDS), SRAM advance 55 ps; clock-tree check fails (0.1 ps at FF)
+     - +19.9 (flow, ECO stage)
+     - 0
+     - not read
+     - not read
+     - 0 (router)
+     - not read
+   * - top-71
+     - cse_top
+     - 8189f5a
+     - views (GDS), SRAM advance 60 ps and the trim of every hold cell; flat timing fails
+     - +43.2 (sign-off timing)
+     - 0
+     - +2.2 (sign-off timing, estimate)
+     - not read
+     - 0 (router)
+     - not read
+   * - top-72
+     - cse_top
+     - 407bad0
+     - views (GDS), inputs' hold 12 ps earlier in the flow; flat timing fails on two scan inputs
+     - +26.4 (flow session)
+     - 0
+     - +2.2 (flow session)
+     - not read
+     - 0 (router)
+     - not read
+   * - top-73
+     - cse_top
+     - 3863ec4
+     - views (GDS), scan inputs too; flat setup -0.6 ps, spare reach 21.2 um
+     - +36.1 (flow session)
+     - 0
+     - +2.5 (flow session)
+     - not read
+     - 0 (router)
+     - not read
+   * - top-74
+     - cse_top
+     - c35b49b
+     - views (GDS), outputs 20 ps tighter, north strip clusters; every project check passes
+     - +19.3 (flow session)
+     - 0
+     - +2.3 (flow session)
+     - not read
+     - 0 (router)
+     - not read
+   * - tile-35
+     - cse_tile
+     - 1f0fabd
+     - views (GDS), clean clone, ``make signoff``: PASS
+     - +22.4 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 8,289 die, 37,012 cells
+   * - top-75
+     - cse_top
+     - 1f0fabd
+     - views (GDS), clean clone, ``make signoff``: PASS; release 1.6
+     - +27.3 (sign-off)
+     - 0
+     - +4.5 (sign-off, estimate)
+     - 0
+     - 0
+     - 143,772 die, 42,473 cells
 
 Runs tile-10, top-30 to top-43, porthold-2, porthold-5 and porthold-6 are listed in their records
 rather than in this table.
@@ -1328,3 +1408,18 @@ repository, so each result stands as the commit in the last column recorded it.
        4091e57
      - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed) and ``SIGNOFF PASS cse_top_m2`` (30 passed); the build equals the digests; 26 files and the manifest
      - ``doc/release.rst``, ``release_1_5.rst``
+   * - bcbe61f
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - ``SIGNOFF FAIL cse_tile``: gatesim, equiv, rtl, structure, crossings, power, ir and
+       parasitics, on a cell and a net of one name in the spares' clock chain; stopped during the
+       top's sign-off
+     - ``release_1_6.rst``
+   * - 1f0fabd
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - ``SIGNOFF PASS cse_tile`` (26 passed), ``SIGNOFF PASS cse_top`` (28 passed); 24 steps passed,
+       0 failed, in 59 minutes (tile-35, top-75)
+     - ``release_1_6.rst``, ``release_1_6_excerpts.rst``
+   * - 1f0fabd
+     - ``signoff run --release``, ``make handoff`` on that build
+     - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); 26 files and the manifest
+     - ``doc/release.rst``, ``release_1_6.rst``
