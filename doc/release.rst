@@ -17,7 +17,7 @@ and ``SIGNOFF PASS cse_top`` (28 passed), with every project check passing, the 
 change's frozen check included (``make signoff``, 24 steps passed, 0 failed, in 59 minutes, runs
 tile-35 and top-75). A first clean sign-off, of bcbe61f, failed the tile's netlist checks because a
 cell and a net of the spares' clock chain had one name; 1f0fabd renames the nets, and its layouts
-are otherwise byte for byte those of bcbe61f. Release 1.6 is the commit that records these runs. On
+are otherwise byte for byte those of bcbe61f. Release 1.6 is commit b6e73e4, which records these runs. On
 that build ``signoff run --release`` gives ``SIGNOFF PASS cse_tile`` (27 passed) and ``SIGNOFF PASS cse_top`` (29 passed),
 ``make check-base-digest`` finds the build equal to the committed digests, and ``make handoff``
 writes 26 files and the manifest. Release 1.5 stays buildable from its release commit bc0aea1.
