@@ -1090,6 +1090,16 @@ hold figure of the top at the fast corner, which the table marks.
      - 0
      - 0
      - 143,772 die, 42,473 cells
+   * - tile-36
+     - cse_tile
+     - 10fe711+
+     - views (GDS), ``make tile``; sign-off with the read-data hold bound at 135 ps: PASS
+     - +22.4 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 8,289 die, 37,012 cells
 
 Runs tile-10, top-30 to top-43, porthold-2, porthold-5 and porthold-6 are listed in their records
 rather than in this table.
@@ -1159,6 +1169,8 @@ The records below explain the runs that decided something.
 * ``tile_spare_branch.rst``: the tile's spare flops on a clock branch of their own, the tile tree's
   skew limit and LVT buffers, its port registers against the mean, the 3.3 ps of tile-12 traced to
   the spare pins, and the top's spares (tile-18 to tile-34).
+* ``tile_read_data_hold.rst``: the sign-off's bound on the tile's read-data hold budget set to the
+  135 ps that the constraints use, and the tile's sign-off against it (tile-36).
 
 The trunk's excerpts are made on the build of release 1.1, from the top of the repository::
 

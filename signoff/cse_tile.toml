@@ -57,7 +57,7 @@ output_ns = [0.0, 0.360]
 [[timing.port]]
 name = ["bank_rd_data*"]
 modes = ["func", "shift"]
-input_ns = [0.160, 0.410]
+input_ns = [0.135, 0.410]
 
 [[timing.port]]
 name = ["particle_valid", "particle_data*"]
