@@ -234,7 +234,8 @@ The first sample that counts after a reset is taken at the first edge after the 
 reset, which is normally the third edge after ``core_rst_n`` rises. The clear writes word *i* of
 all 64 banks in its cycle *i*, 128 cycles in all, starting at the edge at which the core side
 leaves reset. If a start was sampled during the clear, ``particle_ready`` rises at the 129th edge
-after the core side leaves reset.
+after the core side leaves reset. A start sampled at the 128th edge, which ends the clear, counts
+as one sampled in IDLE, so ``particle_ready`` then rises at the 130th edge.
 
 ``done`` is high for exactly one cycle. It rises at the second rising edge after the edge at
 which the beat with ``drain_last`` is transferred, and FRAMES counts at that edge. The frame
@@ -434,8 +435,8 @@ taken. A write takes effect at the edge that completes it.
    * - write, no configuration transfer open
      - 2 cycles
      - one wait state, then OKAY
-   * - CONFIG or COMMAND write while a configuration transfer is open
-     - at most 15 cycles
+   * - CONFIG or COMMAND write with a configuration transfer open in its wait state
+     - at most *N* + 2 cycles
      - wait states until the transfer closes, then OKAY
    * - ``ahb_hsize`` other than 2, any address
      - 3 cycles
@@ -444,28 +445,44 @@ taken. A write takes effect at the edge that completes it.
      - 3 cycles
      - as for a size error, and nothing is done
 
-A configuration transfer stays open for at most 13 fabric cycles, so a held write ends after at
-most 14 wait states. The bound holds when the core is reset during the transfer, because the
-fabric side then aborts it. Reads are never held, and nothing else waits for the core. The size and
-reset checks are made in every wait state, so a held COMMAND write ends with ERROR when the
-fabric side sees the core enter reset while it waits.
+A configuration transfer stays open for at most *N* fabric cycles, with
+
+.. math::
+
+   N = 9 + 2 \left\lfloor \frac{4 T_\mathrm{core}}{T_\mathrm{fabric}} \right\rfloor
+
+so a held write ends after at most *N* + 1 wait states. At the nominal periods *N* is 13 and a
+held write's data phase lasts at most 15 cycles. ``plan.rst`` (Bounded waits) gives *N* at other
+periods. The bound holds when the core is reset during the transfer, because the fabric side then
+aborts it.
+
+A transfer opens (LOAD) in the second cycle after the completing edge of the write that scheduled
+it. A CONFIG or COMMAND write whose wait state falls in the cycle between is not held. It
+completes in two cycles while the transfer is in LOAD, and its value or clear goes in a second
+transfer. Reads are never held, and nothing else waits for the core. The size and reset checks
+are made in every wait state, so a held COMMAND write ends with ERROR when the fabric side sees
+the core enter reset while it waits.
 
 Reset and the bus
 ~~~~~~~~~~~~~~~~~
 
 While the fabric side is in reset, ``ahb_hreadyout`` is low. An address phase that completes in
 that time (with ``ahb_hready`` driven high by another slave) is captured. A data phase that is
-pending at the reset, or captured during it, is held with ``ahb_hreadyout`` low and is completed
-after the reset with the timing above, counted from the edge at which the fabric side leaves
-reset. A write is done exactly once, at its completing edge, even when a reset cuts its last
-cycle. A CONFIG write pending over a fabric reset therefore lands after the reset has restored
-the reset value.
+pending at the reset, or captured during it, is held with ``ahb_hreadyout`` low for as long as
+``ahb_hready`` stays low, and is completed after the reset with the timing above, counted from
+the edge at which the fabric side leaves reset. At an edge in the reset with ``ahb_hready`` high
+the data phase ends and its write is not done, and the slave captures the address phase on the
+bus at that edge instead. That suits a master and interconnect that are reset with
+``fabric_rst_n`` and drive an IDLE transfer. A write is done exactly once, at its completing
+edge, even when a reset cuts its last cycle. A CONFIG write held over a fabric reset therefore
+lands after the reset has restored the reset value.
 
 The fabric side sees the core's reset through a two-flop synchronizer, which is itself cleared by
 the fabric reset. For the first two fabric cycles after the fabric side leaves reset, STATUS bit 0
-reads 1 and a COMMAND write whose first data-phase cycle falls in them gets ERROR. The fabric
-side sees a core reset within three fabric cycles of its assertion and its end within three
-fabric cycles of the core side leaving reset.
+reads 1 and a COMMAND write whose first data-phase cycle falls in them gets ERROR. A COMMAND
+write held over a fabric reset restarts its data phase in those cycles, so it too ends with ERROR
+and does nothing. The fabric side sees a core reset within three fabric cycles of its assertion
+and its end within three fabric cycles of the core side leaving reset.
 
 During a core reset, as the fabric side sees it, reads complete normally. STATUS reads 1 in bit 0,
 ``config_pending`` is 1 once a transfer is scheduled, and bits 2 to 4 and the counters read 0.
@@ -490,7 +507,7 @@ Tile ports
 ``cse_tile`` has one clock, ``core_clk``. The budgets below are the external delays of the
 tile's own constraints, the share of the 680 ps period that the top uses outside the tile.
 Minimum external delays are 0 ps, except for ``bank_rd_data``, which arrives no sooner than
-160 ps after the edge. Bank *b* uses bits [7\ *b* + 6:7\ *b*] of the address buses,
+135 ps after the edge. Bank *b* uses bits [7\ *b* + 6:7\ *b*] of the address buses,
 [64\ *b* + 63:64\ *b*] of ``bank_rd_data`` and [32\ *b* + 31:32\ *b*] of ``bank_wr_data``.
 
 .. list-table::
@@ -599,21 +616,27 @@ such as a frame-start mark to the tiles or a pending-write flag from a tile. Sig
 ``spare_in`` as unread inputs and ``spare_out`` as constant outputs. Their budgets are those of
 the particle port and of ``idle``.
 
-The tile passes ``core_rst_n`` through one register of its own, so its state is reset from the
-second rising edge that samples ``core_rst_n`` low, and ``particle_ready`` and ``idle`` rise at
-the second edge that samples it high.
+The tile passes ``core_rst_n`` through one register of its own. ``particle_ready`` falls at the
+first rising edge that samples ``core_rst_n`` low, and a particle transferred at that edge is
+discarded. The rest of the tile's state is reset from the second edge that samples it low.
+``particle_ready`` and ``idle`` rise at the second edge that samples ``core_rst_n`` high.
 
 Particle port
 ~~~~~~~~~~~~~
 
 A particle is transferred at an edge at which ``particle_valid`` and ``particle_ready`` are both
 high, and ``particle_data`` is sampled at that edge. ``particle_ready`` falls after the transfer
-and rises again at the seventh edge after it, so the tile takes one particle every 8 cycles and
+and rises again at the (64 / ``POINTS`` - 1)th edge after it, the seventh at ``POINTS`` = 8 and
+the 15th at ``POINTS`` = 4. The tile therefore takes one particle every 64 / ``POINTS`` cycles and
 sustains that rate under a steady ``particle_valid``.
 
 ``idle`` is low in the cycle after a transfer, at the latest. It stays low while any particle is
 in the tile or any bank access is pending, and rises in the second cycle after the last cycle in
 which ``bank_wr_en`` was high.
+
+The SRAMs sample the first bank read of a particle at the 32nd rising edge after its transfer at
+``POINTS`` = 8, and at the 40th at ``POINTS`` = 4. The delay is the same for every particle, but
+nothing at the top depends on it, and ``idle`` marks the end of the work.
 
 Bank ports
 ~~~~~~~~~~
@@ -659,6 +682,13 @@ their values mean nothing.
      - the lane clock runs on until the bypass history is empty
    * - every cycle with ``core_rst_n`` low, and the first two cycles after it rises
      - the clock gates are forced on in reset
+
+The eight lanes share one clock gate. At ``POINTS`` = 8 every bank is read in every cycle of a
+particle, so the first two rows hold bank by bank. At ``POINTS`` = 4 the banks of the two y
+parities take turns, so those rows hold for the tile as a whole. The pins of an idle bank can then
+change in any cycle in which another bank of the tile is read or written, in the cycle before any
+``bank_rd_en`` bit rises, and in the first three cycles after the last cycle with any
+``bank_wr_en`` bit high.
 
 The SRAM ignores these pins while its enables are low, so the rule does not change the function.
 A lane clock gate that stays on breaks it.
@@ -726,14 +756,17 @@ Where requests meet
    * - a transfer on either stream at the edge at which its reset asserts
      - None, because the ready or valid output falls with the reset.
    * - AHB access during a fabric reset
-     - Held with ``ahb_hreadyout`` low, then completed after the reset.
+     - Held with ``ahb_hreadyout`` low while ``ahb_hready`` stays low, then completed after the
+       reset. At an edge with ``ahb_hready`` high it ends and is not done.
    * - AHB access in the first two fabric cycles after a fabric reset
      - Completed normally, except that STATUS bit 0 reads 1 and a COMMAND write gets ERROR.
    * - AHB access during a core reset
      - Reads return the values given under `Reset and the bus`_. COMMAND gets ERROR. CONFIG is
        accepted and sent when the core leaves reset.
-   * - CONFIG or COMMAND write during an open configuration transfer
-     - Held in wait states, at most 15 cycles in all, then done.
+   * - CONFIG or COMMAND write with a configuration transfer open in its wait state
+     - Held in wait states, at most *N* + 2 cycles in all (`Response timing`_), then done. A
+       write that follows the one that scheduled the transfer back to back is not held, and its
+       value or clear goes in a second transfer.
    * - CONFIG write against a start
      - The frame takes the configuration that the core has received before the start. Wait for
        ``config_pending`` = 0 to be sure.

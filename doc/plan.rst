@@ -136,7 +136,7 @@ an unsigned 16-bit number with 16 fraction bits, to nearest with ties to even (R
 With *f* = *u*/4096 these are (1-f)³/6, (4 - 6f² + 3f³)/6, (1 + 3f + 3f² - 3f³)/6 and f³/6 in units
 of 2⁻¹⁶, which is what the order-4 recursion gives when it is evaluated exactly. No intermediate
 value is rounded, and no weight reaches 1.0 (the largest is 43,691). The sum of the four weights is
-65,536 or 65,537. Expected weights:
+65,535 to 65,537 (65,535 first at *u* = 18). Expected weights:
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +291,12 @@ stages, the bus, the feeders and the tiles. The grid is then cleared (CLEAR), th
 and the frame controller waits in IDLE, or goes to ACCUM when a start was seen during the clear.
 The fabric side sees the reset through its synchronizer: while it lasts, and until the first status
 snapshot after it, status and counter reads return 0, and while it lasts COMMAND writes get an
-ERROR response. When it ends, the fabric side sends the configuration again, so the core works
-with the master copy from its first frame.
+ERROR response. When it ends, the fabric side sends the configuration again, and the core takes
+it within six ``fabric_clk`` periods and four ``core_clk`` periods of leaving reset. While the
+``fabric_clk`` period is at most 20 times the ``core_clk`` period, the 128-cycle clear covers
+that, so the core works with the master copy from its first frame. With a slower ``fabric_clk``, a
+frame started during the clear can run with every tile enabled, the reset value of the core's
+received configuration, until the copy arrives.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -451,11 +455,34 @@ before the fabric side leaves reset and samples it.
 Bounded waits
 ~~~~~~~~~~~~~
 
-A configuration transfer is open for at most 13 fabric cycles: 1 in LOAD, up to 6 in REQUEST
-and up to 6 in RELEASE. The bound allows one lost cycle at each synchronizer crossing, and
-without those the transfer takes 9 cycles. A CONFIG or COMMAND write that arrives while a
-transfer is open is held, and its data phase lasts at most 15 cycles (14 wait states). Reads are
-never held.
+A configuration transfer is open for one cycle in LOAD and at most 4 + floor(4 *T*\ :sub:`core` /
+*T*\ :sub:`fabric`) cycles each in REQUEST and RELEASE. In each of those states the level of req
+crosses to the core's synchronizer and acknowledge register, up to four core periods with one
+lost sample, and comes back through the fabric side's synchronizer, up to three fabric cycles
+with one lost sample, and the state changes one cycle later. The whole transfer is open for at
+most 9 + 2 floor(4 *T*\ :sub:`core` / *T*\ :sub:`fabric`) fabric cycles, 13 at the nominal
+periods, and without lost samples it takes 9 there. A CONFIG or COMMAND write with a transfer open
+in its wait state is held, and its data phase lasts at most two cycles more than the transfer (15
+cycles at the nominal periods). Reads are never held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - periods (core, fabric)
+     - transfer open
+     - held write's data phase
+   * - 0.680 ns, 1.250 ns
+     - 13 cycles
+     - 15 cycles
+   * - 0.680 ns, 2.0 ns
+     - 11 cycles
+     - 13 cycles
+   * - 1.5 ns, 1.250 ns
+     - 17 cycles
+     - 19 cycles
+   * - 8.0 ns, 1.250 ns
+     - 59 cycles
+     - 61 cycles
 
 The hold registers cross without a synchronizer, so their paths need a bound. The configuration
 hold register must reach the core within about 1.35 ns, and the status hold register the shadow

@@ -1171,6 +1171,9 @@ The records below explain the runs that decided something.
   the spare pins, and the top's spares (tile-18 to tile-34).
 * ``tile_read_data_hold.rst``: the sign-off's bound on the tile's read-data hold budget set to the
   135 ps that the constraints use, and the tile's sign-off against it (tile-36).
+* ``tile_port_probe.rst``: a probe of one tile at both ``POINTS`` values for the bank pin rule, the
+  particle rate and the delay to the first bank read (probe-1, probe-2), and how the interface's
+  other corrected cases were settled.
 
 The trunk's excerpts are made on the build of release 1.1, from the top of the repository::
 
