@@ -82,6 +82,32 @@ writes 26 files and the manifest. Release 1.5 stays buildable from its release c
      - 99.4% / 98.3%
      - 99.4% / 98.3%
 
+Corrections after release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design of release 1.6 is unchanged by what follows. The tile's sign-off bounded the read-data
+hold budget at 160 ps, the figure from before the SRAMs were clocked early, while the tile is
+timed against 135 ps. The bound is now 135 ps, and the released tile passes its whole sign-off
+against it (tile-36, ``runs/tile_read_data_hold.rst``). The documents of the release misstated
+twelve cases, which ``doc/interface.rst``, ``doc/plan.rst`` and ``doc/integration.rst`` now give as
+the design behaves (``runs/tile_port_probe.rst``):
+
+* ``bank_rd_data`` arrives no sooner than 135 ps after the edge, not 160 ps.
+* The tile's ``particle_ready`` falls at the first edge that samples ``core_rst_n`` low, a
+  particle's first bank read comes 32 edges after its transfer (40 at ``POINTS`` = 4), the tile
+  takes one particle every 64 / ``POINTS`` cycles, and at ``POINTS`` = 4 the bank pin exceptions
+  hold for the tile as a whole.
+* The spline weights sum to 65,535 to 65,537.
+* A start sampled at the edge that ends the clear starts the frame one edge later than one
+  sampled during the clear.
+* The first frame after a core reset uses the master copy of the configuration only while the
+  ``fabric_clk`` period is at most 20 times the ``core_clk`` period.
+* A configuration transfer is open for at most 9 + 2 floor(4 *T*\ :sub:`core` /
+  *T*\ :sub:`fabric`) fabric cycles, 13 at the nominal periods, and a held write's data phase
+  for two cycles more. A write is held only when a transfer is open in its wait state.
+* A data phase is held over a fabric reset only while ``ahb_hready`` stays low, and a COMMAND
+  write held over a fabric reset ends with ERROR.
+
 Release 1.5
 -----------
 
