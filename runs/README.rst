@@ -1438,3 +1438,8 @@ repository, so each result stands as the commit in the last column recorded it.
      - ``signoff run --release``, ``make handoff`` on that build
      - ``SIGNOFF PASS cse_tile`` (27 passed), ``SIGNOFF PASS cse_top`` (29 passed); 26 files and the manifest
      - ``doc/release.rst``, ``release_1_6.rst``
+   * - 05951c7
+     - ``.ci/run`` with an empty ``HOME``, which runs ``make ci``, with nothing else running
+     - 49 steps passed, 0 failed, in 2,454 s (41 minutes): the flow 1,641 s beside the bench,
+       coverage and mutant checks (1,507 s), then 813 s of checks that need the flow's layouts
+     - the README
